@@ -1,0 +1,446 @@
+Interface
+=========
+
+``mbaff_context`` talks to five partners: the slice front end, which sends macroblock-pair
+descriptors, the entropy decoder, the intra prediction unit, the motion-vector prediction unit and
+the host, over AXI4-Lite. This note gives everything that is seen at the ports and registers. The
+testbench and the reference model are written from it.
+
+Every handshake is valid/ready. A transfer happens at a rising edge of its clock where both valid
+and ready are high. Every output comes from a register, and no output depends combinationally on an
+input.
+
+Ports
+-----
+
+============================== ===== ========= ============================================
+port                           dir   clock     use
+============================== ===== ========= ============================================
+``clk``                        in              core clock, 7.8 ns (premium 7.5 ns)
+``rst_n``                      in    clk       core reset, synchronous, active low
+``axi_aclk``                   in              host clock, twice the core period, edges aligned
+``axi_aresetn``                in    axi_aclk  host reset, synchronous, active low
+``pair_valid``                 in    clk       descriptor offered
+``pair_ready``                 out   clk       descriptor taken
+``pair_data[63:0]``            in    clk       descriptor
+``entropy_req_valid/ready``    in/out clk      entropy request
+``entropy_req_data[15:0]``     in    clk
+``entropy_rsp_valid/ready``    out/in clk      entropy response
+``entropy_rsp_data[127:0]``    out   clk
+``entropy_wb_valid/ready``     in/out clk      entropy write-back
+``entropy_wb_data[95:0]``      in    clk
+``intra_req_valid/ready``      in/out clk      intra request
+``intra_req_data[7:0]``        in    clk
+``intra_rsp_valid/ready``      out/in clk      intra response
+``intra_rsp_data[47:0]``       out   clk
+``intra_wb_valid/ready``       in/out clk      intra write-back
+``intra_wb_data[31:0]``        in    clk
+``vector_req_valid/ready``     in/out clk      vector request
+``vector_req_data[7:0]``       in    clk
+``vector_rsp_valid/ready``     out/in clk      vector response
+``vector_rsp_data[191:0]``     out   clk
+``vector_wb_valid/ready``      in/out clk      vector write-back
+``vector_wb_data[63:0]``       in    clk
+``s_axi_*``                    both  axi_aclk  AXI4-Lite slave, 12-bit address, 32-bit data
+``scan_en``                    in    clk       scan shift enable, 0 in functional mode
+``scan_in[15:0]``              in    clk       scan chain inputs
+``scan_out[15:0]``             out   clk       scan chain outputs
+============================== ===== ========= ============================================
+
+The AXI4-Lite ports are ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``,
+``s_axi_awprot[2:0]``, ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``,
+``s_axi_wstrb[3:0]``, ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``, ``s_axi_arvalid``,
+``s_axi_arready``, ``s_axi_araddr[11:0]``, ``s_axi_arprot[2:0]``, ``s_axi_rvalid``,
+``s_axi_rready``, ``s_axi_rdata[31:0]`` and ``s_axi_rresp[1:0]``.
+
+Reserved input bits are ignored and should be driven low. Reserved output bits are low.
+
+Pair descriptor
+---------------
+
+Descriptors arrive in decoding order, which in an MBAFF frame is pair raster order. Every pair of a
+picture is sent, from column 0 of row 0 onwards, and the first descriptor after a core reset must
+be the first pair of a picture.
+
+========= ================ =====================================================================
+bits      field            meaning
+========= ================ =====================================================================
+[6:0]     ``column``       pair column, 0 to ``width_m1``
+[7]                        reserved
+[14:8]    ``row``          pair row
+[15]                       reserved
+[22:16]   ``width_m1``     picture width in pair columns, minus one (0 to 127)
+[23]                       reserved
+[24]      ``field``        the pair is a field macroblock pair
+[25]      ``slice_first``  the pair is the first of its slice
+[26]      ``top_skip``     the top macroblock is skipped
+[27]      ``bottom_skip``  the bottom macroblock is skipped
+[63:28]                    reserved
+========= ================ =====================================================================
+
+The address of a pair is ``row * (width_m1 + 1) + column``. The slice start of a pair is the
+address of the latest pair, up to and including itself, that had ``slice_first`` set.
+
+Pair flow
+---------
+
+A descriptor is accepted when the host has set ``CONTROL.enable`` and the two-entry descriptor
+queue has room. A pair leaves the queue for one of the ``PAIRS`` pair slots when one is free. The
+pair is then *in flight* until it retires.
+
+Each pair goes through two phases, each top macroblock first and then bottom.
+
+* Entropy phase. The entropy decoder works on the oldest pair in flight whose entropy phase is
+  incomplete. A macroblock's entropy phase ends with its summary write-back. A skipped macroblock
+  (``top_skip`` or ``bottom_skip``) has no entropy transfers; its phase ends by itself.
+* Reconstruction phase. It starts once the pair's entropy phase has ended and the previous pair
+  has retired. The intra and the vector unit each work through the top and then the bottom
+  macroblock at their own pace. The intra unit ends a macroblock with a write-back whose ``last``
+  bit is set, and the vector unit with the sixteenth vector write-back of that macroblock.
+* The pair retires when both units have ended its bottom macroblock. Pairs retire in order.
+
+A unit's *current macroblock* is the one it is working on, as above. A unit with no current
+macroblock (its phase has no pair ready) sees its request and write-back readys low. A request or
+write-back always concerns the unit's current macroblock in the cycle in which it is accepted. A
+write-back that ends a macroblock in cycle t ends it after cycle t, so a request accepted in cycle
+t+1 concerns the next macroblock.
+
+With the response channel ready, each port takes one request every cycle. The block never holds
+off a write-back while the unit has a current macroblock. In steady state with no stall at any port,
+pairs retire at most 256 cycles apart, given that each unit completes a macroblock within 64 cycles
+of its transfers.
+
+Records
+-------
+
+For each macroblock the block keeps a record of its bottom row and right column of 4x4 blocks and
+some macroblock-wide fields. A pair's records are cleared to zero when the pair is admitted, except
+for the flags ``field`` and ``skip``, which come from the descriptor. The record fields are:
+
+========================== ======= ===============================================================
+field                      bits    written by
+========================== ======= ===============================================================
+flags                      16      ``field`` and ``skip`` from the descriptor, the rest by the
+                                   entropy summary
+``cbf_dc``                 3       entropy summary (luma DC, Cb DC, Cr DC coded_block_flag)
+chroma ``total_coeff``     5 each  entropy summary, for each chroma 4x4 block (2x2 per component)
+per 4x4 block, each list:
+``mvx``                    14      vector write-back, signed, quarter samples
+``mvy``                    12      vector write-back, signed, quarter samples, own field or frame units
+``ref``                    6       entropy and vector write-backs, signed, -1 when the list is unused
+per 4x4 block:
+``mvd``                    4 x 7   entropy, absolute mvd of L0 x, L0 y, L1 x, L1 y, saturated at 127
+luma ``total_coeff``       5       entropy
+intra ``mode``             4       intra write-back
+========================== ======= ===============================================================
+
+The flags are:
+
+====== =========================================================================
+bit    meaning
+====== =========================================================================
+0      ``field``: field macroblock (from the descriptor)
+1      ``skip``: skipped macroblock (from the descriptor)
+2      ``intra``: intra macroblock
+3      ``intra16x16``
+4      ``pcm``: I_PCM
+5      ``transform8x8``
+7:6    ``chroma_mode``: intra chroma prediction mode
+11:8   ``cbp_luma``
+13:12  ``cbp_chroma``
+14     ``direct``: B_Skip or B_Direct_16x16
+15     ``user``: stored and returned unchanged
+====== =========================================================================
+
+Both the entropy and the vector unit write ``ref``. The entropy unit writes the parsed reference
+index, and the vector unit later writes the final one. The later write stands.
+
+Write-back words
+----------------
+
+Entropy write-back, 96 bits. Bit 95 selects the kind.
+
+========= ====================================================================================
+bits      block word (bit 95 = 0)
+========= ====================================================================================
+[3:0]     ``block``: 4x4 block index, raster order (``y * 4 + x``)
+[10:4]    ``mvd`` L0 x
+[17:11]   ``mvd`` L0 y
+[24:18]   ``mvd`` L1 x
+[31:25]   ``mvd`` L1 y
+[36:32]   luma ``total_coeff``
+[42:37]   ``ref`` L0
+[48:43]   ``ref`` L1
+[94:49]   reserved
+========= ====================================================================================
+
+Only blocks in the bottom row or the right column are kept. Words for the other nine blocks are
+accepted and have no effect.
+
+========= ====================================================================================
+bits      summary word (bit 95 = 1), ends the macroblock's entropy phase
+========= ====================================================================================
+[13:0]    flags [15:2]
+[16:14]   ``cbf_dc``: [14] luma DC, [15] Cb DC, [16] Cr DC
+[36:17]   Cb ``total_coeff`` of chroma blocks 0 to 3 (5 bits each, block 0 lowest)
+[56:37]   Cr ``total_coeff`` of chroma blocks 0 to 3
+[94:57]   reserved
+========= ====================================================================================
+
+Chroma blocks are numbered in raster order within the 2x2 array of each component.
+
+Intra write-back, 32 bits.
+
+========= ====================================================================================
+bits      meaning
+========= ====================================================================================
+[15:0]    intra ``mode`` of the four blocks of one block row (block x = 0 lowest, 4 bits each)
+[17:16]   the block row y
+[18]      ``last``: ends the macroblock's intra phase
+[31:19]   reserved
+========= ====================================================================================
+
+Row 3 fills the bottom row, and the x = 3 mode of each row fills that row's right-column entry.
+A word with ``last`` set also writes its modes.
+
+Vector write-back, 64 bits. Exactly sixteen words are sent for each macroblock, in raster block
+order. The n-th word of a macroblock (counting from 0) is block n, and the sixteenth ends the
+macroblock's vector phase.
+
+========= =============================
+bits      meaning
+========= =============================
+[13:0]    L0 ``mvx``
+[25:14]   L0 ``mvy``
+[31:26]   L0 ``ref``
+[45:32]   L1 ``mvx``
+[57:46]   L1 ``mvy``
+[63:58]   L1 ``ref``
+========= =============================
+
+Neighbor derivation
+-------------------
+
+A request names a 4x4 block (x, y) of the current macroblock, in 4x4 units, and for the intra and
+vector ports a partition width w in 4x4 units. The neighbor locations in luma samples are
+
+===== ===========================
+A     (4x - 1, 4y)
+B     (4x, 4y - 1)
+C     (4(x + w), 4y - 1)
+D     (4x - 1, 4y - 1)
+===== ===========================
+
+For a chroma request of the entropy port, (x, y) name a chroma 4x4 block and the same locations are
+used with a macroblock of 8 x 8 chroma samples.
+
+Each location (xN, yN) is resolved as in clause 6.4.12.2 and Table 6-4 of the H.264 standard
+(ITU-T Rec. H.264, "Specification for neighbouring locations in MBAFF frames"), with maxW and maxH
+equal to 16 for luma and 8 for chroma:
+
+* A location inside the current macroblock has status *inside* (2). The unit owns it.
+* A location with xN beyond the macroblock's right edge and yN of 0 or more, or below it, is
+  *not available* (0). So is a location that Table 6-4 marks not available (C of the bottom
+  macroblock of a frame pair).
+* Otherwise Table 6-4 gives the neighbor pair (left, above, above-right, above-left, or the current
+  pair for B of the bottom macroblock of a frame pair), the macroblock in it, and yM. The neighbor
+  pair is *available* (1) when it lies inside the picture and its address is at least the current
+  pair's slice start. Otherwise the status is 0.
+* The neighbor 4x4 block is (xW / 4, yW / 4), with xW = (xN + maxW) mod maxW and
+  yW = (yM + maxH) mod maxH.
+
+A response field with status 0 or 2 is all zero apart from the status.
+
+The table below restates Table 6-4 for the cases that these locations reach. "frame" is
+currMbFrameFlag, "top" is mbIsTopMbFlag, "X frame" is the neighbor pair's frame flag, and A+1 names
+the bottom macroblock of pair A.
+
+===== === ============== ========= ================ ====================================================
+frame top location       pair      X frame          macroblock and yM
+===== === ============== ========= ================ ====================================================
+1     1   xN<0, yN<0     D         any              D+1, yN
+1     0   xN<0, yN<0     A         1                A, yN
+1     0   xN<0, yN<0     A         0                A, (yN + maxH) >> 1
+0     1   xN<0, yN<0     D         1                D+1, 2yN
+0     1   xN<0, yN<0     D         0                D, yN
+0     0   xN<0, yN<0     D         any              D+1, yN
+1     1   xN<0, yN>=0    A         1                A, yN
+1     1   xN<0, yN>=0    A         0                yN even: A, yN >> 1; odd: A+1, yN >> 1
+1     0   xN<0, yN>=0    A         1                A+1, yN
+1     0   xN<0, yN>=0    A         0                yN even: A, (yN + maxH) >> 1; odd: A+1, (yN + maxH) >> 1
+0     1   xN<0, yN>=0    A         1                yN < maxH/2: A, yN << 1; else A+1, (yN << 1) - maxH
+0     1   xN<0, yN>=0    A         0                A, yN
+0     0   xN<0, yN>=0    A         1                yN < maxH/2: A, (yN << 1) + 1; else A+1, (yN << 1) + 1 - maxH
+0     0   xN<0, yN>=0    A         0                A+1, yN
+1     1   0<=xN<maxW,    B         any              B+1, yN
+          yN<0
+1     0   0<=xN<maxW,    current   any              top macroblock of the current pair, yN
+          yN<0
+0     1   0<=xN<maxW,    B         1                B+1, 2yN
+          yN<0
+0     1   0<=xN<maxW,    B         0                B, yN
+          yN<0
+0     0   0<=xN<maxW,    B         any              B+1, yN
+          yN<0
+1     1   xN>=maxW, yN<0 C         any              C+1, yN
+1     0   xN>=maxW, yN<0           not available
+0     1   xN>=maxW, yN<0 C         1                C+1, 2yN
+0     1   xN>=maxW, yN<0 C         0                C, yN
+0     0   xN>=maxW, yN<0 C         any              C+1, yN
+===== === ============== ========= ================ ====================================================
+
+Pair A is the left pair (column - 1), B the pair above, C the pair above and to the right
+(column + 1) and D the pair above and to the left, all in the pair row above except A.
+
+
+The current macroblock is a field macroblock when its pair's descriptor has ``field`` set, and the
+neighbor is a field macroblock when its record's ``field`` flag is set. The field relation then
+scales values as clauses 8.4.1.3.1 and 9.3.3.1.1.7 of the standard say:
+
+============================== ========================= ==========================================
+relation                       vector ``mvy``, ``ref``   entropy ``mvd`` y
+============================== ========================= ==========================================
+current frame, neighbor field  mvy x 2, ref / 2          mvd y x 2, saturated at 127
+current field, neighbor frame  mvy / 2, ref x 2          mvd y / 2
+same kind                      unchanged                 unchanged
+============================== ========================= ==========================================
+
+Division truncates toward zero. A ``ref`` of -1 stays -1.
+
+Requests and responses
+----------------------
+
+A response comes in request order on its own port. When the response channel is ready, the
+response of a request accepted in cycle t is valid in cycle t+3.
+
+The ordering rule: a request accepted in cycle t sees every write-back accepted on any port in
+cycle t or earlier, and none accepted later.
+
+Entropy request, 16 bits.
+
+========= ============================================================================
+bits      meaning
+========= ============================================================================
+[1:0]     x (luma; for chroma only bit 0 is used)
+[3:2]     y (luma; for chroma only bit 2 is used)
+[5:4]     component: 0 luma, 1 Cb, 2 or 3 Cr
+[7:6]     reserved
+[15:8]    tag, returned in the response
+========= ============================================================================
+
+Entropy response, 128 bits: neighbor A in [59:0], neighbor B in [119:60] and the tag in [127:120].
+Each neighbor field is:
+
+========= ============================================================================
+bits      meaning
+========= ============================================================================
+[1:0]     status: 0 not available, 1 available, 2 inside
+[17:2]    the neighbor macroblock's flags
+[20:18]   its ``cbf_dc``
+[25:21]   ``total_coeff`` of the neighbor block (luma, or chroma of the requested component)
+[29:26]   intra ``mode`` of the neighbor block (zero for a chroma request)
+[36:30]   ``mvd`` L0 x (zero for a chroma request, as are the next five fields)
+[43:37]   ``mvd`` L0 y, scaled
+[50:44]   ``mvd`` L1 x
+[57:51]   ``mvd`` L1 y, scaled
+[58]      L0 ``ref`` greater than the threshold
+[59]      L1 ``ref`` greater than the threshold
+========= ============================================================================
+
+The threshold is 1 when the current macroblock is a frame macroblock and the neighbor a field
+macroblock, and 0 otherwise (clause 9.3.3.1.1.6). The stored, unscaled ``ref`` is compared.
+
+Intra request, 8 bits: x in [1:0], y in [3:2], w - 1 in [5:4], [7:6] reserved.
+
+Intra response, 48 bits: A in [11:0], B in [23:12], C in [35:24] and D in [47:36]. Each field is:
+
+========= ============================================================================
+bits      meaning
+========= ============================================================================
+[1:0]     status
+[2]       ``field``
+[3]       ``intra``
+[4]       intra NxN: ``intra`` set and neither ``intra16x16`` nor ``pcm``
+[5]       ``pcm``
+[9:6]     intra ``mode`` of the neighbor block
+[10]      ``transform8x8``
+[11]      ``intra16x16``
+========= ============================================================================
+
+Vector request, 8 bits: x in [1:0], y in [3:2], w - 1 in [5:4], list in [6] (0 for L0, 1 for L1),
+[7] reserved.
+
+Vector response, 192 bits: A in [47:0], B in [95:48], C in [143:96] and D in [191:144]. Each field
+is:
+
+========= ============================================================================
+bits      meaning
+========= ============================================================================
+[1:0]     status
+[2]       ``field``
+[3]       ``intra``
+[11:4]    ``ref`` of the requested list, scaled, 8-bit signed
+[27:12]   ``mvx``, 16-bit signed
+[43:28]   ``mvy``, scaled, 16-bit signed
+[47:44]   the neighbor 4x4 block index, ``(yW / 4) * 4 + xW / 4``
+========= ============================================================================
+
+Registers
+---------
+
+The registers sit in the ``axi_aclk`` domain at word addresses. Byte strobes apply to ``SCRATCH``
+and to byte 0 of ``CONTROL``. ``AWPROT`` and ``ARPROT`` are not used.
+
+======= ================ ===== ===========================================================
+offset  name             type  fields
+======= ================ ===== ===========================================================
+0x000   ``ID``           RO    0x4D424146
+0x004   ``CONTROL``      RW    [0] ``enable``: admit descriptors (reset 0);
+                               [1] ``clear``: write 1 to clear ``MAX_INTERVAL``, reads 0
+0x008   ``STATUS``       RO    [1:0] pairs in flight, [3:2] descriptors queued,
+                               [4] entropy phase active, [5] reconstruction phase active,
+                               [6] idle (nothing queued or in flight), [7] core in reset
+0x00C   ``SCRATCH``      RW    [31:0], reset 0
+0x010   ``RETIRED``      RO    pairs retired since the core reset, wraps
+0x014   ``MAX_INTERVAL`` RO    [15:0] largest number of core cycles between two successive
+                               retirements since the core reset or the last clear, saturating
+0x018   ``PARAMS``       RO    [1:0] ``PAIRS``, [15:8] pair columns of the line store (128)
+======= ================ ===== ===========================================================
+
+Other bits read 0. A write to a read-only register gets SLVERR and changes nothing. An access to
+any other address gets DECERR, and a read then returns 0. Every other access gets OKAY. The slave
+takes one write and one read at a time and answers each with one response.
+
+Resets
+------
+
+Both resets are registered at the port. A domain is *in reset* in each cycle that follows a rising
+edge of its clock at which its reset input was low. While a domain is in reset, none of its ports
+accepts a transfer and none of its outputs is valid.
+
+* ``rst_n`` alone clears the queue, the pair slots, the scheduler, the port pipelines and the
+  ``RETIRED`` and ``MAX_INTERVAL`` counters. Requests, responses and write-backs in progress are
+  lost, and so is a transfer accepted in the cycle in which ``rst_n`` first falls. The line store
+  keeps its contents, but they are not used until written again. The host side is not affected,
+  and ``STATUS`` shows ``core in reset``.
+* ``axi_aresetn`` alone returns ``CONTROL`` and ``SCRATCH`` to their reset values and drops an
+  AXI transaction in progress. The core finishes the pairs in flight and in the queue, but admits no
+  new descriptor until ``CONTROL.enable`` is set again.
+
+After a reset ends, ports may take a few cycles to become ready. A transfer offered in the first
+cycle is accepted once they are.
+
+Meeting on one resource
+-----------------------
+
+* Request and write-back on one record: the ordering rule above decides.
+* Two write-backs to one record field: the later one stands. Write-backs accepted in the same cycle
+  never write the same field, because each field has one writer at a time (``ref`` is written by
+  the entropy unit in the entropy phase and by the vector unit in the reconstruction phase).
+* Line-store read against a retire write: the order is free, and the outcome is the same, because a
+  read of a column whose writer is still in flight is never made (the value is taken from the
+  writer's record at its retirement).
+* AXI write to ``CONTROL.enable`` against a descriptor offered in the same core cycle: the order is
+  free. The descriptor is either taken at once or held until ``enable`` is set again.
+* ``CONTROL.clear`` in the same core cycle as a retirement: the clear wins, and that retirement's
+  interval is not counted.
