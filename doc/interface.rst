@@ -13,39 +13,39 @@ input.
 Ports
 -----
 
-============================== ===== ========= ============================================
-port                           dir   clock     use
-============================== ===== ========= ============================================
-``clk``                        in              core clock, 7.8 ns (premium 7.5 ns)
-``rst_n``                      in    clk       core reset, synchronous, active low
-``axi_aclk``                   in              host clock, twice the core period, edges aligned
-``axi_aresetn``                in    axi_aclk  host reset, synchronous, active low
-``pair_valid``                 in    clk       descriptor offered
-``pair_ready``                 out   clk       descriptor taken
-``pair_data[63:0]``            in    clk       descriptor
-``entropy_req_valid/ready``    in/out clk      entropy request
-``entropy_req_data[15:0]``     in    clk
-``entropy_rsp_valid/ready``    out/in clk      entropy response
-``entropy_rsp_data[127:0]``    out   clk
-``entropy_wb_valid/ready``     in/out clk      entropy write-back
-``entropy_wb_data[95:0]``      in    clk
-``intra_req_valid/ready``      in/out clk      intra request
-``intra_req_data[7:0]``        in    clk
-``intra_rsp_valid/ready``      out/in clk      intra response
-``intra_rsp_data[47:0]``       out   clk
-``intra_wb_valid/ready``       in/out clk      intra write-back
-``intra_wb_data[31:0]``        in    clk
-``vector_req_valid/ready``     in/out clk      vector request
-``vector_req_data[7:0]``       in    clk
-``vector_rsp_valid/ready``     out/in clk      vector response
-``vector_rsp_data[191:0]``     out   clk
-``vector_wb_valid/ready``      in/out clk      vector write-back
-``vector_wb_data[63:0]``       in    clk
-``s_axi_*``                    both  axi_aclk  AXI4-Lite slave, 12-bit address, 32-bit data
-``scan_en``                    in    clk       scan shift enable, 0 in functional mode
-``scan_in[15:0]``              in    clk       scan chain inputs
-``scan_out[15:0]``             out   clk       scan chain outputs
-============================== ===== ========= ============================================
+============================== ====== ========= ============================================
+port                           dir    clock     use
+============================== ====== ========= ============================================
+``clk``                        in               core clock, 7.8 ns (premium 7.5 ns)
+``rst_n``                      in     clk       core reset, synchronous, active low
+``axi_aclk``                   in               host clock, twice the core period, edges aligned
+``axi_aresetn``                in     axi_aclk  host reset, synchronous, active low
+``pair_valid``                 in     clk       descriptor offered
+``pair_ready``                 out    clk       descriptor taken
+``pair_data[63:0]``            in     clk       descriptor
+``entropy_req_valid/ready``    in/out clk       entropy request
+``entropy_req_data[15:0]``     in     clk
+``entropy_rsp_valid/ready``    out/in clk       entropy response
+``entropy_rsp_data[127:0]``    out    clk
+``entropy_wb_valid/ready``     in/out clk       entropy write-back
+``entropy_wb_data[95:0]``      in     clk
+``intra_req_valid/ready``      in/out clk       intra request
+``intra_req_data[7:0]``        in     clk
+``intra_rsp_valid/ready``      out/in clk       intra response
+``intra_rsp_data[47:0]``       out    clk
+``intra_wb_valid/ready``       in/out clk       intra write-back
+``intra_wb_data[31:0]``        in     clk
+``vector_req_valid/ready``     in/out clk       vector request
+``vector_req_data[7:0]``       in     clk
+``vector_rsp_valid/ready``     out/in clk       vector response
+``vector_rsp_data[191:0]``     out    clk
+``vector_wb_valid/ready``      in/out clk       vector write-back
+``vector_wb_data[63:0]``       in     clk
+``s_axi_*``                    both   axi_aclk  AXI4-Lite slave, 12-bit address, 32-bit data
+``scan_en``                    in     clk       scan shift enable, 0 in functional mode
+``scan_in[15:0]``              in     clk       scan chain inputs
+``scan_out[15:0]``             out    clk       scan chain outputs
+============================== ====== ========= ============================================
 
 The AXI4-Lite ports are ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``,
 ``s_axi_awprot[2:0]``, ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``,
@@ -79,7 +79,8 @@ bits      field            meaning
 ========= ================ =====================================================================
 
 The address of a pair is ``row * (width_m1 + 1) + column``. The slice start of a pair is the
-address of the latest pair, up to and including itself, that had ``slice_first`` set.
+address of the latest pair, up to and including itself, that had ``slice_first`` set. Before any
+such pair after a core reset, the slice start is 0.
 
 Pair flow
 ---------
@@ -408,8 +409,14 @@ offset  name             type  fields
 ======= ================ ===== ===========================================================
 
 Other bits read 0. A write to a read-only register gets SLVERR and changes nothing. An access to
-any other address gets DECERR, and a read then returns 0. Every other access gets OKAY. The slave
-takes one write and one read at a time and answers each with one response.
+any other address, an unaligned one included, gets DECERR, and a read then returns 0. Every other
+access gets OKAY. The slave takes one write and one read at a time and answers each with one
+response. The write address and the write data may arrive in either order.
+
+``MAX_INTERVAL`` counts from one retirement to the next. The first retirement after a core reset
+gives no interval. A clear lasts one host cycle, which is two core cycles, and wins over a
+retirement in either of them. An interval that spans a clear is still counted at the retirement
+that ends it.
 
 Resets
 ------

@@ -14,7 +14,7 @@ The block is one flat hardened level in IHP SG13G2. Level, top module and sign-o
 ``mbaff_context``. The base revision closes at 7.8 ns (128 MHz). The premium revision reaches
 7.5 ns (133 MHz) by timing ECO rounds on the routed base, so the RTL is pipelined for 7.5 ns.
 
-What is seen at the ports and registers is given in :doc:`interface`. This note covers how the
+What is seen at the ports and registers is given in the interface note. This note covers how the
 block is built.
 
 Throughput
@@ -28,33 +28,35 @@ a pair to 256 cycles when no unit stalls, which leaves the decoder room for its 
 Units
 -----
 
-One module per file, named as below. ``PAIRS`` is the number of pairs in flight (1 to 3).
+One module per file, named as below. ``PAIRS`` is the number of pairs in flight (1 to 3), and the
+window holds ``PAIRS`` + 2 entries.
 
 ===================== ===========================================================================
 unit                  job
 ===================== ===========================================================================
-``pair_queue``        two-entry descriptor FIFO
-``pair_scheduler``    owns the ``PAIRS`` slots, runs entropy on the oldest pair whose entropy phase
-                      is incomplete and reconstruction on the oldest pair whose entropy phase is
-                      complete, top before bottom, tracks each unit's current macroblock, allocates
-                      window entries, issues line-store reads and retire writes
-``line_store``        the eight SRAM wrappers on one shared address, read and write arbitration,
-                      capture registers on every data output
-``above_window``      ``PAIRS`` + 2 above pair columns, both macroblocks' bottom rows, each entry
-                      keyed to the pair that writes that column
-``left_column``       the right column of the last retired pair, both macroblocks
-``pair_record``       one per slot, the edge records written back for the pair in flight
-``neighbor_locate``   per request, Table 6-4: which pair, macroblock and 4x4 block, the field
-                      relation and the availability, encoded as a source select
-``neighbor_gather``   per port, the selection over the context registers
+``pair_queue``        two-entry descriptor queue: an arrival register and a head register that
+                      also holds the pair's position flags (first row, first column, last column)
+``pair_scheduler``    owns the ``PAIRS`` slots and the window entries' state, admits pairs, keeps
+                      each unit's current macroblock, runs the line-store jobs, counts retirements
+``line_store``        the eight SRAM wrappers on one shared address, capture registers on every
+                      data output, the retiring edge's write data
+``above_window``      ``PAIRS`` + 2 entries, both macroblocks' bottom rows, one clock gate per
+                      entry and macroblock
+``left_column``       the right columns of the last retired pair, both macroblocks
+``pair_record``       one per slot, the bottom row and right column of both macroblocks, built from
+                      the write-backs, with one clock gate per field group
+``neighbor_locate``   Table 6-4 for one location: status, neighbor pair, macroblock, 4x4 block and
+                      field flag
+``neighbor_gather``   one-hot AND-OR selection of a neighbor's block fields and macroblock fields
 ``field_remap``       vertical vector and reference-index scaling, mvd scaling, reference threshold
-``entropy_port``,     request pipeline, response buffer, write-back decode
+``entropy_port``,     request pipeline, source select, response buffer, write-back register
 ``intra_port``,
 ``vector_port``
+``response_buffer``   four-entry response queue whose head register drives the port
 ``axi_registers``     AXI4-Lite control and status in the ``axi_aclk`` domain
 ``clock_gate``        wrapper of the scan-enabled ICG cell (sg13g2_slgcp_1)
 ``sram_256x64``,      wrappers of the SRAM macros: BIST inputs tied off, ``A_DLY`` held at 1, byte
-``sram_256x48``,      masks driven
+``sram_256x48``,      masks tied to all ones
 ``sram_256x16``
 ===================== ===========================================================================
 
@@ -63,78 +65,107 @@ Request pipeline
 
 Each port has the same three stages.
 
-1. The request is registered at the port, together with the unit's current macroblock (slot,
-   top or bottom, field flag, pair column and row, slice start).
-2. ``neighbor_locate`` resolves each neighbor (A, B for entropy; A to D for intra and vector) to a
-   source select, a 4x4 block index, a field relation and a status, and registers them. It reads
-   only small state: the slots' pair addresses and field flags, the window entries' keys and field
-   flags, and the left column's field flag.
-3. ``neighbor_gather`` selects the source record and ``field_remap`` scales it into the response
-   buffer at the port.
+1. The request is registered at the port. The macroblock that is current in the cycle of the
+   request goes into the same register as that of a write-back taken in that cycle. The pair's
+   context (frame flag, availability of pairs A to D, window entry of the above column, field flags
+   of the neighbor pairs) is registered beside it. The entropy port takes that context from the
+   scheduler's state of its pair, and for the two reconstruction ports the scheduler registers the
+   head pair's context every cycle.
+2. ``neighbor_locate`` resolves each neighbor, and the port turns the result into one-hot lane
+   selects over its sources (a lane is one 4x4 block of one record, and for the vector port one
+   list of it), a status and the field relation, all registered.
+3. ``neighbor_gather`` selects the lane and the record's macroblock fields, and ``field_remap``
+   scales them into the response buffer. The stage-3 logic is this AND-OR select and the remap.
 
 A write-back is registered at its port in the cycle in which it is accepted and written into its
-``pair_record`` in the next cycle. A request reads the records in its third cycle, so a write-back
-accepted in cycle t is seen by requests accepted in cycle t and later, and by none accepted before
-(the ordering rule of :doc:`interface`). There is no bypass path. A stage-3 register never names a
-write-back staging register.
+``pair_record`` in the next cycle through the record's clock gates. A request reads the records in
+its third cycle, so a write-back accepted in cycle t is seen by requests accepted in cycle t and
+later, and by none accepted before. There is no bypass path, and no write-back register is a
+gather source.
 
-The gather runs exactly one cycle after the locate. A two-entry response buffer per port and
-credit-based request ready keep it so while the response channel stalls: a port takes a request
-only while the requests already in its stages and buffer leave room for its response. A slot is
-never freed or reassigned while a stage-2 or stage-3 register names it.
+The current-macroblock registers follow a write-back that ends a macroblock at the next edge, so a
+port's ready drops in the cycle after such a write-back when no macroblock follows. Other changes
+(a pair admitted, a window entry filled, reconstruction started) reach them one cycle later.
+
+The response buffer holds four responses: the head register, which drives the port, and three
+behind it. A port takes a request only while the requests in stages 1 and 2 and the buffered
+responses leave room for its response. Four places are what one request per cycle needs with a
+ready response channel, because three requests are in flight when the channel stops. The vector
+port buffers only the significant bits of its fields and widens them at the port.
+
+A request can read a slot two cycles after the slot is freed, because its context was taken a
+cycle before the locate. Admission takes two cycles, a decision and then the writes, and a new
+pair's records are cleared a cycle after that, so the old contents and flags stay until those reads
+are done.
 
 Sources
 -------
 
-The gather selects one macroblock record and then a 4x4 block of its bottom row or right column.
-The records are:
+A source is one macroblock record: a bottom row or right column of four 4x4 blocks with the
+macroblock's flags, ``cbf_dc`` and chroma ``total_coeff``. The sources of each neighbor are:
 
-* window entry e, macroblock m, bottom row (2 x (``PAIRS`` + 2) records),
-* the left column, macroblock m, right column (2 records),
-* slot s, macroblock m, bottom row or right column (4 x ``PAIRS`` records).
+=============== ===================================================================================
+neighbor        sources
+=============== ===================================================================================
+entropy A       left column (2), and for ``PAIRS`` > 1 the right columns of the left pair's slot
+                while it is in flight (2 x ``PAIRS``)
+entropy B       window (2 x (``PAIRS`` + 2)), and the bottom rows of the above pair's slot while it
+                is in flight or of the own top macroblock (2 x ``PAIRS``, 1 for ``PAIRS`` = 1)
+intra, vector A left column (2)
+intra, vector B window, own top macroblock (``PAIRS``)
+intra, vector C window, own top macroblock (blocks 1 to 3 only)
+intra, vector D left column, window, own top macroblock
+=============== ===================================================================================
 
-The reconstruction ports need only the window, the left column and the current slot's top
-macroblock (B of the bottom macroblock of a frame pair), because every pair before the
-reconstruction pair has retired. The entropy port also needs the other slots, because its left
-pair, and in pictures of ``PAIRS`` + 1 columns or fewer its above pairs, can still be in flight.
+The reconstruction ports need no other slot than their own, because every pair before the
+reconstruction pair has retired. The left pair of the entropy pair is in flight unless the entropy
+pair is the oldest. D on the row above is the block left of B's, so D keeps its own selects only for
+the left column and the above-left pair's corner block and takes the rest from B's selects shifted
+by one block.
+
+A chroma request of the entropy port selects a record and no block. ``total_coeff`` then comes from
+the record's chroma fields, and the block fields are zero.
 
 Pair flow
 ---------
 
-* A descriptor is admitted from the queue when a slot is free. The slot's records are cleared,
-  except for ``field`` and ``skip``.
-* The admitted pair at column x allocates a window entry for its above-right column x+1 (of the
-  row above). Its above column x is already resident as the previous pair's above-right column,
-  and x-1 as the previous pair's above column. The first pair of a row allocates columns 0 and 1.
-  Pairs of row 0 allocate nothing, since nothing above is available, and column x+1 is not
-  allocated beyond the picture's right edge.
-* The window holds ``PAIRS`` + 2 columns (x-1 to x+``PAIRS`` around the reconstruction pair x),
-  so C and D are resident before reconstruction starts and B before entropy starts. An entry is
-  freed when the pair that used it as its above-left column retires, and at the end of a row the
-  last two entries are freed with the last pair.
-* Each window entry is keyed to the pair that writes its column, the pair one row up. The SRAM is
-  read only when that pair has already retired. If it is still in flight (pictures of ``PAIRS`` + 1
-  pair columns or fewer), ``neighbor_locate`` takes that column from the writer's ``pair_record``,
-  the entry is filled at the writer's retirement in the same cycle as its SRAM write, and the slot
-  is freed after the copy.
-* A pair may enter its entropy phase once its B entry is filled (or its writer is in flight), and
-  its reconstruction phase once all its entries are filled.
+* A descriptor is admitted from the queue head when a slot and the window entries it needs are
+  free and no line-store job runs. The decision is registered and the slot's state written in the
+  next cycle. One cycle later the slot's availability flags are written (address against the slice
+  start, kept as a running distance) and its records are cleared, except for ``field`` and
+  ``skip``. After a core reset the slice start is 0 until a descriptor sets ``slice_first``.
+* The admitted pair at column x allocates a window entry for its above-right column x+1. Its above
+  column x is already resident as the previous pair's above-right column, and x-1 as the previous
+  pair's above column. The first pair of a row allocates columns 0 and 1. Pairs of row 0 allocate
+  nothing, and column x+1 is not allocated beyond the picture's right edge. Entries are allocated
+  and freed in column order, so the above-right and above-left columns sit in the entries after and
+  before the above column.
+* An entry is freed when the pair that used it as its above-left column retires, and at the end of
+  a row the last two entries are freed with the last pair.
+* Each window entry is keyed to the pair that writes its column, the pair one row up, which is the
+  pair width or width - 1 places back. If that pair is still in flight (pictures of ``PAIRS`` + 1
+  pair columns or fewer) the entry waits for it, and ``neighbor_locate`` takes the column from the
+  writer's ``pair_record``. Otherwise the line store is read.
+* A pair may enter its entropy phase once its above entry is filled or waits for its writer, and its
+  reconstruction phase once its entropy phase is complete and all its entries are filled.
 * Entropy decodes the top and then the bottom macroblock of the oldest pair whose entropy phase is
-  incomplete. Admitting a new pair never moves it.
-* Reconstruction (intra and vector) works on the oldest pair whose entropy phase is complete, after
-  the previous pair has retired.
-* A pair retires when both reconstruction units have ended its bottom macroblock. Retirement writes
-  the two bottom-edge words to column x of the line store and copies the right column into
-  ``left_column``.
+  incomplete. Admitting a new pair never moves it. A skipped macroblock is complete on admission.
+* Reconstruction (intra and vector) works on the head slot, the oldest pair, once the previous pair
+  has retired.
+* A pair retires when both reconstruction units have ended its bottom macroblock. The retirement
+  counters count it then. The retire job then writes the top and the bottom word of column x of the
+  line store in two cycles, and in the same cycles the left column and every window entry waiting
+  for this pair, one macroblock per cycle. The slot is freed at the end of the job.
 
 Line store
 ----------
 
 Each of the eight SRAMs has 256 words, two for each of the 128 pair columns. The address is
 ``{column[6:0], bottom}``: the word of the top macroblock's bottom edge, then that of the bottom
-macroblock. All eight share the address and are accessed four times per pair (two reads at
-admission, two writes at retirement). A write has priority over a read in the same cycle. The SRAM
-contents are not reset.
+macroblock. All eight share the address and are accessed four times per pair (two reads after
+admission, two writes at retirement). The scheduler runs one job at a time, the reads of an admitted
+pair's columns or the writes of a retiring pair, so a read never meets a write. The SRAM contents
+are not reset.
 
 =============== ================================= =========================================================
 instance        macro                             word
@@ -154,13 +185,15 @@ instance        macro                             word
 ``u_flags16``   RM_IHPSG13_1P_256x16_c2_bm_bist   flags [15:0]
 =============== ================================= =========================================================
 
-In the 112-bit mvd row, block k takes bits [28k+27:28k], with L0 x, L0 y, L1 x and L1 y from the
+Each instance name is that of the wrapper in ``line_store``, and the macro sits inside it as
+``u_macro``. In the 112-bit mvd row, block k takes bits [28k+27:28k], with L0 x, L0 y, L1 x and L1 y from the
 low end, 7 bits each.
 
 The SRAM read path binds: clock to data out is 5.15 to 5.46 ns at the slow corner against a 7.5 ns
 period. Every data output goes straight into a capture register within about 100 um of its pin
-(output load limit 64 fF), and the window entry is written from the capture register in the next
-cycle.
+(output load limit 64 fF). The capture registers load every cycle, and the window entry takes one
+macroblock's word from them two cycles after its read. The write data is the retiring slot's bottom
+row, selected one-hot by slot and macroblock.
 
 Clocks, resets and modes
 ------------------------
@@ -177,7 +210,7 @@ Clocks, resets and modes
   at its port. Only control state is reset: valid bits, pointers, counters and the handshake
   registers. Data registers, records and the SRAMs are not reset, and the valid bits that guard
   them are.
-* A reset of one domain alone acts as :doc:`interface` says.
+* A reset of one domain alone acts as the interface note says.
 * Modes ``func`` and ``shift`` (scan shift, 20 ns on both clock ports, ``scan_en`` = 1). The
   constraint files are arranged by mode.
 * Full scan with 16 chains, stitched by location after the first global placement. A chain never
