@@ -1,0 +1,97 @@
+DESIGN_TOP = mbaff_context
+DESIGN_JSON ?= design.json
+BUILD ?= build/$(DESIGN_TOP)
+SDC_FILE ?= constraints/func.sdc
+PICTURE ?= doc/images/placement.png
+FLOW_HOME ?= /opt/orfs/flow
+
+include flow/config.mk
+include tools/flow.mk
+PLACED_DEF = $(BUILD)/7_place.def
+include checks/floorplan.mk
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+export DESIGN_TOP SDC_FILE
+export RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+.PHONY: synth floorplan place picture timing-placed equivalence ci-flow FORCE
+.DELETE_ON_ERROR:
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/7_place.odb
+timing-placed: $(BUILD)/timing_placed.txt
+picture: $(PICTURE)
+equivalence: $(BUILD)/equivalence.pass
+
+# CONTENT STAMPS
+# A stage reruns when the hash of its inputs and settings changes, whatever the file dates say.
+settings = $(foreach v,$(foreach s,$(1),$(shell sed -n '/^# $(s)$$/,/^# [A-Z]*$$/s/^export \([A-Z0-9_]*\) .*/\1/p' flow/config.mk)),$(v)=$($(v)))
+
+define stamp
+$(BUILD)/$(1).key: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(SYNTHESIZE) $(LAYOUT) $(call settings,PLATFORM) $(call settings,$(3))'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp,1_synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl,SYNTHESIS))
+$(eval $(call stamp,2_floorplan,$(BUILD)/1_synth.v $(SDC_FILE) flow/open.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl,SYNTHESIS FLOORPLAN SCAN))
+$(eval $(call stamp,3_power,$(BUILD)/2_floorplan.odb $(SDC_FILE) flow/open.tcl flow/power.tcl,FLOORPLAN POWER))
+$(eval $(call stamp,4_scan,$(BUILD)/3_power.odb $(SDC_FILE) flow/open.tcl flow/scan.tcl,SCAN))
+$(eval $(call stamp,5_global,$(BUILD)/4_scan.odb $(SDC_FILE) flow/open.tcl flow/global_place.tcl,SYNTHESIS FLOORPLAN SCAN PLACEMENT))
+$(eval $(call stamp,6_stitch,$(BUILD)/5_global.odb $(SDC_FILE) flow/open.tcl flow/stitch.tcl,SYNTHESIS SCAN))
+$(eval $(call stamp,7_place,$(BUILD)/6_stitch.odb $(SDC_FILE) flow/open.tcl flow/detail_place.tcl,SYNTHESIS PLACEMENT))
+$(eval $(call stamp,timing_placed,$(BUILD)/7_place.odb $(SDC_FILE) flow/open.tcl flow/timing.tcl,SCAN TIMING))
+$(eval $(call stamp,equivalence,$(BUILD)/7_place.odb $(BUILD)/1_synth.v tools/equivalence.tcl tools/equivalence_job.sh tools/flow.mk,SCAN))
+$(eval $(call stamp,picture,$(BUILD)/7_place.odb flow/picture.tcl,PICTURE))
+
+# SYNTHESIS
+# The RTL is copied first, so that the equivalence reference is read from the same text as the netlist.
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.key
+	rm -rf $(BUILD)/synth
+	mkdir -p $(BUILD)/synth/rtl
+	cp --parents $(RTL_FILES) $(BUILD)/synth/rtl
+	SYNTH_DIR=$(BUILD)/synth RTL_FILES="$(addprefix $(BUILD)/synth/rtl/,$(RTL_FILES))" $(SYNTHESIZE) 2>&1 | tee $(BUILD)/1_synth.log
+	cp $(BUILD)/synth/synth.v $@
+
+# FLOORPLAN
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.key
+	NETLIST=$(BUILD)/1_synth.v OUTPUT_DB=$@ $(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(BUILD)/2_floorplan.log
+
+# POWER GRID
+$(BUILD)/3_power.odb: $(BUILD)/3_power.key
+	INPUT_DB=$(BUILD)/2_floorplan.odb OUTPUT_DB=$@ $(LAYOUT) flow/power.tcl 2>&1 | tee $(BUILD)/3_power.log
+
+# SCAN
+$(BUILD)/4_scan.odb: $(BUILD)/4_scan.key
+	INPUT_DB=$(BUILD)/3_power.odb OUTPUT_DB=$@ $(LAYOUT) flow/scan.tcl 2>&1 | tee $(BUILD)/4_scan.log
+
+# GLOBAL PLACEMENT
+$(BUILD)/5_global.odb: $(BUILD)/5_global.key
+	INPUT_DB=$(BUILD)/4_scan.odb OUTPUT_DB=$@ $(LAYOUT) flow/global_place.tcl 2>&1 | tee $(BUILD)/5_global.log
+
+# STITCH
+$(BUILD)/6_stitch.odb: $(BUILD)/6_stitch.key
+	INPUT_DB=$(BUILD)/5_global.odb OUTPUT_DB=$@ $(LAYOUT) flow/stitch.tcl 2>&1 | tee $(BUILD)/6_stitch.log
+
+# DETAILED PLACEMENT
+$(BUILD)/7_place.odb: $(BUILD)/7_place.key
+	INPUT_DB=$(BUILD)/6_stitch.odb OUTPUT_DB=$@ $(LAYOUT) flow/detail_place.tcl 2>&1 | tee $(BUILD)/7_place.log
+
+# TIMING
+$(BUILD)/timing_placed.txt: $(BUILD)/timing_placed.key
+	for period in $(TIMING_PERIODS); do \
+	  CORE_PERIOD=$$period INPUT_DB=$(BUILD)/7_place.odb $(LAYOUT) flow/timing.tcl > $(BUILD)/timing_placed_$$period.txt 2>&1; \
+	done
+	grep -h -A5 '^period' $(foreach p,$(TIMING_PERIODS),$(BUILD)/timing_placed_$(p).txt) > $@
+
+# PICTURE
+$(PICTURE): $(BUILD)/picture.key
+	QT_QPA_PLATFORM=offscreen INPUT_DEF=$(BUILD)/7_place.def OUTPUT_IMAGE=$(abspath $@) \
+	  openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(BUILD)/picture.log
+
+# CI
+ci-flow: $(BUILD)/7_place.odb $(BUILD)/equivalence.pass
+	! grep -H -E '$(UNMATCHED_CONSTRAINT)' $(BUILD)/*.log

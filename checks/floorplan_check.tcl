@@ -1,0 +1,507 @@
+set failures 0
+
+proc report {ok name text} {
+    if {!$ok} { incr ::failures }
+    puts [format "%-4s %-20s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $text]
+}
+
+proc um {value} { expr {$value / double($::dbu)} }
+
+proc rect_um {box} {
+    list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+
+proc overlaps {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}
+}
+
+proc matches {a b tolerance} {
+    foreach p $a q $b { if {abs($p - $q) > $tolerance} { return 0 } }
+    return 1
+}
+
+proc show {rect} { format "(%.1f %.1f) (%.1f %.1f)" {*}$rect }
+
+# READ
+if {![info exists ::env(DEF)] || ![file readable $::env(DEF)]} {
+    report 0 read "no readable placed DEF in DEF"
+    exit 1
+}
+# LEFS names the flow's own, technology first; else the kit's are read.
+if {[info exists ::env(LEFS)]} {
+    set lefs $::env(LEFS)
+} elseif {[info exists ::env(PDK_ROOT)]} {
+    set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+    set lefs [list $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
+    foreach size {256x64 256x48 256x16} { lappend lefs $kit/sg13g2_sram/lef/RM_IHPSG13_1P_${size}_c2_bm_bist.lef }
+} else {
+    report 0 read "neither LEFS nor PDK_ROOT is set"
+    exit 1
+}
+if {[catch {
+    foreach lef $lefs { read_lef $lef }
+    read_def $::env(DEF)
+} message]} {
+    report 0 read $message
+    exit 1
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [rect_um [$block getDieArea]]
+set core [rect_um [$block getCoreArea]]
+lassign $die die_x1 die_y1 die_x2 die_y2
+set die_width [expr {$die_x2 - $die_x1}]
+set die_height [expr {$die_y2 - $die_y1}]
+if {[llength [$block getRows]] == 0 || [llength [$block getInsts]] == 0} {
+    report 0 read "$::env(DEF) has no rows or no instances"
+    exit 1
+}
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+
+# MACROS
+# Each SRAM is found by its instance name, whatever wrapper holds it.
+set roles {
+    flags16 RM_IHPSG13_1P_256x16_c2_bm_bist {R0}
+    mv0 RM_IHPSG13_1P_256x64_c2_bm_bist {R0}
+    mv1 RM_IHPSG13_1P_256x64_c2_bm_bist {R0}
+    mv2 RM_IHPSG13_1P_256x64_c2_bm_bist {MX}
+    mv3 RM_IHPSG13_1P_256x64_c2_bm_bist {MX}
+    mvd48 RM_IHPSG13_1P_256x48_c2_bm_bist {R0}
+    mvd64 RM_IHPSG13_1P_256x64_c2_bm_bist {MX}
+    intra64 RM_IHPSG13_1P_256x64_c2_bm_bist {R270 MXR90}
+}
+set macro_insts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_insts $inst }
+}
+set macro_problems {}
+foreach {role master orients} $roles {
+    set found [lmap inst $macro_insts {
+        expr {[regexp "(^|\\W)u_${role}(\\W|$)" [$inst getName]] ? $inst : [continue]}
+    }]
+    if {[llength $found] != 1} {
+        lappend macro_problems "u_$role found [llength $found] times"
+        continue
+    }
+    set inst [lindex $found 0]
+    set macro($role) [rect_um [$inst getBBox]]
+    if {[[$inst getMaster] getName] ne $master} {
+        lappend macro_problems "u_$role is [[$inst getMaster] getName]"
+    }
+    if {[$inst getOrient] ni $orients} {
+        lappend macro_problems "u_$role is [$inst getOrient], not [join $orients { or }]"
+    }
+}
+if {[llength $macro_insts] != 8} {
+    lappend macro_problems "[llength $macro_insts] macros, not 8"
+}
+
+# Pins of the quarter-turned macro must face the logic to its west.
+if {[info exists macro(intra64)]} {
+    set inst [lindex [lmap inst $macro_insts {
+        expr {[regexp {(^|\W)u_intra64(\W|$)} [$inst getName]] ? $inst : [continue]}
+    }] 0]
+    lassign $macro(intra64) x1 y1 x2 y2
+    set sum 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        lassign [rect_um [$iterm getBBox]] px1 py1 px2 py2
+        set sum [expr {$sum + ($px1 + $px2) / 2}]
+        incr count
+    }
+    if {$count == 0 || $sum / $count > $x1 + 0.25 * ($x2 - $x1)} {
+        lappend macro_problems "u_intra64 pins do not face west"
+    }
+}
+report [expr {![llength $macro_problems]}] macro-orientation \
+    [expr {[llength $macro_problems] ? [join $macro_problems "; "] : "8 macros, rows R0 and MX, mvd48 R0, mvd64 MX, intra64 pins west"}]
+
+# KEEP-OUT
+# A square of 6% of the outline, centred at two thirds of the width and half the height. Edges may snap by a row.
+set side [expr {sqrt(0.06 * $die_width * $die_height)}]
+set centre_x [expr {$die_x1 + $die_width * 2.0 / 3}]
+set centre_y [expr {$die_y1 + $die_height / 2.0}]
+set keepout [list [expr {$centre_x - $side / 2}] [expr {$centre_y - $side / 2}] \
+                  [expr {$centre_x + $side / 2}] [expr {$centre_y + $side / 2}]]
+set tolerance [expr {$row_height + 0.5}]
+
+set placement_blockage {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage getInstance] ne "NULL" || [$blockage isSoft]} continue
+    set rect [rect_um [$blockage getBBox]]
+    if {[matches $rect $keepout $tolerance]} { set placement_blockage $rect }
+}
+set blocked_layers {}
+foreach obstruction [$block getObstructions] {
+    if {[$obstruction getInstance] ne "NULL"} continue
+    set box [$obstruction getBBox]
+    if {[matches [rect_um $box] $keepout $tolerance]} { lappend blocked_layers [[$box getTechLayer] getName] }
+}
+set missing {}
+if {$placement_blockage eq ""} { lappend missing "placement" }
+foreach layer {Metal1 Metal2 Metal3 Metal4} {
+    if {$layer ni $blocked_layers} { lappend missing $layer }
+}
+report [expr {![llength $missing]}] keep-out-blockages \
+    [expr {[llength $missing] ? "no blockage at [show $keepout] for [join $missing {, }]" : "placement and Metal1 to Metal4 at [show $keepout]"}]
+
+set region [expr {$placement_blockage ne "" ? $placement_blockage : $keepout}]
+set lower_layers {Metal1 Metal2 Metal3 Metal4}
+set intruders {}
+foreach inst [$block getInsts] {
+    if {[overlaps [rect_um [$inst getBBox]] $region]} { lappend intruders [$inst getName] }
+}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                set layer [[$via getBottomLayer] getName]
+            } else {
+                set layer [[$box getTechLayer] getName]
+            }
+            if {$layer in $lower_layers && [overlaps [rect_um $box] $region]} {
+                lappend intruders "[$net getName] on $layer"
+            }
+        }
+    }
+}
+foreach fill [$block getFills] {
+    set layer [[$fill getTechLayer] getName]
+    if {$layer in $lower_layers && [overlaps [rect_um $fill] $region]} { lappend intruders "fill on $layer" }
+}
+
+# Routed wires, when the DEF has them
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    set layer ""
+    set previous ""
+    set points {}
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+        if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
+            set layer [[$decoder getLayer] getName]
+            set previous ""
+        } elseif {$opcode == $odb::dbWireDecoder_JUNCTION} {
+            set layer [[$decoder getLayer] getName]
+            set previous [dict get $points [$decoder getJunctionValue]]
+        } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint] x y
+            set point [list [um $x] [um $y]]
+            if {$previous ne ""} {
+                lassign $previous px py
+                lassign $point qx qy
+                set segment [list [expr {min($px, $qx) - 0.1}] [expr {min($py, $qy) - 0.1}] \
+                                  [expr {max($px, $qx) + 0.1}] [expr {max($py, $qy) + 0.1}]]
+                if {$layer in $lower_layers && [overlaps $segment $region]} { lappend intruders "[$net getName] on $layer" }
+            }
+            set previous $point
+            dict set points [$decoder getJunctionId] $point
+        } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+            set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+            if {$previous ne ""} {
+                lassign $previous px py
+                if {[[$via getBottomLayer] getName] in $lower_layers && [overlaps [list $px $py $px $py] $region]} {
+                    lappend intruders "[$net getName] via"
+                }
+                dict set points [$decoder getJunctionId] $previous
+            }
+            set layer [expr {$layer eq [[$via getTopLayer] getName] ? [[$via getBottomLayer] getName] : [[$via getTopLayer] getName]}]
+        }
+    }
+}
+set intruders [lsort -unique $intruders]
+report [expr {![llength $intruders]}] keep-out-empty \
+    [expr {[llength $intruders] ? "[llength $intruders] inside, such as [join [lrange $intruders 0 4] {, }]" : "no cell and no Metal1 to Metal4 shape inside"}]
+
+# UTILIZATION
+# Counted over the core less the keep-out. Sign-off's own figure counts the whole core, so both are printed.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
+}
+lassign $core core_x1 core_y1 core_x2 core_y2
+set core_area [expr {($core_x2 - $core_x1) * ($core_y2 - $core_y1)}]
+lassign $region kx1 ky1 kx2 ky2
+set keepout_area [expr {(min($kx2, $core_x2) - max($kx1, $core_x1)) * (min($ky2, $core_y2) - max($ky1, $core_y1))}]
+set used [expr {$cell_area + $macro_area}]
+set utilization [expr {100.0 * $used / ($core_area - $keepout_area)}]
+set whole_core [expr {100.0 * $used / $core_area}]
+report [expr {abs($utilization - 52.0) <= 0.5}] utilization \
+    [format "%.2f%% over the core less the keep-out (target 52.0 +/- 0.5), %.2f%% over the whole core, cells %.0f um2, macros %.0f um2" \
+        $utilization $whole_core $cell_area $macro_area]
+
+# PIN SIDES
+proc edge_of {rect} {
+    lassign $rect x1 y1 x2 y2
+    lassign $::die dx1 dy1 dx2 dy2
+    set sides {}
+    if {abs($x1 - $dx1) < 0.01} { lappend sides west }
+    if {abs($x2 - $dx2) < 0.01} { lappend sides east }
+    if {abs($y1 - $dy1) < 0.01} { lappend sides south }
+    if {abs($y2 - $dy2) < 0.01} { lappend sides north }
+    return $sides
+}
+
+set band_top [expr {[info exists macro(mvd64)] && [info exists macro(mvd48)] ? max([lindex $macro(mvd64) 3], [lindex $macro(mvd48) 3]) : $die_y2}]
+set intra_span [expr {[info exists macro(intra64)] ? [list [lindex $macro(intra64) 1] [lindex $macro(intra64) 3]] : [list $die_y1 $die_y2]}]
+set window [expr {[info exists macro(mv2)] && [info exists macro(mv3)] ? [list [lindex $macro(mv2) 2] [lindex $macro(mv3) 0]] : [list $die_x2 $die_x1]}]
+set misplaced {}
+set counts [dict create west 0 east 0 south 0]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    if {[regexp {^(pair|entropy)_} $name]} {
+        set want west
+    } elseif {[regexp {^(intra|vector)_} $name]} {
+        set want east
+    } elseif {[regexp {^(s_axi_|scan_)} $name] || $name in {clk axi_aclk rst_n axi_aresetn}} {
+        set want south
+    } else {
+        lappend misplaced "$name has no side"
+        continue
+    }
+    set pins [$bterm getBPins]
+    if {![llength $pins]} {
+        lappend misplaced "$name unplaced"
+        continue
+    }
+    set rect [rect_um [$bterm getBBox]]
+    lassign $rect x1 y1 x2 y2
+    if {$want ni [edge_of $rect]} {
+        lappend misplaced "$name off the $want edge"
+    } elseif {$want eq "west" && $y1 < $band_top} {
+        lappend misplaced "$name below the SRAM band"
+    } elseif {$want eq "east" && $y2 > [lindex $intra_span 0] && $y1 < [lindex $intra_span 1]} {
+        lappend misplaced "$name beside intra64"
+    } elseif {$want eq "south" && ($x1 < [lindex $window 0] || $x2 > [lindex $window 1])} {
+        lappend misplaced "$name outside the window between mv2 and mv3"
+    } else {
+        dict incr counts $want
+    }
+}
+report [expr {![llength $misplaced]}] pin-sides \
+    [expr {[llength $misplaced] ? "[llength $misplaced] misplaced, such as [join [lrange $misplaced 0 4] {, }]" : "west [dict get $counts west] above the band, east [dict get $counts east] clear of intra64, south [dict get $counts south] between mv2 and mv3"}]
+
+# SCAN CHAINS
+proc pin_names {master direction} {
+    lmap mterm [$master getMTerms] {
+        expr {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq $direction ? [$mterm getName] : [continue]}
+    }
+}
+
+proc kind {master} {
+    set name [$master getName]
+    if {[info exists ::kind_of($name)]} { return $::kind_of($name) }
+    set inputs [pin_names $master INPUT]
+    set outputs [pin_names $master OUTPUT]
+    if {[$master isBlock]} {
+        set result other
+    } elseif {"CLK" in $inputs && "SCD" in $inputs && "SCE" in $inputs && "D" in $inputs} {
+        set result scan
+    } elseif {"CLK" in $inputs && "D" in $inputs} {
+        set result flop
+    } elseif {"CLK" in $inputs && "GCLK" in $outputs} {
+        set result gate
+    } elseif {[llength $inputs] == 1 && [llength $outputs] == 1} {
+        set result buffer
+    } else {
+        set result other
+    }
+    set ::kind_of($name) $result
+    return $result
+}
+
+proc output_nets {inst} {
+    lmap iterm [$inst getITerms] {
+        expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+    }
+}
+
+# What a scan path reaches from a net through buffers and inverters: flops' scan inputs and scan_out ports.
+proc successors {net} {
+    set found {}
+    set queue [list $net]
+    set seen [dict create]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {[string match {scan_out*} [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set kind [kind [$inst getMaster]]
+            if {$kind eq "scan" && [[$iterm getMTerm] getName] eq "SCD"} {
+                lappend found [list flop $inst]
+            } elseif {$kind eq "buffer"} {
+                lappend queue {*}[output_nets $inst]
+            }
+        }
+    }
+    return $found
+}
+
+# The clock port behind a register, through buffers, inverters and clock gates.
+proc clock_port {net} {
+    set start $net
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[info exists ::clock_port_of($net)]} { return [set ::clock_port_of($start) $::clock_port_of($net)] }
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} { return [set ::clock_port_of($start) [[lindex $bterms 0] getName]] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        set kind [kind [$driver getMaster]]
+        set pin [expr {$kind eq "gate" ? "CLK" : ($kind eq "buffer" ? [lindex [pin_names [$driver getMaster] INPUT] 0] : "")}]
+        if {$pin eq "" || [[$driver findITerm $pin] getNet] eq "NULL"} break
+        set net [[$driver findITerm $pin] getNet]
+    }
+    return [set ::clock_port_of($start) unknown]
+}
+
+set scan_flops {}
+set plain_flops {}
+foreach inst [$block getInsts] {
+    switch [kind [$inst getMaster]] {
+        scan { lappend scan_flops $inst }
+        flop { lappend plain_flops $inst }
+    }
+}
+set chain_problems {}
+set on_chain [dict create]
+set lengths {}
+set chain_domains {}
+for {set i 0} {$i < 16} {incr i} {
+    set port [$block findBTerm "scan_in\[$i\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        lappend chain_problems "scan_in\[$i\] missing"
+        continue
+    }
+    set nets [list [$port getNet]]
+    set length 0
+    set domains {}
+    while {1} {
+        set next {}
+        foreach net $nets { lappend next {*}[successors $net] }
+        if {[llength $next] != 1} {
+            lappend chain_problems "chain $i forks or stops after $length flops ([llength $next] successors)"
+            break
+        }
+        lassign [lindex $next 0] type object
+        if {$type eq "port"} {
+            if {$object ne "scan_out\[$i\]"} { lappend chain_problems "chain $i ends at $object" }
+            break
+        }
+        set name [$object getName]
+        if {[dict exists $on_chain $name]} {
+            lappend chain_problems "$name on chains [dict get $on_chain $name] and $i"
+            break
+        }
+        dict set on_chain $name $i
+        incr length
+        lappend domains [clock_port [[$object findITerm CLK] getNet]]
+        set nets [output_nets $object]
+    }
+    set domains [lsort -unique $domains]
+    if {[llength $domains] > 1 || "unknown" in $domains} {
+        lappend chain_problems "chain $i clocked by [join $domains { and }]"
+    }
+    lappend lengths $length
+    lappend chain_domains [join $domains +]
+}
+set unchained [expr {[llength $scan_flops] - [dict size $on_chain]}]
+if {$unchained} { lappend chain_problems "$unchained scan flops on no chain" }
+if {[llength $plain_flops]} {
+    lappend chain_problems "[llength $plain_flops] flops without scan, such as [[lindex $plain_flops 0] getName]"
+}
+set summary [lmap domain [lsort -unique $chain_domains] {
+    format "%d on %s" [llength [lsearch -all -exact $chain_domains $domain]] $domain
+}]
+report [expr {![llength $chain_problems]}] scan-chains \
+    [expr {[llength $chain_problems] ? "[llength $chain_problems] faults, such as [join [lrange $chain_problems 0 3] {; }]" : "16 chains, [llength $scan_flops] flops, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] long, [join $summary {, }]"}]
+
+# ROUTING LAYERS
+# Flow settings, then the DEF's pins and wires
+set allowed {Metal1 Metal2 Metal3 Metal4 Metal5}
+set root [file dirname [file dirname [file normalize [info script]]]]
+set settings [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : [glob -nocomplain $root/flow/*.mk $root/flow/*.tcl]}]
+set texts {}
+set assignments [dict create]
+foreach file $settings {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    dict set texts [file tail $file] $text
+    foreach {- name value} [regexp -all -inline -line {^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$} $text] {
+        dict set assignments $name $value
+    }
+}
+set ranges {}
+dict for {file text} $texts {
+    foreach {- value} [regexp -all -inline {set_routing_layers[^\n]*-signal\s+(\S+)} $text] {
+        if {[regexp {^\$(?:::)?(?:env\()?(\w+)\)?$} $value -> name] && [dict exists $assignments $name]} {
+            set value [dict get $assignments $name]
+        }
+        if {[regexp {^\{?(\w+)-(\w+)\}?$} $value -> low high]} {
+            lappend ranges [list $low $high $file]
+        } else {
+            lappend ranges [list $value $value $file]
+        }
+    }
+    foreach {- low} [regexp -all -inline -line {^\s*(?:export\s+)?MIN_ROUTING_LAYER\s*[:?]?=\s*(\w+)} $text] {
+        lappend ranges [list $low "" $file]
+    }
+    foreach {- high} [regexp -all -inline -line {^\s*(?:export\s+)?MAX_ROUTING_LAYER\s*[:?]?=\s*(\w+)} $text] {
+        lappend ranges [list "" $high $file]
+    }
+}
+set layer_problems {}
+set tops {}
+foreach range $ranges {
+    lassign $range low high file
+    if {$low ne "" && $low ni $allowed} { lappend layer_problems "$file starts signals at $low" }
+    if {$high ne ""} {
+        lappend tops $high
+        if {$high ne "Metal5"} { lappend layer_problems "$file ends signals at $high" }
+    }
+}
+if {![llength $tops]} { lappend layer_problems "no signal layer range in [join [lmap file $settings {file tail $file}] {, }]" }
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$layer ni $allowed} { lappend layer_problems "[$bterm getName] on $layer" }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION} {
+            set layer [[$decoder getLayer] getName]
+            if {$layer ni $allowed} { lappend layer_problems "[$net getName] on $layer" }
+        }
+    }
+}
+report [expr {![llength $layer_problems]}] routing-layers \
+    [expr {[llength $layer_problems] ? [join [lrange $layer_problems 0 4] "; "] : "signals on [join [lsort -unique [lmap range $ranges {join [lrange $range 0 1] -}]] {, }] in [join [lsort -unique [lmap range $ranges {lindex $range 2}]] {, }], none above Metal5 in the DEF"}]
+
+exit [expr {$failures ? 1 : 0}]

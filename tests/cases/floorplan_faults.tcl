@@ -1,0 +1,131 @@
+proc find_one {block pattern} {
+    foreach inst [$block getInsts] {
+        if {[regexp $pattern [$inst getName]]} { return $inst }
+    }
+    error "no instance matches $pattern"
+}
+
+proc keepout_centre {block} {
+    set die [$block getDieArea]
+    list [expr {[$die xMin] + ([$die xMax] - [$die xMin]) * 2 / 3}] [expr {([$die yMin] + [$die yMax]) / 2}]
+}
+
+proc move_pin {block name x y} {
+    set bterm [$block findBTerm $name]
+    set bpin [lindex [$bterm getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    set layer [$box getTechLayer]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x $y [expr {$x + $width}] [expr {$y + $height}]
+    $bpin setPlacementStatus PLACED
+}
+
+proc route_across {block net layer x1 y1 x2 y2} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { set wire [odb::dbWire_create $net] }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    $encoder newPath [[ord::get_db_tech] findLayer $layer] ROUTED
+    $encoder addPoint $x1 $y1
+    $encoder addPoint $x2 $y2
+    $encoder end
+}
+
+proc scan_flops {block} {
+    lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] findMTerm SCD] ne "NULL" && [[$inst findITerm SCD] getNet] ne "NULL" ? $inst : [continue]}
+    }
+}
+
+if {[info exists ::env(LEFS)]} {
+    set lefs $::env(LEFS)
+} else {
+    set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+    set lefs [list $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
+    foreach size {256x64 256x48 256x16} { lappend lefs $kit/sg13g2_sram/lef/RM_IHPSG13_1P_${size}_c2_bm_bist.lef }
+}
+foreach lef $lefs { read_lef $lef }
+read_def $::env(DEF)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+lassign [keepout_centre $block] centre_x centre_y
+
+switch $::env(FAULT) {
+    macro_turned {
+        set macro [find_one $block {(^|\W)u_mv2(\W|$)}]
+        $macro setPlacementStatus PLACED
+        $macro setOrient R0
+        $macro setPlacementStatus FIRM
+    }
+    keepout_cell {
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} break
+        }
+        $inst setLocation $centre_x $centre_y
+    }
+    keepout_strap {
+        set net [$block findNet VSS]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block VSS]
+            $net setSigType GROUND
+        }
+        $net setSpecial
+        set swire [odb::dbSWire_create $net ROUTED]
+        odb::dbSBox_create $swire [$tech findLayer Metal1] [expr {$centre_x - 300 * $dbu}] [expr {$centre_y - 150}] \
+            [expr {$centre_x + 300 * $dbu}] [expr {$centre_y + 150}] FOLLOWPIN
+    }
+    keepout_open {
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[[$box getTechLayer] getName] eq "Metal2" && [$box xMin] < $centre_x && [$box xMax] > $centre_x} {
+                odb::dbObstruction_destroy $obstruction
+            }
+        }
+    }
+    keepout_wire {
+        set net [[[lindex [scan_flops $block] 0] findITerm SCD] getNet]
+        route_across $block $net Metal2 $centre_x [expr {$centre_y - 300 * $dbu}] $centre_x [expr {$centre_y + 300 * $dbu}]
+    }
+    wire_above_metal5 {
+        set net [[[lindex [scan_flops $block] 0] findITerm SCD] getNet]
+        route_across $block $net TopMetal1 [expr {$centre_x - 500 * $dbu}] [expr {$centre_y + 400 * $dbu}] \
+            [expr {$centre_x - 500 * $dbu}] [expr {$centre_y + 500 * $dbu}]
+    }
+    utilization_high {
+        set master [[ord::get_db] findMaster sg13g2_buf_16]
+        set core [$block getCoreArea]
+        for {set i 0} {$i < 2000} {incr i} {
+            set inst [odb::dbInst_create $block $master "selftest_extra_$i"]
+            $inst setLocation [$core xMin] [$core yMin]
+            $inst setPlacementStatus PLACED
+        }
+    }
+    pin_below_band {
+        move_pin $block entropy_req_valid [[$block getDieArea] xMin] [expr {[[$block getDieArea] yMin] + 200 * $dbu}]
+    }
+    pin_wrong_edge {
+        move_pin $block s_axi_awvalid [[$block getDieArea] xMin] [expr {[[$block getDieArea] yMax] - 100 * $dbu}]
+    }
+    chain_broken {
+        set flops [scan_flops $block]
+        [[lindex $flops [expr {[llength $flops] / 2}]] findITerm SCD] disconnect
+    }
+    chain_mixed {
+        foreach inst [scan_flops $block] {
+            set source [[[$inst findITerm SCD] getNet] getITerms]
+            set previous [lmap iterm $source { expr {[$iterm isOutputSignal] && [[$iterm getInst] findITerm SCD] ne "NULL" ? [$iterm getInst] : [continue]} }]
+            if {[llength $previous]} break
+        }
+        foreach {flop port} [list [lindex $previous 0] clk $inst axi_aclk] {
+            set clock_pin [$flop findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect [[$block findBTerm $port] getNet]
+        }
+    }
+}
+
+write_def $::env(OUT)
