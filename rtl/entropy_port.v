@@ -55,6 +55,33 @@ module entropy_port #(
     localparam SHARED_BITS = 39;                                     // chroma total_coeff, cbf_dc, flags
     localparam integer LAST_SLOT = PAIRS - 1;
 
+    // INDEXED READS
+    // A read by slot or entry number covers only the entries that exist, and a number past the last
+    // one reads entry 0. No read is then left undefined where the count is not a power of 2.
+    function automatic slot_flag;
+        input [PAIRS-1:0]     flags;
+        input [SLOT_BITS-1:0] slot;
+        integer               s;
+        begin
+            slot_flag = flags[0];
+            for (s = 1; s < PAIRS; s = s + 1)
+                if (slot == s[SLOT_BITS-1:0])
+                    slot_flag = flags[s];
+        end
+    endfunction
+
+    function automatic entry_flag;
+        input [ENTRIES-1:0]    flags;
+        input [ENTRY_BITS-1:0] entry;
+        integer                e;
+        begin
+            entry_flag = flags[0];
+            for (e = 1; e < ENTRIES; e = e + 1)
+                if (entry == e[ENTRY_BITS-1:0])
+                    entry_flag = flags[e];
+        end
+    endfunction
+
     // WRITE-BACK
     // The ending of a macroblock goes to the scheduler in the cycle it is taken.
     assign writeback_ready = current_active && run;
@@ -104,9 +131,38 @@ module entropy_port #(
     // that is left in this cycle keeps its contents and flags for two more cycles.
     wire                  left_in_flight = current_slot != head;        // the entropy pair is not the oldest
     wire [SLOT_BITS-1:0]  left_slot = current_slot == 0 ? LAST_SLOT[SLOT_BITS-1:0] : current_slot - 1'b1;
-    wire [ENTRY_BITS-1:0] above_entry = slot_above[ENTRY_BITS*current_slot +: ENTRY_BITS];
-    wire                  above_pending = entry_pending[above_entry];  // above pair still in flight
-    wire [SLOT_BITS-1:0]  above_writer = entry_writer[SLOT_BITS*above_entry +: SLOT_BITS];
+    reg  [ENTRY_BITS-1:0] above_entry;
+    reg  [1:0]            current_available;
+    reg  [SLOT_BITS-1:0]  above_writer;
+    reg                   above_window_field;
+
+    always @* begin : current_select
+        integer s;
+
+        above_entry = slot_above[ENTRY_BITS-1:0];
+        current_available = slot_available[1:0];
+        for (s = 1; s < PAIRS; s = s + 1) begin
+            if (current_slot == s[SLOT_BITS-1:0]) begin
+                above_entry = slot_above[ENTRY_BITS*s +: ENTRY_BITS];
+                current_available = slot_available[4*s +: 2];
+            end
+        end
+    end
+
+    always @* begin : above_select
+        integer e;
+
+        above_writer = entry_writer[SLOT_BITS-1:0];
+        above_window_field = window_rows[FLAGS_BASE];
+        for (e = 1; e < ENTRIES; e = e + 1) begin
+            if (above_entry == e[ENTRY_BITS-1:0]) begin
+                above_writer = entry_writer[SLOT_BITS*e +: SLOT_BITS];
+                above_window_field = window_rows[2*443*e + FLAGS_BASE];
+            end
+        end
+    end
+
+    wire above_pending = entry_flag(entry_pending, above_entry);    // above pair still in flight
 
     reg                  issued_frame;
     reg [1:0]            issued_available;       // pairs A and B
@@ -118,14 +174,14 @@ module entropy_port #(
     reg                  issued_above_field;
 
     always @(posedge clock) begin
-        issued_frame <= !slot_field[current_slot];
-        issued_available <= slot_available[4*current_slot +: 2];
+        issued_frame <= !slot_flag(slot_field, current_slot);
+        issued_available <= current_available;
         issued_left_in_flight <= left_in_flight;
-        issued_left_field <= left_in_flight ? slot_field[left_slot] : left_columns[FLAGS_BASE];
+        issued_left_field <= left_in_flight ? slot_flag(slot_field, left_slot) : left_columns[FLAGS_BASE];
         issued_above_entry <= above_entry;
         issued_above_pending <= above_pending;
         issued_above_writer <= above_writer;
-        issued_above_field <= above_pending ? slot_field[above_writer] : window_rows[2*443*above_entry + FLAGS_BASE];
+        issued_above_field <= above_pending ? slot_flag(slot_field, above_writer) : above_window_field;
     end
 
     // STAGE 2: LOCATE

@@ -1,6 +1,6 @@
 // MBAFF macroblock-pair scheduler and neighbor-context store of the H.264 decoder.
 module mbaff_context #(
-    parameter PAIRS = 2
+    parameter PAIRS = 1
 ) (
     input          clk,
     input          rst_n,

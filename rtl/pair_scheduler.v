@@ -110,6 +110,33 @@ module pair_scheduler #(
         end
     endfunction
 
+    // INDEXED READS
+    // A read by slot or entry number covers only the entries that exist, and a number past the last
+    // one reads entry 0. No read is then left undefined where the count is not a power of 2.
+    function automatic slot_flag;
+        input [PAIRS-1:0]     flags;
+        input [SLOT_BITS-1:0] slot;
+        integer               s;
+        begin
+            slot_flag = flags[0];
+            for (s = 1; s < PAIRS; s = s + 1)
+                if (slot == s[SLOT_BITS-1:0])
+                    slot_flag = flags[s];
+        end
+    endfunction
+
+    function automatic entry_flag;
+        input [ENTRIES-1:0]    flags;
+        input [ENTRY_BITS-1:0] entry;
+        integer                e;
+        begin
+            entry_flag = flags[0];
+            for (e = 1; e < ENTRIES; e = e + 1)
+                if (entry == e[ENTRY_BITS-1:0])
+                    entry_flag = flags[e];
+        end
+    endfunction
+
     // SLOT RING
     // Slots are taken in ring order from the head, so age order is ring order.
     wire [SLOT_BITS-1:0] tail = slot_step(head, {1'b0, in_flight});
@@ -257,6 +284,29 @@ module pair_scheduler #(
         end
     end
 
+    // HEAD PAIR
+    reg [1:0]            head_frees;
+    reg [6:0]            head_column;
+    reg [ENTRY_BITS-1:0] head_above;
+    reg [3:0]            head_available;
+
+    always @* begin : head_select
+        integer s;
+
+        head_frees = slot_frees[1:0];
+        head_column = slot_column[6:0];
+        head_above = slot_above[ENTRY_BITS-1:0];
+        head_available = slot_available[3:0];
+        for (s = 1; s < PAIRS; s = s + 1) begin
+            if (head == s[SLOT_BITS-1:0]) begin
+                head_frees = slot_frees[2*s +: 2];
+                head_column = slot_column[7*s +: 7];
+                head_above = slot_above[ENTRY_BITS*s +: ENTRY_BITS];
+                head_available = slot_available[4*s +: 4];
+            end
+        end
+    end
+
     // PICTURE POSITION
     // Minus the next address is the complement of the last one.
     always @(posedge clock) begin
@@ -319,7 +369,6 @@ module pair_scheduler #(
     reg [ENTRY_BITS-1:0] fill_entry;
     reg                  fill_bottom;
 
-    wire [1:0] head_frees = slot_frees[2*head +: 2];
     wire [ENTRY_BITS-1:0] free_second = entry_step(entry_first, 3'd1);
 
     always @(posedge clock) begin : entry_state
@@ -370,7 +419,7 @@ module pair_scheduler #(
     end
 
     // JOBS
-    wire head_done = slot_valid[head] && entropy_top_done[head] && entropy_bottom_done[head];
+    wire head_done = slot_flag(slot_valid, head) && slot_flag(entropy_top_done, head) && slot_flag(entropy_bottom_done, head);
     wire read_first = need != 2'd0 && !first_in_flight;
 
     always @(posedge clock) begin
@@ -394,7 +443,7 @@ module pair_scheduler #(
 
     always @(posedge clock) begin
         if (retire_start)
-            store_column <= slot_column[7*head +: 7];
+            store_column <= head_column;
         else if (admit)
             store_column <= first_column ? 7'd0 : column + 7'd1;
         else if (job_read_bottom)
@@ -453,10 +502,9 @@ module pair_scheduler #(
     // RECONSTRUCTION
     // The window holds the columns of the row above in order, so the above-right and above-left
     // columns sit in the entries after and before the above column.
-    wire [ENTRY_BITS-1:0] head_above = slot_above[ENTRY_BITS*head +: ENTRY_BITS];
     wire [ENTRY_BITS-1:0] head_above_right = entry_step(head_above, 3'd1);
     wire [ENTRY_BITS-1:0] head_above_left = entry_step(head_above, ENTRY_BACK[2:0]);
-    wire head_window_ready = (!slot_has_above[head] || entry_filled[head_above]) && (!slot_has_above_right[head] || entry_filled[head_above_right]) && (!slot_has_above_left[head] || entry_filled[head_above_left]);
+    wire head_window_ready = (!slot_flag(slot_has_above, head) || entry_flag(entry_filled, head_above)) && (!slot_flag(slot_has_above_right, head) || entry_flag(entry_filled, head_above_right)) && (!slot_flag(slot_has_above_left, head) || entry_flag(entry_filled, head_above_left));
 
     always @(posedge clock) begin
         if (reset) begin
@@ -485,10 +533,10 @@ module pair_scheduler #(
     // came with the request. It does not change while the pair is reconstructed.
     always @(posedge clock) begin
         reconstruction_slot <= head;
-        reconstruction_frame <= !slot_field[head];
-        reconstruction_available <= slot_available[4*head +: 4];
+        reconstruction_frame <= !slot_flag(slot_field, head);
+        reconstruction_available <= head_available;
         reconstruction_above <= head_above;
-        reconstruction_field <= {window_field[head_above_left], window_field[head_above_right], window_field[head_above], left_field};
+        reconstruction_field <= {entry_flag(window_field, head_above_left), entry_flag(window_field, head_above_right), entry_flag(window_field, head_above), left_field};
     end
 
     // CURRENT MACROBLOCKS
@@ -513,7 +561,7 @@ module pair_scheduler #(
 
         for (s = 0; s < PAIRS; s = s + 1) begin
             entropy_incomplete[s] = slot_valid[s] && !(entropy_top_done[s] && entropy_bottom_done[s]);
-            above_ready[s] = !slot_has_above[s] || entry_filled[slot_above[ENTRY_BITS*s +: ENTRY_BITS]] || entry_pending[slot_above[ENTRY_BITS*s +: ENTRY_BITS]];
+            above_ready[s] = !slot_has_above[s] || entry_flag(entry_filled, slot_above[ENTRY_BITS*s +: ENTRY_BITS]) || entry_flag(entry_pending, slot_above[ENTRY_BITS*s +: ENTRY_BITS]);
         end
         entropy_found = 1'b0;
         entropy_pick = head;
@@ -531,11 +579,11 @@ module pair_scheduler #(
         end
     end
 
-    wire entropy_completes = entropy_bottom || entropy_bottom_done[entropy_slot];
+    wire entropy_completes = entropy_bottom || slot_flag(entropy_bottom_done, entropy_slot);
     wire entropy_moves = entropy_ending && entropy_completes;
 
-    assign entropy_active_next = entropy_ending ? (!entropy_completes || (later_found && above_ready[later_pick])) : (entropy_found && above_ready[entropy_pick]);
-    assign entropy_bottom = entropy_top_done[entropy_slot];
+    assign entropy_active_next = entropy_ending ? (!entropy_completes || (later_found && slot_flag(above_ready, later_pick))) : (entropy_found && slot_flag(above_ready, entropy_pick));
+    assign entropy_bottom = slot_flag(entropy_top_done, entropy_slot);
 
     always @(posedge clock) begin
         if (reset) begin
