@@ -1,0 +1,25 @@
+# CONTINUOUS INTEGRATION
+# Each step logs to build/ci, and the closing line counts the steps that passed and failed.
+CI_STEPS = ci-signoff ci-flow check-floorplan check-floorplan-selftest ci-early
+CI_LOG = build/ci
+
+.PHONY: ci ci-signoff ci-early
+
+ci:
+	@mkdir -p $(CI_LOG); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step > $(CI_LOG)/$$step.log 2>&1; then \
+	    echo "PASS $$step"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$step"; failed=$$((failed + 1)); \
+	  fi; \
+	  tail -n 25 $(CI_LOG)/$$step.log | sed 's/^/    /'; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-signoff:
+	signoff run signoff/mbaff_context.toml --only lock,design,bench,mutants
+
+ci-early: $(PLACED_DEF)
+	signoff run signoff/mbaff_context.toml --early $(PLACED_DEF)
