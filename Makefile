@@ -3,12 +3,15 @@ DESIGN_JSON ?= design.json
 BUILD ?= build/$(DESIGN_TOP)
 SDC_FILE ?= constraints/func.sdc
 PICTURE ?= doc/images/placement.png
+LAYOUT_PICTURE ?= doc/images/layout.png
 FLOW_HOME ?= /opt/orfs/flow
 
 include flow/config.mk
 include tools/flow.mk
 PLACED_DEF = $(BUILD)/7_place.def
 include checks/floorplan.mk
+include checks/checks.mk
+include checks/ci.mk
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
@@ -16,6 +19,7 @@ export DESIGN_TOP SDC_FILE
 export RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 .PHONY: synth floorplan place picture timing-placed equivalence ci-flow FORCE
+.PHONY: cts route final gds timing-cts timing-routed layout-picture signoff
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -24,6 +28,13 @@ place: $(BUILD)/7_place.odb
 timing-placed: $(BUILD)/timing_placed.txt
 picture: $(PICTURE)
 equivalence: $(BUILD)/equivalence.pass
+cts: $(BUILD)/8_cts.odb
+route: $(BUILD)/10_route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+timing-cts: $(BUILD)/timing_cts.txt
+timing-routed: $(BUILD)/timing_routed.txt
+layout-picture: $(LAYOUT_PICTURE)
 
 # CONTENT STAMPS
 # A stage reruns when the hash of its inputs and settings changes, whatever the file dates say.
@@ -46,6 +57,14 @@ $(eval $(call stamp,7_place,$(BUILD)/6_stitch.odb $(SDC_FILE) flow/open.tcl flow
 $(eval $(call stamp,timing_placed,$(BUILD)/7_place.odb $(SDC_FILE) flow/open.tcl flow/timing.tcl,SCAN TIMING))
 $(eval $(call stamp,equivalence,$(BUILD)/7_place.odb $(BUILD)/1_synth.v tools/equivalence.tcl tools/equivalence_job.sh tools/flow.mk,SCAN))
 $(eval $(call stamp,picture,$(BUILD)/7_place.odb flow/picture.tcl,PICTURE))
+$(eval $(call stamp,8_cts,$(BUILD)/7_place.odb $(SDC_FILE) flow/open_corners.tcl flow/cts.tcl,SYNTHESIS FLOORPLAN SCAN CTS))
+$(eval $(call stamp,9_groute,$(BUILD)/8_cts.odb $(SDC_FILE) flow/open_corners.tcl flow/global_route.tcl,SYNTHESIS CTS ROUTING))
+$(eval $(call stamp,10_route,$(BUILD)/9_groute.odb $(SDC_FILE) flow/open_corners.tcl flow/detail_route.tcl,ROUTING))
+$(eval $(call stamp,final,$(BUILD)/10_route.odb $(SDC_FILE) flow/open_corners.tcl flow/final.tcl,FINISH))
+$(eval $(call stamp,final_gds,$(BUILD)/final.def flow/gds.py,GDS))
+$(eval $(call stamp,timing_cts,$(BUILD)/8_cts.odb $(SDC_FILE) flow/open_corners.tcl flow/timing_tree.tcl,SCAN TIMING))
+$(eval $(call stamp,timing_routed,$(BUILD)/final.odb $(SDC_FILE) flow/open_corners.tcl flow/timing_tree.tcl,SCAN FINISH TIMING))
+$(eval $(call stamp,layout_picture,$(BUILD)/final.def flow/picture.tcl,PICTURE))
 
 # SYNTHESIS
 # The RTL is copied first, so that the equivalence reference is read from the same text as the netlist.
@@ -91,6 +110,53 @@ $(BUILD)/timing_placed.txt: $(BUILD)/timing_placed.key
 $(PICTURE): $(BUILD)/picture.key
 	QT_QPA_PLATFORM=offscreen INPUT_DEF=$(BUILD)/7_place.def OUTPUT_IMAGE=$(abspath $@) \
 	  openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(BUILD)/picture.log
+
+# CLOCK TREE
+$(BUILD)/8_cts.odb: $(BUILD)/8_cts.key
+	INPUT_DB=$(BUILD)/7_place.odb OUTPUT_DB=$@ $(LAYOUT) flow/cts.tcl 2>&1 | tee $(BUILD)/8_cts.log
+
+# GLOBAL ROUTE
+$(BUILD)/9_groute.odb: $(BUILD)/9_groute.key
+	INPUT_DB=$(BUILD)/8_cts.odb OUTPUT_DB=$@ $(LAYOUT) flow/global_route.tcl 2>&1 | tee $(BUILD)/9_groute.log
+
+# DETAILED ROUTE
+$(BUILD)/10_route.odb: $(BUILD)/10_route.key
+	INPUT_DB=$(BUILD)/9_groute.odb OUTPUT_DB=$@ $(LAYOUT) flow/detail_route.tcl 2>&1 | tee $(BUILD)/10_route.log
+
+# FILL AND CHECKS
+$(BUILD)/final.odb $(BUILD)/final.def &: $(BUILD)/final.key
+	INPUT_DB=$(BUILD)/10_route.odb OUTPUT_DB=$(BUILD)/final.odb $(LAYOUT) flow/final.tcl 2>&1 | tee $(BUILD)/final.log
+
+# GDS
+$(BUILD)/final.gds: $(BUILD)/final_gds.key
+	DESIGN_TOP=$(DESIGN_TOP) INPUT_DEF=$(BUILD)/final.def OUTPUT_GDS=$@ TECH_COPY=$(BUILD)/sg13g2.lyt \
+	  LEFS="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)" klayout -zz -r flow/gds.py 2>&1 | tee $(BUILD)/final_gds.log
+
+# TIMING AFTER THE TREE AND AFTER ROUTING
+# Both are read as sign-off reads the functional mode, with scan_en held at 0.
+$(BUILD)/timing_cts.txt: $(BUILD)/timing_cts.key
+	for period in $(TIMING_PERIODS); do \
+	  SIGNOFF_MODE=func CORE_PERIOD=$$period INPUT_DB=$(BUILD)/8_cts.odb $(LAYOUT) flow/timing_tree.tcl \
+	    > $(BUILD)/timing_cts_$$period.txt 2>&1; \
+	done
+	grep -h -A7 '^period' $(foreach p,$(TIMING_PERIODS),$(BUILD)/timing_cts_$(p).txt) > $@
+
+$(BUILD)/timing_routed.txt: $(BUILD)/timing_routed.key
+	for period in $(TIMING_PERIODS); do \
+	  SIGNOFF_MODE=func CORE_PERIOD=$$period INPUT_DB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef \
+	    $(LAYOUT) flow/timing_tree.tcl > $(BUILD)/timing_routed_$$period.txt 2>&1; \
+	done
+	grep -h -A7 '^period' $(foreach p,$(TIMING_PERIODS),$(BUILD)/timing_routed_$(p).txt) > $@
+
+# LAYOUT PICTURE
+$(LAYOUT_PICTURE): $(BUILD)/layout_picture.key
+	QT_QPA_PLATFORM=offscreen INPUT_DEF=$(BUILD)/final.def OUTPUT_IMAGE=$(abspath $@) \
+	  openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(BUILD)/layout_picture.log
+
+# SIGN-OFF
+# One whole run from the built layout. It takes tens of minutes, and only one may run on the machine at a time.
+signoff: $(BUILD)/final.gds
+	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 # CI
 ci-flow: $(BUILD)/7_place.odb $(BUILD)/equivalence.pass

@@ -71,6 +71,13 @@ set_output_delay {*}$core_outside -min 0 $east_outputs
 set test_inputs [get_ports {rst_n scan_en scan_in[*]}]
 set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs
+
+# scan_en only switches in shift mode, where it has half of the 20 ns shift period. The flow times it free
+# against one whole core period instead, which is still shorter than that budget, so its buffer tree is
+# not sized for the functional port budget that never applies to it.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
+}
 set_output_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 

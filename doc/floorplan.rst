@@ -74,8 +74,10 @@ Instance        Macro     Orient  Lower left (um)             Place
 - The north row is packed from the west corner with 20 um between macros. Its east end stays open (283 um), so the
   east pins and the vector logic can use the corner above ``u_intra64``.
 - The south row leaves a window of 560 um between ``u_mv2`` and ``u_mv3`` for the south pins.
-- ``u_mvd48`` and ``u_mvd64`` stand back to back just above ``u_mv2``. The 80 um pocket between ``u_mv2`` and
-  ``u_mvd48`` opens to the east, and the band ends at y = 462.8 um, below the keep-out.
+- ``u_mvd48`` and ``u_mvd64`` stand back to back just above ``u_mv2``, 2 um apart. Their Metal4 supply pins run to
+  the shared edge, and where the two macros touched, a ``VDD!`` pin of one met a ``VSS!`` pin of the other (36
+  shorts in the first routed run). The 80 um pocket between ``u_mv2`` and ``u_mvd48`` opens to the east, and the
+  band ends below the keep-out.
 - ``u_intra64`` is turned a quarter so that its pin edge faces the logic.
 
 Every macro has a 10 um halo in which the rows are cut.
@@ -124,7 +126,10 @@ the power stage stops if one has none. ``VDD!`` and ``VDDARRAY!`` share the net 
 would pass with one of them floating.
 
 A core Metal5 strap is at most 1.4 um wide and lies in the middle of a row. A wider strap, or one over a rail, leaves
-no room for the rail's via stack beside it, and the grid generator then finds the nearby rails unconnected.
+no room for the rail's via stack beside it, and the grid generator then finds the nearby rails unconnected. The
+offset of 51.03 um from the core edge is 13.5 rows, so the strap's centre lies 1.89 um from the rails on either side.
+An offset of 50.33 um put it 1.17 um above a rail, and the Metal5 pad of each TopMetal1 via stack on that rail came
+within 0.18 um of the other net's strap, under the 0.21 um that the LEF asks (398 faults in the first routed run).
 
 The widths and pitches are derived from the static drop limit of 3% per rail (36 mV at 1.20 V). The power is an
 estimate. We timed the placed design at the typical corner with 10% input and internal activity at 128 MHz and got
@@ -217,12 +222,126 @@ Placed timing, two runs  13
 
 All stages run on 8 threads and repeat exactly from a clean build.
 
+Clock tree
+----------
+
+Each clock gets its own tree from the tree builder, with ``sg13g2_buf_16`` at the root and ``sg13g2_buf_4`` to
+``_16`` below it. The library's fanout limit of 8 binds the clock nets too, so every leaf cluster holds at most 8
+sinks, and the constraints' ``set_max_fanout 8`` covers the rest of the tree. The builder puts the root buffer at the
+centre of the sinks, here 12 um from the die centre. We give it no buffer distance: with 160 um it chained 3,197
+buffers 32 levels deep (run cts-1 in the runs table).
+
+- SRAM clocks. The SRAM clock pins are taken off ``clk`` before the tree is built, since the builder would give the
+  macros a tree of their own at a latency of its choosing. Afterwards each pin is hung, through an ``sg13g2_buf_8``
+  of its own beside the macro, on the tree net that times nearest to 0.5 ns ahead of the register mean. The read
+  path gains that time, and every SRAM input gains it as hold margin, against SRAM hold times of up to 1.05 ns at
+  the slow corner. The address and write paths lose it, and have over 1.4 ns of slack to give.
+- AXI tree. The ``axi_aclk`` tree drives 138 registers and is 0.38 ns long, a nanosecond shorter than the core
+  tree. Ten ``sg13g2_buf_4`` between the port and its root bring its mean latency to that of the 56 core registers
+  that exchange data with the AXI domain.
+- Port budgets. Once the tree stands, the constraints are read again with ``clock_tree_built`` set, so that every
+  port delay counts from the mean arrival at the registers.
+- Repair. Design repair, then setup and hold repair at both corners, with a hold margin of 0.1 ns. The tree stage
+  also removes the buffers that placement repair put on the SRAM read nets and keeps those nets from later repairs
+  (the platform's SRAM Liberty states their capacitance limit in farads), and it drops the capture strips, whose
+  regions kept every buffer out of the capture pocket.
+- ``scan_en`` stays on buffers alone, each driving at most 8 loads. Placement repair has deepened the stitching
+  stage's tree from 6 levels to 36 (1,603 buffers after routing), which shift mode meets with 6.5 ns to spare at the
+  slow corner (signoff-1).
+
+=====================================  =======================================================
+Tree (run cts-3)                       Value
+=====================================  =======================================================
+Core tree                              1,480 buffers, 11 levels, 1.55 to 1.65 ns at 7,699 flops
+AXI tree                               22 buffers and 10 delay buffers, mean 1.687 ns
+Core mean at the crossing registers    1.687 ns
+SRAM clocks ahead of the registers     0.49 to 0.67 ns, by macro below
+Hold buffers                           396 after the tree, 318 more at global route
+=====================================  =======================================================
+
+=============  ==========  =============
+SRAM           Tap (um)    Ahead (ns)
+=============  ==========  =============
+``u_flags16``  723         0.520
+``u_mv0``      693         0.670
+``u_mv1``      764         0.553
+``u_mv2``      130         0.490
+``u_mv3``      249         0.501
+``u_mvd48``    209         0.489
+``u_mvd64``    321         0.552
+``u_intra64``  589         0.541
+=============  ==========  =============
+
+The upper levels of the tree lie near the centre of the die, so the corner macros reach for their taps. A tap up to
+900 um away is allowed, because the buffer at each macro restores the edge. With 600 um, ``u_flags16`` in the
+north-west corner found no early tap and was clocked 0.01 ns after the registers.
+
+Routing
+-------
+
+Signals are routed on Metal2 to Metal5 on the tracks of the floorplan (0.48 um across, 0.42 um up). Global routing
+takes 50% of the capacity off Metal2, 40% off Metal3 and 15% off Metal4 and Metal5, because the cells' pins and
+their access vias crowd the lower layers. With 0.65 on Metal2, 138 tracks stood over capacity on Metal2 where
+vertical capacity is scarce, beside the keep-out and in the die margin west of the band (run route-1).
+
+- Antennas are repaired after global routing with a 30% margin on the ratios (33 diodes), and the router cures the
+  rest with 208 jumpers and 9 diodes. ``check_antennas`` then finds nothing.
+- The detailed router closes with no violation in about ten seconds on 8 threads.
+- Fill is ``sg13g2_fill_1`` to ``_8`` only, 98,965 cells. The decap cells break the kit's rule M1.b beside routed
+  wires.
+- The final stage writes the database, its DEF and the netlist before any extraction, which would drop the
+  router's patches.
+- The GDS is merged by KLayout from the DEF and the kit's cell and SRAM layouts. The platform's ``.lyt`` names its
+  LEF and map files relative to the DEF's folder, so the merge gives them as absolute paths and keeps that copy of
+  the technology beside the GDS. It stops unless every placed cell has a layout, the routing vias are there on
+  Via1 to Via4 and every port has its pin label.
+
+==========================================  ==============================
+Routed design (run route-3)                 Value
+==========================================  ==============================
+Global overflow over the derated capacity   8 tracks, all beside free ones
+Router violations                           0
+Wire                                        3.58 m, 327,065 vias
+Cells (without fill and diodes)             36,051
+Cell area                                   0.766 mm2
+Utilization over the whole core             50.0%
+==========================================  ==============================
+
+Timing is at the slow corner for setup and at both corners for hold, with 5% derates, ``scan_en`` held at 0 as
+sign-off holds it, and the platform's extraction rules at nominal capacitance after routing.
+
+========================================  ==========  ==========
+Figure                                    7.8 ns      7.5 ns
+========================================  ==========  ==========
+Setup slack after the tree (cts-3)        +1.033 ns   +0.809 ns
+Setup slack, routed (route-3)             +1.248 ns   +0.948 ns
+Hold slack, slow corner, routed           +0.234 ns   +0.234 ns
+Hold slack, fast corner, routed           +0.083 ns   +0.083 ns
+Total negative slack                      0           0
+========================================  ==========  ==========
+
+The worst setup paths end in the vector port's response buffer. Sign-off's slow corner takes the capacitance 12%
+higher and read 0.839 ns at 7.8 ns on the same layout (signoff-2), so the 7.5 ns column is an estimate.
+
+================================  ==========
+Stage (route-3)                   Time (s)
+================================  ==========
+Clock tree and repair             19
+Global route and repair           9
+Detailed route                    10
+Fill and checks                   4
+GDS merge                         30
+Timing after the tree, two runs   6
+Timing routed, two runs           8
+================================  ==========
+
 Not checked here
 ----------------
 
-- Global routing has not been run, so congestion at the capture pocket and around the keep-out is not measured.
-- Hold and the clock tree come with the next stage. Before the tree, hold reads -0.38 ns at SRAM data inputs, whose
-  hold time is about 0.95 ns at the slow corner.
+- No congestion picture is drawn. The congestion report of the global route lists every gcell edge over the
+  derated capacity.
+- Our routed timing uses nominal capacitance. The figures at 7.5 ns are estimates until the premium revision is
+  signed off.
 - The static drop is computed above from an estimated power, and is measured only by sign-off.
 - The 7.5% placement share was measured on one RTL. When the cell mix changes much, the check of utilization
   (52.0 +/- 0.5%) shows it, and ``PLACEMENT_GROWTH`` is measured again.

@@ -5,11 +5,16 @@ STDCELL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 
-export TECH_LEF = $(STDCELL_DIR)/lef/sg13g2_tech.lef
-export STDCELL_LEF = $(STDCELL_DIR)/lef/sg13g2_stdcell.lef
-export SRAM_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
-export SLOW_LIBS = $(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                   $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+# Views are the platform's wherever it has them, because sign-off reads the same ones. The 256x16 SRAM
+# comes from the kit alone.
+view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)) $(SRAM_DIR)/$(1))
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export STDCELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export SRAM_LEFS = $(foreach m,$(SRAM_MACROS),$(call view,lef/$(m).lef))
+export SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(foreach m,$(SRAM_MACROS),$(call view,lib/$(m)_slow_1p08V_125C.lib))
+export FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                   $(foreach m,$(SRAM_MACROS),$(call view,lib/$(m)_fast_1p32V_m55C.lib))
 export RC_SCRIPT = $(PLATFORM_DIR)/setRC.tcl
 export THREADS = 8
 export PLACE_SITE = CoreSite
@@ -38,6 +43,7 @@ export KEEPOUT_Y = 0.5
 export KEEPOUT_LAYERS = Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4
 export MACRO_HALO = 10
 export CAPTURE_POCKET = 80
+export BAND_GAP = 2
 export PIN_LAYERS_HORIZONTAL = Metal3 Metal5
 export PIN_LAYERS_VERTICAL = Metal2 Metal4
 
@@ -45,7 +51,7 @@ export PIN_LAYERS_VERTICAL = Metal2 Metal4
 export RAIL_WIDTH = 0.44
 export METAL5_WIDTH = 1.4
 export METAL5_PITCH = 98.28
-export METAL5_OFFSET = 50.33
+export METAL5_OFFSET = 51.03
 export TOPMETAL1_WIDTH = 3.2
 export TOPMETAL1_PITCH = 90
 export TOPMETAL1_OFFSET = 20
@@ -71,6 +77,33 @@ export SCAN_OUT = scan_out
 export PLACE_DENSITY = 0.60
 export PLACE_SEED = 1
 export CAPTURE_DEPTH = 30
+
+# CTS
+export CTS_ROOT_BUFFER = sg13g2_buf_16
+export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE = 8
+export CTS_DELAY_BUFFER = sg13g2_buf_4
+export SRAM_CLOCK_ADVANCE = 0.5
+export SRAM_CLOCK_BUFFER = sg13g2_buf_8
+export SRAM_TAP_REACH = 900
+export SRAM_TAP_TRIALS = 8
+export HOLD_MARGIN = 0.1
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export ROUTING_ADJUSTMENTS = Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15
+export ANTENNA_DIODE = sg13g2_antennanp
+export ANTENNA_MARGIN = 30
+
+# FINISH
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# GDS
+export KLAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt
+export KLAYOUT_MAP = $(PLATFORM_DIR)/sg13g2.map
+export CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_MACROS),$(call view,gds/$(m).gds))
 
 # TIMING
 export TIMING_PERIODS = 7.8 7.5

@@ -51,9 +51,11 @@ place_at $mv2 $core_x0 $core_y0 MX
 place_at $mv3 [expr {$core_x1 - $long}] $core_y0 MX
 
 # West band, back to back above the capture pocket
+# The two macros stand BAND_GAP apart. Their Metal4 supply pins run to the shared edge, where a VDD! pin of one
+# met a VSS! pin of the other when they touched.
 set band_y [expr {$core_y0 + $tall + $::env(CAPTURE_POCKET)}]
 place_at $mvd48 $core_x0 $band_y R0
-place_at $mvd64 $core_x0 [expr {$band_y + $tall}] MX
+place_at $mvd64 $core_x0 [expr {$band_y + $tall + $::env(BAND_GAP)}] MX
 
 # East column, pins west
 place_at $intra64 [expr {$core_x1 - $tall}] [expr {$core_ymid - $long / 2}] R270

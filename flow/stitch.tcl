@@ -137,8 +137,9 @@ proc subtree {items} {
     set items [lmap part [divide $items $parts 1] {subtree $part}]
   }
   set index [llength [$block getInsts]]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_ENABLE_BUFFER)] scan_enable_tree_$index]
-  set net [odb::dbNet_create $block scan_enable_tree_$index]
+  # The buffer and its net are named apart, because a Verilog netlist cannot hold a cell and a wire of one name.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_ENABLE_BUFFER)] scan_enable_buffer_$index]
+  set net [odb::dbNet_create $block scan_enable_net_$index]
   set x 0
   set y 0
   foreach item $items {
@@ -193,19 +194,29 @@ foreach piece $pieces port $ports {
     }
   }
 
-  # The RTL ties the scan output low, and that tie cell goes with the old net.
+  # The RTL ties the scan output low, and synthesis may put a buffer behind the tie cell. Whatever drove the old net
+  # is removed back to the tie cell, because a net left with the port's name joins the port in a netlist read from
+  # the DEF and fights the chain's last flop there.
   set old [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $net
-  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-    foreach iterm [$old getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] in $tie_cells && [llength [$old getITerms]] == 1} {
-        odb::dbInst_destroy [$iterm getInst]
+  while {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] <= 1} {
+    set next "NULL"
+    foreach driver [$old getITerms] {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {$master ni $tie_cells && ![get_property [lindex [get_lib_cells */$master] 0] is_buffer]} {
+        error "[$scan_out getName] was driven by [$inst getName] ($master), not by a tie cell or a buffer"
       }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set next [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
     }
-    if {[llength [$old getITerms]] == 0} {
-      odb::dbNet_destroy $old
-    }
+    odb::dbNet_destroy $old
+    set old $next
   }
   puts "chain $i: [llength $piece] flops"
 }

@@ -1,0 +1,12 @@
+stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
+cts,uncommitted,,,,,,,,"cts-1: buffer distance 160 um, 3197 tree buffers in 32 levels, latency 4.20 to 4.69 ns; stopped"
+cts,uncommitted,-0.060,-0.060,0.100,,,,,"cts-2: 7.8 ns, SRAM clocks on the nearest tree nets; read path of u_mvd48 through a buffer 280 um away, SRAM input slews to 1.47 ns"
+cts,uncommitted,1.033,0.000,0.082,,,762547,35556,"cts-3: 7.8 ns, estimated wires, scan_en at 0"
+cts,uncommitted,0.809,0.000,0.082,,,762547,35556,"cts-3: 7.5 ns, estimated wires, scan_en at 0"
+route,uncommitted,,,,42,434,,,"route-1: 398 Metal5 spacing and 36 Metal4 shorts between VDD and VSS in the grid"
+route,uncommitted,1.255,0.000,0.072,0,0,,,"route-2: 7.8 ns, extracted; grid offset 51.03 um, 2 um between u_mvd48 and u_mvd64"
+route,uncommitted,1.061,0.000,0.072,0,0,,,"route-2: 7.5 ns, extracted"
+route,uncommitted,1.248,0.000,0.083,8,0,766225,36051,"route-3: 7.8 ns, extracted; SRAM taps within 900 um"
+route,uncommitted,0.948,0.000,0.083,8,0,766225,36051,"route-3: 7.5 ns, extracted"
+signoff,uncommitted,1.009,0.000,0.073,,,,,"signoff-1: route-2, slack electrical clocks routing antenna only; all passed"
+signoff,uncommitted,0.839,0.000,0.084,,0,766450,,"signoff-2: route-3, whole run; DRC and LVS passed, 8 checks could not read the netlist (scan-enable names)"
