@@ -29,3 +29,13 @@ $(BUILD)/equivalence.pass: $(BUILD)/equivalence.key
 	tools/equivalence_job.sh > $(EQUIVALENCE_DIR)/job.yaml
 	cd $(EQUIVALENCE_DIR) && eqcheck --config job.yaml
 	touch $@
+
+# PRESENCE
+# CI stops at once when a tool of the image is missing, rather than in the middle of a stage.
+.PHONY: tools-present
+tools-present:
+	command -v gatesyn laypnr poppy eqcheck > /dev/null
+	gatesyn --version
+	laypnr -version
+	poppy --version
+	eqcheck --version
