@@ -19,7 +19,7 @@ ci:
 	test $$failed -eq 0
 
 ci-signoff:
-	signoff run signoff/mbaff_context.toml --only lock,design,bench,mutants
+	signoff run signoff/mbaff_context.toml --only lock,design,bench,coverage,mutants
 
 ci-early: $(PLACED_DEF)
 	signoff run signoff/mbaff_context.toml --early $(PLACED_DEF)

@@ -135,7 +135,9 @@ module axi_registers #(
     end
 
     always @(posedge axi_aclk) begin
-        if (write_now)
+        if (reset)
+            s_axi_bresp <= OKAY;
+        else if (write_now)
             s_axi_bresp <= writable ? OKAY : read_only ? SLVERR : DECERR;
     end
 
@@ -179,9 +181,18 @@ module axi_registers #(
 
     assign s_axi_rresp = {read_error, read_error};
 
+    wire read_known = read_address == ID || read_address == CONTROL || read_address == STATUS || read_address == SCRATCH || read_address == RETIRED || read_address == MAX_INTERVAL || read_address == PARAMS;
+
+    // The response bits have a reset, so they are known before the first read.
+    always @(posedge axi_aclk) begin
+        if (reset)
+            read_error <= 1'b0;
+        else if (read_held)
+            read_error <= !read_known;
+    end
+
     always @(posedge axi_aclk) begin
         if (read_held) begin
-            read_error <= 1'b0;
             case (read_address)
                 ID: s_axi_rdata <= 32'h4d424146;
                 CONTROL: s_axi_rdata <= {31'd0, control_enable};
@@ -190,10 +201,7 @@ module axi_registers #(
                 RETIRED: s_axi_rdata <= retired;
                 MAX_INTERVAL: s_axi_rdata <= {16'd0, max_interval};
                 PARAMS: s_axi_rdata <= {16'd0, 8'd128, 6'd0, PAIR_COUNT[1:0]};
-                default: begin
-                    s_axi_rdata <= 32'd0;
-                    read_error <= 1'b1;
-                end
+                default: s_axi_rdata <= 32'd0;
             endcase
         end
     end
