@@ -155,8 +155,14 @@ $(LAYOUT_PICTURE): $(BUILD)/layout_picture.key
 
 # SIGN-OFF
 # One whole run from the built layout. It takes tens of minutes, and only one may run on the machine at a time.
-signoff: $(BUILD)/final.gds
-	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) $(SIGNOFF_ARGS)
+# The project's own checks run after it, whatever its verdict, and any failure fails the target.
+OWN_CHECKS = check-floorplan check-scan check-reset check-clocks
+
+signoff: $(BUILD)/final.gds $(LAYOUT_PICTURE) $(BUILD)/timing_routed.txt
+	status=0; \
+	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 # CI
 ci-flow: $(BUILD)/7_place.odb $(BUILD)/equivalence.pass
