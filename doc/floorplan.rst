@@ -26,19 +26,19 @@ We size the core from the synthesized netlist, not from a guess of the cell coun
 ======================================  ====================
 Quantity                                Value
 ======================================  ====================
-Synthesized cells                       36,682 (10,380 flops)
-Cell area with scan twins               0.916 mm2
-Cell area with placement share          0.985 mm2
+Synthesized cells                       26,577 (7,837 flops)
+Cell area with scan twins               0.680 mm2
+Cell area with placement share          0.731 mm2
 Macro area                              0.658 mm2
-Outline                                 2179.68 x 1636.74 um
-Core                                    2128.80 x 1583.82 um
+Outline                                 2009.76 x 1508.22 um
+Core                                    1958.88 x 1455.30 um
 Core inset (x, y)                       25.44 um, 26.46 um
-Keep-out                                462.72 x 461.16 um
+Keep-out                                426.24 x 427.14 um
 ======================================  ====================
 
 The inset is rounded up from 25 um to the site grid (0.48 um) and the row height (3.78 um), so that the rows start on
-the die's own grid and the die keeps its corner at the origin. The outline is larger than the plan's first
-2,020 x 1,515 um because the synthesized cell area is 0.76 mm2 before scan, where the plan assumed 0.75 mm2 with scan.
+the die's own grid and the die keeps its corner at the origin. The outline is within 11 um of the plan's first
+2,020 x 1,515 um, at ``PAIRS`` = 1 (see ``runs/trial_netlist.rst``).
 
 Keep-out
 --------
@@ -61,19 +61,19 @@ the core or overlaps another macro or the keep-out.
 ==============  ========  ======  ==========================  ==============================================
 Instance        Macro     Orient  Lower left (um)             Place
 ==============  ========  ======  ==========================  ==============================================
-``u_flags16``   256x16    R0      25.44, 1491.50              north row, west corner, pins south
-``u_mv0``       256x64    R0      282.24, 1491.50             north row, pins south
-``u_mv1``       256x64    R0      1086.72, 1491.50            north row, pins south
+``u_flags16``   256x16    R0      25.44, 1362.98              north row, west corner, pins south
+``u_mv0``       256x64    R0      282.24, 1362.98             north row, pins south
+``u_mv1``       256x64    R0      1086.72, 1362.98            north row, pins south
 ``u_mv2``       256x64    MX      25.44, 26.46                south row, west corner, pins north
-``u_mv3``       256x64    MX      1369.76, 26.46              south row, east corner, pins north
+``u_mv3``       256x64    MX      1199.84, 26.46              south row, east corner, pins north
 ``u_mvd48``     256x48    R0      25.44, 225.24               west band, pins south into the capture pocket
-``u_mvd64``     256x64    MX      25.44, 344.02               west band, pins north toward the entropy logic
-``u_intra64``   256x64    R270    2035.46, 426.13             east edge, centered, pins west
+``u_mvd64``     256x64    MX      25.44, 346.02               west band, pins north toward the entropy logic
+``u_intra64``   256x64    R270    1865.54, 361.87             east edge, centered, pins west
 ==============  ========  ======  ==========================  ==============================================
 
-- The north row is packed from the west corner with 20 um between macros. Its east end stays open (283 um), so the
+- The north row is packed from the west corner with 20 um between macros. Its east end stays open (113 um), so the
   east pins and the vector logic can use the corner above ``u_intra64``.
-- The south row leaves a window of 560 um between ``u_mv2`` and ``u_mv3`` for the south pins.
+- The south row leaves a window of 390 um between ``u_mv2`` and ``u_mv3`` for the south pins.
 - ``u_mvd48`` and ``u_mvd64`` stand back to back just above ``u_mv2``, 2 um apart. Their Metal4 supply pins run to
   the shared edge, and where the two macros touched, a ``VDD!`` pin of one met a ``VSS!`` pin of the other (36
   shorts in the first routed run). The 80 um pocket between ``u_mv2`` and ``u_mvd48`` opens to the east, and the
@@ -97,9 +97,9 @@ Pins
 ===========================================  =====  ==================================  ==============
 Ports                                        Edge   Span (um)                           Layers
 ===========================================  =====  ==================================  ==============
-``pair_``, ``entropy_`` (312)                west   472.8 to 1481.5                     Metal3, Metal5
-``intra_``, ``vector_`` (364)                east   155.2 to 416.1, 1220.6 to 1611.7    Metal3, Metal5
-``s_axi_``, clocks, resets, ``scan_`` (149)  south  819.9 to 1359.8                     Metal2, Metal4
+``pair_``, ``entropy_`` (312)                west   474.8 to 1353.0                     Metal3, Metal5
+``intra_``, ``vector_`` (364)                east   above and below ``u_intra64``        Metal3, Metal5
+``s_axi_``, clocks, resets, ``scan_`` (149)  south  819.9 to 1189.8                     Metal2, Metal4
 ===========================================  =====  ==================================  ==============
 
 The spans are computed from the macros. The west span runs from the top of the west band to the bottom of the north
@@ -184,26 +184,27 @@ and the second figures do the same.
 ==================================  ==========  ==========
 Figure                              7.8 ns      7.5 ns
 ==================================  ==========  ==========
-Worst slack                         -0.018 ns   -0.168 ns
-Total negative slack                -0.163 ns   -9.868 ns
-Worst slack, ``scan_en`` at 0       +0.315 ns   +0.015 ns
-Total negative, ``scan_en`` at 0    0           0
+Worst slack                         +0.070 ns   -0.230 ns
+Total negative slack                0           -0.603 ns
+Worst slack, ``scan_en`` at 0       +0.070 ns   -0.230 ns
+Total negative, ``scan_en`` at 0    0           -0.603 ns
 ==================================  ==========  ==========
 
-The paths that miss run from ``scan_en`` (input delay 50% of the period) to the scan enables of the capture flops in
-the far strips. The worst functional path runs from the scheduler to the address of ``u_mv2`` in the south-west
-corner, followed by the vector gather into its response buffer.
+With ``scan_en`` timed against one core period the two readings agree. The only paths that miss 7.5 ns at
+placement run from the read data of ``u_mvd48`` into its capture flops (-0.230 ns on bit 87), with ideal clocks. The
+clock tree hangs the SRAM clocks about 0.5 ns early for this path, and after the tree and routing it meets 7.5 ns
+with margin.
 
 ========================================  =========
 Placed design                             Value
 ========================================  =========
-Cells (without fill, tap, antenna)        46,903
-Of which tie cells                        2,934
-Scan flops                                10,380
-Clock gates                               126
-Scan-enable tree buffers                  909
-Utilization over the core less keep-out   52.1%
-Utilization over the whole core           48.8%
+Cells (without fill, tap, antenna)        33,806
+Of which tie cells                        2,586
+Scan flops                                7,837
+Clock gates                               72
+Scan-enable tree buffers                  893
+Utilization over the core less keep-out   52.0%
+Utilization over the whole core           48.6%
 ========================================  =========
 
 =======================  ==========
@@ -228,48 +229,49 @@ Clock tree
 Each clock gets its own tree from the tree builder, with ``sg13g2_buf_16`` at the root and ``sg13g2_buf_4`` to
 ``_16`` below it. The library's fanout limit of 8 binds the clock nets too, so every leaf cluster holds at most 8
 sinks, and the constraints' ``set_max_fanout 8`` covers the rest of the tree. The builder puts the root buffer at the
-centre of the sinks, here 12 um from the die centre. We give it no buffer distance: with 160 um it chained 3,197
+centre of the sinks, here 52 um west and 47 um south of the die centre. We give it no buffer distance: with 160 um it chained 3,197
 buffers 32 levels deep (run cts-1 in the runs table).
 
 - SRAM clocks. The SRAM clock pins are taken off ``clk`` before the tree is built, since the builder would give the
   macros a tree of their own at a latency of its choosing. Afterwards each pin is hung, through an ``sg13g2_buf_8``
   of its own beside the macro, on the tree net that times nearest to 0.5 ns ahead of the register mean. The read
   path gains that time, and every SRAM input gains it as hold margin, against SRAM hold times of up to 1.05 ns at
-  the slow corner. The address and write paths lose it, and have over 1.4 ns of slack to give.
+  the slow corner. The address and write paths lose it, and had over 1.4 ns of slack to give without it.
 - AXI tree. The ``axi_aclk`` tree drives 138 registers and is 0.38 ns long, a nanosecond shorter than the core
   tree. Ten ``sg13g2_buf_4`` between the port and its root bring its mean latency to that of the 56 core registers
-  that exchange data with the AXI domain.
+  that exchange data with the AXI domain (1.691 ns against 1.688 ns in run cts-5).
 - Port budgets. Once the tree stands, the constraints are read again with ``clock_tree_built`` set, so that every
   port delay counts from the mean arrival at the registers.
 - Repair. Design repair, then setup and hold repair at both corners, with a hold margin of 0.1 ns. The tree stage
   also removes the buffers that placement repair put on the SRAM read nets and keeps those nets from later repairs
   (the platform's SRAM Liberty states their capacitance limit in farads), and it drops the capture strips, whose
   regions kept every buffer out of the capture pocket.
-- ``scan_en`` stays on buffers alone, each driving at most 8 loads. Placement repair has deepened the stitching
-  stage's tree from 6 levels to 36 (1,603 buffers after routing), which shift mode meets with 6.5 ns to spare at the
-  slow corner (signoff-1).
+- ``scan_en`` stays on buffers alone, each driving at most 8 loads. Placement repair deepens the stitching stage's
+  tree from 6 levels to 27 (1,555 buffers after routing in route-5), which shift mode meets with 6.5 ns to spare at
+  the slow corner.
 
 =====================================  =======================================================
-Tree (run cts-3)                       Value
+Tree (run cts-5)                       Value
 =====================================  =======================================================
-Core tree                              1,480 buffers, 11 levels, 1.55 to 1.65 ns at 7,699 flops
-AXI tree                               22 buffers and 10 delay buffers, mean 1.687 ns
-Core mean at the crossing registers    1.687 ns
-SRAM clocks ahead of the registers     0.49 to 0.67 ns, by macro below
-Hold buffers                           396 after the tree, 318 more at global route
+Core tree                              1,378 buffers, 9 levels, 1.47 to 1.57 ns at 7,699 flops
+AXI tree                               22 buffers and 10 delay buffers, mean 1.691 ns
+Core mean at the crossing registers    1.688 ns
+SRAM clocks ahead of the registers     0.42 to 0.60 ns, by macro below
+Read-net buffers removed               391 of 448 read nets
+Hold buffers                           515 after the tree, 295 more at global route
 =====================================  =======================================================
 
 =============  ==========  =============
 SRAM           Tap (um)    Ahead (ns)
 =============  ==========  =============
-``u_flags16``  723         0.520
-``u_mv0``      693         0.670
-``u_mv1``      764         0.553
-``u_mv2``      130         0.490
-``u_mv3``      249         0.501
-``u_mvd48``    209         0.489
-``u_mvd64``    321         0.552
-``u_intra64``  589         0.541
+``u_flags16``  690         0.547
+``u_mv0``      323         0.415
+``u_mv1``      528         0.500
+``u_mv2``      573         0.479
+``u_mv3``      872         0.484
+``u_mvd48``    616         0.495
+``u_mvd64``    395         0.517
+``u_intra64``  831         0.603
 =============  ==========  =============
 
 The upper levels of the tree lie near the centre of the die, so the corner macros reach for their taps. A tap up to
@@ -284,10 +286,11 @@ takes 50% of the capacity off Metal2, 40% off Metal3 and 15% off Metal4 and Meta
 their access vias crowd the lower layers. With 0.65 on Metal2, 138 tracks stood over capacity on Metal2 where
 vertical capacity is scarce, beside the keep-out and in the die margin west of the band (run route-1).
 
-- Antennas are repaired after global routing with a 30% margin on the ratios (33 diodes), and the router cures the
-  rest with 208 jumpers and 9 diodes. ``check_antennas`` then finds nothing.
-- The detailed router closes with no violation in about ten seconds on 8 threads.
-- Fill is ``sg13g2_fill_1`` to ``_8`` only, 98,965 cells. The decap cells break the kit's rule M1.b beside routed
+- Antennas are repaired after global routing with a 30% margin on the ratios (36 diodes), and the router cures the
+  rest with 213 jumpers and 15 diodes. ``check_antennas`` then finds nothing.
+- The detailed router closes with no violation in about 20 seconds on 8 threads, and the stage stops if it does
+  not.
+- Fill is ``sg13g2_fill_1`` to ``_8`` only, 99,110 cells. The decap cells break the kit's rule M1.b beside routed
   wires.
 - The final stage writes the database, its DEF and the netlist before any extraction, which would drop the
   router's patches.
@@ -296,16 +299,20 @@ vertical capacity is scarce, beside the keep-out and in the die margin west of t
   the technology beside the GDS. It stops unless every placed cell has a layout, the routing vias are there on
   Via1 to Via4 and every port has its pin label.
 
-==========================================  ==============================
-Routed design (run route-3)                 Value
-==========================================  ==============================
-Global overflow over the derated capacity   8 tracks, all beside free ones
+==========================================  ===============================
+Routed design (run route-5)                 Value
+==========================================  ===============================
+Global overflow over the derated capacity   48 tracks, all beside free ones
 Router violations                           0
-Wire                                        3.58 m, 327,065 vias
-Cells (without fill and diodes)             36,051
-Cell area                                   0.766 mm2
-Utilization over the whole core             50.0%
-==========================================  ==============================
+Wire                                        3.73 m, 330,841 vias
+Cells (without fill and diodes)             36,268
+Cell area                                   0.770 mm2
+Utilization over the whole core             50.1%
+==========================================  ===============================
+
+The global overflow lies in the 25 um die margin west of the band, where the capture flops' outputs leave the
+pocket, and in the corridor between the east end of the band and the keep-out. The count moves between 0 and 48
+tracks with the placement, and the detailed router has closed clean in every run.
 
 Timing is at the slow corner for setup and at both corners for hold, with 5% derates, ``scan_en`` held at 0 as
 sign-off holds it, and the platform's extraction rules at nominal capacitance after routing.
@@ -313,26 +320,27 @@ sign-off holds it, and the platform's extraction rules at nominal capacitance af
 ========================================  ==========  ==========
 Figure                                    7.8 ns      7.5 ns
 ========================================  ==========  ==========
-Setup slack after the tree (cts-3)        +1.033 ns   +0.809 ns
-Setup slack, routed (route-3)             +1.248 ns   +0.948 ns
-Hold slack, slow corner, routed           +0.234 ns   +0.234 ns
-Hold slack, fast corner, routed           +0.083 ns   +0.083 ns
+Setup slack after the tree (cts-5)        +1.246 ns   +1.019 ns
+Setup slack, routed (route-5)             +1.593 ns   +1.399 ns
+Hold slack, slow corner, routed           +0.202 ns   +0.202 ns
+Hold slack, fast corner, routed           +0.064 ns   +0.064 ns
 Total negative slack                      0           0
 ========================================  ==========  ==========
 
-The worst setup paths end in the vector port's response buffer. Sign-off's slow corner takes the capacitance 12%
-higher and read 0.839 ns at 7.8 ns on the same layout (signoff-2), so the 7.5 ns column is an estimate.
+At 7.8 ns the worst setup path ends at the enable of a clock gate in the entropy port's response buffer, and at
+7.5 ns in the vector port's response buffer. Sign-off's slow corner takes the capacitance 12% higher and has read
+0.17 to 0.41 ns less setup slack than these figures on the same layouts, so the 7.5 ns column is an estimate.
 
 ================================  ==========
-Stage (route-3)                   Time (s)
+Stage (route-5)                   Time (s)
 ================================  ==========
 Clock tree and repair             19
-Global route and repair           9
-Detailed route                    10
+Global route and repair           14
+Detailed route                    22
 Fill and checks                   4
-GDS merge                         30
+GDS merge                         36
 Timing after the tree, two runs   6
-Timing routed, two runs           8
+Timing routed, two runs           9
 ================================  ==========
 
 Not checked here

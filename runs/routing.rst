@@ -60,15 +60,19 @@ also finds an early tap) leaves 8 tracks over the derated capacity in the margin
 capture flops' outputs leave the pocket. The detailed router closes there with no violation.
 
 ======================================  ==========  ==========  ==========
-Figure                                  route-1     route-2     route-3
+Figure                                  route-1     route-2     route-5
 ======================================  ==========  ==========  ==========
-Global overflow (tracks, derated)       42          0           8
+Global overflow (tracks, derated)       42          0           48
 Router violations                       434         0           0
 Antenna violations after fill           0           0           0
-Setup slack at 7.8 ns, extracted        not timed   +1.255 ns   +1.248 ns
-Setup slack at 7.5 ns, extracted        not timed   +1.061 ns   +0.948 ns
-Hold slack, fast corner                 not timed   +0.072 ns   +0.083 ns
+Setup slack at 7.8 ns, extracted        not timed   +1.255 ns   +1.593 ns
+Setup slack at 7.5 ns, extracted        not timed   +1.061 ns   +1.399 ns
+Hold slack, fast corner                 not timed   +0.072 ns   +0.064 ns
 ======================================  ==========  ==========  ==========
+
+route-5 is the layout of the frozen RTL. Its global overflow lies in the die margin west of the band and in the
+corridor between the band and the keep-out, and moves between 0 and 48 tracks from one placement to the next, while
+the detailed router closes clean each time.
 
 Sign-off
 --------
@@ -83,13 +87,42 @@ could not read the netlist that sign-off writes from the DEF::
     ERROR: Cannot add cell `\scan_enable_tree_37873' because a signal with the same name was already created
 
 The scan stitching named each scan-enable buffer and its output net alike, which a Verilog netlist cannot hold. The
-buffers and nets are now named apart (``scan_enable_buffer_N``, ``scan_enable_net_N``). Setup slack read 0.839 ns
-against our own 1.248 ns, because sign-off's slow corner takes the extraction rules' capacitance 12% higher.
+buffers and nets are now named apart (``scan_enable_buffer_N``, ``scan_enable_net_N``).
+
+signoff-3 then read the netlist and failed structure at once::
+
+    fail drivers: 16 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[0], ...
+
+Synthesis drives each tied-low ``scan_out`` bit through a ``sg13g2_buf_1``. The stitching moved the port to the
+chain's last flop but removed the old driver only when it was a tie cell, so a buffer was left driving a net named
+``scan_out[N]``, and a netlist read from the DEF joins that net to the port. The stitching now removes the old
+driver back to the tie cell, and stops if it finds anything else there. We stopped signoff-3 at that point.
+
+signoff-4, on route-4, passed every check but structure, which listed 101 input bits that the RTL never reads. These
+are reserved fields and the AXI protection attributes, which the configuration now lists with their reasons. Its
+figures are in the table below. The RTL was then frozen with the AXI response bits reset, and route-5 is the layout
+of the frozen RTL.
+
+==============================  ==========  ==========
+Sign-off figure                 signoff-1   signoff-4
+==============================  ==========  ==========
+Setup slack, slow, 7.8 ns       1.009 ns    0.779 ns
+Hold slack, fast                0.073 ns    0.052 ns
+Clock skew                      0.191 ns    0.375 ns
+Skew at port registers          0.108 ns    0.180 ns
+Clock slew at registers         66 ps       65 ps
+Static drop                                 0.86 mV
+Router violations               0           0
+DRC, LVS                        not run     pass
+==============================  ==========  ==========
+
+Sign-off's setup slack at the slow corner lies 0.17 to 0.41 ns below our own extracted figure on the same layout,
+because it takes the rules' capacitance 12% higher.
 
 Not checked
 -----------
 
-- Our extracted timing uses the platform's rules at nominal capacitance. Sign-off's slow corner reads about 0.4 ns
-  less setup slack, so the 7.5 ns figures above are estimates until the premium revision is signed off.
+- Our extracted timing uses the platform's rules at nominal capacitance, so the 7.5 ns figures above are estimates
+  until the premium revision is signed off.
 - No congestion picture is drawn. The congestion report lists every gcell edge over capacity, and the router's
   own check is the measure we rely on.

@@ -54,7 +54,8 @@ run                              cells     WNS 7.8   WNS 7.5   TNS 7.5   note
 PAIRS 2, no repair               47,750    -1.327    -1.477    -11.774   input paths, weak drivers
 PAIRS 2, repair at placement     46,903    -0.018    -0.168    -9.868    only scan_en paths fail
 PAIRS 2, scan_en held at 0       46,903    +0.315    +0.015    0         functional paths
-PAIRS 1, kit views               34,294                                equivalence undecided
+PAIRS 1, kit views               34,294    ..        ..        ..        equivalence undecided
+PAIRS 1, frozen RTL              33,806    +0.070    -0.230    -0.603    u_mvd48 read, ideal clocks
 ================================ ========= ========= ========= ========= =========================
 
 Times are in ns, at the slow corner with ideal clocks, 5% derates and the constraints'
