@@ -60,3 +60,19 @@ PAIRS 1, frozen RTL              33,806    +0.070    -0.230    -0.603    u_mvd48
 
 Times are in ns, at the slow corner with ideal clocks, 5% derates and the constraints'
 uncertainty.
+
+The worst placed path of the frozen RTL at 7.5 ns, from ``timing_placed_7.5.txt``::
+
+    Startpoint: u_line_store.u_mvd48.u_macro (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_line_store.mvd_capture[87]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+         1    0.151    0.427    5.743    5.743 ^ u_line_store.u_mvd48.u_macro/A_DOUT[23]
+         1    0.162    1.025    1.012    6.755 ^ rebuffer19002/X (sg13g2_buf_1)
+                       1.061    0.160    6.915 ^ u_line_store.mvd_capture[87]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                                -0.234    7.266   clock uncertainty
+                                -0.581    6.685   library setup time
+                                         -0.230   slack (VIOLATED)
+
+The read data is buffered by placement repair, because the platform's Liberty gives ``A_DOUT`` a capacitance limit
+of 6.4e-14 pF. The clock-tree stage removes these buffers and hangs the SRAM clocks early (``runs/routing.rst``), and
+the routed path meets 7.5 ns.
+
