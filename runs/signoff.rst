@@ -71,3 +71,6 @@ the 0.300 ns that the script allows).
 
 Not checked: the kit's extra DRC rules and the density rules, glitch power, and the premium period, which no
 sign-off has timed yet.
+The floorplan check was also run by hand on the routed DEF of the same build. It finds the keep-out free of cells
+and of Metal1 to Metal4 shapes, wires included, and every other item as at placement, except utilization, which it
+holds to the starting 52% and which reads 53.52% over the core less the keep-out after the tree and repairs.
