@@ -50,10 +50,10 @@ route-1 was the first detailed route. The router left 434 violations, all betwee
   supply pins of one met those of the other net. The macros now stand 2 um apart.
 
 route-1 also showed soft overflow in global routing. With the closing notes' adjustments (0.65 on Metal2, 0.5 on
-Metal3, 0.15 above) the first pass left 206 tracks over the derated capacity, 138 of them on Metal2. The overflow sat at the
-north-west corner of the keep-out and in the 25 um margin west of the band, where vertical capacity is scarce. Metal2
-at 0.5 left 64 tracks, 39 of them on Metal3 at the keep-out corner, and Metal3 at 0.4 then left 42, all beside free
-tracks. We kept these two values.
+Metal3, 0.15 above) the first pass left 206 tracks over the derated capacity, 138 of them on Metal2. The overflow
+sat at the north-west corner of the keep-out and in the 25 um margin west of the band, where vertical capacity is
+scarce. Metal2 at 0.5 left 64 tracks, 39 of them on Metal3 at the keep-out corner, and Metal3 at 0.4 then left 42,
+all beside free tracks. We kept these two values.
 
 route-2 and route-3 routed clean. route-3 (SRAM taps within 900 um, so that ``u_flags16`` in the north-west corner
 also finds an early tap) leaves 8 tracks over the derated capacity in the margin west of ``u_mvd64``, where the
@@ -89,22 +89,22 @@ could not read the netlist that sign-off writes from the DEF::
 The scan stitching named each scan-enable buffer and its output net alike, which a Verilog netlist cannot hold. The
 buffers and nets are now named apart (``scan_enable_buffer_N``, ``scan_enable_net_N``).
 
-signoff-3 then read the netlist and failed structure at once::
+signoff-2b then read the netlist and failed structure at once::
 
     fail drivers: 16 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[0], ...
 
 Synthesis drives each tied-low ``scan_out`` bit through a ``sg13g2_buf_1``. The stitching moved the port to the
 chain's last flop but removed the old driver only when it was a tie cell, so a buffer was left driving a net named
 ``scan_out[N]``, and a netlist read from the DEF joins that net to the port. The stitching now removes the old
-driver back to the tie cell, and stops if it finds anything else there. We stopped signoff-3 at that point.
+driver back to the tie cell, and stops if it finds anything else there. We stopped signoff-2b at that point.
 
-signoff-4, on route-4, passed every check but structure, which listed 101 input bits that the RTL never reads. These
+signoff-2c, on route-4, passed every check but structure, which listed 101 input bits that the RTL never reads. These
 are reserved fields and the AXI protection attributes, which the configuration now lists with their reasons. Its
 figures are in the table below. The RTL was then frozen with the AXI response bits reset, and route-5 is the layout
 of the frozen RTL.
 
 ==============================  ==========  ==========
-Sign-off figure                 signoff-1   signoff-4
+Sign-off figure                 signoff-1   signoff-2c
 ==============================  ==========  ==========
 Setup slack, slow, 7.8 ns       1.009 ns    0.779 ns
 Hold slack, fast                0.073 ns    0.052 ns

@@ -13,13 +13,14 @@ signoff,uncommitted,0.839,0.000,0.084,,0,766450,,"signoff-2: route-3, whole run;
 place,016e30e,0.070,0.000,-0.395,,,731213,33806,"freeze-place: 7.8 ns, ideal clocks, scan_en at one core period; 7.5 ns -0.230 / -0.603 on the u_mvd48 read path"
 route,016e30e,1.593,0.000,0.064,58,0,,,"freeze-route: 7.8 ns, extracted; global route overflow 58 tracks, at most 2 on an edge; 7.5 ns +1.399"
 signoff,016e30e,1.323,0.000,0.063,,0,770630,36319,"signoff-3: whole run; 28 passed, structure failed on 101 reserved inputs not listed"
-signoff,uncommitted,,,,,,,,"signoff-3: route-3 rebuilt with the scan-enable names fixed; stopped after structure found the 16 scan_out nets driven twice"
+signoff,uncommitted,,,,,,,,"signoff-2b: route-3 rebuilt with the scan-enable names fixed; stopped after structure found the 16 scan_out nets driven twice"
 cts,uncommitted,0.499,0.000,0.039,,,,,"cts-4: 7.8 ns; the buffers left on the old scan_out nets are removed at stitching"
 route,uncommitted,0.945,0.000,0.060,20,0,,,"route-4: 7.8 ns, extracted"
 route,uncommitted,0.795,0.000,0.060,20,0,,,"route-4: 7.5 ns, extracted"
-signoff,uncommitted,0.779,0.000,0.052,,0,766386,36086,"signoff-4: route-4, whole run with extra DRC rules; only structure failed, on 101 unread reserved input bits"
+signoff,uncommitted,0.779,0.000,0.052,,0,766386,36086,"signoff-2c: route-4, whole run with extra DRC rules; only structure failed, on 101 unread reserved input bits"
 cts,uncommitted,1.246,0.000,0.071,,,,,"cts-5: 7.8 ns, frozen RTL"
 cts,uncommitted,1.019,0.000,0.071,,,,,"cts-5: 7.5 ns, frozen RTL"
-route,uncommitted,1.593,0.000,0.064,48,0,770353,36268,"route-5: 7.8 ns, extracted, frozen RTL"
-route,uncommitted,1.399,0.000,0.064,48,0,770353,36268,"route-5: 7.5 ns, extracted, frozen RTL"
+route,uncommitted,1.593,0.000,0.064,48,0,770353,36268,"route-5: 7.8 ns, extracted; freeze-route rebuilt in the main build"
+route,uncommitted,1.399,0.000,0.064,48,0,770353,36268,"route-5: 7.5 ns, extracted; freeze-route rebuilt in the main build"
 signoff,7e49f4e,1.323,0.000,0.063,,0,770630,36319,"signoff-4: whole run, SIGNOFF PASS, 29 passed; extra DRC rules not run"
+signoff,e6b68b8,1.323,0.000,0.063,,0,770630,36319,"signoff-5: make signoff on a clean checkout, SIGNOFF PASS, 30 passed with record; own checks pass"

@@ -74,3 +74,19 @@ sign-off has timed yet.
 The floorplan check was also run by hand on the routed DEF of the same build. It finds the keep-out free of cells
 and of Metal1 to Metal4 shapes, wires included, and every other item as at placement, except utilization, which it
 holds to the starting 52% and which reads 53.52% over the core less the keep-out after the tree and repairs.
+
+signoff-5
+---------
+
+``make signoff`` on a clean checkout of e6b68b8, with an empty home folder, rebuilt the block from the RTL to the
+GDS and ran the whole sign-off and the project's own checks in 21 minutes::
+
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS mbaff_context: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SCAN PASS 16 chains, 1734 shift cycles at 20.0 ns
+    RESET PASS 19 control outputs known in all 300 cycles after reset
+    CLOCKS PASS slow
+    CLOCKS PASS fast
+
+The record check found every main figure within 2% of ``runs/signoff.csv`` from signoff-4, so the clean build
+repeats the layout of the earlier runs.
