@@ -229,8 +229,8 @@ Clock tree
 Each clock gets its own tree from the tree builder, with ``sg13g2_buf_16`` at the root and ``sg13g2_buf_4`` to
 ``_16`` below it. The library's fanout limit of 8 binds the clock nets too, so every leaf cluster holds at most 8
 sinks, and the constraints' ``set_max_fanout 8`` covers the rest of the tree. The builder puts the root buffer at the
-centre of the sinks, here 52 um west and 47 um south of the die centre. We give it no buffer distance: with 160 um it chained 3,197
-buffers 32 levels deep (run cts-1 in the runs table).
+centre of the sinks, here 52 um west and 47 um south of the die centre. We give it no buffer distance: with 160 um
+it chained 3,197 buffers 32 levels deep (run cts-1 in the runs table).
 
 - SRAM clocks. The SRAM clock pins are taken off ``clk`` before the tree is built, since the builder would give the
   macros a tree of their own at a latency of its choosing. Afterwards each pin is hung, through an ``sg13g2_buf_8``
@@ -257,7 +257,7 @@ Core tree                              1,378 buffers, 9 levels, 1.47 to 1.57 ns 
 AXI tree                               22 buffers and 10 delay buffers, mean 1.691 ns
 Core mean at the crossing registers    1.688 ns
 SRAM clocks ahead of the registers     0.42 to 0.60 ns, by macro below
-Read-net buffers removed               391 of 448 read nets
+Read-net buffers removed               391, on the 448 read nets
 Hold buffers                           515 after the tree, 295 more at global route
 =====================================  =======================================================
 
