@@ -119,6 +119,11 @@ DRC, LVS                        not run     pass
 Sign-off's setup slack at the slow corner lies 0.17 to 0.41 ns below our own extracted figure on the same layout,
 because it takes the rules' capacitance 12% higher.
 
+signoff-6 ran ``make signoff`` on route-5 in the main build and ended in ``SIGNOFF PASS mbaff_context: 30 passed``,
+with the recorded figures matched. Setup slack read 1.323 ns at 7.8 ns, hold 0.063 ns, clock skew 0.307 ns, port
+skew 0.149 ns and clock slew 67 ps, and the project's own checks passed. The own clock check reads 0.295 ns of
+``clk`` skew at the slow corner against its limit of 0.300 ns, which leaves an ECO little room on the tree.
+
 Not checked
 -----------
 

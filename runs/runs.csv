@@ -24,3 +24,4 @@ route,uncommitted,1.593,0.000,0.064,48,0,770353,36268,"route-5: 7.8 ns, extracte
 route,uncommitted,1.399,0.000,0.064,48,0,770353,36268,"route-5: 7.5 ns, extracted; freeze-route rebuilt in the main build"
 signoff,7e49f4e,1.323,0.000,0.063,,0,770630,36319,"signoff-4: whole run, SIGNOFF PASS, 29 passed; extra DRC rules not run"
 signoff,e6b68b8,1.323,0.000,0.063,,0,770630,36319,"signoff-5: make signoff on a clean checkout, SIGNOFF PASS, 30 passed with record; own checks pass"
+signoff,26b53ca,1.323,0.000,0.063,,0,770630,36319,"signoff-6: route-5 in the main build, make signoff; SIGNOFF PASS, 30 passed with record; own floorplan, scan, reset and clock checks pass"
