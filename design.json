@@ -58,7 +58,6 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
       "+test=core_reset",
       "+test=host_reset",
       "+test=narrow",
@@ -66,7 +65,8 @@
       "+test=above_right",
       "+test=skip_intra",
       "+test=ordering",
-      "+test=registers"
+      "+test=registers",
+      "+test=directed"
     ]
   },
   "spec": "doc/specification.rst",

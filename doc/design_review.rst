@@ -55,6 +55,24 @@ column and the in-flight records answer every MBAFF neighbor case at 4x4-block l
      - medium
      - One definition, cell and macro area over the core less the keep-out, measured by the project's own script, which also prints sign-off's whole-core figure.
      - the floorplan check reports utilization from the placed DEF
+   * - R8
+     - A direct-predicted neighbor block (B_Skip, B_Direct_16x16 or B_Direct_8x8) holds the reference index that the vector unit derived, often 1, and the entropy response compared it with the threshold. CABAC must see no reference there, so ``ctxIdxInc`` of ``ref_idx`` came out wrong and the slice would be misparsed. The same held for above neighbors read back from the line store.
+     - high
+     - The entropy unit sets a ``direct`` bit in the block word of every direct-predicted block. It is kept per 4x4 block in the records, the left column, the window and four spare bits of the ``u_intra64`` word, and the entropy response gives the standard's condTermFlagN, zero for a skipped, intra or direct neighbor. The stored index stays the vector unit's. Outside direct partitions the parsed and final indices are equal, so the answer does not depend on when the vector unit writes.
+     - bench ``test=directed``, its first part (``+test=direct_ref`` alone: left and above neighbors, the above ones through the line store), and direct blocks in the workload and random runs
+   * - R9
+     - The plan gave no rule for when a unit's next macroblock starts. A unit that ended the bottom macroblock of a pair ahead of the other unit could send a request for the next pair and be answered with the old pair's neighbors, and a request in the same cycle as a last write-back could concern either macroblock.
+     - high
+     - Each port tracks its current macroblock. A write-back that ends it is decoded at the input, so the readys drop in the next cycle and stay low until the next macroblock may start. A request accepted in the same cycle as the ending write-back concerns the ending macroblock.
+     - bench ``test=directed``, its second part (``+test=macroblock_end`` alone: readys low from the cycle after the ending write-back while the other unit is still on the pair, same-cycle and next-cycle requests on the entropy, intra and vector ports), and a check in every run that a unit's readys are low while it has no current macroblock
+   * - R10
+     - A unit with nothing to write for a macroblock (intra for an inter or skipped one) might send no write-back, so the pair never retired. A slot reused by an intra or skipped pair kept the earlier pair's mvd and counts, which the neighbor to the right and the row below would read.
+     - high
+     - Both reconstruction units must end every macroblock, whatever its type. A pair's records are cleared to zero at admission, except ``field`` and ``skip``, so an unwritten field reads as the standard's default in the records and in the line store.
+     - bench ``test=directed``, its third part (``+test=unwritten`` alone: inter and skipped pairs whose intra unit sends only the ``last`` word, intra and skipped pairs after pairs with large mvd, read back to the right and from the row below)
+
+A second reading of the plan, after the base revision was signed off, found R8 to R10. R9 and R10 were already
+handled by the interface note, which now states the rules outright. R8 needed an RTL change.
 
 At ``PAIRS`` = 3 the gather grows to more sources, so 2 is preferred when setting the size. Every
 IHP flop has a reset pin, so registers without a reset need tie cells, which are counted apart from

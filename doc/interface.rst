@@ -100,11 +100,21 @@ Each pair goes through two phases, each top macroblock first and then bottom.
   bit is set, and the vector unit with the sixteenth vector write-back of that macroblock.
 * The pair retires when both units have ended its bottom macroblock. Pairs retire in order.
 
+Both reconstruction units must end every macroblock, whatever its type. For an inter or skipped
+macroblock the intra unit still sends at least the word with ``last`` set. It may name any block
+row, and its modes are stored but never used, because the intra response marks such a neighbor by
+its flags (the testbench sends zero modes). For an intra or skipped macroblock the vector unit still
+sends its sixteen words (with ``ref`` -1 in both lists for an intra block). A unit that leaves a macroblock unended holds back
+the pair's retirement, and every pair after it.
+
 A unit's *current macroblock* is the one it is working on, as above. A unit with no current
 macroblock (its phase has no pair ready) sees its request and write-back readys low. A request or
 write-back always concerns the unit's current macroblock in the cycle in which it is accepted. A
-write-back that ends a macroblock in cycle t ends it after cycle t, so a request accepted in cycle
-t+1 concerns the next macroblock.
+write-back that ends a macroblock in cycle t ends it after cycle t. A request accepted in cycle t,
+the same cycle, still concerns the macroblock that ends. From cycle t+1 the unit's readys are low
+until its next macroblock may start, so a request accepted after t concerns the next macroblock.
+A unit that ends the bottom macroblock of a pair before the other unit does therefore waits, with
+its readys low, until the pair retires and the next pair's reconstruction phase starts.
 
 With the response channel ready, each port takes one request every cycle. The block never holds
 off a write-back while the unit has a current macroblock. In steady state with no stall at any port,
@@ -116,7 +126,11 @@ Records
 
 For each macroblock the block keeps a record of its bottom row and right column of 4x4 blocks and
 some macroblock-wide fields. A pair's records are cleared to zero when the pair is admitted, except
-for the flags ``field`` and ``skip``, which come from the descriptor. The record fields are:
+for the flags ``field`` and ``skip``, which come from the descriptor. A field that no write-back of
+the pair sets therefore reads as zero, which is the standard's value for a macroblock without it
+(no mvd and no coefficients for a skipped or intra macroblock), and never as a value left by an
+earlier pair in the same slot or line-store column. ``ref`` is always written, because the vector unit
+sends all sixteen blocks of every macroblock. The record fields are:
 
 ========================== ======= ===============================================================
 field                      bits    written by
@@ -130,6 +144,7 @@ per 4x4 block, each list:
 ``mvy``                    12      vector write-back, signed, quarter samples, own field or frame units
 ``ref``                    6       entropy and vector write-backs, signed, -1 when the list is unused
 per 4x4 block:
+``direct``                 1       entropy, the block lies in a direct-predicted partition
 ``mvd``                    4 x 7   entropy, absolute mvd of L0 x, L0 y, L1 x, L1 y, saturated at 127
 luma ``total_coeff``       5       entropy
 intra ``mode``             4       intra write-back
@@ -154,7 +169,17 @@ bit    meaning
 ====== =========================================================================
 
 Both the entropy and the vector unit write ``ref``. The entropy unit writes the parsed reference
-index, and the vector unit later writes the final one. The later write stands.
+index (0 where the syntax infers it, -1 for an unused list), and the vector unit later writes the
+final one. The later write stands. Outside a direct-predicted partition the two values are equal, so
+an entropy request gets the same answer before and after the vector unit's write.
+
+A direct-predicted block (in a B_Skip or B_Direct_16x16 macroblock, or in an 8x8 partition with
+``sub_mb_type`` B_Direct_8x8) gets its reference index only from the vector unit, which derives it,
+and vector prediction uses that derived index. CABAC must treat the same block as having no
+reference index (clause 9.3.3.1.1.6). The entropy unit therefore sets ``direct`` in each such
+block's word, and the entropy response ignores ``ref`` wherever ``direct`` is set. The ``ref``
+fields of such a word have no syntax element behind them and no effect on any response (the
+testbench sends 0). The vector response always gives the stored ``ref``.
 
 Write-back words
 ----------------
@@ -172,7 +197,8 @@ bits      block word (bit 95 = 0)
 [36:32]   luma ``total_coeff``
 [42:37]   ``ref`` L0
 [48:43]   ``ref`` L1
-[94:49]   reserved
+[49]      ``direct``: the block lies in a direct-predicted partition
+[94:50]   reserved
 ========= ====================================================================================
 
 Only blocks in the bottom row or the right column are kept. Words for the other nine blocks are
@@ -344,12 +370,15 @@ bits      meaning
 [43:37]   ``mvd`` L0 y, scaled
 [50:44]   ``mvd`` L1 x
 [57:51]   ``mvd`` L1 y, scaled
-[58]      L0 ``ref`` greater than the threshold
-[59]      L1 ``ref`` greater than the threshold
+[58]      L0 ``ref`` context bit
+[59]      L1 ``ref`` context bit
 ========= ============================================================================
 
-The threshold is 1 when the current macroblock is a frame macroblock and the neighbor a field
-macroblock, and 0 otherwise (clause 9.3.3.1.1.6). The stored, unscaled ``ref`` is compared.
+The ``ref`` context bit of a list is the standard's condTermFlagN (clause 9.3.3.1.1.6). It is set
+when the neighbor's status is 1, its flags show neither ``skip``, ``intra`` nor ``direct``, the
+neighbor block's ``direct`` bit is clear, and the stored, unscaled ``ref`` of that list is greater
+than the threshold. The threshold is 1 when the current macroblock is a frame macroblock and the
+neighbor a field macroblock, and 0 otherwise.
 
 Intra request, 8 bits: x in [1:0], y in [3:2], w - 1 in [5:4], [7:6] reserved.
 

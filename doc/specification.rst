@@ -76,6 +76,8 @@ Each port has the same three stages.
    list of it), a status and the field relation, all registered.
 3. ``neighbor_gather`` selects the lane and the record's macroblock fields, and ``field_remap``
    scales them into the response buffer. The stage-3 logic is this AND-OR select and the remap.
+   For the entropy port the remap also clears each ``ref`` context bit where the neighbor's flags
+   show ``skip``, ``intra`` or ``direct`` or the block's own ``direct`` bit is set.
 
 A write-back is registered at its port in the cycle in which it is accepted and written into its
 ``pair_record`` in the next cycle through the record's clock gates. A request reads the records in
@@ -181,7 +183,8 @@ instance        macro                             word
 ``u_intra64``   RM_IHPSG13_1P_256x64_c2_bm_bist   modes of blocks 0 to 3 [15:0], luma ``total_coeff`` of
                                                   blocks 0 to 3 [35:16], Cb ``total_coeff`` of chroma
                                                   blocks 2 and 3 [45:36], Cr of blocks 2 and 3 [55:46],
-                                                  ``cbf_dc`` [58:56], [63:59] written 0
+                                                  ``cbf_dc`` [58:56], ``direct`` of blocks 0 to 3
+                                                  [62:59], [63] written 0
 ``u_flags16``   RM_IHPSG13_1P_256x16_c2_bm_bist   flags [15:0]
 =============== ================================= =========================================================
 

@@ -8,6 +8,7 @@ package mbaff_context_model_pkg;
     logic [1:0][13:0] mvx;
     logic [1:0][11:0] mvy;
     logic [1:0][5:0]  ref_index;
+    logic             direct;       // in a direct-predicted partition
     logic [3:0][6:0]  mvd;          // L0 x, L0 y, L1 x, L1 y
     logic [4:0]       coeffs;
     logic [3:0]       mode;
@@ -46,6 +47,7 @@ package mbaff_context_model_pkg;
     pair_info         pairs[$];
     macroblock_record records[$];
     int               slice_start;
+    int               slots = 1 << 30;   // PAIRS, set once read from the block
 
     // Next macroblock of each unit, counted over the descriptor stream.
     int entropy_next;
@@ -133,10 +135,13 @@ package mbaff_context_model_pkg;
 
     // CURRENT MACROBLOCKS
 
+    // Entropy works only on a pair in flight, and at most PAIRS pairs are.
     function int entropy_macroblock();
-      if (entropy_next < records.size())
-        return entropy_next;
-      return -1;
+      if (entropy_next >= records.size())
+        return -1;
+      if (entropy_next / 2 >= retired + slots)
+        return -1;
+      return entropy_next;
     endfunction
 
     function int reconstruction_macroblock(int next, int other_next);
@@ -221,6 +226,7 @@ package mbaff_context_model_pkg;
       records[mb].blocks[block].coeffs = word[36:32];
       records[mb].blocks[block].ref_index[0] = word[42:37];
       records[mb].blocks[block].ref_index[1] = word[48:43];
+      records[mb].blocks[block].direct = word[49];
     endfunction
 
     function void intra_writeback(logic [31:0] word);
@@ -498,6 +504,7 @@ package mbaff_context_model_pkg;
       block_record block;
       int kind;
       int threshold;
+      bit predicted;
 
       field = '0;
       field[1:0] = other.status;
@@ -522,14 +529,24 @@ package mbaff_context_model_pkg;
       field[43:37] = scale_mvd(block.mvd[1], kind);
       field[50:44] = block.mvd[2];
       field[57:51] = scale_mvd(block.mvd[3], kind);
-      field[58] = int'($signed(block.ref_index[0])) > threshold;
-      field[59] = int'($signed(block.ref_index[1])) > threshold;
+
+      // condTermFlagN: skipped, intra and direct neighbors count as reference index 0
+      predicted = !record.flags[1] && !record.flags[2] && !record.flags[14] && !block.direct;
+      field[58] = predicted && int'($signed(block.ref_index[0])) > threshold;
+      field[59] = predicted && int'($signed(block.ref_index[1])) > threshold;
       return field;
     endfunction
 
     function logic [127:0] entropy_response(logic [15:0] request);
+      if (entropy_current < 0) begin
+        error("entropy request accepted with no current macroblock");
+        return {request[15:8], 120'b0};
+      end
+      return entropy_answer(entropy_current, request);
+    endfunction
+
+    function logic [127:0] entropy_answer(int mb, logic [15:0] request);
       logic [127:0] response;
-      int mb;
       int component;
       int x;
       int y;
@@ -537,11 +554,6 @@ package mbaff_context_model_pkg;
 
       response = '0;
       response[127:120] = request[15:8];
-      mb = entropy_current;
-      if (mb < 0) begin
-        error("entropy request accepted with no current macroblock");
-        return response;
-      end
 
       component = int'(request[5:4]);
       if (component == 3)
@@ -624,17 +636,18 @@ package mbaff_context_model_pkg;
     endfunction
 
     function logic [47:0] intra_response(logic [7:0] request);
+      if (intra_current < 0) begin
+        error("intra request accepted with no current macroblock");
+        return '0;
+      end
+      return intra_answer(intra_current, request);
+    endfunction
+
+    function logic [47:0] intra_answer(int mb, logic [7:0] request);
       logic [47:0] response;
       neighbor found[4];
-      int mb;
 
       response = '0;
-      mb = intra_current;
-      if (mb < 0) begin
-        error("intra request accepted with no current macroblock");
-        return response;
-      end
-
       partition_neighbors(mb, request, found);
       for (int i = 0; i < 4; i++)
         response[12 * i +: 12] = intra_field(found[i]);
@@ -642,17 +655,18 @@ package mbaff_context_model_pkg;
     endfunction
 
     function logic [191:0] vector_response(logic [7:0] request);
+      if (vector_current < 0) begin
+        error("vector request accepted with no current macroblock");
+        return '0;
+      end
+      return vector_answer(vector_current, request);
+    endfunction
+
+    function logic [191:0] vector_answer(int mb, logic [7:0] request);
       logic [191:0] response;
       neighbor found[4];
-      int mb;
 
       response = '0;
-      mb = vector_current;
-      if (mb < 0) begin
-        error("vector request accepted with no current macroblock");
-        return response;
-      end
-
       partition_neighbors(mb, request, found);
       for (int i = 0; i < 4; i++)
         response[48 * i +: 48] = vector_field(mb, found[i], int'(request[6]));

@@ -22,6 +22,11 @@ localparam int SKIP = 10;
 localparam int RANDOM_VALUES = 0;
 localparam int BY_ADDRESS = 1;
 localparam int BY_ROW = 2;
+localparam int FIXED = 3;         // 40, or 40 modulo the field's range
+
+// Transfers left out of a macroblock
+localparam int SUMMARY_ONLY = 1;  // entropy sends no block word and no coefficients
+localparam int LAST_ONLY = 2;     // intra sends one zero word with last set for an inter macroblock
 
 // Request mixes
 localparam int REALISTIC = 0;
@@ -67,6 +72,9 @@ class mbaff_context_stimulus;
   int          plan_kind[$];
   int          plan_lists[$];
   int          plan_pace[$];
+  int          plan_direct[$];    // 8x8 regions in direct-predicted partitions
+  int          plan_ref[$];       // reference index of every used list, or -1 for random
+  int          plan_sparse[$];
 
   // Adds a picture in raster order; slice_pct starts extra slices, intra_pct and skip_pct pick kinds.
   function void add_picture(int width, int rows, bit bidirectional, int field_pct, int skip_pct, int intra_pct,
@@ -108,9 +116,43 @@ class mbaff_context_stimulus;
           plan_kind.push_back(kind);
           plan_lists.push_back(lists);
           plan_pace.push_back(0);
+          plan_direct.push_back(bidirectional ? default_direct(plan_kind.size() - 1, kind) : 0);
+          plan_ref.push_back(-1);
+          plan_sparse.push_back(0);
         end
       end
     end
+  endfunction
+
+  // B_Direct_16x16 is direct throughout, and a B_8x8 gets a fixed mix of B_Direct_8x8 partitions.
+  // The mix comes from the macroblock number so that the random stream is not disturbed.
+  static function int default_direct(int mb, int kind);
+    logic [31:0] mix;
+
+    if (kind == DIRECT || kind == SKIP)
+      return 4'hF;
+    if (kind != P8X8)
+      return 0;
+    mix = 32'(mb) * 32'h9E3779B1;
+    return int'(mix[31:28]);
+  endfunction
+
+  static function int region(int block);
+    return (block / 8) * 2 + (block % 4) / 2;
+  endfunction
+
+  function bit direct_block(int mb, int block);
+    return plan_direct[mb][region(block)];
+  endfunction
+
+  // Shapes one macroblock of the plan for a directed run.
+  function void shape(int mb, int kind, int lists, int ref_index, int direct, int sparse);
+    plan_kind[mb] = kind;
+    plan_lists[mb] = lists;
+    plan_ref[mb] = ref_index;
+    plan_direct[mb] = direct;
+    plan_sparse[mb] = sparse;
+    plan_pairs[mb / 2][26 + mb % 2] = (kind == SKIP);
   endfunction
 
   function int pair_address(int pair);
@@ -139,6 +181,7 @@ class mbaff_context_stimulus;
     case (plan_style[mb / 2])
       BY_ADDRESS: return (pair_address(mb / 2) * 64 + (mb % 2) * 32 + salt) % range;
       BY_ROW: return (pair_row(mb / 2) * 29 + (mb % 2) * 7 + salt * 3) % range;
+      FIXED: return 40 % range;
       default: return fallback;
     endcase
   endfunction
@@ -163,6 +206,12 @@ class mbaff_context_stimulus;
     if (reserved_noise && chance(10))
       return 6'(below(32));
     return 6'(below(4));
+  endfunction
+
+  function logic [5:0] planned_ref(int mb, int list, logic [5:0] drawn);
+    if (plan_ref[mb] < 0)
+      return drawn;
+    return plan_lists[mb][list] ? 6'(plan_ref[mb]) : 6'h3F;
   endfunction
 
   function void load_entropy(int mb);
@@ -215,6 +264,8 @@ class mbaff_context_stimulus;
     for (int block = 0; block < 16; block++) begin
       logic [95:0] word;
 
+      if (plan_sparse[mb][0])
+        break;
       if (reserved_noise && chance(15))
         continue;
       word = reserved_noise ? 96'({random_bits(), random_bits()}) : '0;
@@ -227,8 +278,13 @@ class mbaff_context_stimulus;
         word[4 + 7 * i +: 7] = (kind <= PCM) ? 7'd0 : 7'(styled_value(mb, block * 4 + i, 128, fallback));
       end
       word[36:32] = 5'(styled_value(mb, block, 17, below(17)));
-      word[42:37] = random_ref(lists, 0);
-      word[48:43] = random_ref(lists, 1);
+      word[42:37] = planned_ref(mb, 0, random_ref(lists, 0));
+      word[48:43] = planned_ref(mb, 1, random_ref(lists, 1));
+
+      // A direct block has no reference index in the syntax, so the entropy unit writes 0
+      word[49] = direct_block(mb, block);
+      if (word[49])
+        word[48:37] = '0;
       entropy_writebacks.push_back(word);
       if (reserved_noise && chance(10))
         entropy_writebacks.push_back(word ^ (96'(random_bits()) & 96'h0_0000_0001_FFFF_FFF0));
@@ -260,6 +316,8 @@ class mbaff_context_stimulus;
       word[16:14] = 3'(below(8));
       for (int i = 0; i < 8; i++)
         word[17 + 5 * i +: 5] = 5'(styled_value(mb, 40 + i, 17, below(17)));
+      if (plan_sparse[mb][0])
+        word[56:14] = '0;
       entropy_writebacks.push_back(word);
     end
   endfunction
@@ -333,6 +391,15 @@ class mbaff_context_stimulus;
       add_above_right(intra_requests, 1);
 
     rows = '{0, 1, 2, 3};
+    if (plan_sparse[mb][1] && kind > PCM) begin
+      logic [31:0] word;
+
+      word = '0;
+      word[17:16] = 2'(mb % 4);
+      word[18] = 1'b1;
+      intra_writebacks.push_back(word);
+      return;
+    end
     if (reserved_noise) begin
       if (chance(15))
         rows = '{below(4)};
@@ -353,6 +420,8 @@ class mbaff_context_stimulus;
         else
           fallback = 2;
         word[4 * x +: 4] = 4'(styled_value(mb, rows[i] * 4 + x, 9, fallback));
+        if (plan_style[mb / 2] == FIXED && kind > PCM)
+          word[4 * x +: 4] = '0;
       end
       word[17:16] = 2'(rows[i]);
       word[18] = (i == rows.size() - 1);
@@ -387,7 +456,7 @@ class mbaff_context_stimulus;
       for (int list = 0; list < 2; list++) begin
         mvx[i][list] = 14'(int'(below(512)) - 256);
         mvy[i][list] = 12'(int'(below(256)) - 128);
-        refs[i][list] = random_ref(lists, list);
+        refs[i][list] = planned_ref(mb, list, random_ref(lists, list));
       end
     for (int block = 0; block < 16; block++)
       region[block] = (kind == P16X16 || kind == DIRECT || kind == SKIP) ? 0 :
@@ -511,6 +580,9 @@ class mbaff_context_stimulus;
     plan_kind.delete();
     plan_lists.delete();
     plan_pace.delete();
+    plan_direct.delete();
+    plan_ref.delete();
+    plan_sparse.delete();
     unit_next = '{0, 0, 0};
     unit_loaded = '{-1, -1, -1};
   endfunction
@@ -694,6 +766,7 @@ module mbaff_context_tb;
   int descriptor_gap_pct = 0;
   bit response_hold[3] = '{0, 0, 0};
   bit detach_force[3] = '{0, 0, 0};
+  bit manual = 1'b0;              // the run drives the unit ports itself
 
   int     quiet_limit = 3000;
   int     retire_limit = 3000;
@@ -762,7 +835,7 @@ module mbaff_context_tb;
 
   function automatic bit stream_done();
     return descriptor_next >= stimulus.plan_pairs.size() && model.retired >= stimulus.plan_pairs.size() &&
-           stimulus.units_idle() && entropy_expected.size() == 0 && intra_expected.size() == 0 &&
+           (manual || stimulus.units_idle()) && entropy_expected.size() == 0 && intra_expected.size() == 0 &&
            vector_expected.size() == 0;
   endfunction
 
@@ -844,6 +917,12 @@ module mbaff_context_tb;
   function automatic void check_ready(int unit, string name, int current, bit request_valid, bit request_ready,
                                       bit writeback_valid, bit writeback_ready, bit response_ready);
     ready_run[unit] = response_ready ? ready_run[unit] + 1 : 0;
+
+    // A unit without a current macroblock sees both readys low
+    if (current < 0 && request_ready)
+      fail($sformatf("%s request ready with no current macroblock", name));
+    if (current < 0 && writeback_ready)
+      fail($sformatf("%s write-back ready with no current macroblock", name));
     if (current < 0 || started[unit] != current)
       return;
     if (writeback_valid && !writeback_ready)
@@ -1042,20 +1121,22 @@ module mbaff_context_tb;
         if (descriptor_next < stimulus.plan_gap.size())
           descriptor_pause = stimulus.plan_gap[descriptor_next];
       end
-      if (entropy_request_fire)
-        void'(stimulus.entropy_requests.pop_front());
-      if (intra_request_fire)
-        void'(stimulus.intra_requests.pop_front());
-      if (vector_request_fire)
-        void'(stimulus.vector_requests.pop_front());
-      if (entropy_writeback_fire) begin
-        void'(stimulus.entropy_writebacks.pop_front());
-        entropy_pause = stimulus.plan_pace[stimulus.unit_loaded[ENTROPY]];
+      if (!manual) begin
+        if (entropy_request_fire)
+          void'(stimulus.entropy_requests.pop_front());
+        if (intra_request_fire)
+          void'(stimulus.intra_requests.pop_front());
+        if (vector_request_fire)
+          void'(stimulus.vector_requests.pop_front());
+        if (entropy_writeback_fire) begin
+          void'(stimulus.entropy_writebacks.pop_front());
+          entropy_pause = stimulus.plan_pace[stimulus.unit_loaded[ENTROPY]];
+        end
+        if (intra_writeback_fire)
+          void'(stimulus.intra_writebacks.pop_front());
+        if (vector_writeback_fire)
+          void'(stimulus.vector_writebacks.pop_front());
       end
-      if (intra_writeback_fire)
-        void'(stimulus.intra_writebacks.pop_front());
-      if (vector_writeback_fire)
-        void'(stimulus.vector_writebacks.pop_front());
     end
     core_reset_sampled = !rst_n;
 
@@ -1074,31 +1155,33 @@ module mbaff_context_tb;
     else if (stimulus.reserved_noise)
       pair_data <= stimulus.random_bits();
 
-    // Requests
-    next_valid = offer(entropy_req_valid, entropy_request_fire, stimulus.entropy_requests.size() > 0,
-                       request_gap_pct);
-    entropy_req_valid <= next_valid;
-    entropy_req_data <= next_valid ? stimulus.entropy_requests[0] : 16'(stimulus.idle_data());
-    next_valid = offer(intra_req_valid, intra_request_fire, stimulus.intra_requests.size() > 0, request_gap_pct);
-    intra_req_valid <= next_valid;
-    intra_req_data <= next_valid ? stimulus.intra_requests[0] : 8'(stimulus.idle_data());
-    next_valid = offer(vector_req_valid, vector_request_fire, stimulus.vector_requests.size() > 0, request_gap_pct);
-    vector_req_valid <= next_valid;
-    vector_req_data <= next_valid ? stimulus.vector_requests[0] : 8'(stimulus.idle_data());
+    if (!manual) begin
+      // Requests
+      next_valid = offer(entropy_req_valid, entropy_request_fire, stimulus.entropy_requests.size() > 0,
+                         request_gap_pct);
+      entropy_req_valid <= next_valid;
+      entropy_req_data <= next_valid ? stimulus.entropy_requests[0] : 16'(stimulus.idle_data());
+      next_valid = offer(intra_req_valid, intra_request_fire, stimulus.intra_requests.size() > 0, request_gap_pct);
+      intra_req_valid <= next_valid;
+      intra_req_data <= next_valid ? stimulus.intra_requests[0] : 8'(stimulus.idle_data());
+      next_valid = offer(vector_req_valid, vector_request_fire, stimulus.vector_requests.size() > 0, request_gap_pct);
+      vector_req_valid <= next_valid;
+      vector_req_data <= next_valid ? stimulus.vector_requests[0] : 8'(stimulus.idle_data());
 
-    // Write-backs
-    available = stimulus.writeback_available(ENTROPY, detach_force[ENTROPY]) && entropy_pause == 0;
-    next_valid = offer(entropy_wb_valid, entropy_writeback_fire, available, writeback_gap_pct);
-    entropy_wb_valid <= next_valid;
-    entropy_wb_data <= next_valid ? stimulus.entropy_writebacks[0] : stimulus.idle_data();
-    available = stimulus.writeback_available(INTRA, detach_force[INTRA]);
-    next_valid = offer(intra_wb_valid, intra_writeback_fire, available, writeback_gap_pct);
-    intra_wb_valid <= next_valid;
-    intra_wb_data <= next_valid ? stimulus.intra_writebacks[0] : 32'(stimulus.idle_data());
-    available = stimulus.writeback_available(VECTOR, detach_force[VECTOR]);
-    next_valid = offer(vector_wb_valid, vector_writeback_fire, available, writeback_gap_pct);
-    vector_wb_valid <= next_valid;
-    vector_wb_data <= next_valid ? stimulus.vector_writebacks[0] : 64'(stimulus.idle_data());
+      // Write-backs
+      available = stimulus.writeback_available(ENTROPY, detach_force[ENTROPY]) && entropy_pause == 0;
+      next_valid = offer(entropy_wb_valid, entropy_writeback_fire, available, writeback_gap_pct);
+      entropy_wb_valid <= next_valid;
+      entropy_wb_data <= next_valid ? stimulus.entropy_writebacks[0] : stimulus.idle_data();
+      available = stimulus.writeback_available(INTRA, detach_force[INTRA]);
+      next_valid = offer(intra_wb_valid, intra_writeback_fire, available, writeback_gap_pct);
+      intra_wb_valid <= next_valid;
+      intra_wb_data <= next_valid ? stimulus.intra_writebacks[0] : 32'(stimulus.idle_data());
+      available = stimulus.writeback_available(VECTOR, detach_force[VECTOR]);
+      next_valid = offer(vector_wb_valid, vector_writeback_fire, available, writeback_gap_pct);
+      vector_wb_valid <= next_valid;
+      vector_wb_data <= next_valid ? stimulus.vector_writebacks[0] : 64'(stimulus.idle_data());
+    end
 
     // Response channels
     entropy_rsp_ready <= !response_hold[ENTROPY] && !stimulus.chance(response_stall_pct);
@@ -1325,6 +1408,189 @@ module mbaff_context_tb;
       fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, expected, mask));
   endtask
 
+  // DIRECTED TRANSFERS
+
+  int     ended[3] = '{-1, -1, -1};   // last macroblock that each unit ended
+  string  unit_names[3] = '{"entropy", "intra", "vector"};
+
+  task automatic drive(int unit, bit request, bit valid, logic [95:0] data);
+    case ({unit[1:0], request})
+      {2'(ENTROPY), 1'b1}: begin
+        entropy_req_valid <= valid;
+        entropy_req_data <= data[15:0];
+      end
+      {2'(ENTROPY), 1'b0}: begin
+        entropy_wb_valid <= valid;
+        entropy_wb_data <= data;
+      end
+      {2'(INTRA), 1'b1}: begin
+        intra_req_valid <= valid;
+        intra_req_data <= data[7:0];
+      end
+      {2'(INTRA), 1'b0}: begin
+        intra_wb_valid <= valid;
+        intra_wb_data <= data[31:0];
+      end
+      {2'(VECTOR), 1'b1}: begin
+        vector_req_valid <= valid;
+        vector_req_data <= data[7:0];
+      end
+      default: begin
+        vector_wb_valid <= valid;
+        vector_wb_data <= data[63:0];
+      end
+    endcase
+  endtask
+
+  function automatic bit port_ready(int unit, bit request);
+    case (unit)
+      ENTROPY: return request ? entropy_req_ready : entropy_wb_ready;
+      INTRA: return request ? intra_req_ready : intra_wb_ready;
+      default: return request ? vector_req_ready : vector_wb_ready;
+    endcase
+  endfunction
+
+  // Offers one transfer from this falling edge on and gives the cycle in which it was taken. Readys
+  // come from registers, so the one seen now is the one of the next rising edge.
+  task automatic transfer(int unit, bit request, logic [95:0] data, output longint accepted);
+    int waited;
+
+    drive(unit, request, 1'b1, data);
+    waited = 0;
+    while (!port_ready(unit, request) && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!port_ready(unit, request))
+      fail($sformatf("%s transfer (request %0d) not taken in 5000 cycles", unit_names[unit], request));
+    accepted = cycle + 1;
+    @(negedge clk);
+    drive(unit, request, 1'b0, data);
+  endtask
+
+  function automatic expected_response newest_expected(int unit, int back);
+    expected_response none;
+
+    none = '0;
+    none.macroblock = -1;
+    case (unit)
+      ENTROPY: return (entropy_expected.size() > back) ? entropy_expected[entropy_expected.size() - 1 - back] : none;
+      INTRA: return (intra_expected.size() > back) ? intra_expected[intra_expected.size() - 1 - back] : none;
+      default: return (vector_expected.size() > back) ? vector_expected[vector_expected.size() - 1 - back] : none;
+    endcase
+  endfunction
+
+  // The write-back words of one macroblock of the plan, without its requests
+  function automatic void macroblock_words(int unit, int mb, ref logic [95:0] words[$]);
+    words.delete();
+    case (unit)
+      ENTROPY: begin
+        stimulus.load_entropy(mb);
+        foreach (stimulus.entropy_writebacks[i])
+          words.push_back(stimulus.entropy_writebacks[i]);
+        stimulus.entropy_writebacks.delete();
+        stimulus.entropy_requests.delete();
+      end
+      INTRA: begin
+        stimulus.load_intra(mb);
+        foreach (stimulus.intra_writebacks[i])
+          words.push_back(96'(stimulus.intra_writebacks[i]));
+        stimulus.intra_writebacks.delete();
+        stimulus.intra_requests.delete();
+      end
+      default: begin
+        stimulus.load_vector(mb);
+        foreach (stimulus.vector_writebacks[i])
+          words.push_back(96'(stimulus.vector_writebacks[i]));
+        stimulus.vector_writebacks.delete();
+        stimulus.vector_requests.delete();
+      end
+    endcase
+  endfunction
+
+  // Ends macroblock mb with a request taken in the same cycle, then offers that request again from the
+  // next cycle. The next macroblock either must start at once (1), must not (0) or may (-1).
+  task automatic end_with_requests(int unit, int mb, logic [95:0] word, logic [15:0] request, int next_starts);
+    string name;
+    longint ending;
+    longint same;
+    longint after;
+    expected_response first;
+    expected_response second;
+
+    name = unit_names[unit];
+    fork
+      transfer(unit, 1'b0, word, ending);
+      transfer(unit, 1'b1, 96'(request), same);
+    join
+    if (same != ending)
+      fail($sformatf("%s request taken in cycle %0d, not with the write-back that ended macroblock %0d in %0d",
+                     name, same, mb, ending));
+    first = newest_expected(unit, 0);
+
+    // Readys of the cycle after the macroblock ended
+    if (next_starts == 0 && (port_ready(unit, 1'b1) || port_ready(unit, 1'b0)))
+      fail($sformatf("%s ready in the cycle after the write-back that ended macroblock %0d, before the next may start",
+                     name, mb));
+    ended[unit] = mb;
+
+    transfer(unit, 1'b1, 96'(request), after);
+    if (next_starts == 1 && after != ending + 1)
+      fail($sformatf("%s request offered after macroblock %0d ended was taken in cycle %0d, not %0d", name, mb,
+                     after, ending + 1));
+    if (next_starts == 0 && after == ending + 1)
+      fail($sformatf("%s request taken in the cycle after macroblock %0d ended", name, mb));
+
+    second = newest_expected(unit, 0);
+    if (first.macroblock != mb || second.macroblock != mb + 1)
+      fail($sformatf("%s requests taken with and after the end of macroblock %0d concern macroblocks %0d and %0d",
+                     name, mb, first.macroblock, second.macroblock));
+    if (first.data === second.data)
+      fail($sformatf("%s request %h gets the same answer for macroblocks %0d and %0d, so the run shows nothing",
+                     name, request, mb, mb + 1));
+  endtask
+
+  task automatic wait_ended(int unit, int mb);
+    while (ended[unit] < mb && error_count == 0)
+      @(negedge clk);
+    cycles(30);
+  endtask
+
+  // One unit through every macroblock of the plan. Pair both_pair ends its top macroblock with a request on
+  // every port; intra ends the bottom of intra_pair, and vector that of vector_pair, before the other unit.
+  task automatic directed_unit(int unit, int both_pair, int intra_pair, int vector_pair);
+    logic [15:0] request;
+    logic [95:0] words[$];
+    longint accepted;
+
+    request = (unit == ENTROPY) ? 16'hA500 : 16'h0030;
+    for (int mb = 0; mb < 2 * stimulus.plan_pairs.size(); mb++) begin
+      if (unit == ENTROPY && stimulus.plan_skipped(mb))
+        continue;
+      macroblock_words(unit, mb, words);
+      for (int i = 0; i + 1 < words.size(); i++)
+        transfer(unit, 1'b0, words[i], accepted);
+
+      if (unit == INTRA && mb == 2 * vector_pair + 1)
+        wait_ended(VECTOR, mb);
+      if (unit == VECTOR && mb == 2 * intra_pair + 1)
+        wait_ended(INTRA, mb);
+
+      if (mb == 2 * both_pair) begin
+        end_with_requests(unit, mb, words[words.size() - 1], request, 1);
+      end else if (mb == 2 * intra_pair + 1 && unit != VECTOR) begin
+        // With one slot the next pair's entropy waits for this pair to retire
+        end_with_requests(unit, mb, words[words.size() - 1], request,
+                          (unit == INTRA || pairs_parameter == 1) ? 0 : -1);
+      end else if (mb == 2 * vector_pair + 1 && unit == VECTOR) begin
+        end_with_requests(unit, mb, words[words.size() - 1], request, 0);
+      end else begin
+        transfer(unit, 1'b0, words[words.size() - 1], accepted);
+        ended[unit] = mb;
+      end
+    end
+  endtask
+
   // SEQUENCES
 
   task automatic cycles(int count);
@@ -1375,6 +1641,7 @@ module mbaff_context_tb;
     host_check(ID, 32'h4D424146);
     host_read(PARAMS, params, OKAY);
     pairs_parameter = int'(params[1:0]);
+    model.slots = pairs_parameter;
     $display("PAIRS %0d", pairs_parameter);
     if (pairs_parameter < 1 || params[15:8] != 8'd128 || params[31:16] != 0 || params[7:2] != 0)
       fail($sformatf("PARAMS reads %h", params));
@@ -1429,7 +1696,7 @@ module mbaff_context_tb;
     host_stall_pct = 30;
     bring_up();
 
-    for (int i = 0; i < 5; i++)
+    for (int i = 0; i < 8; i++)
       stimulus.add_picture(widths[stimulus.below(6)], 2 + stimulus.below(3), stimulus.chance(50), 50, 20, 20, 10,
                            RANDOM_VALUES);
 
@@ -1811,6 +2078,144 @@ module mbaff_context_tb;
     check_counters();
   endtask
 
+  // Pattern of a pair by its position; the pair to the right gets the next one, the pair below row_step more
+  function automatic int pattern_of(int pair, int row_step);
+    return (int'(stimulus.plan_pairs[pair][6:0]) + row_step * int'(stimulus.plan_pairs[pair][14:8])) % 6;
+  endfunction
+
+  // CABAC reference context against vector prediction: direct, skipped and intra neighbors to the left and
+  // above, the pair row above read back from the line store. Every pattern but the skipped one asks.
+  task automatic shape_direct_pair(int pair, int pattern);
+    case (pattern)
+      0: begin
+        // The bottom B_Direct_16x16 has no coefficients and so no block word, which leaves the flag alone
+        stimulus.shape(2 * pair, DIRECT, 3, 1, 4'hF, 0);
+        stimulus.shape(2 * pair + 1, DIRECT, 3, 1, 4'hF, SUMMARY_ONLY);
+      end
+      1: begin
+        // B_8x8 with B_Direct_8x8 in the upper right and the lower left 8x8
+        stimulus.shape(2 * pair, P8X8, 3, 1, 4'b0010, 0);
+        stimulus.shape(2 * pair + 1, P8X8, 3, 1, 4'b0100, 0);
+      end
+      2: begin
+        stimulus.shape(2 * pair, P16X16, 3, 1, 0, 0);
+        stimulus.shape(2 * pair + 1, P16X16, 3, 2, 0, 0);
+      end
+      3: begin
+        stimulus.shape(2 * pair, I4X4, 0, -1, 0, 0);
+        stimulus.shape(2 * pair + 1, I4X4, 0, -1, 0, 0);
+      end
+      4: begin
+        stimulus.shape(2 * pair, DIRECT, 3, 2, 4'hF, 0);
+        stimulus.shape(2 * pair + 1, P16X8, 1, 1, 0, 0);
+      end
+      default: begin
+        stimulus.shape(2 * pair, SKIP, 3, 2, 4'hF, LAST_ONLY);
+        stimulus.shape(2 * pair + 1, SKIP, 3, 2, 4'hF, LAST_ONLY);
+      end
+    endcase
+  endtask
+
+  // Settings of the directed runs, which may follow one another in a run
+  task automatic directed_settings(bit drive_ports, int request_mix);
+    manual = drive_ports;
+    if (drive_ports)
+      stimulus.unit_stop = '{0, 0, 0};
+    else
+      stimulus.unit_stop = '{1 << 30, 1 << 30, 1 << 30};
+    stimulus.request_mix = request_mix;
+    retire_limit = 1500;
+  endtask
+
+  task automatic run_direct_ref();
+    directed_settings(1'b0, ABOVE_RIGHT);
+    bring_up();
+    stimulus.add_picture(6, 3, 1'b1, 0, 0, 0, 0, BY_ADDRESS);
+    stimulus.add_picture(6, 2, 1'b1, 50, 0, 0, 0, BY_ADDRESS);
+    foreach (stimulus.plan_pairs[pair])
+      shape_direct_pair(pair, pattern_of(pair, 2));
+    wait_done();
+    check_counters();
+  endtask
+
+  // Requests and write-backs at the end of a macroblock, on all three ports
+  task automatic run_macroblock_end();
+    directed_settings(1'b1, REALISTIC);
+    bring_up();
+
+    // Intra top and inter bottom macroblocks, so that every answer differs between the two
+    stimulus.add_picture(3, 3, 1'b0, 0, 0, 0, 0, BY_ADDRESS);
+    foreach (stimulus.plan_pairs[pair]) begin
+      stimulus.shape(2 * pair, I4X4, 0, -1, 0, 0);
+      stimulus.shape(2 * pair + 1, P16X16, 1, -1, 0, LAST_ONLY);
+    end
+    ended = '{-1, -1, -1};
+    fork
+      directed_unit(ENTROPY, 3, 4, 5);
+      directed_unit(INTRA, 3, 4, 5);
+      directed_unit(VECTOR, 3, 4, 5);
+    join
+    wait_done();
+    check_counters();
+  endtask
+
+  // Fields that no write-back of a pair sets read as zero. A pair full of values (40 where the field
+  // allows) is followed in raster order, and so in the same slot, by one that leaves them unwritten.
+  task automatic shape_unwritten_pair(int pair, int pattern, bit bidirectional);
+    case (pattern)
+      0: begin
+        stimulus.shape(2 * pair, I4X4, 0, -1, 0, 0);
+        stimulus.shape(2 * pair + 1, P16X16, 1, 2, 0, 0);
+      end
+      1: begin
+        stimulus.shape(2 * pair, SKIP, 1, -1, 0, LAST_ONLY);
+        stimulus.shape(2 * pair + 1, SKIP, 1, -1, 0, LAST_ONLY);
+      end
+      2: begin
+        if (bidirectional)
+          stimulus.shape(2 * pair, DIRECT, 3, 2, 4'hF, 0);
+        else
+          stimulus.shape(2 * pair, P16X16, 1, 2, 0, 0);
+        stimulus.shape(2 * pair + 1, I8X8, 0, -1, 0, 0);
+      end
+      3: begin
+        stimulus.shape(2 * pair, P16X16, 1, 1, 0, SUMMARY_ONLY | LAST_ONLY);
+        stimulus.shape(2 * pair + 1, P8X16, 1, 1, 0, SUMMARY_ONLY | LAST_ONLY);
+      end
+      4: begin
+        stimulus.shape(2 * pair, I16X16, 0, -1, 0, SUMMARY_ONLY);
+        stimulus.shape(2 * pair + 1, I4X4, 0, -1, 0, SUMMARY_ONLY);
+      end
+      default: begin
+        stimulus.shape(2 * pair, SKIP, 1, -1, 0, LAST_ONLY);
+        stimulus.shape(2 * pair + 1, I4X4, 0, -1, 0, SUMMARY_ONLY);
+      end
+    endcase
+    if (pattern != 0 && pattern != 2)
+      stimulus.plan_style[pair] = RANDOM_VALUES;
+  endtask
+
+  task automatic run_unwritten();
+    int first;
+
+    directed_settings(1'b0, REALISTIC);
+    bring_up();
+    stimulus.add_picture(6, 3, 1'b0, 0, 0, 0, 0, FIXED);
+    first = stimulus.plan_pairs.size();
+    stimulus.add_picture(6, 2, 1'b1, 50, 0, 0, 0, FIXED);
+    foreach (stimulus.plan_pairs[pair])
+      shape_unwritten_pair(pair, pattern_of(pair, 1), pair >= first);
+    wait_done();
+    check_counters();
+  endtask
+
+  // The three runs above in one, each from a reset of both domains
+  task automatic run_directed();
+    run_direct_ref();
+    run_macroblock_end();
+    run_unwritten();
+  endtask
+
   // RUN
 
   task automatic finish_run();
@@ -1844,6 +2249,10 @@ module mbaff_context_tb;
       "skip_intra": run_skip_intra();
       "ordering": run_ordering();
       "registers": run_registers();
+      "direct_ref": run_direct_ref();
+      "macroblock_end": run_macroblock_end();
+      "unwritten": run_unwritten();
+      "directed": run_directed();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
