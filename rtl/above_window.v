@@ -6,16 +6,16 @@ module above_window #(
     input                          test_enable,
     input        [2*ENTRIES-1:0]   read_fill,     // entry e, macroblock m at 2e+m
     input        [2*ENTRIES-1:0]   retire_fill,
-    input        [442:0]           read_word,
-    input        [442:0]           retire_word,
-    output       [2*ENTRIES*443-1:0] rows
+    input        [446:0]           read_word,
+    input        [446:0]           retire_word,
+    output       [2*ENTRIES*447-1:0] rows
 );
 
     genvar i;
     generate
         for (i = 0; i < 2 * ENTRIES; i = i + 1) begin : edge_store
             wire edge_clock;
-            reg [442:0] stored;
+            reg [446:0] stored;
 
             clock_gate u_gate (
                 .clock(clock),
@@ -27,7 +27,7 @@ module above_window #(
             always @(posedge edge_clock)
                 stored <= retire_fill[i] ? retire_word : read_word;
 
-            assign rows[i*443 +: 443] = stored;
+            assign rows[i*447 +: 447] = stored;
         end
     endgenerate
 

@@ -35,10 +35,10 @@ module entropy_port #(
     input      [SLOT_BITS*ENTRIES-1:0] entry_writer,
 
     // CONTEXT
-    input      [2*ENTRIES*443-1:0]     window_rows,
-    input      [885:0]                 left_columns,
-    input      [2*PAIRS*443-1:0]       slot_rows,
-    input      [2*PAIRS*443-1:0]       slot_columns,
+    input      [2*ENTRIES*447-1:0]     window_rows,
+    input      [893:0]                 left_columns,
+    input      [2*PAIRS*447-1:0]       slot_rows,
+    input      [2*PAIRS*447-1:0]       slot_columns,
 
     // RECORD WRITE
     output reg                         write_valid,
@@ -51,7 +51,7 @@ module entropy_port #(
     localparam A_SOURCES = PAIRS > 1 ? 2 + 2 * PAIRS : 2;            // left column, then the left pair's slot
     localparam B_SLOTS = PAIRS > 1 ? 2 * PAIRS : 1;
     localparam B_SOURCES = 2 * ENTRIES + B_SLOTS;                    // window, then the writer's or own slot
-    localparam LANE_BITS = 49;                                       // L1 ref, L0 ref, mode, total_coeff, mvd
+    localparam LANE_BITS = 50;                                       // direct, L1 ref, L0 ref, mode, total_coeff, mvd
     localparam SHARED_BITS = 39;                                     // chroma total_coeff, cbf_dc, flags
     localparam integer LAST_SLOT = PAIRS - 1;
 
@@ -157,7 +157,7 @@ module entropy_port #(
         for (e = 1; e < ENTRIES; e = e + 1) begin
             if (above_entry == e[ENTRY_BITS-1:0]) begin
                 above_writer = entry_writer[SLOT_BITS*e +: SLOT_BITS];
-                above_window_field = window_rows[2*443*e + FLAGS_BASE];
+                above_window_field = window_rows[2*447*e + FLAGS_BASE];
             end
         end
     end
@@ -333,8 +333,8 @@ module entropy_port #(
     end
 
     // STAGE 3: GATHER AND REMAP
-    wire [A_SOURCES*443-1:0] a_edges;
-    wire [B_SOURCES*443-1:0] b_edges;
+    wire [A_SOURCES*447-1:0] a_edges;
+    wire [B_SOURCES*447-1:0] b_edges;
 
     generate
         if (PAIRS > 1) begin : in_flight_edges
@@ -342,7 +342,7 @@ module entropy_port #(
             assign b_edges = {slot_rows, window_rows};
         end else begin : own_edge
             assign a_edges = left_columns;
-            assign b_edges = {slot_rows[442:0], window_rows};
+            assign b_edges = {slot_rows[446:0], window_rows};
         end
     endgenerate
 
@@ -355,18 +355,20 @@ module entropy_port #(
     generate
         for (i = 0; i < A_SOURCES; i = i + 1) begin : a_fields
             for (k = 0; k < 4; k = k + 1) begin : block
-                wire [100:0] word = a_edges[443*i+101*k +: 101];
-                assign a_source_lanes[(4*i+k)*LANE_BITS +: LANE_BITS] = {word[63:58], word[31:26], word[100:64]};
+                wire [100:0] word = a_edges[447*i+101*k +: 101];
+                wire         direct = a_edges[447*i+443+k];
+                assign a_source_lanes[(4*i+k)*LANE_BITS +: LANE_BITS] = {direct, word[63:58], word[31:26], word[100:64]};
             end
-            assign a_source_shared[i*SHARED_BITS +: SHARED_BITS] = a_edges[443*i+FLAGS_BASE +: SHARED_BITS];
+            assign a_source_shared[i*SHARED_BITS +: SHARED_BITS] = a_edges[447*i+FLAGS_BASE +: SHARED_BITS];
         end
 
         for (i = 0; i < B_SOURCES; i = i + 1) begin : b_fields
             for (k = 0; k < 4; k = k + 1) begin : block
-                wire [100:0] word = b_edges[443*i+101*k +: 101];
-                assign b_source_lanes[(4*i+k)*LANE_BITS +: LANE_BITS] = {word[63:58], word[31:26], word[100:64]};
+                wire [100:0] word = b_edges[447*i+101*k +: 101];
+                wire         direct = b_edges[447*i+443+k];
+                assign b_source_lanes[(4*i+k)*LANE_BITS +: LANE_BITS] = {direct, word[63:58], word[31:26], word[100:64]};
             end
-            assign b_source_shared[i*SHARED_BITS +: SHARED_BITS] = b_edges[443*i+FLAGS_BASE +: SHARED_BITS];
+            assign b_source_shared[i*SHARED_BITS +: SHARED_BITS] = b_edges[447*i+FLAGS_BASE +: SHARED_BITS];
         end
     endgenerate
 
@@ -428,8 +430,16 @@ module entropy_port #(
     wire [4:0] a_total = located_chroma ? a_shared[19+5*{located_red, located_a_edge} +: 5] : a_gathered[32:28];
     wire [4:0] b_total = located_chroma ? b_shared[19+5*{located_red, located_b_edge} +: 5] : b_gathered[32:28];
 
-    wire [59:0] a_response = {a_remapped, a_gathered[36:33], a_total, a_shared[18:0], located_a_status};
-    wire [59:0] b_response = {b_remapped, b_gathered[36:33], b_total, b_shared[18:0], located_b_status};
+    // REFERENCE CONTEXT
+    // CABAC sees no reference index in a skipped, intra or direct-predicted neighbor, although the vector
+    // unit stores a derived one there.
+    wire a_unreferenced = a_gathered[49] || a_shared[1] || a_shared[2] || a_shared[14];
+    wire b_unreferenced = b_gathered[49] || b_shared[1] || b_shared[2] || b_shared[14];
+    wire [1:0] a_reference_context = a_unreferenced ? 2'b00 : a_remapped[29:28];
+    wire [1:0] b_reference_context = b_unreferenced ? 2'b00 : b_remapped[29:28];
+
+    wire [59:0] a_response = {a_reference_context, a_remapped[27:0], a_gathered[36:33], a_total, a_shared[18:0], located_a_status};
+    wire [59:0] b_response = {b_reference_context, b_remapped[27:0], b_gathered[36:33], b_total, b_shared[18:0], located_b_status};
 
     // RESPONSE BUFFER
     wire       response_pop = response_valid && response_ready;

@@ -33,9 +33,9 @@ module intra_port #(
     input      [3:0]               pair_field,
 
     // CONTEXT
-    input      [2*ENTRIES*443-1:0] window_rows,
-    input      [885:0]             left_columns,
-    input      [2*PAIRS*443-1:0]   slot_rows,
+    input      [2*ENTRIES*447-1:0] window_rows,
+    input      [893:0]             left_columns,
+    input      [2*PAIRS*447-1:0]   slot_rows,
 
     // RECORD WRITE
     output reg                     write_valid,
@@ -212,7 +212,7 @@ module intra_port #(
     end
 
     // STAGE 3: GATHER
-    wire [PAIRS*443-1:0] top_rows;
+    wire [PAIRS*447-1:0] top_rows;
     wire [PAIRS*4-1:0]   c_top_select;
     wire [PAIRS*4-1:0]   d_top_select;
     wire [WINDOW*4-1:0]  d_window_select;
@@ -221,7 +221,7 @@ module intra_port #(
         for (i = 0; i < PAIRS; i = i + 1) begin : top_edge
             wire [3:0] b_top = located_b_lanes[4*WINDOW+4*i +: 4];
 
-            assign top_rows[443*i +: 443] = slot_rows[2*443*i +: 443];
+            assign top_rows[447*i +: 447] = slot_rows[2*447*i +: 447];
             assign c_top_select[4*i +: 4] = {located_c_lanes[4*WINDOW+3*i +: 3], 1'b0};
             assign d_top_select[4*i +: 4] = {1'b0, b_top[3:1]};
         end
@@ -233,9 +233,9 @@ module intra_port #(
         end
     endgenerate
 
-    wire [2*443-1:0]             a_edges = left_columns;
-    wire [ABOVE_SOURCES*443-1:0] above_edges = {top_rows, window_rows};
-    wire [D_SOURCES*443-1:0]     d_edges = {top_rows, window_rows, left_columns};
+    wire [2*447-1:0]             a_edges = left_columns;
+    wire [ABOVE_SOURCES*447-1:0] above_edges = {top_rows, window_rows};
+    wire [D_SOURCES*447-1:0]     d_edges = {top_rows, window_rows, left_columns};
 
     wire [4*ABOVE_SOURCES-1:0] b_select = located_b_lanes;
     wire [4*ABOVE_SOURCES-1:0] c_select = {c_top_select, located_c_lanes[4*WINDOW-1:0]};
@@ -257,26 +257,26 @@ module intra_port #(
     generate
         for (i = 0; i < 2; i = i + 1) begin : a_fields
             for (k = 0; k < 4; k = k + 1) begin : block
-                assign a_source_lanes[4*(4*i+k) +: 4] = a_edges[443*i+101*k+97 +: 4];
+                assign a_source_lanes[4*(4*i+k) +: 4] = a_edges[447*i+101*k+97 +: 4];
             end
-            assign a_source_shared[4*i +: 4] = a_edges[443*i+FLAGS_BASE+2 +: 4];
+            assign a_source_shared[4*i +: 4] = a_edges[447*i+FLAGS_BASE+2 +: 4];
             assign a_source_select[i] = |located_a_lanes[4*i +: 4];
         end
 
         for (i = 0; i < ABOVE_SOURCES; i = i + 1) begin : above_fields
             for (k = 0; k < 4; k = k + 1) begin : block
-                assign above_source_lanes[4*(4*i+k) +: 4] = above_edges[443*i+101*k+97 +: 4];
+                assign above_source_lanes[4*(4*i+k) +: 4] = above_edges[447*i+101*k+97 +: 4];
             end
-            assign above_source_shared[4*i +: 4] = above_edges[443*i+FLAGS_BASE+2 +: 4];
+            assign above_source_shared[4*i +: 4] = above_edges[447*i+FLAGS_BASE+2 +: 4];
             assign b_source_select[i] = |b_select[4*i +: 4];
             assign c_source_select[i] = |c_select[4*i +: 4];
         end
 
         for (i = 0; i < D_SOURCES; i = i + 1) begin : d_fields
             for (k = 0; k < 4; k = k + 1) begin : block
-                assign d_source_lanes[4*(4*i+k) +: 4] = d_edges[443*i+101*k+97 +: 4];
+                assign d_source_lanes[4*(4*i+k) +: 4] = d_edges[447*i+101*k+97 +: 4];
             end
-            assign d_source_shared[4*i +: 4] = d_edges[443*i+FLAGS_BASE+2 +: 4];
+            assign d_source_shared[4*i +: 4] = d_edges[447*i+FLAGS_BASE+2 +: 4];
             assign d_source_select[i] = |d_select[4*i +: 4];
         end
     endgenerate

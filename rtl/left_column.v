@@ -6,18 +6,18 @@ module left_column #(
     input                        test_enable,
     input  [1:0]                 write,          // per macroblock
     input  [2*PAIRS-1:0]         select,         // slot s, macroblock m at 2s+m
-    input  [2*PAIRS*443-1:0]     slot_columns,
-    output [885:0]               columns
+    input  [2*PAIRS*447-1:0]     slot_columns,
+    output [893:0]               columns
 );
 
     // RETIRING EDGE
-    reg [442:0] retiring;
+    reg [446:0] retiring;
     integer i;
 
     always @* begin
-        retiring = 443'd0;
+        retiring = 447'd0;
         for (i = 0; i < 2 * PAIRS; i = i + 1)
-            retiring = retiring | ({443{select[i]}} & slot_columns[i*443 +: 443]);
+            retiring = retiring | ({447{select[i]}} & slot_columns[i*447 +: 447]);
     end
 
     // STORAGE
@@ -25,7 +25,7 @@ module left_column #(
     generate
         for (m = 0; m < 2; m = m + 1) begin : macroblock
             wire edge_clock;
-            reg [442:0] stored;
+            reg [446:0] stored;
 
             clock_gate u_gate (
                 .clock(clock),
@@ -37,7 +37,7 @@ module left_column #(
             always @(posedge edge_clock)
                 stored <= retiring;
 
-            assign columns[m*443 +: 443] = stored;
+            assign columns[m*447 +: 447] = stored;
         end
     endgenerate
 

@@ -7,9 +7,9 @@ module line_store #(
     input                    write,
     input  [7:0]             address,        // pair column, bottom macroblock
     input  [2*PAIRS-1:0]     select,         // retiring slot s, macroblock m at 2s+m
-    input  [2*PAIRS*443-1:0] slot_rows,
-    output [442:0]           read_word,
-    output reg [442:0]       write_word
+    input  [2*PAIRS*447-1:0] slot_rows,
+    output [446:0]           read_word,
+    output reg [446:0]       write_word
 );
 
     localparam BLOCK_BITS = 101;
@@ -18,9 +18,9 @@ module line_store #(
     integer i;
 
     always @* begin
-        write_word = 443'd0;
+        write_word = 447'd0;
         for (i = 0; i < 2 * PAIRS; i = i + 1)
-            write_word = write_word | ({443{select[i]}} & slot_rows[i*443 +: 443]);
+            write_word = write_word | ({447{select[i]}} & slot_rows[i*447 +: 447]);
     end
 
     // WORDS
@@ -38,14 +38,14 @@ module line_store #(
         end
     endgenerate
 
-    wire [63:0] intra_in = {5'd0, write_word[422:420], write_word[442:423], totals, modes};
+    wire [63:0] intra_in = {1'b0, write_word[446:443], write_word[422:420], write_word[442:423], totals, modes};
 
     // MACROS
     wire [255:0] motion_out;
     wire [63:0]  mvd_low_out;
     wire [47:0]  mvd_high_out;
-    wire [58:0]  intra_out;
-    wire [4:0]   unused_intra_out;
+    wire [62:0]  intra_out;
+    wire         unused_intra_out;
     wire [15:0]  flags_out;
 
     sram_256x64 u_mv0 (
@@ -124,7 +124,7 @@ module line_store #(
     // Every macro output goes straight into a flop, because clock to data out takes most of the cycle.
     reg [255:0] motion_capture;
     reg [111:0] mvd_capture;
-    reg [58:0]  intra_capture;
+    reg [62:0]  intra_capture;
     reg [15:0]  flags_capture;
 
     always @(posedge clock) begin
@@ -143,5 +143,6 @@ module line_store #(
     assign read_word[419:404] = flags_capture;
     assign read_word[422:420] = intra_capture[58:56];
     assign read_word[442:423] = intra_capture[55:36];
+    assign read_word[446:443] = intra_capture[62:59];
 
 endmodule

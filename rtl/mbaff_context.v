@@ -158,10 +158,10 @@ module mbaff_context #(
     );
 
     // SCHEDULER
-    wire [2*PAIRS*443-1:0]        slot_rows;
-    wire [2*PAIRS*443-1:0]        slot_columns;
-    wire [2*ENTRIES*443-1:0]      window_rows;
-    wire [885:0]                  left_columns;
+    wire [2*PAIRS*447-1:0]        slot_rows;
+    wire [2*PAIRS*447-1:0]        slot_columns;
+    wire [2*ENTRIES*447-1:0]      window_rows;
+    wire [893:0]                  left_columns;
     wire                          entropy_ending;
     wire                          intra_ending;
     wire                          vector_ending;
@@ -250,8 +250,8 @@ module mbaff_context #(
     );
 
     // CONTEXT STORAGE
-    wire [442:0]             read_word;
-    wire [442:0]             retire_word;
+    wire [446:0]             read_word;
+    wire [446:0]             retire_word;
 
     wire                 entropy_write_valid;
     wire [SLOT_BITS-1:0] entropy_write_slot;
@@ -290,8 +290,8 @@ module mbaff_context #(
                 .vector_bottom(vector_write_bottom),
                 .vector_block(vector_write_block),
                 .vector_word(vector_write_word),
-                .rows(slot_rows[2*443*s +: 886]),
-                .columns(slot_columns[2*443*s +: 886])
+                .rows(slot_rows[2*447*s +: 894]),
+                .columns(slot_columns[2*447*s +: 894])
             );
         end
     endgenerate
@@ -312,7 +312,7 @@ module mbaff_context #(
     genvar e;
     generate
         for (e = 0; e < ENTRIES; e = e + 1) begin : window_flag
-            assign window_field[e] = window_rows[2*443*e+404];
+            assign window_field[e] = window_rows[2*447*e+404];
         end
     endgenerate
 

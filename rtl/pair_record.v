@@ -21,16 +21,17 @@ module pair_record #(
     input                  vector_bottom,
     input            [3:0] vector_block,
     input           [63:0] vector_word,
-    output       [885:0]   rows,             // bottom rows, top macroblock first
-    output       [885:0]   columns           // right columns
+    output       [893:0]   rows,             // bottom rows, top macroblock first
+    output       [893:0]   columns           // right columns
 );
 
-    localparam EDGE_BITS = 443;
+    localparam EDGE_BITS = 447;
     localparam BLOCK_BITS = 101;
 
     // Edge positions 0 to 3 are the bottom row, x = 0 to 3; positions 4 to 6 are the right column,
     // y = 0 to 2. Block 15 is position 3 in both edges.
     wire [2*7*BLOCK_BITS-1:0] blocks;
+    wire [2*7-1:0]            direct;
     wire [2*47-1:0]           summaries;
 
     genvar m, p;
@@ -115,9 +116,9 @@ module pair_record #(
                 always @(posedge reference_clock)
                     reference <= clear ? 12'd0 : vector_write ? {vector_word[63:58], vector_word[31:26]} : entropy_word[48:37];
 
-                // MVD AND TOTAL_COEFF
+                // DIRECT, MVD AND TOTAL_COEFF
                 wire parse_clock;
-                reg [32:0] parse;            // total_coeff, mvd L1 y, L1 x, L0 y, L0 x
+                reg [33:0] parse;            // direct, total_coeff, mvd L1 y, L1 x, L0 y, L0 x
 
                 clock_gate u_parse_gate (
                     .clock(clock),
@@ -127,7 +128,7 @@ module pair_record #(
                 );
 
                 always @(posedge parse_clock)
-                    parse <= clear ? 33'd0 : entropy_word[36:4];
+                    parse <= clear ? 34'd0 : {entropy_word[49], entropy_word[36:4]};
 
                 // INTRA MODE
                 wire [3:0] mode;
@@ -153,7 +154,8 @@ module pair_record #(
                     assign mode = column_mode;
                 end
 
-                assign blocks[(7*m+p)*BLOCK_BITS +: BLOCK_BITS] = {mode, parse, reference[11:6], motion[51:26], reference[5:0], motion[25:0]};
+                assign blocks[(7*m+p)*BLOCK_BITS +: BLOCK_BITS] = {mode, parse[32:0], reference[11:6], motion[51:26], reference[5:0], motion[25:0]};
+                assign direct[7*m+p] = parse[33];
             end
 
             // EDGES
@@ -173,8 +175,10 @@ module pair_record #(
             wire [4:0] cr_2 = summaries[m*47+37 +: 5];
             wire [4:0] cr_3 = summaries[m*47+42 +: 5];
 
-            assign rows[m*EDGE_BITS +: EDGE_BITS] = {cr_3, cr_2, cb_3, cb_2, cbf_dc, flags, block_3, block_2, block_1, block_0};
-            assign columns[m*EDGE_BITS +: EDGE_BITS] = {cr_3, cr_1, cb_3, cb_1, cbf_dc, flags, block_3, block_6, block_5, block_4};
+            wire [6:0] block_direct = direct[7*m +: 7];
+
+            assign rows[m*EDGE_BITS +: EDGE_BITS] = {block_direct[3:0], cr_3, cr_2, cb_3, cb_2, cbf_dc, flags, block_3, block_2, block_1, block_0};
+            assign columns[m*EDGE_BITS +: EDGE_BITS] = {block_direct[3], block_direct[6:4], cr_3, cr_1, cb_3, cb_1, cbf_dc, flags, block_3, block_6, block_5, block_4};
         end
     endgenerate
 

@@ -33,9 +33,9 @@ module vector_port #(
     input      [3:0]               pair_field,
 
     // CONTEXT
-    input      [2*ENTRIES*443-1:0] window_rows,
-    input      [885:0]             left_columns,
-    input      [2*PAIRS*443-1:0]   slot_rows,
+    input      [2*ENTRIES*447-1:0] window_rows,
+    input      [893:0]             left_columns,
+    input      [2*PAIRS*447-1:0]   slot_rows,
 
     // RECORD WRITE
     output reg                     write_valid,
@@ -252,7 +252,7 @@ module vector_port #(
     end
 
     // STAGE 3: GATHER AND REMAP
-    wire [PAIRS*443-1:0] top_rows;
+    wire [PAIRS*447-1:0] top_rows;
     wire [PAIRS*8-1:0]   c_top_select;
     wire [PAIRS*8-1:0]   d_top_select;
     wire [WINDOW*8-1:0]  d_window_select;
@@ -262,7 +262,7 @@ module vector_port #(
             wire [5:0] c_top = located_c_lanes[8*WINDOW+6*i +: 6];
             wire [7:0] b_top = located_b_lanes[8*WINDOW+8*i +: 8];
 
-            assign top_rows[443*i +: 443] = slot_rows[2*443*i +: 443];
+            assign top_rows[447*i +: 447] = slot_rows[2*447*i +: 447];
             assign c_top_select[8*i +: 8] = {c_top[5:3], 1'b0, c_top[2:0], 1'b0};
             assign d_top_select[8*i +: 8] = {1'b0, b_top[7:5], 1'b0, b_top[3:1]};
         end
@@ -275,9 +275,9 @@ module vector_port #(
         end
     endgenerate
 
-    wire [2*443-1:0]             a_edges = left_columns;
-    wire [ABOVE_SOURCES*443-1:0] above_edges = {top_rows, window_rows};
-    wire [D_SOURCES*443-1:0]     d_edges = {top_rows, window_rows, left_columns};
+    wire [2*447-1:0]             a_edges = left_columns;
+    wire [ABOVE_SOURCES*447-1:0] above_edges = {top_rows, window_rows};
+    wire [D_SOURCES*447-1:0]     d_edges = {top_rows, window_rows, left_columns};
 
     wire [8*ABOVE_SOURCES-1:0] b_select = located_b_lanes;
     wire [8*ABOVE_SOURCES-1:0] c_select = {c_top_select, located_c_lanes[8*WINDOW-1:0]};
@@ -299,26 +299,26 @@ module vector_port #(
     generate
         for (i = 0; i < 2; i = i + 1) begin : a_fields
             for (k = 0; k < 8; k = k + 1) begin : lane
-                assign a_source_lanes[32*(8*i+k) +: 32] = a_edges[443*i+101*(k%4)+32*(k/4) +: 32];
+                assign a_source_lanes[32*(8*i+k) +: 32] = a_edges[447*i+101*(k%4)+32*(k/4) +: 32];
             end
-            assign a_source_shared[i] = a_edges[443*i+FLAGS_BASE+2];
+            assign a_source_shared[i] = a_edges[447*i+FLAGS_BASE+2];
             assign a_source_select[i] = |located_a_lanes[8*i +: 8];
         end
 
         for (i = 0; i < ABOVE_SOURCES; i = i + 1) begin : above_fields
             for (k = 0; k < 8; k = k + 1) begin : lane
-                assign above_source_lanes[32*(8*i+k) +: 32] = above_edges[443*i+101*(k%4)+32*(k/4) +: 32];
+                assign above_source_lanes[32*(8*i+k) +: 32] = above_edges[447*i+101*(k%4)+32*(k/4) +: 32];
             end
-            assign above_source_shared[i] = above_edges[443*i+FLAGS_BASE+2];
+            assign above_source_shared[i] = above_edges[447*i+FLAGS_BASE+2];
             assign b_source_select[i] = |b_select[8*i +: 8];
             assign c_source_select[i] = |c_select[8*i +: 8];
         end
 
         for (i = 0; i < D_SOURCES; i = i + 1) begin : d_fields
             for (k = 0; k < 8; k = k + 1) begin : lane
-                assign d_source_lanes[32*(8*i+k) +: 32] = d_edges[443*i+101*(k%4)+32*(k/4) +: 32];
+                assign d_source_lanes[32*(8*i+k) +: 32] = d_edges[447*i+101*(k%4)+32*(k/4) +: 32];
             end
-            assign d_source_shared[i] = d_edges[443*i+FLAGS_BASE+2];
+            assign d_source_shared[i] = d_edges[447*i+FLAGS_BASE+2];
             assign d_source_select[i] = |d_select[8*i +: 8];
         end
     endgenerate
