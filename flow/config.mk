@@ -37,6 +37,10 @@ export CORE_UTILIZATION = 52
 export PLACEMENT_GROWTH = 1.075
 export ASPECT_RATIO = 1.3333
 export CORE_MARGIN = 25
+# The outline was derived from the netlist of the RTL at its freeze (26,577 cells) and is held since, so that a later
+# RTL change keeps the die, the pins and the grid. The derivation is still printed beside it.
+export OUTLINE_SITES = 4081
+export OUTLINE_ROWS = 385
 export KEEPOUT_SHARE = 0.06
 export KEEPOUT_X = 0.6667
 export KEEPOUT_Y = 0.5
@@ -80,8 +84,13 @@ export CAPTURE_DEPTH = 30
 
 # CTS
 export CTS_ROOT_BUFFER = sg13g2_buf_16
-export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# No sg13g2_buf_4 in the tree: as leaves in the crowded capture pocket such buffers came out up to 0.25 ns later
+# after routing than the tree builder had estimated, which doubled the skew.
+export CTS_BUFFERS = sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
+# The tree builder spends skew on data paths unless it is bounded. The bound, which includes its reserve for
+# routing, stays under the 0.3 ns that the clock check allows.
+export CTS_MAX_SKEW = 0.25
 export CTS_DELAY_BUFFER = sg13g2_buf_4
 export SRAM_CLOCK_ADVANCE = 0.5
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8

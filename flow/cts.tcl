@@ -70,7 +70,7 @@ foreach iterm $sram_clocks {
 
 # CLOCK TREES
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

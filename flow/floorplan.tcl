@@ -42,6 +42,13 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 # The core inset is rounded up to the site grid, so that rows start on the die's own grid.
 set rows [expr {round(($height - 2 * $margin) / $row_height)}]
 set sites [expr {round(($ratio * $height - 2 * $margin) / $site_width)}]
+puts [format "derived core: %d rows of %d sites" $rows $sites]
+
+# FROZEN OUTLINE
+if {[info exists ::env(OUTLINE_ROWS)]} {
+  set rows $::env(OUTLINE_ROWS)
+  set sites $::env(OUTLINE_SITES)
+}
 set inset_x [expr {ceil($margin / $site_width - 1e-6) * $site_width}]
 set inset_y [expr {ceil($margin / $row_height - 1e-6) * $row_height}]
 set die_width [expr {$sites * $site_width + 2 * $inset_x}]

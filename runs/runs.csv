@@ -25,3 +25,13 @@ route,uncommitted,1.399,0.000,0.064,48,0,770353,36268,"route-5: 7.5 ns, extracte
 signoff,7e49f4e,1.323,0.000,0.063,,0,770630,36319,"signoff-4: whole run, SIGNOFF PASS, 29 passed; extra DRC rules not run"
 signoff,e6b68b8,1.323,0.000,0.063,,0,770630,36319,"signoff-5: make signoff on a clean checkout, SIGNOFF PASS, 30 passed with record; own checks pass"
 signoff,26b53ca,1.323,0.000,0.063,,0,770630,36319,"signoff-6: route-5 in the main build, make signoff; SIGNOFF PASS, 30 passed with record; own floorplan, scan, reset and clock checks pass"
+route,949dd06,1.003,0.000,0.078,5,0,,,"rebuild-1: direct bit RTL, 7.8 ns, extracted; outline grew to 2011.2 x 1512 um; clock check skew 0.409 ns"
+signoff,949dd06,0.879,0.000,0.072,,0,774391,36948,"signoff-7: rebuild-1, whole run; record failed (figures moved), clock check failed"
+route,uncommitted,0.925,0.000,0.017,11,0,,,"rebuild-2: tree skew bounded at 0.25 ns, grown outline, 7.8 ns, extracted"
+signoff,uncommitted,0.582,0.000,0.036,,0,768803,36098,"signoff-8: rebuild-2, whole run with --record, SIGNOFF PASS, but on the grown outline"
+route,uncommitted,1.362,0.000,0.063,,0,,,"rebuild-3: frozen outline restored, 7.8 ns, extracted; clock check skew 0.346 ns"
+place,uncommitted,0.111,0.000,,,,,33974,"rebuild-4: frozen outline, 7.8 ns, ideal clocks"
+place,uncommitted,-0.189,-0.509,,,,,33974,"rebuild-4: 7.5 ns, ideal clocks, u_mvd48 read path"
+route,uncommitted,1.108,0.000,0.047,33,0,,,"rebuild-4: no buf_4 in the tree, 7.8 ns, extracted; clock check skew 0.227 ns"
+route,uncommitted,0.808,0.000,0.047,33,0,,,"rebuild-4: 7.5 ns, extracted"
+signoff,uncommitted,0.612,0.000,0.047,,0,778964,36605,"signoff-9: rebuild-4, whole run with --record, SIGNOFF PASS, 29 passed; own floorplan, scan, reset and clock checks pass"
