@@ -12,6 +12,7 @@ PLACED_DEF = $(BUILD)/7_place.def
 include checks/floorplan.mk
 include checks/checks.mk
 include checks/ci.mk
+include flow/views.mk
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
@@ -155,10 +156,19 @@ $(LAYOUT_PICTURE): $(BUILD)/layout_picture.key
 
 # SIGN-OFF
 # One whole run from the built layout. It takes tens of minutes, and only one may run on the machine at a time.
-# The project's own checks run after it, whatever its verdict, and any failure fails the target.
+# The project's own checks run after it, whatever its verdict, and any failure fails the target. Both revisions are
+# signed off in turn, each followed by its hand-off views, which take the parasitics of its run.
 OWN_CHECKS = check-floorplan check-scan check-reset check-clocks
 
+.PHONY: signoff-base
 signoff: $(BUILD)/final.gds $(LAYOUT_PICTURE) $(BUILD)/timing_routed.txt
+	status=0; \
+	for step in signoff-base views signoff-premium views-premium; do \
+	  $(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	exit $$status
+
+signoff-base: $(BUILD)/final.gds
 	status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
@@ -167,3 +177,5 @@ signoff: $(BUILD)/final.gds $(LAYOUT_PICTURE) $(BUILD)/timing_routed.txt
 # CI
 ci-flow: $(BUILD)/7_place.odb $(BUILD)/equivalence.pass
 	! grep -H -E '$(UNMATCHED_CONSTRAINT)' $(BUILD)/*.log
+
+include flow/eco.mk

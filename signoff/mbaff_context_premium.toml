@@ -1,11 +1,16 @@
-include = "signoff/mbaff_context.limits.toml"
+include = ["signoff/mbaff_context.limits.toml", "signoff/mbaff_context_premium.moved.toml"]
 design = "design.json"
 related_clocks = [["clk", "axi_aclk"]]   # axi_aclk is the core clock halved, rising with every other clk edge
 
+# A partial run on one ECO round's layout names it, as in -D layout=build/mbaff_context_premium/round1.
+
+[vars]
+layout = "build/mbaff_context_premium/final"
+
 [files]
 synth = "build/mbaff_context/1_synth.v"
-def = "build/mbaff_context_premium/final.def"
-gds = "build/mbaff_context_premium/final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 # MODES
 # CORE_PERIOD moves both clocks, so axi_aclk runs at 15.0 ns and the AXI port delays follow it.
@@ -34,14 +39,15 @@ figure = "period_axi_aclk_ns"
 max = 15.0
 
 # FROZEN
-# Pins, outline, clock tree and the TopMetal1 grid stay as routed in the base, and the logic may change only by
-# sizes and buffers. No keep item holds the macros without holding every cell, so the ECO's own
-# displacement script must show that they did not move.
+# Ports, pins, outline, the clock tree and the TopMetal1 straps with their vias stay as routed in the base, and the
+# logic changes only by sizes and buffers. Every cell of the base keeps its place, macros included, except the cells
+# that the rounds moved, which the included list names. Metal5 carries signal wires beside its straps, so the ECO's
+# own check holds the whole grid and the keep-out against the base DEF.
 
 [frozen]
 start = "build/mbaff_context/final.def"
-keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["TopMetal1"]
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1"]
 
 # MACROS
 

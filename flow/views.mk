@@ -1,0 +1,69 @@
+# HAND-OFF VIEWS
+# Each revision writes its views from its own routed layout into build/NAME/views, with the session logs and the
+# check in build/NAME/views_run. The premium revision is timed at its own period.
+ECO_BUILD ?= build/$(DESIGN_TOP)_premium
+VIEW_CORNERS = slow typ fast
+VIEW_FILES = $(DESIGN_TOP).gds $(DESIGN_TOP).lef $(DESIGN_TOP).v $(DESIGN_TOP)_func.sdc $(DESIGN_TOP)_shift.sdc \
+             $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(corner).lib $(DESIGN_TOP)_$(corner).spef)
+VIEW_PERIOD = 7.8
+$(ECO_BUILD)/%: VIEW_PERIOD = 7.5
+
+# Sign-off's parasitics of each corner, which a whole sign-off run of the revision leaves behind.
+VIEW_PARASITICS = build/signoff/$(DESIGN_TOP)/parasitics
+$(ECO_BUILD)/%: VIEW_PARASITICS = build/signoff/$(DESIGN_TOP)_premium/parasitics
+VIEW_SPEF_slow = slow_1p08V_125C.spef
+VIEW_SPEF_typ = typ_1p20V_25C.spef
+VIEW_SPEF_fast = fast_1p32V_m40C.spef
+
+VIEW_LIBS_slow = $(SLOW_LIBS)
+VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                $(foreach m,$(SRAM_MACROS),$(call view,lib/$(m)_typ_1p20V_25C.lib))
+VIEW_LIBS_fast = $(FAST_LIBS)
+
+.PHONY: views views-premium views-selftest
+.NOTINTERMEDIATE: $(addprefix %/views/,$(VIEW_FILES)) %/views_run/func_undriven.sdc
+
+views: $(BUILD)/views_run/check.txt
+views-premium: $(ECO_BUILD)/views_run/check.txt
+
+# CONSTRAINTS FOR THE TIMING MODELS
+# A model writer can count the clock port's driving cell into every arc, so the models are written from a copy of
+# the functional constraints without set_driving_cell. The top level gives its own drivers.
+%/views_run/func_undriven.sdc: constraints/func.sdc
+	mkdir -p $(@D)
+	grep -v 'set_driving_cell' $< > $@
+
+# TIMING MODEL AND PARASITICS, ONE SESSION A CORNER
+define corner_views
+%/views/$(DESIGN_TOP)_$(1).lib %/views/$(DESIGN_TOP)_$(1).spef: %/final.odb %/views_run/func_undriven.sdc flow/views.tcl
+	mkdir -p $$*/views
+	test -s $$(VIEW_PARASITICS)/$$(VIEW_SPEF_$(1)) || { echo "no sign-off parasitics in $$(VIEW_PARASITICS)"; exit 1; }
+	test $$(VIEW_PARASITICS)/$$(VIEW_SPEF_$(1)) -nt $$*/final.def || { echo "sign-off parasitics older than $$*/final.def"; exit 1; }
+	VIEW_CORNER=$(1) VIEW_LIBS="$$(VIEW_LIBS_$(1))" VIEW_SDC=$$*/views_run/func_undriven.sdc VIEW_DIR=$$*/views \
+	  VIEW_SPEF=$$(VIEW_PARASITICS)/$$(VIEW_SPEF_$(1)) \
+	  SIGNOFF_MODE=func CORE_PERIOD=$$(VIEW_PERIOD) INPUT_DB=$$*/final.odb \
+	  $$(LAYOUT) flow/views.tcl 2>&1 | tee $$*/views_run/$(1).log
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,$(corner))))
+
+# ABSTRACT, NETLIST AND CONSTRAINTS
+%/views/$(DESIGN_TOP).lef %/views/$(DESIGN_TOP).v %/views/$(DESIGN_TOP)_func.sdc %/views/$(DESIGN_TOP)_shift.sdc: \
+  %/final.odb %/views/$(DESIGN_TOP)_slow.spef constraints/func.sdc constraints/shift.sdc flow/views.tcl
+	VIEW_LIBS="$(SLOW_LIBS)" SPEF=$*/views/$(DESIGN_TOP)_slow.spef VIEW_DIR=$*/views \
+	  FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc SIGNOFF_MODE=func CORE_PERIOD=$(VIEW_PERIOD) \
+	  INPUT_DB=$*/final.odb $(LAYOUT) flow/views.tcl 2>&1 | tee $*/views_run/abstract.log
+
+# GDS
+%/views/$(DESIGN_TOP).gds: %/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# CHECK
+%/views_run/check.txt: $(addprefix %/views/,$(VIEW_FILES)) %/final.def checks/views_check.py
+	python3 checks/views_check.py $*/views $*/final.def $(VIEW_PERIOD) | tee $@
+
+# The check is run on faulty copies of a built set of views, and each copy must fail it.
+VIEW_SELFTEST_SOURCE ?= $(BUILD)
+
+views-selftest: $(VIEW_SELFTEST_SOURCE)/views_run/check.txt
+	sh tests/cases/views_faults.sh $(VIEW_SELFTEST_SOURCE) $(CHECK_DIR)/views_selftest

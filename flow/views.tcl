@@ -1,0 +1,81 @@
+set ::clock_tree_built 1
+
+# LIBRARIES
+read_lef $::env(TECH_LEF)
+read_lef $::env(STDCELL_LEF)
+foreach lef $::env(SRAM_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+
+# DESIGN
+read_db $::env(INPUT_DB)
+source $::env(RC_SCRIPT)
+set view [file join $::env(VIEW_DIR) $::env(DESIGN_TOP)]
+
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corner $::env(VIEW_CORNER)
+
+  # PARASITICS
+  # The models are timed on sign-off's own extraction of this corner. The flow's extraction takes 2 ohm for a Via1 to
+  # Via4 cut where the technology LEF gives 20, and read the base's setup 0.5 ns better than sign-off did.
+  read_spef $::env(VIEW_SPEF)
+  file copy -force $::env(VIEW_SPEF) ${view}_$corner.spef
+
+  # TIMING MODEL
+  # The session holds one corner alone, because with several loaded the model takes the slow clock to output at
+  # every corner.
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  write_timing_model -library_name $::env(DESIGN_TOP)_$corner ${view}_$corner.lib
+} else {
+  # NETLIST
+  write_verilog -remove_cells $::env(FILL_CELLS) $view.v
+
+  # CONSTRAINTS
+  # The files as sign-off reads them, drivers included. Port delays name a reference register picked from the
+  # clock arrivals, so the slow parasitics are read first. The shift mode replaces the functional one, which is
+  # written by then.
+  read_spef $::env(SPEF)
+  read_sdc $::env(FUNC_SDC)
+  write_sdc ${view}_func.sdc
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  write_sdc -mode shift ${view}_shift.sdc
+
+  # OBSTRUCTIONS
+  # Metal1 to TopMetal1 are closed over the die around the keep-out, and TopMetal2 is left to the top level. The
+  # keep-out stays open on Metal1 to Metal4 for the process and voltage monitor, and over it the block's own Metal5
+  # and TopMetal1 shapes stand alone, so that the top can bring the monitor's vias down between them. The keep-out
+  # blockages are replaced in this session only, which saves no database.
+  set block [ord::get_db_block]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "Metal1"} {
+      set keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbObstruction_destroy $obstruction
+  }
+  if {![info exists keepout]} {
+    error "no keep-out blockage on Metal1 in $::env(INPUT_DB)"
+  }
+  foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+  }
+  lassign $keepout left bottom right top
+  set die [$block getDieArea]
+  foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] $left [$die yMax]
+    odb::dbObstruction_create $block $layer $right [$die yMin] [$die xMax] [$die yMax]
+    odb::dbObstruction_create $block $layer $left [$die yMin] $right $bottom
+    odb::dbObstruction_create $block $layer $left $top $right [$die yMax]
+  }
+
+  # ABSTRACT
+  # Shapes grow by one pitch, which keeps the top's wires at spacing from the Metal5 shapes over the keep-out.
+  write_abstract_lef -bloat_factor 1 $view.lef
+}
