@@ -40,6 +40,11 @@ The inset is rounded up from 25 um to the site grid (0.48 um) and the row height
 the die's own grid and the die keeps its corner at the origin. The outline is within 11 um of the plan's first
 2,020 x 1,515 um, at ``PAIRS`` = 1 (see ``runs/trial_netlist.rst``).
 
+The table is the derivation at the RTL freeze, and the outline has been held since. The floorplan settings give the
+frozen core as 385 rows of 4,081 sites, and the script only prints what the current netlist would derive. After the
+reference-context change (26,652 cells) that is 386 rows of 4,084 sites, and utilization over the core less the
+keep-out reads 52.12% on the frozen core.
+
 Keep-out
 --------
 
@@ -184,27 +189,28 @@ and the second figures do the same.
 ==================================  ==========  ==========
 Figure                              7.8 ns      7.5 ns
 ==================================  ==========  ==========
-Worst slack                         +0.070 ns   -0.230 ns
-Total negative slack                0           -0.603 ns
-Worst slack, ``scan_en`` at 0       +0.070 ns   -0.230 ns
-Total negative, ``scan_en`` at 0    0           -0.603 ns
+Worst slack                         +0.111 ns   -0.189 ns
+Total negative slack                0           -0.509 ns
+Worst slack, ``scan_en`` at 0       +0.111 ns   -0.189 ns
+Total negative, ``scan_en`` at 0    0           -0.509 ns
 ==================================  ==========  ==========
 
 With ``scan_en`` timed against one core period the two readings agree. The only paths that miss 7.5 ns at
-placement run from the read data of ``u_mvd48`` into its capture flops (-0.230 ns on bit 87), with ideal clocks. The
+placement run from the read data of ``u_mvd48`` into its capture flops (-0.189 ns, run rebuild-4), with ideal
+clocks. The
 clock tree hangs the SRAM clocks about 0.5 ns early for this path, and after the tree and routing it meets 7.5 ns
 with margin.
 
 ========================================  =========
-Placed design                             Value
+Placed design (run rebuild-4)             Value
 ========================================  =========
-Cells (without fill, tap, antenna)        33,806
-Of which tie cells                        2,586
-Scan flops                                7,837
+Cells (without fill, tap, antenna)        33,974
+Of which tie cells                        2,565
+Scan flops                                7,887
 Clock gates                               72
-Scan-enable tree buffers                  893
-Utilization over the core less keep-out   52.0%
-Utilization over the whole core           48.6%
+Scan-enable buffers from stitching        975
+Utilization over the core less keep-out   52.1%
+Utilization over the whole core           48.8%
 ========================================  =========
 
 =======================  ==========
@@ -226,8 +232,11 @@ All stages run on 8 threads and repeat exactly from a clean build.
 Clock tree
 ----------
 
-Each clock gets its own tree from the tree builder, with ``sg13g2_buf_16`` at the root and ``sg13g2_buf_4`` to
-``_16`` below it. The library's fanout limit of 8 binds the clock nets too, so every leaf cluster holds at most 8
+Each clock gets its own tree from the tree builder, with ``sg13g2_buf_16`` at the root and ``sg13g2_buf_8`` and
+``_16`` below it. The builder spends skew on data paths unless it is bounded, so it gets a bound of 0.25 ns, which
+includes its reserve for routing and stays under the 0.3 ns that the clock check allows. ``sg13g2_buf_4`` is left
+out: as leaves in the crowded capture pocket such buffers came out up to 0.25 ns later after routing than the
+builder had estimated, and doubled the skew (run rebuild-3 in ``runs/review_cases.rst``). The library's fanout limit of 8 binds the clock nets too, so every leaf cluster holds at most 8
 sinks, and the constraints' ``set_max_fanout 8`` covers the rest of the tree. The builder puts the root buffer at the
 centre of the sinks, here 52 um west and 47 um south of the die centre. We give it no buffer distance: with 160 um
 it chained 3,197 buffers 32 levels deep (run cts-1 in the runs table).
@@ -239,7 +248,7 @@ it chained 3,197 buffers 32 levels deep (run cts-1 in the runs table).
   the slow corner. The address and write paths lose it, and had over 1.4 ns of slack to give without it.
 - AXI tree. The ``axi_aclk`` tree drives 138 registers and is 0.38 ns long, a nanosecond shorter than the core
   tree. Ten ``sg13g2_buf_4`` between the port and its root bring its mean latency to that of the 56 core registers
-  that exchange data with the AXI domain (1.691 ns against 1.688 ns in run cts-5).
+  that exchange data with the AXI domain (1.693 ns against 1.631 ns in run rebuild-4).
 - Port budgets. Once the tree stands, the constraints are read again with ``clock_tree_built`` set, so that every
   port delay counts from the mean arrival at the registers.
 - Repair. Design repair, then setup and hold repair at both corners, with a hold margin of 0.1 ns. The tree stage
@@ -251,27 +260,29 @@ it chained 3,197 buffers 32 levels deep (run cts-1 in the runs table).
   the slow corner.
 
 =====================================  =======================================================
-Tree (run cts-5)                       Value
+Tree (run rebuild-4)                   Value
 =====================================  =======================================================
-Core tree                              1,378 buffers, 9 levels, 1.47 to 1.57 ns at 7,699 flops
-AXI tree                               22 buffers and 10 delay buffers, mean 1.691 ns
-Core mean at the crossing registers    1.688 ns
-SRAM clocks ahead of the registers     0.42 to 0.60 ns, by macro below
-Read-net buffers removed               391, on the 448 read nets
-Hold buffers                           515 after the tree, 295 more at global route
+Core tree                              1,364 buffers (1,197 ``_8``, 167 ``_16``), 1.45 to
+                                       1.58 ns at 7,749 flops as built
+AXI tree                               10 delay buffers, mean 1.693 ns
+Core mean at the crossing registers    1.631 ns
+SRAM clocks ahead of the registers     0.48 to 0.54 ns, by macro below
+Read-net buffers removed               431, on the 448 read nets
+Hold buffers                           505 after the tree, 516 more at global route
+Skew of ``clk`` after routing          0.227 ns at slow, 0.090 ns at fast (clock check)
 =====================================  =======================================================
 
 =============  ==========  =============
 SRAM           Tap (um)    Ahead (ns)
 =============  ==========  =============
-``u_flags16``  690         0.547
-``u_mv0``      323         0.415
-``u_mv1``      528         0.500
-``u_mv2``      573         0.479
-``u_mv3``      872         0.484
-``u_mvd48``    616         0.495
-``u_mvd64``    395         0.517
-``u_intra64``  831         0.603
+``u_flags16``  802         0.511
+``u_mv0``      787         0.496
+``u_mv1``      702         0.498
+``u_mv2``      633         0.500
+``u_mv3``      342         0.507
+``u_mvd48``    303         0.483
+``u_mvd64``    365         0.535
+``u_intra64``  582         0.531
 =============  ==========  =============
 
 The upper levels of the tree lie near the centre of the die, so the corner macros reach for their taps. A tap up to
@@ -290,8 +301,8 @@ vertical capacity is scarce, beside the keep-out and in the die margin west of t
   rest with 213 jumpers and 15 diodes. ``check_antennas`` then finds nothing.
 - The detailed router closes with no violation in about 20 seconds on 8 threads, and the stage stops if it does
   not.
-- Fill is ``sg13g2_fill_1`` to ``_8`` only, 99,110 cells. The decap cells break the kit's rule M1.b beside routed
-  wires.
+- Fill is ``sg13g2_fill_1`` to ``_8`` only, 98,293 cells in run rebuild-4. The decap cells break the kit's rule
+  M1.b beside routed wires.
 - The final stage writes the database, its DEF and the netlist before any extraction, which would drop the
   router's patches.
 - The GDS is merged by KLayout from the DEF and the kit's cell and SRAM layouts. The platform's ``.lyt`` names its
@@ -300,36 +311,38 @@ vertical capacity is scarce, beside the keep-out and in the die margin west of t
   Via1 to Via4 and every port has its pin label.
 
 ==========================================  ===============================
-Routed design (run route-5)                 Value
+Routed design (run rebuild-4, signoff-9)    Value
 ==========================================  ===============================
-Global overflow over the derated capacity   48 tracks, all beside free ones
+Global overflow over the derated capacity   33 tracks on 31 gcell edges
 Router violations                           0
-Wire                                        3.73 m, 330,841 vias
-Cells (without fill and diodes)             36,268
-Cell area                                   0.770 mm2
-Utilization over the whole core             50.1%
+Wire                                        3.61 m
+Cells (without fill and diodes)             36,605
+Cell area                                   0.779 mm2
+Utilization over the whole core             50.4%
 ==========================================  ===============================
 
-The global overflow lies in the 25 um die margin west of the band, where the capture flops' outputs leave the
-pocket, and in the corridor between the east end of the band and the keep-out. The count moves between 0 and 48
-tracks with the placement, and the detailed router has closed clean in every run.
+The global overflow lies beside the keep-out's west edge (tightest gcell at x 1,037 um, y 806 um) and in the
+corridor between the east end of the band and the keep-out. The count has moved between 0 and 58 tracks with the
+placement, and the detailed router has closed clean in every run.
 
 Timing is at the slow corner for setup and at both corners for hold, with 5% derates, ``scan_en`` held at 0 as
 sign-off holds it, and the platform's extraction rules at nominal capacitance after routing.
 
 ========================================  ==========  ==========
-Figure                                    7.8 ns      7.5 ns
+Figure (run rebuild-4)                    7.8 ns      7.5 ns
 ========================================  ==========  ==========
-Setup slack after the tree (cts-5)        +1.246 ns   +1.019 ns
-Setup slack, routed (route-5)             +1.593 ns   +1.399 ns
-Hold slack, slow corner, routed           +0.202 ns   +0.202 ns
-Hold slack, fast corner, routed           +0.064 ns   +0.064 ns
+Setup slack after the tree                +1.027 ns   +0.877 ns
+Setup slack, routed                       +1.108 ns   +0.808 ns
+Hold slack, slow corner, routed           +0.145 ns   +0.145 ns
+Hold slack, fast corner, routed           +0.047 ns   +0.047 ns
 Total negative slack                      0           0
+Setup slack by sign-off                   +0.612 ns   +0.312 ns
 ========================================  ==========  ==========
 
-At 7.8 ns the worst setup path ends at the enable of a clock gate in the entropy port's response buffer, and at
-7.5 ns in the vector port's response buffer. Sign-off's slow corner takes the capacitance 12% higher and has read
-0.17 to 0.41 ns less setup slack than these figures on the same layouts, so the 7.5 ns column is an estimate.
+The worst setup paths run through the vector port's gather into its response buffer. The flow's extraction takes
+2 ohm for a Via1 to Via4 cut, where the technology LEF and sign-off take 20, and sign-off's slow corner takes the
+capacitance 12% higher, so sign-off has read 0.17 to 0.50 ns less setup slack than the flow on the same layouts. The
+sign-off figure at 7.5 ns is round 0 of the ECO (``runs/eco.rst``).
 
 ================================  ==========
 Stage (route-5)                   Time (s)
@@ -348,8 +361,9 @@ Not checked here
 
 - No congestion picture is drawn. The congestion report of the global route lists every gcell edge over the
   derated capacity.
-- Our routed timing uses nominal capacitance. The figures at 7.5 ns are estimates until the premium revision is
-  signed off.
+- Our routed timing uses nominal capacitance and the platform's via resistance, and reads up to 0.5 ns more setup
+  slack than sign-off. Sign-off's figures stand in the README, and the premium revision is judged on sign-off's own
+  parasitics (``doc/eco.rst``).
 - The static drop is computed above from an estimated power, and is measured only by sign-off.
 - The 7.5% placement share was measured on one RTL. When the cell mix changes much, the check of utilization
   (52.0 +/- 0.5%) shows it, and ``PLACEMENT_GROWTH`` is measured again.
