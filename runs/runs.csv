@@ -35,3 +35,8 @@ place,uncommitted,-0.189,-0.509,,,,,33974,"rebuild-4: 7.5 ns, ideal clocks, u_mv
 route,uncommitted,1.108,0.000,0.047,33,0,,,"rebuild-4: no buf_4 in the tree, 7.8 ns, extracted; clock check skew 0.227 ns"
 route,uncommitted,0.808,0.000,0.047,33,0,,,"rebuild-4: 7.5 ns, extracted"
 signoff,uncommitted,0.612,0.000,0.047,,0,778964,36605,"signoff-9: rebuild-4, whole run with --record, SIGNOFF PASS, 29 passed; own floorplan, scan, reset and clock checks pass"
+eco,uncommitted,0.312,0.000,0.047,,0,778964,36605,"eco round 0: the base of rebuild-4 timed at 7.5 ns by sign-off's partial run; 4 endpoints under the aim of 0.69 ns"
+eco,uncommitted,0.840,0.000,0.047,,0,778980,36605,"eco round 1: 4 cells resized, 0 added or moved; sign-off's partial run at 7.5 ns"
+eco,uncommitted,0.840,0.000,0.047,,0,778980,36605,"eco round 2: nothing under the aim, no change"
+signoff,uncommitted,0.840,0.000,0.047,,0,778980,36605,"signoff-premium-1: whole premium run; power and ir failed, the workload ran at 7.8 ns"
+signoff,uncommitted,0.840,0.000,0.047,,0,778980,36605,"signoff-premium-2: whole premium run with --record, SIGNOFF PASS, 30 passed; own ECO, scan, reset and clock checks pass"

@@ -71,7 +71,7 @@ reason = "Scan flops are swapped in after the floorplan and stitched into 16 cha
 # POWER
 
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=7.5"   # the bench then runs axi_aclk at 15.0 ns too
 
 # STRUCTURE
 

@@ -1,0 +1,231 @@
+ECO rounds to the premium revision
+==================================
+
+The rounds below ran with ``make eco`` in the main build on the base of run rebuild-4 (``runs/review_cases.rst``),
+signed off as signoff-9 at +0.612 ns. Every figure is sign-off's: from the partial runs (``--only parasitics,slack``)
+that the make flow makes on the base and on round 1, and from the whole premium sign-off for the final layout. Setup is at the slow corner and hold at the fast corner, in the functional mode at 7.5 ns. TNS is the
+sum of negative slacks.
+
+=====  ========  =========  ========  ========  =============  =======  =====  =====  ==========  ============
+Round  Setup     Setup TNS  Hold      Hold TNS  Under +0.69    Resized  Added  Moved  Disturbed   Largest move
+=====  ========  =========  ========  ========  =============  =======  =====  =====  ==========  ============
+0      +0.312    0          +0.047    0         4, 1.099 ns    0        0      0      0           0
+1      +0.840    0          +0.047    0         0              4        0      0      0 (0.00%)   0
+2      +0.840    0          +0.047    0         0              4        0      0      0 (0.00%)   0
+=====  ========  =========  ========  ========  =============  =======  =====  =====  ==========  ============
+
+The counts are against the base, whose budget is 1,098 cells (3% of 36,613). Round 0 is the base timed at 7.5 ns. It
+passes every timing check of the premium configuration, so the rounds work toward the base's guard band of +0.612 ns
+(``doc/eco.rst``), with an aim of +0.69 ns inside a round.
+
+Round 1
+-------
+
+::
+
+    round1 start setup slow worst slack 0.312 ns, total negative 0.000 ns
+    round1 start 4 endpoints under 0.690 ns, short by 1.099 ns in total
+    round1 sizing pass 1: 9 candidates, 4 resized, cost 0.000
+    round1 sized setup slow worst slack 0.841 ns, total negative 0.000 ns
+    round1 buffering: 0 overloaded drivers, 0 buffers added
+    round1 moves: 0 cells on failing paths, 0 moved
+    round1 routed: 0 nets wired anew, 0 clock nets moved
+    round1 against the base: 4 resized, 0 added, 0 moved, largest displacement 0.00 um, 0 of 36613 cells disturbed (0.00%)
+    figures: period_ns=7.5 setup_slack_ns=0.84011 hold_slack_ns=0.046637
+
+The four endpoints under the aim were response registers of the vector port (``u_vector.u_buffer.data[135]`` and its
+neighbors), behind one gather path from ``u_vector.located_b_lanes[51]``. On it an ``sg13g2_a22oi_1`` and an
+``sg13g2_and4_1`` each drove about 98 fF with edges of 1.28 and 0.64 ns. Sizing by load over input capacitance
+changed four cells on that path:
+
+===================  ====================  ===================
+Cell                 Base                  Premium
+===================  ====================  ===================
+``_36193_``          ``sg13g2_and4_1``     ``sg13g2_and4_2``
+``_36199_``          ``sg13g2_nor3_1``     ``sg13g2_nor3_2``
+``rebuffer13019``    ``sg13g2_inv_2``      ``sg13g2_inv_4``
+``rebuffer17464``    ``sg13g2_inv_2``      ``sg13g2_inv_4``
+===================  ====================  ===================
+
+Each resized cell fit its own sites, so the legalizer moved nothing and the router only extended the kept wires to
+the new pins. Sign-off read +0.840 ns after routing, 1 ps under the round's own view, and the worst path moved
+elsewhere. Round 2 started from sign-off's parasitics of round 1, found no endpoint under the aim and changed nothing.
+
+Hold stayed at +0.047 ns at the fast corner, on a scan path that no round touches.
+
+Premium sign-off
+----------------
+
+signoff-premium-1, the first whole run of ``make signoff-premium``, failed ``power`` and ``ir``, because the
+workload ran the bench at the base period::
+
+    FAIL  power        3 of 4 items passed, 432 s
+            fail period/clk: the workload test=workload runs clk at 7.8 ns, and the mode func signs it off at 7.5 ns
+
+The premium configuration now passes ``+period_ns=7.5`` to the workload, and the bench derives ``axi_aclk`` from it.
+signoff-premium-2, with ``--record``, then passed, and the own checks passed on the same layout::
+
+    PASS  frozen       9 of 9 items passed, 315 s
+    PASS  power        4 of 4 items passed, 392 s
+    PASS  ir           2 of 2 items passed, 608 s
+    PASS  drc          3 of 3 items passed, 1155 s
+    SIGNOFF PASS mbaff_context_premium: 30 passed; not applicable: rebuilt, levels, faults, record
+    ECO PASS added 0, removed 0, moved 0, resized 4, largest displacement 0.00 um, disturbed 0 of 36613 (0.00%), 8 macros, 1456 clock nets, 1454 tree cells
+    SCAN PASS 16 chains, 1743 shift cycles at 20.0 ns
+    RESET PASS 19 control outputs known in all 300 cycles after reset
+    CLOCKS PASS slow
+    CLOCKS PASS fast
+
+=====================================  ================  ================
+Figure (sign-off)                      Base, 7.8 ns      Premium, 7.5 ns
+=====================================  ================  ================
+Setup slack, slow                      +0.612 ns         +0.840 ns
+Hold slack, slow / fast                +0.195 / +0.047   +0.195 / +0.047
+Power (workload)                       16.14 mW          16.78 mW
+Static IR drop                         0.07%             0.08%
+Clock skew (sign-off figure)           0.212 ns          0.212 ns
+=====================================  ================  ================
+
+The premium run took 26 minutes with the rounds, which it rebuilt because the configuration had changed. The kit's
+extra DRC rules and the density rules were not run, as for the base.
+
+Trials on the earlier base
+==========================
+
+These trials took the routed base of the RTL before the reference-context change (the layout signed off as
+signoff-6) to 7.5 ns by two ECO rounds,
+with ``make eco`` on six threads in a copy of the base's build folder. Every figure below is sign-off's: from the
+partial runs (``--only parasitics,slack``) that the make flow makes on the base and on round 1, and for round 2 from
+a run of the whole timing group. Setup is at the slow corner and hold at the fast corner, in the functional mode.
+TNS is the sum of negative slacks, and the shortfall is the sum of what endpoints miss +1.323 ns by.
+
+=====  ========  =========  ========  ========  ===============  =======  =====  =====  ===========  ============
+Round  Setup     Setup TNS  Hold      Hold TNS  Under 1.323 ns   Resized  Added  Moved  Disturbed    Largest move
+=====  ========  =========  ========  ========  ===============  =======  =====  =====  ===========  ============
+0      +1.023    0          +0.063    0         44, 4.647 ns     0        0      0      0            0
+1      +1.369    0          +0.059    0         0                101      1      40     41 (0.11%)   13.86 um
+2      +1.409    0          +0.059    0         0                101      1      40     41 (0.11%)   13.86 um
+=====  ========  =========  ========  ========  ===============  =======  =====  =====  ===========  ============
+
+The counts are against the base. The budget is 1,089 cells (3% of 36,327). Round 0 is the base timed at 7.5 ns. It
+passes every timing check of the premium configuration, so the rounds work toward the base's guard band of
++1.323 ns (``doc/eco.rst``).
+
+Trial round 1
+-------------
+
+::
+
+    round1 start setup slow worst slack 1.021 ns, total negative 0.000 ns
+    round1 start 72 endpoints under 1.400 ns, short by 9.268 ns in total
+    round1 sized setup slow worst slack 1.301 ns, total negative 0.000 ns
+    round1 buffering: 2 overloaded drivers, 1 buffers added
+    round1 moves: 25 cells on failing paths, 0 moved
+    round1 placed setup slow worst slack 1.405 ns, total negative 0.000 ns
+    round1 routed: 2 nets wired anew, 0 clock nets moved
+    round1 against the base: 101 resized, 1 added, 40 moved, largest displacement 13.86 um, 41 of 36327 cells disturbed (0.11%)
+    figures: period_ns=7.5 setup_slack_ns=1.3692 hold_slack_ns=0.058873
+
+Sizing did most of the work: 101 cells, 48 of them buffers and 36 inverters that placement repair had left at drive
+1 or 2 on loads of 50 to 140 fF in the gathers (``buf_2`` to ``buf_4`` 25 times, ``inv_2`` to ``inv_4`` 16 times).
+The one buffer serves the input ``entropy_rsp_ready``, whose last gate (``sg13g2_nor2b_2``, the largest of its
+family) drove the enable of a clock gate 380 um away. An ``sg13g2_buf_4`` a quarter of the way there took that path
+from +1.30 to +1.39 ns in the round's view. No move lowered the cost, so all 40 moved cells are resized cells that the
+legalizer shifted, by 13.86 um at most.
+
+Sign-off's worst slack was 36 ps under the round's own, on that same input path, at +1.369 ns.
+
+Trial round 2
+-------------
+
+::
+
+    round2 start setup slow worst slack 1.370 ns, total negative 0.000 ns
+    round2 start 1 endpoints under 1.400 ns, short by 0.030 ns in total
+    round2 sized setup slow worst slack 1.409 ns, total negative 0.000 ns
+    round2 placed setup slow worst slack 1.404 ns, total negative 0.000 ns
+    round2 routed: 0 nets wired anew, 0 clock nets moved
+    round2 against the base: 101 resized, 1 added, 40 moved, largest displacement 13.86 um, 41 of 36327 cells disturbed (0.11%)
+    figures: period_ns=7.5 setup_slack_ns=1.4094 hold_slack_ns=0.058611
+
+Round 2 started from sign-off's parasitics of round 1 and read its worst slack within 1 ps of sign-off. Only the
+input path of ``entropy_rsp_ready`` was under the aim, and the round made round 1's buffer an ``sg13g2_buf_8``, which
+the legalizer shifted by 4.8 um. That path went to +1.427 ns, and the worst setup path is now
+``u_vector.located_c_lanes[14]`` to ``u_vector.u_buffer.data[112]`` at +1.409 ns. The counts against the base are
+those of round 1, since the buffer counts as added either way.
+
+Hold
+----
+
+The worst hold path is the same in every round, a scan path from ``slot[0].u_record.macroblock[1].position[2]
+.motion[23]`` to the next flop's ``SCD``. Its capture clock runs through ``clknet_2_0__f__00483_``, a 1.4 mm net of
+the tree, which gains coupling from the wires that the router lays beside it. Hold went from +0.063 to +0.059 ns. No
+round changed a cell of that path, and a round's own guard (no edit lowers the worst hold) cannot see coupling before
+routing.
+
+Trials that decided the method
+------------------------------
+
+- The first trial read the constraints before the parasitics. The port delays then counted from a register whose
+  clock arrival was 65 ps earlier than the one that sign-off picks, so the round saw the input path of
+  ``entropy_rsp_ready`` at +1.35 ns where sign-off read +1.29 ns. The round now reads the parasitics first.
+- The next removed the wires of every net on a changed cell, 222 nets, as for a metal ECO. The router rerouted two
+  clock nets of the tree to make way, and hold at the fast corner fell to -0.018 ns on the path above. The clock
+  wires are now fixed while the router runs, and the round stops if one moves.
+- With the clock wires fixed, the router laid the new wires beside them at the least spacing. The clock nets gained
+  0.86 pF in all by the flow's extraction, and round 1 ended at +1.317 ns and +0.048 ns of hold at sign-off, 88 ps
+  under its own view. Rewiring only the nets of new and shifted cells (97 nets) gave +1.333 ns and +0.053 ns. Keeping
+  every wire but those of the new buffer gave +1.369 ns and +0.059 ns, with 0.10 pF on the clock nets, and the
+  routing check of sign-off found no open or short. The round now keeps them.
+- With six sizing passes in place of thirty, round 1 stopped at +1.256 ns in its own view. The passes now run until
+  one resizes nothing.
+
+A round counts 427 broken capacitance limits from its first timing on. They are the SRAM read pins, whose platform
+Liberty states the limit in the wrong unit (see the clock tree in ``doc/floorplan.rst``). Sign-off reads the kit's
+limit and passes them, and each round only keeps the count from rising.
+
+Other checks
+------------
+
+On round 2's layout::
+
+    ECO PASS added 1, removed 0, moved 40, resized 101, largest displacement 13.86 um, disturbed 41 of 36327 (0.11%), 8 macros, 1492 clock nets, 1490 tree cells
+    Verdict: EQUIVALENT (exit 0)
+    PASS  frozen       10 of 10 items passed, 145 s
+            note: placement: frozen.except allows 40 changes
+    PASS  routing      6 of 6 items passed, 396 s
+    SCAN PASS 16 chains, 1734 shift cycles at 20.0 ns
+    RESET PASS 19 control outputs known in all 300 cycles after reset
+    CLOCKS PASS slow
+    CLOCKS PASS fast
+    PASS  lvs          12 of 12 items passed, 947 s
+    PASS  drc          3 of 3 items passed, 1014 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+
+Sign-off's timing group (corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions) passed, and so
+did its placement, macros, grid, antenna, structure and equiv checks, and DRC and LVS on the premium GDS. The own
+clock check reads a skew of 0.295 ns of ``clk`` at the slow corner, as on the base, against its limit of 0.300 ns. On
+the trial layout with every touched net rewired it read 0.304 ns and failed. The own check's self-test found all
+thirteen planted faults.
+
+=====================================  ==========
+Stage                                  Time (s)
+=====================================  ==========
+Sign-off parasitics and slack, a run   110 to 150
+Round 1                                32
+Round 2                                16
+GDS merge                              25 to 40
+Equivalence                            50
+Own check                              7
+Own check, self-test                   120
+=====================================  ==========
+
+Not run or not checked
+----------------------
+
+- These trial rounds ran on the base of the RTL before the reference-context change. The rounds at the top of this
+  record were made again on the rebuilt base, with a new list of moved cells (empty).
+- No whole premium sign-off was run on the trial layouts. Power, IR drop, the bench on the netlists, coverage, mutants, crossings, the
+  RTL check and the goals did not run on round 2's layout, nor did the kit's extra DRC rules and the density rules,
+  which the base leaves out too.
+- The move step found no move that lowered the cost in either round, at steps of up to 10 um.
