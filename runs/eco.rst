@@ -89,6 +89,21 @@ Clock skew (sign-off figure)           0.212 ns          0.212 ns
 The premium run took 26 minutes with the rounds, which it rebuilt because the configuration had changed. The kit's
 extra DRC rules and the density rules were not run, as for the base.
 
+signoff-10
+----------
+
+``make signoff`` on a clean checkout of f5700f5, with an empty home folder, rebuilt the base, signed it off, wrote
+its views, ran both ECO rounds, signed off the premium revision and wrote its views, in 51 minutes::
+
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS mbaff_context: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS mbaff_context_premium: 31 passed; not applicable: rebuilt, levels, faults
+    ECO PASS added 0, removed 0, moved 0, resized 4, largest displacement 0.00 um, disturbed 0 of 36613 (0.00%), 8 macros, 1456 clock nets, 1454 tree cells
+
+The floorplan, scan, reset and clock checks passed after each sign-off, and both sets of views passed their check.
+The rounds repeated those of the main build exactly: the same four cells, and sign-off's +0.312 and +0.840 ns.
+
 Trials on the earlier base
 ==========================
 

@@ -40,3 +40,5 @@ eco,uncommitted,0.840,0.000,0.047,,0,778980,36605,"eco round 1: 4 cells resized,
 eco,uncommitted,0.840,0.000,0.047,,0,778980,36605,"eco round 2: nothing under the aim, no change"
 signoff,uncommitted,0.840,0.000,0.047,,0,778980,36605,"signoff-premium-1: whole premium run; power and ir failed, the workload ran at 7.8 ns"
 signoff,uncommitted,0.840,0.000,0.047,,0,778980,36605,"signoff-premium-2: whole premium run with --record, SIGNOFF PASS, 30 passed; own ECO, scan, reset and clock checks pass"
+signoff,f5700f5,0.612,0.000,0.047,,0,778964,36605,"signoff-10: make signoff on a clean checkout, base SIGNOFF PASS 30 passed with record; own checks and views pass"
+signoff,f5700f5,0.840,0.000,0.047,,0,778980,36605,"signoff-10: same run, premium SIGNOFF PASS 31 passed with record after two ECO rounds; own ECO, scan, reset, clock checks and views pass"
