@@ -80,3 +80,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_retire_cycles"
 max = 256
+
+# OUTLINE
+# Frozen with the RTL: 52% starting utilization over the core less the keep-out gives 2,009.76 x 1,508.22 um.
+
+[[goal]]
+figure = "die_area_um2"
+max = 3040000
