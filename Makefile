@@ -44,7 +44,7 @@ settings = $(foreach v,$(foreach s,$(1),$(shell sed -n '/^# $(s)$$/,/^# [A-Z]*$$
 define stamp
 $(BUILD)/$(1).key: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(SYNTHESIZE) $(LAYOUT) $(call settings,PLATFORM) $(call settings,$(3))'; } > $$@.new
+	@{ sha256sum $(2) flow/rc.tcl; echo '$(SYNTHESIZE) $(LAYOUT) $(call settings,PLATFORM) $(call settings,$(3))'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 

@@ -71,8 +71,8 @@ Instance        Macro     Orient  Lower left (um)             Place
 ``u_mv1``       256x64    R0      1086.72, 1362.98            north row, pins south
 ``u_mv2``       256x64    MX      25.44, 26.46                south row, west corner, pins north
 ``u_mv3``       256x64    MX      1199.84, 26.46              south row, east corner, pins north
-``u_mvd48``     256x48    R0      25.44, 225.24               west band, pins south into the capture pocket
-``u_mvd64``     256x64    MX      25.44, 346.02               west band, pins north toward the entropy logic
+``u_mvd48``     256x48    R0      45.44, 225.24               west band, pins south into the capture pocket
+``u_mvd64``     256x64    MX      45.44, 346.02               west band, pins north toward the entropy logic
 ``u_intra64``   256x64    R270    1865.54, 361.87             east edge, centered, pins west
 ==============  ========  ======  ==========================  ==============================================
 
@@ -83,6 +83,8 @@ Instance        Macro     Orient  Lower left (um)             Place
   the shared edge, and where the two macros touched, a ``VDD!`` pin of one met a ``VSS!`` pin of the other (36
   shorts in the first routed run). The 80 um pocket between ``u_mv2`` and ``u_mvd48`` opens to the east, and the
   band ends below the keep-out.
+- The band stands 20 um off the core's west edge (``BAND_OFFSET``), so that the pocket's nets that pass its west
+  end have a channel there (see "Routing channels").
 - ``u_intra64`` is turned a quarter so that its pin edge faces the logic.
 
 Every macro has a 10 um halo in which the rows are cut.
@@ -95,6 +97,37 @@ After global placement each of these flops is moved to the point of its strip in
 placement spreads them along the strip. During global placement the read nets are kept from the placer's buffering,
 because a buffer inserted there stays where the flop used to be. In the current run the farthest capture flop is
 97 um from its pin (``u_intra64``) and the mean is 26 to 40 um per macro.
+
+Routing channels
+----------------
+
+The SRAMs block Metal1 to Metal4, and Metal5 runs only east-west, so no vertical track crosses a macro. Every net
+between the capture pocket and the logic north of the band must go round one end of the band, and every vertical
+net over the keep-out must go round one of its sides. We give each such place a channel that the placer keeps free
+of cells. A channel is sized from the nets that must use it and the vertical tracks per micron that global routing
+allows, 1.35 on Metal2 and 1.77 on Metal4 after the adjustments below, 3.1 in all.
+
+=======================  =====================================  ===============  ===============  ===========
+Channel                  Nets that must use it                  Needed (um)      Given (um)       Tracks
+=======================  =====================================  ===============  ===============  ===========
+West end of the band     88 pocket nets with logic to the west  28               45               142
+East end of the band     156 pocket nets with logic to the      50               55               172
+                         east
+West side of keep-out    47 nets over the keep-out's west half  15               20               62
+East side of keep-out    29 nets over the keep-out's east half  9                20               62
+=======================  =====================================  ===============  ===============  ===========
+
+- West end. The die margin is 25.44 um wide and holds no cells. The band stands 20 um off the core edge
+  (``BAND_OFFSET``), inside its own halo, which makes 45 um.
+- East end. A soft placement blockage 45 um wide (``BAND_EAST_CHANNEL``) stands beside the halo at the east end of
+  ``u_mvd64``, from the halo of the south row to 45 um above the band.
+- Keep-out. A soft placement blockage rings the keep-out, 20 um wide (``KEEPOUT_CHANNEL``). Horizontal nets need
+  none, because Metal5 crosses the keep-out.
+
+A soft blockage keeps the global placer out, while the buffers of later repairs may still be legalized there. The
+counts are from the placement of run chan-1. A net counts for a band end if it has a pin in the pocket, or under
+the band, and one north of the band, and for a side of the keep-out if it has pins south and north of it and its
+box overlaps the keep-out, by the side of its pins' mean.
 
 Pins
 ----
@@ -293,9 +326,25 @@ Routing
 -------
 
 Signals are routed on Metal2 to Metal5 on the tracks of the floorplan (0.48 um across, 0.42 um up). Global routing
-takes 50% of the capacity off Metal2, 40% off Metal3 and 15% off Metal4 and Metal5, because the cells' pins and
-their access vias crowd the lower layers. With 0.65 on Metal2, 138 tracks stood over capacity on Metal2 where
-vertical capacity is scarce, beside the keep-out and in the die margin west of the band (run route-1).
+sees only wires between gcells (7.2 um square), so each layer's capacity is reduced by what the detailed router
+will spend there unseen: wires that start and end in one gcell, and the landing pads of the vias that pass through
+the layer, each taking about 0.6 um of one track. We measured both on the routed base of run route-6 with
+``flow/local_wiring.py`` and took the busiest hundredth of the gcells, then added the power grid's share: the
+via stacks from the rails to TopMetal1 and to the core's Metal5 straps (about 1.5% of Metal2 to Metal4), and on
+Metal5 the straps themselves (1.9%) and the stacks' pads (1%).
+
+======  =====================  ===========  ==========  ================================
+Layer   Unseen, busiest 1%     Power grid   Sum         Adjustment (``ROUTING_ADJUSTMENTS``)
+======  =====================  ===========  ==========  ================================
+Metal2  29.0%                  1.5%         30.5%       0.35
+Metal3  23.2%                  1.5%         24.7%       0.25
+Metal4  10.6%                  1.5%         12.1%       0.15
+Metal5  5.0%                   2.9%         7.9%        0.10
+======  =====================  ===========  ==========  ================================
+
+Each sum is rounded up to the next 0.05. The grid's shares are estimated from its geometry. The earlier values (0.5,
+0.4, 0.15, 0.15) had been found by trial, and took 15 to 20 points more from Metal2 and Metal3 than the router
+spends there unseen.
 
 - Antennas are repaired after global routing with a 30% margin on the ratios (36 diodes), and the router cures the
   rest with 213 jumpers and 15 diodes. ``check_antennas`` then finds nothing.
@@ -355,6 +404,40 @@ GDS merge                         36
 Timing after the tree, two runs   6
 Timing routed, two runs           9
 ================================  ==========
+
+Parasitics
+----------
+
+Every step of the flow that repairs or reports timing uses the same wire and via values, set by ``flow/rc.tcl`` from
+the settings of ``flow/config.mk``. They come from the kit, so that the flow decides on the figures that sign-off
+will read.
+
+- Extraction. The routed block is extracted with the kit's rules (``IHP_rcx_patterns.rules``), with each cut at the
+  technology LEF's resistance (20 ohm for Via1 to Via4, 4 ohm for TopVia1, 2.2 ohm for TopVia2). The rules are
+  nominal, so the slow corner reads the capacitance 12% higher and the fast corner 12% lower, the spread of the
+  kit's other rule sets, as the sign-off command's help on timing gives it (section "corners, parasitics").
+- Wire resistance. The rules give 0.44 ohm/um for a minimum-width wire on Metal2 to Metal5. A fit of the extracted
+  resistance of each net against its length on each layer, with 20 ohm taken off for each cut, gave 0.435 to
+  0.439 ohm/um.
+- Wire capacitance. The fit of each net's extracted capacitance against its length on each layer gives the
+  capacitance per micron of this block's wire, with its vias and neighbours, at nominal. ``flow/rc_fit.py`` makes
+  both fits from a routed DEF and its extraction; the values below are from the routed base of run route-6 (21,064
+  signal nets of 20 um or more, 1,327 clock nets).
+
+====================  ==========  ===========  ======================  =======================
+Layer                 ohm/um      fF/um        Platform script ohm/um  Platform script fF/um
+====================  ==========  ===========  ======================  =======================
+Metal2 (vertical)     0.44        0.172        2.54                    0.169
+Metal3 (horizontal)   0.44        0.162        1.54                    0.183
+Metal4 (vertical)     0.44        0.157        0.63                    0.166
+Metal5 (horizontal)   0.44        0.141        0.68                    0.086
+====================  ==========  ===========  ======================  =======================
+
+The placement estimate takes one value for each direction, weighted by the routed length on each layer: 0.151 fF/um
+across and 0.163 fF/um up for signal nets, and 0.128 and 0.127 fF/um for clock nets, whose fit is lower because
+their neighbours are farther. The platform's script took 2 ohm for a cut, up to six times the wire resistance of
+the rules on Metal2 and Metal3, and 40% less capacitance on Metal5, and the flow read it at nominal capacitance at
+every corner.
 
 Not checked here
 ----------------

@@ -20,13 +20,13 @@ foreach lib $::env(CORNER_LIBS) {
 set ::clock_tree_built 1
 read_db $::env(INPUT_DB)
 read_sdc $::env(SDC_FILE)
-source $::env(RC_SCRIPT)
+source [file join [file dirname [info script]] rc.tcl]
 set_propagated_clock [all_clocks]
 
 # PARASITICS
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(SPEF)
-read_spef $::env(SPEF)
+read_corner_spef $::env(SPEF) $::env(CORNER)
 
 # PORT REGISTERS
 # Scan ports are left out: in the functional mode they reach no register.

@@ -15,12 +15,20 @@ export SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                    $(foreach m,$(SRAM_MACROS),$(call view,lib/$(m)_slow_1p08V_125C.lib))
 export FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                    $(foreach m,$(SRAM_MACROS),$(call view,lib/$(m)_fast_1p32V_m55C.lib))
-export RC_SCRIPT = $(PLATFORM_DIR)/setRC.tcl
 export THREADS = 8
 export PLACE_SITE = CoreSite
 export TRACK_PITCH_X = 0.48
 export TRACK_PITCH_Y = 0.42
 export SIGNAL_LAYERS = Metal2-Metal5
+
+# Parasitics of estimates and of the flow's extraction, derived in doc/floorplan.rst: ohm/um, then fF/um at
+# nominal for each layer, or horizontal and vertical fF/um for the wire estimates.
+export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export LAYER_RC = Metal2 0.44 0.172 Metal3 0.44 0.162 Metal4 0.44 0.157 Metal5 0.44 0.141
+export SIGNAL_WIRE_RC = 0.44 0.151 0.163
+export CLOCK_WIRE_RC = 0.44 0.128 0.127
+export VIA_RESISTANCE = Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2
+export CAPACITANCE_SPREAD = slow 1.12 fast 0.88
 
 # SYNTHESIS
 # Scan flops are barred here and swapped in after the floorplan, so that every register maps to a plain flop.
@@ -48,6 +56,9 @@ export KEEPOUT_LAYERS = Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4
 export MACRO_HALO = 10
 export CAPTURE_POCKET = 80
 export BAND_GAP = 2
+export BAND_OFFSET = 20
+export BAND_EAST_CHANNEL = 45
+export KEEPOUT_CHANNEL = 20
 export PIN_LAYERS_HORIZONTAL = Metal3 Metal5
 export PIN_LAYERS_VERTICAL = Metal2 Metal4
 
@@ -101,13 +112,12 @@ export HOLD_MARGIN = 0.1
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export ROUTING_ADJUSTMENTS = Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15
+export ROUTING_ADJUSTMENTS = Metal2 0.35 Metal3 0.25 Metal4 0.15 Metal5 0.10
 export ANTENNA_DIODE = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
 
 # FINISH
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # GDS
 export KLAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt

@@ -37,7 +37,7 @@ eco-equivalence: $(ECO_BUILD)/equivalence.pass
 define eco_stamp
 $(ECO_BUILD)/$(1).key: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(LAYOUT) $(ECO_THREADS) $(call settings,PLATFORM) $(call settings,$(3))'; } > $$@.new
+	@{ sha256sum $(2) flow/rc.tcl; echo '$(LAYOUT) $(ECO_THREADS) $(call settings,PLATFORM) $(call settings,$(3))'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 

@@ -26,7 +26,8 @@ read_spef -corner fast $::env(FAST_SPEF)
 # Read after the parasitics, because the port delays count from the register whose clock arrival is nearest the
 # mean, and sign-off picks it with its parasitics in place. Picked without them, it was one 65 ps earlier.
 read_sdc $::env(SDC_FILE)
-source $::env(RC_SCRIPT)
+set rc_corners {slow fast}
+source [file join [file dirname [info script]] rc.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {

@@ -75,6 +75,13 @@ set keepout [list [expr {round($keepout_x0 * $dbu)}] [expr {round($keepout_y0 * 
                   [expr {round($keepout_x1 * $dbu)}] [expr {round($keepout_y1 * $dbu)}]]
 
 odb::dbBlockage_create $block {*}$keepout
+
+# The nets that would cross the keep-out on Metal2 to Metal4 turn along its edges. The placer keeps a ring around it
+# free for them, while buffers of later repairs may still stand there.
+set channel [expr {round($::env(KEEPOUT_CHANNEL) * $dbu)}]
+set ring [odb::dbBlockage_create $block [expr {[lindex $keepout 0] - $channel}] [expr {[lindex $keepout 1] - $channel}] \
+  [expr {[lindex $keepout 2] + $channel}] [expr {[lindex $keepout 3] + $channel}]]
+$ring setSoft
 foreach name $::env(KEEPOUT_LAYERS) {
   odb::dbObstruction_create $block [[$db getTech] findLayer $name] {*}$keepout
 }

@@ -15,7 +15,11 @@ set reports [file rootname $::env(OUTPUT_DB)]
 global_route -congestion_report_file ${reports}_congestion.rpt -verbose
 
 # REPAIR
+# The port delays count from the register whose clock arrival is nearest the mean. The constraints are read again
+# once the wires are estimated, so that the register is picked as sign-off picks it.
 estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

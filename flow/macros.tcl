@@ -53,9 +53,11 @@ place_at $mv3 [expr {$core_x1 - $long}] $core_y0 MX
 # West band, back to back above the capture pocket
 # The two macros stand BAND_GAP apart. Their Metal4 supply pins run to the shared edge, where a VDD! pin of one
 # met a VSS! pin of the other when they touched.
+# The band stands off the core's west edge, so that the pocket's nets that pass its west end find a channel there.
+set band_x [expr {$core_x0 + $::env(BAND_OFFSET)}]
 set band_y [expr {$core_y0 + $tall + $::env(CAPTURE_POCKET)}]
-place_at $mvd48 $core_x0 $band_y R0
-place_at $mvd64 $core_x0 [expr {$band_y + $tall + $::env(BAND_GAP)}] MX
+place_at $mvd48 $band_x $band_y R0
+place_at $mvd64 $band_x [expr {$band_y + $tall + $::env(BAND_GAP)}] MX
 
 # East column, pins west
 place_at $intra64 [expr {$core_x1 - $tall}] [expr {$core_ymid - $long / 2}] R270
@@ -80,3 +82,13 @@ foreach inst $macros {
 }
 
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+# The pocket's nets that leave it to the east turn north round the band's east end. The placer keeps a channel
+# beside that end free for them, from the south row's halo to above the band, while buffers of later repairs may
+# still stand there.
+set band_box [$mvd64 getBBox]
+set channel_x0 [expr {[$band_box xMax] + round($::env(MACRO_HALO) * $dbu)}]
+set channel [odb::dbBlockage_create $block $channel_x0 [expr {[[$mv2 getBBox] yMax] + round($::env(MACRO_HALO) * $dbu)}] \
+  [expr {$channel_x0 + round($::env(BAND_EAST_CHANNEL) * $dbu)}] \
+  [expr {[$band_box yMax] + round($::env(BAND_EAST_CHANNEL) * $dbu)}]]
+$channel setSoft

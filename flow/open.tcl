@@ -17,4 +17,4 @@ if {[info exists ::env(INPUT_DB)]} {
   link_design $::env(DESIGN_TOP)
 }
 read_sdc $::env(SDC_FILE)
-source $::env(RC_SCRIPT)
+source [file join [file dirname [info script]] rc.tcl]

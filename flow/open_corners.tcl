@@ -18,4 +18,5 @@ foreach lib $::env(FAST_LIBS) {
 read_db $::env(INPUT_DB)
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 read_sdc $::env(SDC_FILE)
-source $::env(RC_SCRIPT)
+set rc_corners {slow fast}
+source [file join [file dirname [info script]] rc.tcl]

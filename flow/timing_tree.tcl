@@ -3,11 +3,18 @@ source [file join [file dirname [info script]] open_corners.tcl]
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# Routed wires are extracted with the platform's rules, one set for both corners; placed wires are estimated.
+# Routed wires are extracted with the kit's rules, placed wires are estimated.
 if {[info exists ::env(SPEF)]} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(SPEF)
-  read_spef $::env(SPEF)
+  foreach corner {slow fast} {
+    read_corner_spef $::env(SPEF) $corner -corner $corner
+  }
+
+  # The port delays count from the register whose clock arrival is nearest the mean, which sign-off picks with its
+  # parasitics in place, so the constraints are read again.
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement
 }

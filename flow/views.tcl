@@ -12,7 +12,7 @@ foreach lib $::env(VIEW_LIBS) {
 
 # DESIGN
 read_db $::env(INPUT_DB)
-source $::env(RC_SCRIPT)
+source [file join [file dirname [info script]] rc.tcl]
 set view [file join $::env(VIEW_DIR) $::env(DESIGN_TOP)]
 
 if {[info exists ::env(VIEW_CORNER)]} {
