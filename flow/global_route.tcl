@@ -11,7 +11,9 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 }
 
 # GLOBAL ROUTE
+# The router leaves the report of an earlier run in place when it finds no congestion, so that report goes first.
 set reports [file rootname $::env(OUTPUT_DB)]
+file delete ${reports}_congestion.rpt
 global_route -congestion_report_file ${reports}_congestion.rpt -verbose
 
 # REPAIR
