@@ -35,11 +35,12 @@ Rounds
 Each round reads the routed database of its input and sign-off's own extraction of that layout at the slow and fast
 corners, and holds ``scan_en`` at 0 as sign-off's functional mode does.
 
-- Parasitics. The flow's extraction is nominal and read 59 ps more setup slack and a different hold endpoint than
-  sign-off on the base. Sign-off's files, read back in the round, gave the same worst slacks as sign-off within 2 ps,
-  so a round starts from exactly the misses that sign-off reports. The nets that a round changes are then estimated
-  by the timer from those files. The files come from a partial sign-off run (``--only parasitics,slack``) on the
-  round's input, which also gives the input's figures.
+- Parasitics. Sign-off's files, read back in the round, give the same worst slacks as sign-off within 2 ps, so a
+  round starts from exactly the misses that sign-off reports. The nets that a round changes are then estimated by
+  the timer with the flow's own wire values (``doc/floorplan.rst``, section "Parasitics"). The files come from a
+  partial sign-off run (``--only parasitics,slack``) on the round's input, which also gives the input's figures.
+  The flow's own extraction now reads the same slacks as sign-off within 2 ps as well (``runs/correlation.rst``), so
+  the files serve to make each round's input exactly sign-off's.
 - Constraints. They are read after the parasitics, because the port delays count from the register whose clock
   arrival is nearest the mean, and sign-off picks that register with its parasitics in place. Read before them, the
   register picked was one 65 ps earlier, and the input paths looked that much better than sign-off saw them.

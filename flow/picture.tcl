@@ -6,6 +6,10 @@ foreach lef $::env(SRAM_LEFS) {
 read_def $::env(INPUT_DEF)
 
 # PICTURE
-# The supply nets are hidden, so that the cells show between the straps.
+# Wires and fill cells are hidden, so that the macros, the keep-out, the rows and the cells on them show at the
+# README's size.
 save_image -resolution $::env(PICTURE_RESOLUTION) \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(OUTPUT_IMAGE)
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+  -display_option [list "Instances/Physical/Fill cell" false] \
+  -display_option {Rows/CoreSite true} -display_option {Blockages/Placement true} $::env(OUTPUT_IMAGE)

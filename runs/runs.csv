@@ -42,3 +42,14 @@ signoff,uncommitted,0.840,0.000,0.047,,0,778980,36605,"signoff-premium-1: whole 
 signoff,uncommitted,0.840,0.000,0.047,,0,778980,36605,"signoff-premium-2: whole premium run with --record, SIGNOFF PASS, 30 passed; own ECO, scan, reset and clock checks pass"
 signoff,f5700f5,0.612,0.000,0.047,,0,778964,36605,"signoff-10: make signoff on a clean checkout, base SIGNOFF PASS 30 passed with record; own checks and views pass"
 signoff,f5700f5,0.840,0.000,0.047,,0,778980,36605,"signoff-10: same run, premium SIGNOFF PASS 31 passed with record after two ECO rounds; own ECO, scan, reset, clock checks and views pass"
+route,0804b80,1.108,0.000,0.047,33,0,778964,36605,"route-6: the base of f5700f5 built again, equal to rebuild-4; global route 33 tracks on 31 edges; flow extraction with the platform's script"
+signoff,0804b80,0.612,0.000,0.047,,,,,"signoff-11: partial run (parasitics, slack) on route-6"
+route,0804b80,0.611,0.000,0.047,,,,,"decomp: route-6 timed with the kit's cut resistance, the capacitance spread and the constraints read after extraction, one at a time; runs/correlation.rst"
+groute,working tree,1.151,0.000,0.100,3,,,,"chan-1: band offset 20 um and a 20 um ring round the keep-out"
+groute,working tree,1.227,0.000,0.100,6,,,,"chan-2: and a 20 um channel at the band's east end; seed 2 left 1 track"
+groute,working tree,1.151,0.000,0.100,2,,,,"chan-3: east channel 45 um; seed 2 left 1 track"
+groute,working tree,1.167,0.000,0.100,0,,,,"chan-4: and the derived routing adjustments; seeds 1 and 2 without overflow, detailed route clean"
+place,d435a4f,0.955,0.000,,,,729726,33806,"rebuild-5: placed, ideal clocks, 7.8 ns (0.655 ns at 7.5 ns); 2557 tie cells and 915 scan-enable buffers included"
+route,d435a4f,1.364,0.000,0.077,0,0,776959,36043,"rebuild-5: routed, flow extraction with the kit's rules, 7.8 ns (1.214 ns at 7.5 ns); no global route overflow"
+groute,d435a4f,1.110,0.000,0.100,0,,,33718,"seed-2: rebuild-5 with PLACE_SEED 2 on a clean clone; no global route overflow"
+signoff,d435a4f,1.393,0.000,0.077,,0,776959,36043,"signoff-12: rebuild-5, whole run with --record, SIGNOFF PASS, 29 passed; own floorplan, scan, reset and clock checks pass"

@@ -1,17 +1,17 @@
 name,figure,value
 mbaff_context,bench_retire_cycles,108
-mbaff_context,cell_area_um2,778964
+mbaff_context,cell_area_um2,776959
 mbaff_context,core_area_um2,2.85076e+06
 mbaff_context,die_area_um2,3.03116e+06
 mbaff_context,excepted_endpoints,0
 mbaff_context,exceptions,2
-mbaff_context,hold_slack_ns,0.046637
+mbaff_context,hold_slack_ns,0.077047
 mbaff_context,period_ns,7.8
-mbaff_context,power_mw,16.136
-mbaff_context,setup_slack_ns,0.612442
+mbaff_context,power_mw,16.3363
+mbaff_context,setup_slack_ns,1.39322
 mbaff_context,synth_cells,26652
 mbaff_context,timed_endpoints,33632
-mbaff_context,wire_length_um,3.61167e+06
+mbaff_context,wire_length_um,3.62455e+06
 mbaff_context_premium,bench_retire_cycles,108
 mbaff_context_premium,cell_area_um2,778980
 mbaff_context_premium,core_area_um2,2.85076e+06

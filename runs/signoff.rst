@@ -49,7 +49,8 @@ Mutant survivors
 Two mutants survive, within the bars, and no test was found for either:
 
 - An inverted clock at one clock gate of a pair record. The gated flops then take the same value half a cycle
-  earlier, which no simulation without delays can see.
+  earlier. At ``PAIRS`` = 1 no request reads those fields while they are written, so the bench cannot see it
+  (``runs/mutants.rst``, which corrects the reason first given here).
 - The clear of a freed window entry's ``filled`` bit, stuck off. Admission clears the bit again before the entry is
   used, so the clear changes no output. The proof did not finish within its minute, so it counts as a survivor.
 

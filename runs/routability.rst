@@ -1,0 +1,89 @@
+Global route overflow
+=====================
+
+Before
+------
+
+Run route-6 built the base of commit 0804b80, whose layout equals rebuild-4 to the byte. Global routing left
+overflow over the derated capacity::
+
+    [INFO GRT-9010] 31 gcell edges exceed the adjusted capacity by 33 tracks; all have free tracks.
+
+The edges lay in four places:
+
+=====================================  ==================  ==========  =============================================
+Place                                  Gcells (um)         Over        Nets there
+=====================================  ==================  ==========  =============================================
+Die margin west of the band            x 0 to 21.6,        24 edges    write data of ``u_mv2`` and ``u_mvd48``,
+                                       y 338 to 460                    capture flops of the pocket, scan enable
+East end of the band                   x 799 to 813,       3 edges     logic under the band's overhang, north-bound
+                                       y 468 to 489
+North-west corner of the keep-out      x 1051 to 1123,     5 edges     nets turned round the keep-out, local nets
+                                       y 914 to 972
+North of the keep-out                  x 1159 to 1173,     2 edges     window store fan-out
+                                       y 1159 to 1180
+=====================================  ==================  ==========  =============================================
+
+We listed the nets on each edge with their drivers and loads. In the die margin every net joins the pocket with
+the logic north of the band, for example::
+
+    net17152      load_slew17168/X (sg13g2_buf_4) at 81, 510     ->  u_mvd48 A_DIN[3] at 25, 225
+    net19674      load_slew19848/X (sg13g2_buf_4) at 56, 510     ->  u_mv2 A_DIN[3] at 25, 26
+    u_line_store.mvd_capture[76]  capture flop at 165, 207      ->  _25611_/A (sg13g2_inv_1) at 234, 506
+
+Diagnosis
+---------
+
+The SRAMs block Metal1 to Metal4 and Metal5 runs only east-west, so no vertical track crosses a macro. The pins of
+``u_mv2`` and ``u_mvd48`` face the capture pocket, and the logic that writes and reads them stands north of the band.
+Every such net must go round one end of the band. In the placement of run chan-1, 88 nets were nearer the band's
+west end and 156 nearer its east end. The west end had only the die margin, 25.44 um or 71 derated tracks, and the
+east end had only the macro's halo. Round the keep-out, 76 vertical nets had to turn along its sides, where the
+placer had packed cells to the edge. The routing adjustments, found by trial, took 50% of Metal2 and 40% of
+Metal3 everywhere, while the detailed router spends at most 29% and 23% there that global routing cannot see.
+
+Fix
+---
+
+- The west band stands 20 um off the core edge, which gives its west end a channel of 45 um.
+- A soft placement blockage keeps a 45 um channel beside the halo at the band's east end.
+- A soft placement blockage 20 um wide rings the keep-out.
+- The routing adjustments are derived from the routed base (0.35, 0.25, 0.15 and 0.10 on Metal2 to Metal5).
+
+The widths and adjustments are derived in ``doc/floorplan.rst`` (sections "Routing channels" and "Routing"). The
+router also kept a congestion report of an earlier run when it found no congestion, so the stage now deletes it
+first.
+
+=======  ===========================================================  ==========  ==========  =================
+Run      Change (seed 1 unless stated)                                Tracks      Edges       Commit
+=======  ===========================================================  ==========  ==========  =================
+route-6  none                                                         33          31          0804b80
+chan-1   band offset 20 um and the keep-out ring                      3           3           working tree
+chan-2   and a 20 um channel at the band's east end                   6           5           working tree
+chan-2b  the same, seed 2                                             1           1           working tree
+chan-3   the east channel at 45 um                                    2           2           working tree
+chan-3b  the same, seed 2                                             1           1           working tree
+chan-4   and the derived adjustments, seeds 1 and 2                   0           0           working tree
+rebuild  all of it, the base (rebuild-5)                              0           0           d435a4f
+seed-2   all of it, seed 2                                            0           0            d435a4f
+=======  ===========================================================  ==========  ==========  =================
+
+The trial runs chan-1 to chan-4 ran on the working tree before the change was committed, with the settings that
+commit d2c076e then took. Runs rebuild-5 and seed-2 ran from commit d435a4f, seed-2 on a clean clone. Each count is
+the stage's last report of global routing, after repair and the incremental route.
+
+After
+-----
+
+Global routing of rebuild-5 ends with no edge over its capacity::
+
+    Total          2069924        501214           24.21%             0 /  0 /  0
+
+The detailed router closed with no violation, as before. The tightest area was at x 950 to 979 um, y 806 to
+835 um, west of the keep-out, at 105% of what the router reports it can fill.
+
+Not checked
+-----------
+
+- A third seed was not run.
+- The soft blockages keep the global placer out, but the legalizer may still put repair buffers in them.
