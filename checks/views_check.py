@@ -7,10 +7,14 @@ import sys
 # Voltage (V) and temperature (C) of each corner's standard-cell library.
 CORNERS = {"slow": (1.08, 125.0), "typ": (1.20, 25.0), "fast": (1.32, -40.0)}
 OBSTRUCTED = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
-KEEPOUT_OPEN = ["Metal1", "Metal2", "Metal3", "Metal4"]
+KEEPOUT_CLOSED = ["Metal1", "Metal2", "Metal3", "Metal4"]
 PIN_LAYERS = {"west": {"Metal3", "Metal5"}, "east": {"Metal3", "Metal5"}, "south": {"Metal2", "Metal4"}}
 CLOCKS = ["clk", "axi_aclk"]
 SHIFT_PERIOD = 20.0
+
+# Share of its clock's period that each port side leaves outside the block in the functional mode. The shift mode
+# leaves half of its period on every port.
+OUTSIDE_SHARE = {"west": 0.5, "east": 0.4, "south": 0.5}
 
 failures = []
 
@@ -44,8 +48,26 @@ def bits(direction, width, name):
     return {f"{name}[{index}]": direction for index in range(min(high, low), max(high, low) + 1)}
 
 
-def inside(point, box):
-    return box[0] < point[0] < box[2] and box[1] < point[1] < box[3]
+def overlap(box, other):
+    width = min(box[2], other[2]) - max(box[0], other[0])
+    height = min(box[3], other[3]) - max(box[1], other[1])
+    return width * height if width > 0 and height > 0 else 0
+
+
+# The parts of a box that no rectangle covers, found column by column between the rectangles' x edges.
+def open_parts(box, rectangles):
+    clipped = [(max(r[0], box[0]), max(r[1], box[1]), min(r[2], box[2]), min(r[3], box[3])) for r in rectangles]
+    clipped = [r for r in clipped if r[0] < r[2] and r[1] < r[3]]
+    edges = sorted({box[0], box[2]} | {r[0] for r in clipped} | {r[2] for r in clipped})
+    parts = []
+    for left, right in zip(edges, edges[1:]):
+        spans = sorted((r[1], r[3]) for r in clipped if r[0] <= left and r[2] >= right)
+        reached = box[1]
+        for bottom, top in spans + [(box[3], box[3])]:
+            if bottom > reached:
+                parts.append((left, reached, right, bottom))
+            reached = max(reached, top)
+    return parts
 
 
 # LAYOUT
@@ -70,8 +92,18 @@ def read_layout(path):
             x, y = int(place.group(1)), int(place.group(2))
             shapes.append((layer, (x + int(x1), y + int(y1), x + int(x2), y + int(y2))))
         pins[name] = {"direction": direction.lower(), "shapes": shapes, "supply": "SPECIAL" in entry}
+    # Instances and routed nets, with DEF's escapes removed so that names compare with the netlist and the SPEF.
+    components = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
+    nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
+    if not (components and nets):
+        sys.exit(f"VIEWS FAIL {path}: no COMPONENTS or NETS")
+    cells = {name.replace("\\", ""): master for name, master
+             in re.findall(r"^\s+- (\S+) (\S+)", components.group(1), re.M) if "_fill_" not in master}
+    routed = {entry.split()[0].replace("\\", "") for entry in re.split(r"^\s+- ", nets.group(1), flags=re.M)[1:]
+              if re.search(r"\+ (ROUTED|FIXED|COVER|NOSHIELD) ", entry)}
     return {"design": design.group(1), "scale": scale, "die": tuple(int(value) for value in die.groups()),
-            "keepout": tuple(int(value) for value in keepout.groups()), "pins": pins}
+            "keepout": tuple(int(value) for value in keepout.groups()), "pins": pins, "cells": cells,
+            "routed": routed}
 
 
 # NETLIST
@@ -87,14 +119,24 @@ def check_netlist(path, layout):
     signals = {name: pin["direction"] for name, pin in layout["pins"].items() if not pin["supply"]}
     instances = re.findall(r"^\s*([A-Za-z]\w*)\s+(\\\S+|\S+)\s*\(", text[header.end():], re.M)
     fill = sum(1 for master, _ in instances if "_fill_" in master)
+    # Every placed cell but fill is in the netlist under its own name and master, and nothing else is.
+    cells = {name.lstrip("\\"): master for master, name in instances}
+    missing = sorted(set(layout["cells"]) - set(cells))
+    extra = sorted(set(cells) - set(layout["cells"]))
+    masters = sorted(name for name in set(cells) & set(layout["cells"]) if cells[name] != layout["cells"][name])
     # Antenna diodes load a port but time nothing, so they do not count as a reader.
     loaded = set()
     for master, body in re.findall(r"^\s*([A-Za-z]\w*)\s+(?:\\\S+|\S+)\s*\((.*?)\);", text[header.end():], re.M | re.S):
         if "antenna" not in master:
             loaded.update(connection.strip() for connection in re.findall(r"\.\w+\(([^()]*)\)", body))
-    ok = ports == signals and fill == 0 and len(instances) > 0
+    differences = [f"{len(missing)} placed cells missing ({', '.join(missing[:3])})" if missing else "",
+                   f"{len(extra)} cells not placed ({', '.join(extra[:3])})" if extra else "",
+                   f"{len(masters)} cells of another master ({', '.join(masters[:3])})" if masters else ""]
+    differences = [item for item in differences if item]
+    ok = ports == signals and fill == 0 and len(instances) > 0 and not differences
     report(ok, os.path.basename(path),
-           f"{len(ports)} ports against {len(signals)} in the layout, {len(instances)} instances, {fill} fill")
+           f"{len(ports)} ports against {len(signals)} in the layout, {len(instances)} instances, {fill} fill, "
+           + ("; ".join(differences) if differences else "every one placed with its master"))
     return {name for name, direction in signals.items() if direction == "input" and name in loaded}
 
 
@@ -258,63 +300,93 @@ def check_lef(path, layout):
     if extra:
         problems.append(f"{len(extra)} pins not in the layout")
 
-    # Sample points every 20 um: each layer up to TopMetal1 is closed outside the keep-out, Metal1 to Metal4 are
-    # open inside it, and TopMetal2 is left to the top level.
+    # Every layer up to TopMetal1 is closed outside the keep-out, Metal1 to Metal4 are closed over it too, and
+    # TopMetal2 is left to the top level. Areas are exact, in square database units.
     layers = {layer for layer, _ in abstract["obstructions"]}
     if "TopMetal2" in layers:
         problems.append("TopMetal2 obstructed")
     keepout = layout["keepout"]
-    step = 20 * layout["scale"]
-    points = [(x, y) for x in range(step // 2, width, step) for y in range(step // 2, height, step)]
+    square = layout["scale"] ** 2
+    keepout_area = (keepout[2] - keepout[0]) * (keepout[3] - keepout[1])
+    open_over = {}
     for layer in OBSTRUCTED:
-        boxes = [box for name, box in abstract["obstructions"] if name == layer]
-        open_outside = sum(1 for point in points if not inside(point, keepout)
-                           and not any(inside(point, box) for box in boxes))
-        closed_inside = sum(1 for point in points if inside(point, keepout)
-                            and any(inside(point, box) for box in boxes))
-        if open_outside:
-            problems.append(f"{layer} open at {open_outside} points outside the keep-out")
-        if layer in KEEPOUT_OPEN and closed_inside:
-            problems.append(f"{layer} closed at {closed_inside} points in the keep-out")
+        parts = open_parts((0, 0, width, height), [box for name, box in abstract["obstructions"] if name == layer])
+        inside = sum(overlap(part, keepout) for part in parts)
+        outside = sum((part[2] - part[0]) * (part[3] - part[1]) for part in parts) - inside
+        open_over[layer] = inside / keepout_area
+        if outside:
+            problems.append(f"{layer} open over {outside / square:.2f} um2 outside the keep-out")
+        if layer in KEEPOUT_CLOSED and inside:
+            problems.append(f"{layer} open over {inside / square:.2f} um2 of the keep-out")
     straps = {name: len(abstract["pins"].get(name, {"shapes": []})["shapes"]) for name in ("VDD", "VSS")}
     report(not problems, view, "; ".join(problems[:6]) if problems else
            f"{width / layout['scale']:.2f} x {height / layout['scale']:.2f} um, {sum(sides.values())} signal pins "
            f"(west {sides['west']}, east {sides['east']}, south {sides['south']}), "
-           f"VDD {straps['VDD']} and VSS {straps['VSS']} straps on TopMetal1, keep-out open on Metal1 to Metal4")
+           f"VDD {straps['VDD']} and VSS {straps['VSS']} straps on TopMetal1, keep-out closed on Metal1 to Metal4, "
+           f"open over {100 * open_over['Metal5']:.0f}% on Metal5 and {100 * open_over['TopMetal1']:.0f}% on TopMetal1")
 
 
 # PARASITICS
+# The corners of one extraction differ in their capacitance unit, and each file is held to the layout's routed nets.
 def check_spef(path, layout):
     data = open(path, "rb").read()
     design = re.search(rb'^\*DESIGN "(\S+)"', data, re.M)
     design = design.group(1).decode() if design else None
-    nets, ends = data.count(b"\n*D_NET "), data.count(b"\n*END")
+    unit = re.search(rb"^\*C_UNIT ([\d.]+) (PF|FF)", data, re.M)
+    scale = float(unit.group(1)) * (1.0 if unit.group(2) == b"PF" else 1e-3) if unit else 0.0
+    ends = data.count(b"\n*END")
     ports = re.search(rb"^\*PORTS\n(.*?)\n\n", data, re.M | re.S)
     ports = {line.split()[0].decode() for line in ports.group(1).splitlines()} if ports else set()
+    names = {key: name for key, name in re.findall(rb"^\*(\d+) (\S+)$", data[:data.find(b"*PORTS")], re.M)}
+    nets, capacitance = set(), 0.0
+    for name, total in re.findall(rb"^\*D_NET \*?(\S+) ([\d.eE+-]+)", data, re.M):
+        nets.add(names.get(name, name).decode().replace("\\", ""))
+        capacitance += float(total)
     signals = {name for name, pin in layout["pins"].items() if not pin["supply"]}
-    ok = design == layout["design"] and nets > 0 and nets == ends and data.rstrip().endswith(b"\n*END") \
-        and ports == signals
-    report(ok, os.path.basename(path), f"design {design}, {nets} nets, {ends} closed, {len(ports)} ports")
-    return nets
+    unrouted = layout["routed"] - nets
+    foreign = nets - layout["routed"]
+    ok = design == layout["design"] and len(nets) > 0 and len(nets) == ends and data.rstrip().endswith(b"\n*END") \
+        and ports == signals and scale > 0 and not unrouted and not foreign
+    report(ok, os.path.basename(path),
+           f"design {design}, {len(nets)} nets, {ends} closed, {len(ports)} ports, "
+           f"{len(unrouted)} of the layout's {len(layout['routed'])} routed nets missing, {len(foreign)} not in it, "
+           f"{capacitance * scale:.1f} pF")
+    return len(nets), capacitance * scale
 
 
 # CONSTRAINTS
-def check_sdc(path, layout, periods, case):
+# Each port's delay names its own clock, with the side's share of that clock's period as its largest delay and 0 as
+# its least.
+def check_sdc(path, layout, periods, shares, case):
     text = open(path).read()
     clocks = {name: float(period) for name, period
               in re.findall(r"^create_clock -name (\S+) -period ([\d.]+)", text, re.M)}
-    constrained = set()
-    for names in re.findall(r"^set_(?:input|output)_delay .*\[get_ports \{(.+?)\}\]$", text, re.M):
-        constrained.update(names.split())
+    delays = {}
+    for value, clock, bound, names in re.findall(
+            r"^set_(?:input|output)_delay (-?[\d.]+) -clock \[get_clocks \{(\S+)\}\] -(min|max) .*"
+            r"\[get_ports \{(.+?)\}\]$", text, re.M):
+        for name in names.split():
+            delays.setdefault(name, []).append((bound, clock, float(value)))
     held = re.search(rf"^set_case_analysis {case} \[get_ports \{{scan_en\}}\]", text, re.M)
     signals = {name for name, pin in layout["pins"].items() if not pin["supply"]} - set(CLOCKS)
-    unconstrained = signals - constrained
+    unconstrained = signals - set(delays)
+    outside, off = {}, []
+    for name in sorted(signals & set(delays)):
+        clock = "axi_aclk" if name.startswith(("s_axi_", "axi_")) else "clk"
+        budget = shares[side_of(name)] * periods[clock]
+        for bound, named, value in delays[name]:
+            expected = budget if bound == "max" else 0.0
+            if named != clock or abs(value - expected) > 1e-3:
+                off.append(f"{name} -{bound} {value:.2f} ns on {named}")
+        outside[side_of(name) if clock == "clk" else "AXI"] = budget
     ok = all(abs(clocks.get(name, 0) - period) < 1e-4 for name, period in periods.items()) and held \
-        and not unconstrained
+        and not unconstrained and not off
     report(ok, os.path.basename(path),
            f"clocks {', '.join(f'{name} {period:.2f} ns' for name, period in clocks.items())}, "
            f"scan_en {'held at ' + str(case) if held else 'not held'}, {len(signals) - len(unconstrained)} "
-           f"of {len(signals)} ports with a delay")
+           f"of {len(signals)} ports with a delay, "
+           + (f"{len(off)} off their share ({'; '.join(off[:3])})" if off else
+              "outside the block " + ", ".join(f"{side} {budget:.2f} ns" for side, budget in sorted(outside.items()))))
 
 
 def main():
@@ -340,10 +412,17 @@ def main():
     check_lef(view[f"{top}.lef"], layout)
     loaded = check_netlist(view[f"{top}.v"], layout)
     delays = {corner: check_liberty(view[f"{top}_{corner}.lib"], corner, layout, loaded) for corner in CORNERS}
-    nets = {corner: check_spef(view[f"{top}_{corner}.spef"], layout) for corner in CORNERS}
-    report(len(set(nets.values())) == 1, "parasitics", f"the same nets at every corner ({nets['slow']})")
-    check_sdc(view[f"{top}_func.sdc"], layout, {"clk": period, "axi_aclk": 2 * period}, 0)
-    check_sdc(view[f"{top}_shift.sdc"], layout, {"clk": SHIFT_PERIOD, "axi_aclk": SHIFT_PERIOD}, 1)
+    parasitics = {corner: check_spef(view[f"{top}_{corner}.spef"], layout) for corner in CORNERS}
+    nets = {corner: count for corner, (count, _) in parasitics.items()}
+    capacitance = {corner: total for corner, (_, total) in parasitics.items()}
+    ordered = capacitance["slow"] > capacitance["typ"] > capacitance["fast"]
+    report(len(set(nets.values())) == 1 and ordered, "parasitics",
+           f"{'the same' if len(set(nets.values())) == 1 else 'different'} nets at every corner ({nets['slow']}), "
+           f"capacitance " + ", ".join(f"{corner} {total:.1f} pF" for corner, total in capacitance.items())
+           + ("" if ordered else ", not falling from slow to fast"))
+    check_sdc(view[f"{top}_func.sdc"], layout, {"clk": period, "axi_aclk": 2 * period}, OUTSIDE_SHARE, 0)
+    check_sdc(view[f"{top}_shift.sdc"], layout, {"clk": SHIFT_PERIOD, "axi_aclk": SHIFT_PERIOD},
+              dict.fromkeys(OUTSIDE_SHARE, 0.5), 1)
 
     # A model written with several corners loaded takes the slow clock to output at every corner, so each corner
     # must be at least a tenth faster than the one below it.

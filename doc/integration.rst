@@ -1,150 +1,303 @@
 Integration notes
 =================
 
-``mbaff_context`` goes to the chip as one hardened block in IHP SG13G2, with an outline of 2,009.76 x 1,508.22 um and
-eight SRAMs inside. There are two revisions of the same RTL. The base runs at 7.8 ns, and the premium revision at
-7.5 ns is a timing ECO on the routed base, which keeps the outline, macros, pins, keep-out, power grid and
-clock-tree topology. The top level can therefore place either revision in the same spot and wire it the same way.
+``mbaff_context`` goes to the chip as one flat hardened block in IHP SG13G2, 2,009.76 x 1,508.22 um with eight SRAMs
+inside. Coordinates below are the block's own, with the origin at the lower left corner of the outline. There are two
+revisions of the same RTL. The base runs at 7.8 ns (128 MHz). The premium revision runs at 7.5 ns (133 MHz) and is a
+timing ECO on the routed base that resized four cells and moved none ("Premium revision", ``doc/eco.rst``). Outline,
+pins, keep-out, power grid and clock tree are the same in both, so the top level places and wires either revision in
+the same way.
 
-Each revision comes with the views below. ``make views`` writes the base's into ``build/mbaff_context/views`` and
-``make views-premium`` writes the premium revision's into ``build/mbaff_context_premium/views``, each from its own
-routed database and the parasitics that the revision's last whole sign-off run extracted from it. ``make signoff``
-writes both sets after its sign-off runs.
+Every measured figure names the run that gave it. The base figures are from the layout of run rebuild-4, which run
+route-6 built again to the byte, and from its sign-off runs signoff-9, signoff-10 and signoff-11. The premium figures
+are from signoff-premium-2 and signoff-10 (``runs/runs.csv``, ``runs/eco.rst``).
 
-=============================  ==============================================================================
-File                           Contents
-=============================  ==============================================================================
-``mbaff_context.gds``          the layout with the cells and SRAMs merged in, as the flow writes it
-``mbaff_context.lef``          abstract: outline, pins with their antenna data, supply pins, obstructions
-``mbaff_context_slow.lib``     timing model of the functional mode at the slow corner
-``mbaff_context_typ.lib``      the same at the typical corner
-``mbaff_context_fast.lib``     the same at the fast corner
-``mbaff_context.v``            routed netlist without fill cells
-``mbaff_context_CORNER.spef``  parasitics of the routed block, one file for each of the three corners
-``mbaff_context_func.sdc``     constraints of the functional mode at the revision's period
-``mbaff_context_shift.sdc``    constraints of the scan shift mode
-=============================  ==============================================================================
+Views
+-----
 
-Corners and timing models
--------------------------
+``make views`` writes the base's views into ``build/mbaff_context/views``, and ``make views-premium`` writes the
+premium revision's into ``build/mbaff_context_premium/views``. Each set comes from the revision's own routed database
+(``final.odb``, ``final.def``, ``final.gds`` in the revision's build folder) and from sign-off's own extraction of that
+layout.
 
-=======  ==================================  ====================================  ===========================
+=============================  ======================  ============================================================
+File                           Corner or mode          Source
+=============================  ======================  ============================================================
+``mbaff_context.gds``          none                    the flow's GDS, merged from the routed DEF with the kit's cell
+                                                       and SRAM layouts, copied unchanged
+``mbaff_context.lef``          none                    abstract written from the routed database: outline, signal
+                                                       and supply pins with antenna data, obstructions
+``mbaff_context_slow.lib``     slow, 1.08 V, 125 C     timing model of the functional mode, timed on the slow SPEF
+``mbaff_context_typ.lib``      typ, 1.20 V, 25 C       the same on the typical SPEF
+``mbaff_context_fast.lib``     fast, 1.32 V, -40 C     the same on the fast SPEF
+``mbaff_context.v``            none                    routed netlist from the database, without fill cells
+``mbaff_context_slow.spef``    slow, maximum RC        sign-off's extraction, capacitance unit 1.12 pF
+``mbaff_context_typ.spef``     typ, nominal RC         sign-off's extraction, capacitance unit 1 pF
+``mbaff_context_fast.spef``    fast, minimum RC        sign-off's extraction, capacitance unit 0.88 pF
+``mbaff_context_func.sdc``     func, 7.8 or 7.5 ns     ``constraints/func.sdc`` as the timer reads it for sign-off,
+                                                       at the revision's period, ``scan_en`` held at 0
+``mbaff_context_shift.sdc``    shift, 20 ns            ``constraints/shift.sdc`` as the timer reads it, ``scan_en``
+                                                       held at 1
+=============================  ======================  ============================================================
+
+The three SPEF files are the corners that sign-off extracts and times. A partial sign-off run of the revision's own
+configuration (``--only parasitics``) writes them, so the views need no earlier sign-off run. The kit's extraction
+rules are nominal, and sign-off takes the capacitance 12% higher at the slow corner and 12% lower at the fast one.
+
+=======  ==================================  ====================================  ===============================
 Corner   Cells                               SRAMs                                 Sign-off
-=======  ==================================  ====================================  ===========================
-slow     ``sg13g2_stdcell_slow_1p08V_125C``  ``RM_IHPSG13_1P_*_slow_1p08V_125C``   setup and hold
-typ      ``sg13g2_stdcell_typ_1p20V_25C``    ``RM_IHPSG13_1P_*_typ_1p20V_25C``     none, figures are estimates
-fast     ``sg13g2_stdcell_fast_1p32V_m40C``  ``RM_IHPSG13_1P_*_fast_1p32V_m55C``   hold
-=======  ==================================  ====================================  ===========================
+=======  ==================================  ====================================  ===============================
+slow     ``sg13g2_stdcell_slow_1p08V_125C``  ``RM_IHPSG13_1P_*_slow_1p08V_125C``   setup and hold, limits apply
+typ      ``sg13g2_stdcell_typ_1p20V_25C``    ``RM_IHPSG13_1P_*_typ_1p20V_25C``     timed, no limit of the block
+fast     ``sg13g2_stdcell_fast_1p32V_m40C``  ``RM_IHPSG13_1P_*_fast_1p32V_m55C``   hold, limits apply
+=======  ==================================  ====================================  ===============================
 
-- Each model is written in a session that loads its corner alone. With several corners loaded, the fast model takes
+Every SRAM has a model at each of the three corners, so no figure here rests on a typical-only SRAM model. The kit's
+fast SRAM models are characterized at -55 C, and the fast corner pairs them with the cells at -40 C, as sign-off does.
+
+- Each model is written in a session that loads its corner alone. With several corners loaded, the fast model took
   the slow corner's clock to output, which would hide hold misses at the top.
-- The models are written from a copy of the functional constraints without ``set_driving_cell``, so that no arc
-  holds the delay of a driver that the top replaces with its own.
+- The models are written from a copy of the functional constraints without ``set_driving_cell``, so that no arc holds
+  the delay of a driver that the top replaces with its own.
 - They cover the functional mode, with ``scan_en`` held at 0. Scan shift is timed at the top from the netlist, the
   SPEF and the shift constraints.
-- The SPEF files are sign-off's own, one for each corner, with maximum RC at slow and minimum RC at fast. The
-  models are timed on them, so they agree with the block's sign-off. For flat timing, the netlist is linked under
+- Each input that is read has setup and hold arcs against its clock, and each output a clock-to-output arc. The
+  reserved input bits, which the interface note says are ignored, have no arc, and neither have ``scan_en`` and
+  ``scan_in``, which reach no register in the functional mode. No input reaches an output without a register.
+- A model is an abstract of the netlist, so chip timing with the models is an estimate. The slow model's session
+  reads the same worst setup slack as sign-off (+0.612 ns on the base). For flat timing, the netlist is linked under
   the top and each SPEF is read with ``-path`` and the instance name.
-
-Each input that is read has setup and hold arcs against its clock, and each output a clock-to-output arc. The
-reserved input bits, which the interface note says are ignored, have no arc, and neither has ``scan_en``, which the
-functional mode holds at 0. No input reaches an output without a register.
+- The port delays in the SDC files name a reference register inside the block (the register whose clock arrival is
+  nearest the mean). They state the block's budgets, and serve flat timing with the block's hierarchy in place.
 
 Clocks
 ------
 
-``clk`` and ``axi_aclk`` must come from one source. ``axi_aclk`` runs at half the core clock, and its rising edges
-must reach the block's pin together with every other rising edge of ``clk``. Inside the block the AXI tree is
-balanced to the core registers that exchange data with it, and those crossings are timed as single core-cycle paths.
-Their hold slack on the routed base at the fast corner, with sign-off's parasitics, is 0.204 ns from ``clk`` to
-``axi_aclk`` and 0.266 ns the other way, so the two pins must see their edges within 0.15 ns of each other.
+``clk`` is the core clock and ``axi_aclk`` the host clock at twice its period (15.6 ns base, 15.0 ns premium). Both
+must come from one source. Every rising edge of ``axi_aclk`` must reach its pin together with a rising edge of
+``clk``, so that ``axi_aclk`` rises on every other ``clk`` edge. There is no synchronizer between the two domains.
+The crossings (``CONTROL.enable`` and ``CONTROL.clear`` into the core, the status and counters into the AXI read data)
+are timed as single core-cycle paths, and sign-off times the two clocks as related ("Specification",
+``doc/specification.rst``, section "Clocks, resets and modes").
 
-The models give each clock's insertion delay from its pin, which the top's tree must allow for. The minimum on
-``clk`` is that of the clock gates, which sit higher in the tree than the registers. Figures are for the routed base
-(sign-off run signoff-9) at the smallest input slew of the models' tables.
+Inside the block the ``axi_aclk`` tree is delayed to the mean latency of the 56 core registers that trade data with
+it (1.693 ns against 1.631 ns after the tree in run rebuild-4). The hold slack of the crossings at the fast corner,
+with sign-off's parasitics of the rebuild-4 layout, is 0.204 ns from ``clk`` to ``axi_aclk`` and 0.266 ns the other
+way, and their setup slack is over 5.9 ns. The two pins must therefore see their rising edges within 0.15 ns of each
+other. In scan shift both pins get the tester's 20 ns clock with rising edges together.
 
-==========  =======================  =======================  =======================  ====================
-Clock       Slow, min / max (ns)     Typ, min / max (ns)      Fast, min / max (ns)     Pin load, slow (pF)
-==========  =======================  =======================  =======================  ====================
-clk         0.87 / 1.55              0.57 / 0.99              0.40 / 0.67              0.104
-axi_aclk    1.62 / 1.62              1.01 / 1.02              0.69 / 0.70              0.009
-==========  =======================  =======================  =======================  ====================
+The project's own clock check (``make check-clocks``) times the routed layout at each corner in the functional mode
+and reads the clock arrival at every flop of each clock, which is the insertion delay from the clock pin. Its limit
+on the skew is 0.300 ns for both clocks. The figures below are the last ones recorded. The rows marked "not recorded"
+were printed by the check in run rebuild-4 but not kept.
+
+============  ======  =====  ============  ============  ============  ============  =========
+Clock         Corner  Flops  Min (ns)      Max (ns)      Mean (ns)     Skew (ns)     Run
+============  ======  =====  ============  ============  ============  ============  =========
+``clk``       slow    7,749  not recorded  not recorded  1.50          0.227         rebuild-4
+``clk``       fast    7,749  not recorded  not recorded  not recorded  0.090         rebuild-4
+``axi_aclk``  slow    138    not recorded  not recorded  not recorded  not recorded  rebuild-4
+``axi_aclk``  fast    138    not recorded  not recorded  not recorded  not recorded  rebuild-4
+============  ======  =====  ============  ============  ============  ============  =========
+
+The mean of ``clk`` at the slow corner is from "Rebuild after the reference-context change"
+(``runs/review_cases.rst``), section "Layout". The SRAM clock pins are hung about 0.5 ns ahead of the flops' mean
+("Floorplan and placement", ``doc/floorplan.rst``, section "Clock tree") and are not in the skew. The premium revision
+keeps the base's tree, and its clock check passed in signoff-premium-2 without recorded figures. Sign-off's own
+clock skew figure is 0.212 ns in both revisions. The timing models carry each clock's insertion delay in their arcs,
+so a chip timer with the models accounts for it.
 
 Ports
 -----
 
-Every signal port is a pin on the outline's edge. The share of the clock period that the constraints leave outside
-the block is the top's budget for the path to or from the partner.
+Every signal port is a pin on the edge of the outline. The share of the clock period that the constraints leave
+outside the block is what the top level may spend on the path to or from the partner. It counts from the mean clock
+arrival at the block's registers, so the partner's register should be clocked at the same time, as a chip tree
+balanced to the block's insertion delay gives. The least delay is 0 in every case, so a partner may drive straight
+from a register of the same clock. The shares are the locked limits of ``signoff/mbaff_context.limits.toml``, and the
+block meets them at both corners (sign-off's ``sdc`` and ``constrained`` checks in signoff-10, both revisions).
 
-====================================  =====  ==============  ========  ===========================
-Ports                                 Edge   Layers          Clock     Outside the block, in / out
-====================================  =====  ==============  ========  ===========================
-``pair_``, ``entropy_`` (312)         west   Metal3, Metal5  clk       50% / 50%
-``intra_``, ``vector_`` (364)         east   Metal3, Metal5  clk       40% / 40%
-``s_axi_``, ``axi_aresetn`` (113)     south  Metal2, Metal4  axi_aclk  50% / 50% of its period
-``rst_n``, ``scan_in``, ``scan_out``  south  Metal2, Metal4  clk       50% / 50%
-``clk``, ``axi_aclk``, ``scan_en``    south  Metal2, Metal4
-====================================  =====  ==============  ========  ===========================
+================================================  =====  ===============================  ==============
+Ports                                             Edge   Span (um)                        Layers
+================================================  =====  ===============================  ==============
+``pair_``, ``entropy_`` (312)                     west   y 475.0 to 1,352.8               Metal3, Metal5
+``intra_``, ``vector_`` (364)                     east   y 155.8 to 351.5 and 1,157.1     Metal3, Metal5
+                                                         to 1,482.2
+``s_axi_``, clocks, resets, ``scan_`` (149)       south  x 820.3 to 1,189.0               Metal2, Metal4
+================================================  =====  ===============================  ==============
 
-``scan_en`` is held at 0 in the functional mode, and in the shift mode every port has half of the 20 ns period
-outside the block. One scan chain holds the AXI registers, so one ``scan_out`` pin launches from ``axi_aclk``, as its
-arc in the models shows.
+================================================  ========  ==========  ===========  ==============
+Ports                                             Clock     Share       Base (ns)    Premium (ns)
+================================================  ========  ==========  ===========  ==============
+``pair_``, ``entropy_``, ``rst_n``                clk       50%         3.90         3.75
+``intra_``, ``vector_``                           clk       40%         3.12         3.00
+``s_axi_``, ``axi_aresetn``                       axi_aclk  50%         7.80         7.50
+``scan_in[15:0]``, ``scan_out[15:0]``             clk       50%         3.90         3.75
+``scan_en``, and every port in shift mode         its own   50% of      10.0         10.0
+                                                            20 ns
+================================================  ========  ==========  ===========  ==============
+
+- The block was signed off with an ``sg13g2_buf_2`` driving every input, an ``sg13g2_buf_8`` on each clock pin and
+  20 fF on every output. A weaker driver or a larger load at the top must be timed with the models' tables.
+- ``scan_en`` is held at 0 in the functional mode, so it has a budget only in the shift mode.
+- Reserved input bits are ignored and should be driven low ("Interface", ``doc/interface.rst``, section "Ports").
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``axi_aresetn`` the ``axi_aclk`` domain. Both are synchronous and active low,
+and each is registered at its port ("Specification", section "Clocks, resets and modes"). They are timed as
+inputs of their own clock with the budgets above, so the top must drive each from a register on that clock, such as
+its reset synchronizer, and keep the clock running while the reset is low. A domain is in reset in each cycle that
+follows a rising edge of its clock at which its reset input was low, so one edge is enough. The two resets need no
+order between them. What each does alone is stated in "Interface", section "Resets":
+
+- ``rst_n`` alone clears the descriptor queue, the pair slots, the scheduler, the port pipelines and the ``RETIRED``
+  and ``MAX_INTERVAL`` counters. Requests, responses and write-backs in progress are lost, and so is a transfer
+  accepted in the cycle in which ``rst_n`` first falls. The SRAMs keep their contents, which are not used until
+  written again. The host side goes on, and ``STATUS`` shows the core in reset.
+- ``axi_aresetn`` alone returns ``CONTROL`` and ``SCRATCH`` to their reset values and drops the AXI transaction in
+  progress. The core finishes the pairs in flight and in the queue, and admits no new descriptor until the host sets
+  ``CONTROL.enable`` again.
+
+While a domain is in reset, none of its ports accepts a transfer and none of its outputs is valid. This holds for the
+descriptor, entropy, intra and vector ports under ``rst_n`` and for the AXI4-Lite port under ``axi_aresetn``. After a
+reset ends, the readys may take a few cycles to rise, and a transfer offered in the first cycle is accepted once they
+do. The first descriptor after a core reset must be the first pair of a picture ("Interface", section "Pair
+descriptor").
+
+Scan
+----
+
+The block has full scan with 16 chains, one from each ``scan_in[i]`` to ``scan_out[i]``. Fifteen chains on ``clk`` hold
+511 to 517 flops each, and one chain of 138 flops holds the AXI registers on ``axi_aclk``, so no chain mixes the
+domains (16 chains of 138 to 517 flops in signoff-10). In the stitching of rebuild-4 the AXI chain is chain 3, so
+``scan_out[3]`` launches from ``axi_aclk``, as its arc in the models shows. The clock gates of the context registers
+pass the clock while ``scan_en`` is 1, so every flop shifts.
+
+- Shift. ``scan_en`` at 1, both clocks at 20 ns (50 MHz) with rising edges together, half of the period outside the
+  block on every port (``constraints/shift.sdc``). A load takes 517 shift cycles. Sign-off timed the shift mode on the
+  rebuild-4 layout with a setup slack of +6.649 ns at the slow corner and a hold slack of +0.195 ns at the slow and
+  +0.047 ns at the fast corner (signoff-11).
+- Capture. ``scan_en`` at 0, which is the functional mode and its constraints.
+- The project's scan check shifts a pattern through every chain of the routed netlist (``SCAN PASS 16 chains, 1743
+  shift cycles at 20.0 ns`` in signoff-premium-2).
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps, 22 for ``VDD`` and 22 for ``VSS``, 3.2 um wide at a pitch of
-90 um, each ``VSS`` strap 45 um west of a ``VDD`` strap, from y = 26.24 um to 1,481.98 um. The top joins them from
-its TopMetal2 straps by a macro grid with only ``add_pdn_connect``. TopMetal2 is free over the whole block. The
-SRAM supplies are joined inside the block.
+The supply pins are the block's TopMetal1 straps: 22 for ``VDD`` and 22 for ``VSS``, each 3.2 um wide, at a pitch of
+90 um. The ``VDD`` straps are centered at x = 90.44 + 90k um and the ``VSS`` straps 45 um west of them (k = 0 to 21),
+from y = 26.24 um to 1,481.98 um. The top joins them from its own TopMetal2 straps by vias where they cross, which in
+OpenROAD is a macro grid with only ``add_pdn_connect``. TopMetal2 is free over the whole block. The SRAM supplies are
+joined inside the block.
 
-Static drop adds across the levels. The block's share is about 12 mV of the 36 mV limit, as derived in "Floorplan
-and placement", section "Power grid", and the top has the rest.
+The static IR drop limit is 3% per rail, 36 mV at 1.20 V, for the block and the top together, because their drops
+add. We share it as below. The block's share is the worst case derived in "Floorplan and placement", section "Power
+grid", for straps fed only at their north and south ends at a budget of 120 mW, and rests on estimated power, so it is
+an estimate. The measured drop is sign-off's, at the workload's power, with every strap fed along its whole length.
 
-Abstract and keep-out
----------------------
+=============================================  ==========================  ==========================
+Figure                                         Base                        Premium
+=============================================  ==========================  ==========================
+Block's share of the limit                     12 mV (estimate)            12 mV (estimate)
+Top's share, supply to the TopMetal1 pins      24 mV                       24 mV
+Measured block drop, worst rail                0.07%, 0.89 mV (signoff-9)  0.08% (signoff-premium-2)
+Power at the workload                          16.14 mW (signoff-9)        16.78 mW (signoff-premium-2)
+=============================================  ==========================  ==========================
 
-The abstract closes Metal1 to TopMetal1 over the whole outline except the keep-out. The pins lie on the edge under
-that obstruction, and the top's router reaches each of them from outside the outline. Each pin carries the block's
-gate, diffusion and metal areas for the antenna check of the net that crosses the edge.
+Keep-out
+--------
 
 The keep-out for the chip's process and voltage monitor lies at x = 1,126.56 to 1,552.80 um and y = 540.54 to
-967.68 um in the block's coordinates. The block has no cells and no Metal1 to Metal4 shapes there, and the abstract
-leaves those layers open. The block's Metal5 signals and straps and its TopMetal1 straps pass over the keep-out, and
-the abstract gives them there as their own shapes grown by one pitch. On the routed base they cover 13% (Metal5) and
-7% (TopMetal1) of the keep-out, so the monitor's connections can come down from TopMetal2 between them. The monitor
-is placed by the top as a fixed instance inside the block's outline, and the top's placement checks must accept
-that overlap.
+967.68 um (426.24 x 427.14 um). The block holds no cells there and no shapes on Metal1 to Metal4, and the top level
+must keep to the same rule with its own routing and fill. The abstract therefore closes Metal1 to Metal4 over the
+whole outline, keep-out included, and Metal5 and TopMetal1 over the outline around the keep-out.
+
+The block's Metal5 signals and straps and its TopMetal1 straps pass over the keep-out. The abstract gives them there
+as their own shapes grown by one pitch and leaves the rest open, 81% of the keep-out on Metal5 and 93% on TopMetal1
+(rebuild-4 layout, read from the abstract, so an estimate). The monitor is placed by the top as a fixed instance
+inside the block's outline, and its own layout is the only Metal1 to Metal4 that the keep-out may hold. Its
+connections come down from TopMetal2 through those openings, so its pins must be reached from Metal5 or above. The
+top's placement checks must accept the monitor's overlap with the block.
+
+The pins lie on the edge of the outline under the obstruction, and the top's router reaches each of them from
+outside. Each pin carries the block's gate, diffusion and metal areas for the antenna check of the net that crosses
+the edge.
+
+Density and fill
+----------------
+
+The block holds no metal, Activ or GatPoly fill. Its only fill is the standard-cell fill ``sg13g2_fill_1`` to ``_8``
+in the rows. Sign-off ran the kit's DRC deck without the density rules, so the block runs no density rule, and the
+top level must add fill over the block's outline and run the kit's density rules on the chip. In the kit's layout
+rules these are:
+
+- global density of Metal1 to Metal5 between 35% and 60% (M1.j, M1.k and the same for Metal2 to Metal5), and of
+  TopMetal1 and TopMetal2 between 25% and 70% (TM1.c, TM1.d, TM2.c, TM2.d)
+- Metal1 to Metal5 with their fill between 25% and 75% of every 800 x 800 um window (M1Fil.h, M1Fil.k and so on)
+- Activ between 35% and 55% globally and 25% to 65% per window (AFil.g to AFil.g3), GatPoly at least 15% globally
+  (GFil.g)
+
+Fill on Metal1 to Metal4 stays out of the keep-out. The keep-out covers 28% of an 800 x 800 um window, so the rest of
+a window that holds it must reach 35% on Metal1 to Metal4 for the window's 25%, before the monitor's own metal.
+
+Figures
+-------
+
+=======================================  ============================  ============================
+Figure                                   Base, 7.8 ns                  Premium, 7.5 ns
+=======================================  ============================  ============================
+Periods of ``clk`` and ``axi_aclk``      7.8 and 15.6 ns (signoff-10)  7.5 and 15.0 ns (signoff-10)
+Setup slack, slow (sign-off)             +0.612 ns (signoff-9, 10)     +0.840 ns (signoff-premium-2,
+                                                                       10)
+Hold slack, slow and fast (sign-off)     +0.195, +0.047 ns             +0.195, +0.047 ns
+                                         (signoff-9)                   (signoff-premium-2)
+Shift-mode setup slack, slow             +6.649 ns (signoff-11)        not recorded
+Crossing hold slack, fast                0.204 and 0.266 ns            not recorded
+                                         (rebuild-4 layout)
+Own clock check, ``clk`` skew            0.227 ns slow, 0.090 ns       passed, not recorded
+                                         fast (rebuild-4)              (signoff-premium-2)
+Sign-off clock skew                      0.212 ns (signoff-9)          0.212 ns (signoff-premium-2)
+Power at the workload                    16.14 mW (signoff-9)          16.78 mW (signoff-premium-2)
+Static IR drop, worst rail               0.07%, 0.89 mV (signoff-9)    0.08% (signoff-premium-2)
+Cells without fill and diodes            36,605 (rebuild-4)            36,605, 4 resized (signoff-10)
+Cell area                                778,964 um2 (signoff-10)      778,980 um2 (signoff-10)
+Signal wire                              3.61 m (signoff-10)           3.61 m (signoff-10)
+Scan chains                              16, 138 to 517 flops          as the base
+                                         (signoff-10)
+Keep-out open on Metal5 and TopMetal1    81% and 93% (rebuild-4        as the base
+                                         layout, estimate)
+DRC and LVS                              clean (signoff-10)            clean (signoff-10)
+Hand-off views check                     passed (signoff-10)           passed (signoff-10)
+=======================================  ============================  ============================
 
 Building and checking
 ---------------------
 
-The views come from four sessions of the layout tool on the routed database, one for each corner's model, which
-also copies that corner's SPEF, and one for the abstract, the netlist and the constraints, followed by a copy of the
-GDS. ``make views`` takes about a minute, and the logs stay in ``build/NAME/views_run``.
+Each revision's views come from one partial sign-off run for the parasitics, then four sessions of the layout tool
+on the routed database, one for each corner's model, which also copies that corner's SPEF, and one for the abstract,
+the netlist and the constraints, followed by a copy of the GDS. ``make views`` takes about four minutes, most of it
+the extraction, and the logs stay in ``build/NAME/views_run``. ``make signoff`` writes both sets after the sign-off
+of each revision.
 
-The last step runs ``checks/views_check.py``, which compares every view with the routed DEF and fails when a view is
-missing, empty, cut short or wrong. It checks:
+The last step runs ``checks/views_check.py``, which holds every view to the routed DEF and fails when a view is
+missing, empty, cut short or wrong:
 
 - the GDS is the flow's GDS, byte for byte
 - the abstract has the die's size, every port as a pin with the layout's layer and shape on its planned edge,
   ``VDD`` and ``VSS`` on TopMetal1 alone, every layer up to TopMetal1 closed outside the keep-out, Metal1 to Metal4
-  open inside it, and nothing on TopMetal2
-- the netlist has the layout's ports and no fill cell
+  closed over it as well, and nothing on TopMetal2, with the areas computed exactly
+- the netlist has the layout's ports, every placed cell but fill under its own name and master, and nothing else
 - each model has its corner's voltage and temperature, every port with its direction, both clocks as clocks, an arc
   from the right clock on every output and setup and hold arcs on every input that is read, and the median clock to
   output falls by a tenth or more from slow to typical and from typical to fast
-- each SPEF is complete and names every port
-- each SDC has both clocks at the mode's period, ``scan_en`` held, and a delay on every port
+- each SPEF is complete, names every port and exactly the layout's routed nets, and the total capacitance falls from
+  slow to typical to fast
+- each SDC has both clocks at the mode's period for the revision, ``scan_en`` held, and on every port a least delay
+  of 0 and a largest delay of exactly its side's share of the period, both on the port's own clock
 
-``make views-selftest`` runs the check on six faulty copies of built views (a truncated model, the slow model under
-the fast name, a lost pin, a closed keep-out, a missing SDC and the wrong period), and each must fail.
-
-Parasitics
-----------
-
-The flow's own extraction, which the flow uses for its routed timing, takes 2 ohm for a Via1 to Via4 cut where the
-technology LEF gives 20, and reads shorter clock trees than sign-off does. On the routed base it read setup at
-+1.108 ns where sign-off read +0.612 ns. The views therefore take sign-off's parasitics, and the rule that writes
-them fails when those are missing or older than the routed DEF. The slow model's session reads the same worst setup
-slack as sign-off (+0.612 ns on the base).
+``make views-selftest`` runs the check on eleven faulty copies of the built views, and each must fail: a truncated
+model, the slow model under the fast name, a lost pin, a 5 x 5 um hole in the Metal2 obstruction over the keep-out, a
+missing typical model, one cell of another master in the netlist, one net missing from a SPEF, the fast SPEF under
+the slow name, one port with another side's share, a missing shift SDC and the base checked at the premium period.

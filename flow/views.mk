@@ -8,12 +8,15 @@ VIEW_FILES = $(DESIGN_TOP).gds $(DESIGN_TOP).lef $(DESIGN_TOP).v $(DESIGN_TOP)_f
 VIEW_PERIOD = 7.8
 $(ECO_BUILD)/%: VIEW_PERIOD = 7.5
 
-# Sign-off's parasitics of each corner, which a whole sign-off run of the revision leaves behind.
-VIEW_PARASITICS = build/signoff/$(DESIGN_TOP)/parasitics
-$(ECO_BUILD)/%: VIEW_PARASITICS = build/signoff/$(DESIGN_TOP)_premium/parasitics
+# SIGN-OFF PARASITICS
+# The models are timed on sign-off's own extraction of the revision's layout. A partial run of the revision's
+# configuration writes it at every corner that sign-off extracts, so the views need no earlier sign-off run.
+VIEW_SIGNOFF = signoff/$(DESIGN_TOP).toml
+$(ECO_BUILD)/%: VIEW_SIGNOFF = signoff/$(DESIGN_TOP)_premium.toml -D layout=$(ECO_BUILD)/final
 VIEW_SPEF_slow = slow_1p08V_125C.spef
 VIEW_SPEF_typ = typ_1p20V_25C.spef
 VIEW_SPEF_fast = fast_1p32V_m40C.spef
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),views_run/signoff/parasitics/$(VIEW_SPEF_$(corner)))
 
 VIEW_LIBS_slow = $(SLOW_LIBS)
 VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -21,7 +24,7 @@ VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 VIEW_LIBS_fast = $(FAST_LIBS)
 
 .PHONY: views views-premium views-selftest
-.NOTINTERMEDIATE: $(addprefix %/views/,$(VIEW_FILES)) %/views_run/func_undriven.sdc
+.NOTINTERMEDIATE: $(addprefix %/views/,$(VIEW_FILES)) $(addprefix %/,$(VIEW_SPEFS)) %/views_run/func_undriven.sdc
 
 views: $(BUILD)/views_run/check.txt
 views-premium: $(ECO_BUILD)/views_run/check.txt
@@ -33,14 +36,20 @@ views-premium: $(ECO_BUILD)/views_run/check.txt
 	mkdir -p $(@D)
 	grep -v 'set_driving_cell' $< > $@
 
+# SIGN-OFF PARASITICS, ONE PARTIAL RUN
+$(addprefix %/,$(VIEW_SPEFS)): %/final.def
+	mkdir -p $*/views_run
+	signoff run $(VIEW_SIGNOFF) --only parasitics -j $(THREADS) --out $*/views_run/signoff \
+	  | tee $*/views_run/signoff.log
+	for spef in $(addprefix $*/,$(VIEW_SPEFS)); do test -s $$spef; done
+
 # TIMING MODEL AND PARASITICS, ONE SESSION A CORNER
 define corner_views
-%/views/$(DESIGN_TOP)_$(1).lib %/views/$(DESIGN_TOP)_$(1).spef: %/final.odb %/views_run/func_undriven.sdc flow/views.tcl
+%/views/$(DESIGN_TOP)_$(1).lib %/views/$(DESIGN_TOP)_$(1).spef: \
+  %/final.odb %/views_run/signoff/parasitics/$(VIEW_SPEF_$(1)) %/views_run/func_undriven.sdc flow/views.tcl
 	mkdir -p $$*/views
-	test -s $$(VIEW_PARASITICS)/$$(VIEW_SPEF_$(1)) || { echo "no sign-off parasitics in $$(VIEW_PARASITICS)"; exit 1; }
-	test $$(VIEW_PARASITICS)/$$(VIEW_SPEF_$(1)) -nt $$*/final.def || { echo "sign-off parasitics older than $$*/final.def"; exit 1; }
 	VIEW_CORNER=$(1) VIEW_LIBS="$$(VIEW_LIBS_$(1))" VIEW_SDC=$$*/views_run/func_undriven.sdc VIEW_DIR=$$*/views \
-	  VIEW_SPEF=$$(VIEW_PARASITICS)/$$(VIEW_SPEF_$(1)) \
+	  VIEW_SPEF=$$*/views_run/signoff/parasitics/$(VIEW_SPEF_$(1)) \
 	  SIGNOFF_MODE=func CORE_PERIOD=$$(VIEW_PERIOD) INPUT_DB=$$*/final.odb \
 	  $$(LAYOUT) flow/views.tcl 2>&1 | tee $$*/views_run/$(1).log
 endef

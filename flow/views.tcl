@@ -19,8 +19,8 @@ if {[info exists ::env(VIEW_CORNER)]} {
   set corner $::env(VIEW_CORNER)
 
   # PARASITICS
-  # The models are timed on sign-off's own extraction of this corner. The flow's extraction takes 2 ohm for a Via1 to
-  # Via4 cut where the technology LEF gives 20, and read the base's setup 0.5 ns better than sign-off did.
+  # The models are timed on sign-off's own extraction of this corner, so that they agree with the block's sign-off
+  # rather than with the flow's own extraction.
   read_spef $::env(VIEW_SPEF)
   file copy -force $::env(VIEW_SPEF) ${view}_$corner.spef
 
@@ -48,9 +48,9 @@ if {[info exists ::env(VIEW_CORNER)]} {
 
   # OBSTRUCTIONS
   # Metal1 to TopMetal1 are closed over the die around the keep-out, and TopMetal2 is left to the top level. The
-  # keep-out stays open on Metal1 to Metal4 for the process and voltage monitor, and over it the block's own Metal5
-  # and TopMetal1 shapes stand alone, so that the top can bring the monitor's vias down between them. The keep-out
-  # blockages are replaced in this session only, which saves no database.
+  # keep-out itself is closed on Metal1 to Metal4, which the block keeps out of it, so that the top's routing and fill
+  # stay out of it too. Over it the block's own Metal5 and TopMetal1 shapes stand alone, and the monitor's connections
+  # come down from TopMetal2 between them. The blockages are replaced in this session only, which saves no database.
   set block [ord::get_db_block]
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -64,6 +64,9 @@ if {[info exists ::env(VIEW_CORNER)]} {
   }
   foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
+  }
+  foreach name {Metal1 Metal2 Metal3 Metal4} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] {*}$keepout
   }
   lassign $keepout left bottom right top
   set die [$block getDieArea]

@@ -73,11 +73,13 @@ see the same worst setup path, from the port ``pair_valid`` into ``u_queue.arriv
 arrival 29 ps later; the path drives 173 fF from ``rebuffer12760``, and the two extractions (the router's own in the
 flow, OpenROAD's in sign-off) differ most on such nets. We did not trace it further.
 
-The vector port's gather, whose ``sg13g2_a22oi_1`` and ``sg13g2_and4_1`` drivers the first ECO round had to resize,
-now has setup slack to spare in the base. Placement repair judged those wires with the platform's script, whose
-wire resistance was up to six times too high and Metal5 capacitance 40% too low; with the kit's values the placed
-setup slack went from +0.111 ns to +0.955 ns at 7.8 ns (ideal clocks), and the worst path at 7.5 ns after routing is
-a port path.
+The base flow does not resize the two drivers on the vector port's gather that the first ECO round had to resize
+(an ``sg13g2_a22oi_1`` and an ``sg13g2_and4_1``). With the kit's values they still drive 77 fF and 81 fF with edges
+of 1.03 ns and 0.53 ns at the slow corner, and the path into ``u_vector.u_buffer.data[135]`` is again the worst at
+7.5 ns (+1.242 ns by sign-off, ECO round 0). At 7.8 ns it has +1.54 ns, and its edges are within the library's
+limits, so no repair of the base has a reason to touch it. The change lies elsewhere: placement repair had judged
+every wire with the platform's script, whose wire resistance was up to six times the rules', and the placed setup
+slack with ideal clocks went from +0.111 ns to +0.955 ns at 7.8 ns.
 
 Not checked
 -----------

@@ -33,10 +33,46 @@ copy lost_pin
 rm "$out/lost_pin/$top.lef"
 sed '/^  PIN vector_rsp_data\[5\]$/,/^  END vector_rsp_data\[5\]$/d' "$build/views/$top.lef" > "$out/lost_pin/$top.lef"
 
-copy closed_keepout
-rm "$out/closed_keepout/$top.lef"
-sed 's/^  OBS$/  OBS\n    LAYER Metal3 ;\n     RECT  0 0 2009.76 1508.22 ;/' "$build/views/$top.lef" \
-  > "$out/closed_keepout/$top.lef"
+# A hole of 5 x 5 um in the Metal2 obstruction over the keep-out.
+copy open_keepout
+rm "$out/open_keepout/$top.lef"
+awk '/^  SIZE / { width = $2; height = $4 }
+  /^  OBS$/ { obstructions = 1 }
+  obstructions && /^    LAYER / {
+    print
+    hole = ($2 == "Metal2")
+    if (hole) {
+      printf "     RECT  0 0 1300 %s ;\n     RECT  1305 0 %s %s ;\n", height, width, height
+      printf "     RECT  1300 0 1305 700 ;\n     RECT  1300 705 1305 %s ;\n", height
+    }
+    next
+  }
+  obstructions && hole && /RECT/ { next }
+  { print }' "$build/views/$top.lef" > "$out/open_keepout/$top.lef"
+
+copy no_typ
+rm "$out/no_typ/${top}_typ.lib"
+
+# One cell of another drive, as in a netlist of the other revision.
+copy resized
+rm "$out/resized/$top.v"
+sed -E '0,/^( *)sg13g2_inv_2 /s//\1sg13g2_inv_4 /' "$build/views/$top.v" > "$out/resized/$top.v"
+
+copy lost_net
+rm "$out/lost_net/${top}_typ.spef"
+awk '/^\*D_NET / && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; done = 1 }' \
+  "$build/views/${top}_typ.spef" > "$out/lost_net/${top}_typ.spef"
+
+# The fast extraction under the slow name, as from a corner mixed up in the copy.
+copy swapped_corners
+rm "$out/swapped_corners/${top}_slow.spef"
+cp "$build/views/${top}_fast.spef" "$out/swapped_corners/${top}_slow.spef"
+
+# One east input given the west ports' share.
+copy wrong_budget
+rm "$out/wrong_budget/${top}_func.sdc"
+sed '0,/^set_input_delay 3.1200 /s//set_input_delay 3.9000 /' "$build/views/${top}_func.sdc" \
+  > "$out/wrong_budget/${top}_func.sdc"
 
 copy no_shift
 rm "$out/no_shift/${top}_shift.sdc"
@@ -50,7 +86,12 @@ views_check() {
 expect truncated "^FAIL ${top}_slow.lib: .*unbalanced braces" views_check truncated 7.8
 expect slow_as_fast '^FAIL corners: ' views_check slow_as_fast 7.8
 expect lost_pin "^FAIL $top.lef: no pin vector_rsp_data\[5\]" views_check lost_pin 7.8
-expect closed_keepout "^FAIL $top.lef: Metal3 closed at [0-9]+ points in the keep-out" views_check closed_keepout 7.8
+expect open_keepout "^FAIL $top.lef: Metal2 open over 25.00 um2 of the keep-out" views_check open_keepout 7.8
+expect no_typ "^FAIL ${top}_typ.lib: missing or empty" views_check no_typ 7.8
+expect resized "^FAIL $top.v: .*1 cells of another master" views_check resized 7.8
+expect lost_net "^FAIL ${top}_typ.spef: .* 1 of the layout's [0-9]+ routed nets missing" views_check lost_net 7.8
+expect swapped_corners "^FAIL parasitics: .*not falling from slow to fast" views_check swapped_corners 7.8
+expect wrong_budget "^FAIL ${top}_func.sdc: .*1 off their share" views_check wrong_budget 7.8
 expect no_shift "^FAIL ${top}_shift.sdc: missing or empty" views_check no_shift 7.8
 cp -al "$build/views" "$out/wrong_period"
 expect wrong_period "^FAIL ${top}_func.sdc: clocks clk 7.80 ns" views_check wrong_period 7.5
