@@ -2,7 +2,7 @@ Floorplan and placement
 =======================
 
 ``mbaff_context`` is hardened as one flat block in IHP SG13G2. It holds eight single-port SRAMs around its edges, a
-keep-out for the chip's process and voltage monitor in the middle of the logic, and about 45,000 placed cells. The
+keep-out for the chip's process and voltage monitor in the middle of the logic, and about 34,000 cells as placed. The
 scripts in ``flow/`` compute every position from the synthesized netlist and the core box, so the floorplan follows
 the RTL as it changes. The figures below are from the run of the current RTL and settings.
 
@@ -222,28 +222,29 @@ and the second figures do the same.
 ==================================  ==========  ==========
 Figure                              7.8 ns      7.5 ns
 ==================================  ==========  ==========
-Worst slack                         +0.111 ns   -0.189 ns
-Total negative slack                0           -0.509 ns
-Worst slack, ``scan_en`` at 0       +0.111 ns   -0.189 ns
-Total negative, ``scan_en`` at 0    0           -0.509 ns
+Worst slack                         +0.955 ns   +0.655 ns
+Total negative slack                0           0
+Worst slack, ``scan_en`` at 0       +0.955 ns   +0.655 ns
+Total negative, ``scan_en`` at 0    0           0
 ==================================  ==========  ==========
 
-With ``scan_en`` timed against one core period the two readings agree. The only paths that miss 7.5 ns at
-placement run from the read data of ``u_mvd48`` into its capture flops (-0.189 ns, run rebuild-4), with ideal
-clocks. The
-clock tree hangs the SRAM clocks about 0.5 ns early for this path, and after the tree and routing it meets 7.5 ns
-with margin.
+The figures are from run rebuild-5. With ``scan_en`` timed against one core period the two readings agree. Before
+the flow had its own wire values (``Parasitics`` below), the same RTL read +0.111 ns and -0.189 ns here (run
+rebuild-4), because the platform's script took the wire resistance of Metal2 and Metal3 up to six times too high.
+
+The cell count as placed takes every standard cell except fill, decap, tap and antenna cells. It includes the tie
+cells and the scan-enable tree, which are shown apart below.
 
 ========================================  =========
-Placed design (run rebuild-4)             Value
+Placed design (run rebuild-5)             Value
 ========================================  =========
-Cells (without fill, tap, antenna)        33,974
-Of which tie cells                        2,565
+Cells as placed                           33,806
+Of which tie cells                        2,557
+Of which scan-enable buffers              915
 Scan flops                                7,887
 Clock gates                               72
-Scan-enable buffers from stitching        975
-Utilization over the core less keep-out   52.1%
-Utilization over the whole core           48.8%
+Utilization over the core less keep-out   52.0%
+Utilization over the whole core           48.7%
 ========================================  =========
 
 =======================  ==========
@@ -281,7 +282,7 @@ it chained 3,197 buffers 32 levels deep (run cts-1 in the runs table).
   the slow corner. The address and write paths lose it, and had over 1.4 ns of slack to give without it.
 - AXI tree. The ``axi_aclk`` tree drives 138 registers and is 0.38 ns long, a nanosecond shorter than the core
   tree. Ten ``sg13g2_buf_4`` between the port and its root bring its mean latency to that of the 56 core registers
-  that exchange data with the AXI domain (1.693 ns against 1.631 ns in run rebuild-4).
+  that exchange data with the AXI domain (1.721 ns against 1.750 ns in run rebuild-5).
 - Port budgets. Once the tree stands, the constraints are read again with ``clock_tree_built`` set, so that every
   port delay counts from the mean arrival at the registers.
 - Repair. Design repair, then setup and hold repair at both corners, with a hold margin of 0.1 ns. The tree stage
@@ -293,29 +294,29 @@ it chained 3,197 buffers 32 levels deep (run cts-1 in the runs table).
   the slow corner.
 
 =====================================  =======================================================
-Tree (run rebuild-4)                   Value
+Tree (run rebuild-5)                   Value
 =====================================  =======================================================
-Core tree                              1,364 buffers (1,197 ``_8``, 167 ``_16``), 1.45 to
-                                       1.58 ns at 7,749 flops as built
-AXI tree                               10 delay buffers, mean 1.693 ns
-Core mean at the crossing registers    1.631 ns
-SRAM clocks ahead of the registers     0.48 to 0.54 ns, by macro below
+Core tree                              1,397 buffers, 1.58 to 1.68 ns at 7,749 flops as built
+Tree buffers after routing             1,419 (1,204 ``_8``, 215 ``_16``), both clocks
+AXI tree                               10 delay buffers, mean 1.721 ns
+Core mean at the crossing registers    1.750 ns
+SRAM clocks ahead of the registers     0.46 to 0.59 ns, by macro below
 Read-net buffers removed               431, on the 448 read nets
-Hold buffers                           505 after the tree, 516 more at global route
-Skew of ``clk`` after routing          0.227 ns at slow, 0.090 ns at fast (clock check)
+Hold buffers                           519 after the tree, 128 more at global route
+Skew of ``clk`` after routing          0.246 ns at slow, 0.102 ns at fast (clock check)
 =====================================  =======================================================
 
 =============  ==========  =============
 SRAM           Tap (um)    Ahead (ns)
 =============  ==========  =============
-``u_flags16``  802         0.511
-``u_mv0``      787         0.496
-``u_mv1``      702         0.498
-``u_mv2``      633         0.500
-``u_mv3``      342         0.507
-``u_mvd48``    303         0.483
-``u_mvd64``    365         0.535
-``u_intra64``  582         0.531
+``u_flags16``  888         0.462
+``u_mv0``      583         0.585
+``u_mv1``      491         0.458
+``u_mv2``      783         0.517
+``u_mv3``      335         0.479
+``u_mvd48``    635         0.490
+``u_mvd64``    304         0.469
+``u_intra64``  505         0.458
 =============  ==========  =============
 
 The upper levels of the tree lie near the centre of the die, so the corner macros reach for their taps. A tap up to
@@ -346,11 +347,11 @@ Each sum is rounded up to the next 0.05. The grid's shares are estimated from it
 0.4, 0.15, 0.15) had been found by trial, and took 15 to 20 points more from Metal2 and Metal3 than the router
 spends there unseen.
 
-- Antennas are repaired after global routing with a 30% margin on the ratios (36 diodes), and the router cures the
-  rest with 213 jumpers and 15 diodes. ``check_antennas`` then finds nothing.
+- Antennas are repaired after global routing with a 30% margin on the ratios (32 diodes in run rebuild-5), and the
+  router cures the rest with 234 jumpers and 7 diodes. ``check_antennas`` then finds nothing.
 - The detailed router closes with no violation in about 20 seconds on 8 threads, and the stage stops if it does
   not.
-- Fill is ``sg13g2_fill_1`` to ``_8`` only, 98,293 cells in run rebuild-4. The decap cells break the kit's rule
+- Fill is ``sg13g2_fill_1`` to ``_8`` only, 98,211 cells in run rebuild-5. The decap cells break the kit's rule
   M1.b beside routed wires.
 - The final stage writes the database, its DEF and the netlist before any extraction, which would drop the
   router's patches.
@@ -360,38 +361,36 @@ spends there unseen.
   Via1 to Via4 and every port has its pin label.
 
 ==========================================  ===============================
-Routed design (run rebuild-4, signoff-9)    Value
+Routed design (run rebuild-5, signoff-12)   Value
 ==========================================  ===============================
-Global overflow over the derated capacity   33 tracks on 31 gcell edges
+Global overflow over the derated capacity   none
 Router violations                           0
-Wire                                        3.61 m
-Cells (without fill and diodes)             36,605
-Cell area                                   0.779 mm2
-Utilization over the whole core             50.4%
+Wire                                        3.62 m
+Cells (without fill and diodes)             36,043
+Cell area                                   0.777 mm2
+Utilization over the whole core             50.3%
 ==========================================  ===============================
 
-The global overflow lies beside the keep-out's west edge (tightest gcell at x 1,037 um, y 806 um) and in the
-corridor between the east end of the band and the keep-out. The count has moved between 0 and 58 tracks with the
-placement, and the detailed router has closed clean in every run.
+Global routing ends with no gcell edge over its derated capacity, and so did a placement of another seed
+(``runs/routability.rst``). The tightest area lies west of the keep-out, at x 950 to 979 um and y 806 to 835 um.
 
 Timing is at the slow corner for setup and at both corners for hold, with 5% derates, ``scan_en`` held at 0 as
-sign-off holds it, and the platform's extraction rules at nominal capacitance after routing.
+sign-off holds it, and the flow's own parasitics (section "Parasitics" below).
 
 ========================================  ==========  ==========
-Figure (run rebuild-4)                    7.8 ns      7.5 ns
+Figure (run rebuild-5)                    7.8 ns      7.5 ns
 ========================================  ==========  ==========
-Setup slack after the tree                +1.027 ns   +0.877 ns
-Setup slack, routed                       +1.108 ns   +0.808 ns
-Hold slack, slow corner, routed           +0.145 ns   +0.145 ns
-Hold slack, fast corner, routed           +0.047 ns   +0.047 ns
+Setup slack after the tree                +1.289 ns   +1.010 ns
+Setup slack, routed                       +1.364 ns   +1.214 ns
+Hold slack, slow corner, routed           +0.269 ns   +0.269 ns
+Hold slack, fast corner, routed           +0.077 ns   +0.077 ns
 Total negative slack                      0           0
-Setup slack by sign-off                   +0.612 ns   +0.312 ns
+Setup slack by sign-off                   +1.393 ns   +1.242 ns
 ========================================  ==========  ==========
 
-The worst setup paths run through the vector port's gather into its response buffer. The flow's extraction takes
-2 ohm for a Via1 to Via4 cut, where the technology LEF and sign-off take 20, and sign-off's slow corner takes the
-capacitance 12% higher, so sign-off has read 0.17 to 0.50 ns less setup slack than the flow on the same layouts. The
-sign-off figure at 7.5 ns is round 0 of the ECO (``runs/eco.rst``).
+The worst setup path runs from the port ``pair_valid`` into the descriptor queue, and at 7.5 ns the vector port's
+gather into its response buffer follows within 1 ps. Sign-off reads setup 29 ps better than the flow and hold the
+same (``runs/correlation.rst``). The sign-off figure at 7.5 ns is round 0 of the ECO (``runs/eco.rst``).
 
 ================================  ==========
 Stage (route-5)                   Time (s)
@@ -443,10 +442,10 @@ Not checked here
 ----------------
 
 - No congestion picture is drawn. The congestion report of the global route lists every gcell edge over the
-  derated capacity.
-- Our routed timing uses nominal capacitance and the platform's via resistance, and reads up to 0.5 ns more setup
-  slack than sign-off. Sign-off's figures stand in the README, and the premium revision is judged on sign-off's own
-  parasitics (``doc/eco.rst``).
+  derated capacity, and the router writes none when no edge is over it.
+- The flow's wire values were fitted on one layout (route-6) and checked against sign-off on two. Global routing
+  estimates the clock nets with the signal nets' values, which reads the fast corner's clock arrivals 70 to 85 ps
+  late (``runs/hold.rst``).
 - The static drop is computed above from an estimated power, and is measured only by sign-off.
 - The 7.5% placement share was measured on one RTL. When the cell mix changes much, the check of utilization
   (52.0 +/- 0.5%) shows it, and ``PLACEMENT_GROWTH`` is measured again.
