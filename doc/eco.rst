@@ -12,19 +12,20 @@ Target
 ------
 
 We measured the base at 7.5 ns before any change (round 0 in ``runs/eco.rst``). It already passes every timing check
-of the premium configuration, with a setup slack of +0.312 ns at the slow corner and a hold slack of +0.047 ns at the
+of the premium configuration, with a setup slack of +1.242 ns at the slow corner and a hold slack of +0.077 ns at the
 fast corner. So the ECO has no failure to repair. Its target is that the premium grade keeps the setup margin that
-the base grade ships with, +0.612 ns by sign-off at 7.8 ns (run signoff-9):
+the base grade ships with, +1.393 ns by sign-off at 7.8 ns (run signoff-12):
 
-- setup slack of at least +0.612 ns at 7.5 ns at the slow corner, and no negative slack in either mode at any corner;
+- setup slack of at least +1.393 ns at 7.5 ns at the slow corner, and no negative slack in either mode at any corner;
 - hold met at both corners, and every slew, capacitance and fanout limit met, as in the base;
 - at most 3% of the base's cells added or moved, none by more than 20 um.
 
-At round 0, four endpoints lay under the aim, the response registers behind the stage-3 gather of the vector port.
-Their paths run through an ``sg13g2_a22oi_1`` and an ``sg13g2_and4_1`` that each drive about 98 fF of wire with
-edges of over 1 ns.
+At round 0, 32 endpoints lay under the aim, short by 2.824 ns in all. They are the vector port's response registers
+behind its stage-3 gather, whose ``sg13g2_a22oi_1`` and ``sg13g2_and4_1`` still drive about 80 fF each with edges
+of up to 1 ns, the descriptor queue's registers behind the port ``pair_valid``, and the enables of the entropy
+buffer's clock gates.
 
-Inside a round the script aims 78 ps above the target (``ECO_SETUP_TARGET``, +0.69 ns), because a round sees its
+Inside a round the script aims 78 ps above the target (``ECO_SETUP_TARGET``, +1.47 ns), because a round sees its
 edits before routing. In the first trials, on the layout of the RTL before the reference-context change, the
 router's patches added coupling to the clock and data wires beside them, and sign-off's worst slack after round 1
 was 36 ps under the round's own view. A second round then works from sign-off's view of the first.
@@ -82,8 +83,29 @@ The round writes ``ROUND.odb``, ``.def`` and ``.v`` to ``build/mbaff_context_pre
 writes ``final.odb``, ``.def`` and ``.v``. The netlist leaves out fill cells.
 
 There are two rounds. The first starts from the base, the second from the first, with sign-off's parasitics of the
-first round's layout. The second round repairs what the first left under the aim once the wires were real, and
-changes far fewer cells.
+first round's layout. The second round repairs what the first left under the aim once the wires were real.
+
+Results
+-------
+
+The rounds on the base of run rebuild-5 (``runs/eco.rst``), each figure by sign-off at 7.5 ns, setup at the slow
+corner and hold at the fast corner. Disturbed cells are those added or moved, as a share of the base's 36,090.
+
+=====  ===========  ==========  ==========  =====  =====  =======  ==============  ============
+Round  Setup WNS    Setup TNS   Hold WNS    Added  Moved  Resized  Disturbed       Largest move
+=====  ===========  ==========  ==========  =====  =====  =======  ==============  ============
+0      +1.242 ns    0           +0.077 ns   0      0      0        0               0
+1      +1.357 ns    0           +0.077 ns   4      6      17       10 (0.03%)      11.88 um
+2      +1.357 ns    0           +0.077 ns   4      6      17       10 (0.03%)      11.88 um
+=====  ===========  ==========  ==========  =====  =====  =======  ==============  ============
+
+The target of +1.393 ns is missed by up to 36 ps at three enables of the entropy buffer's clock gates, which sit
+early in the frozen tree. The premium revision meets every limit at 7.5 ns, with +1.357 ns of setup slack and
++0.077 ns of hold slack (signoff-premium-3, ``SIGNOFF PASS``).
+
+The final premium netlist is proved equivalent to the frozen RTL by ``make eco-equivalence``, with ``scan_en`` held
+at 0, the scan outputs taken off both sides and the eight SRAMs compared at their pins. The proof of the main build
+at commit 62d9096 ended ``EQUIVALENT``.
 
 Budget and frozen items
 -----------------------

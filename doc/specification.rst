@@ -228,6 +228,10 @@ Registers for ``PAIRS`` = 2 are about 3,600 in the above window (4 columns of 2 
 900 in the left column, about 3,000 in the pair records, about 1,300 in the port pipelines and
 response buffers, and about 600 for queue, scheduler and AXI registers. The three gathers add
 several thousand cells, and locate, remap and write-back decode a few thousand more. Every IHP flop
-has a reset pin, so flops without reset need tie cells, which are shared within the fanout limit
-and counted apart. ``PAIRS`` is set from the first synthesis to come nearest 31,000 cells as placed
-(every standard cell except fill, decap, tap and antenna cells).
+has a reset pin, so flops without reset need tie cells, which are shared within the fanout limit.
+``PAIRS`` is set from the first synthesis to come nearest 31,000 cells as placed (every standard
+cell except fill, decap, tap and antenna cells, tie cells and the scan-enable tree included).
+
+At ``PAIRS`` = 1 the block has 33,806 cells as placed, of which 2,557 are tie cells and 915 are
+buffers of the scan-enable tree (run rebuild-5). After the clock tree, repair and routing it has
+36,043 cells without fill and antenna diodes.

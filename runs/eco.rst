@@ -1,6 +1,59 @@
 ECO rounds to the premium revision
 ==================================
 
+Rounds on rebuild-5
+-------------------
+
+The rounds below ran with ``make eco`` in the main build at commit 62d9096, on the base of run rebuild-5 (commit
+d435a4f), signed off as signoff-12 at +1.393 ns. Every figure is sign-off's: from the partial runs (``--only
+parasitics,slack``) that the make flow makes on the base and on round 1, and from the whole premium sign-off
+(signoff-premium-3) for the final layout. Setup is at the slow corner and hold at the fast corner, in the
+functional mode at 7.5 ns. TNS is the sum of negative slacks.
+
+=====  ========  =========  ========  ========  ==============  =======  =====  =====  ==========  ============
+Round  Setup     Setup TNS  Hold      Hold TNS  Under +1.47     Resized  Added  Moved  Disturbed   Largest move
+=====  ========  =========  ========  ========  ==============  =======  =====  =====  ==========  ============
+0      +1.242    0          +0.077    0         32, 2.824 ns    0        0      0      0           0
+1      +1.357    0          +0.077    0         5, 0.327 ns     17       4      6      10 (0.03%)  11.88 um
+2      +1.357    0          +0.077    0         5, 0.337 ns     17       4      6      10 (0.03%)  11.88 um
+=====  ========  =========  ========  ========  ==============  =======  =====  =====  ==========  ============
+
+The counts are against the base, whose budget is 1,082 cells (3% of 36,090). Round 0 is the base timed at 7.5 ns.
+It passes every timing check of the premium configuration, so the rounds work toward the base's guard band of
++1.393 ns (``doc/eco.rst``), with an aim of +1.47 ns inside a round.
+
+Round 1 sized 15 cells on the failing paths, buffered the loads of 4 overloaded drivers, found no move that helped,
+and resized 4 more cells once the new buffers were legal::
+
+    round1 start setup slow worst slack 1.243 ns, total negative 0.000 ns
+    round1 start 32 endpoints under 1.470 ns, short by 2.824 ns in total
+    round1 sized setup slow worst slack 1.284 ns, total negative 0.000 ns
+    round1 buffering: 4 overloaded drivers, 4 buffers added
+    round1 buffered setup slow worst slack 1.399 ns, total negative 0.000 ns
+    round1 moves: 16 cells on failing paths, 0 moved
+    round1 placed setup slow worst slack 1.406 ns, total negative 0.000 ns
+    round1 routed: 8 nets wired anew, 0 clock nets moved
+    round1 against the base: 17 resized, 4 added, 6 moved, largest displacement 11.88 um, 10 of 36090 cells disturbed (0.03%)
+    figures: period_ns=7.5 setup_slack_ns=1.3574 hold_slack_ns=0.077017
+
+The six moved cells are resized cells that the legalizer shifted, by 11.88 um at the most. Sign-off read 49 ps less
+than the round's own view after routing.
+
+Round 2 started from sign-off's parasitics of round 1 with five endpoints under the aim: the enables of the entropy
+buffer's clock gates (``u_entropy.u_buffer.store[0..2].u_gate`` and ``u_head_gate``, +1.357 to +1.459 ns) and the
+register ``u_entropy.u_buffer.waiting[0]`` (+1.470 ns). A clock gate sits early in the tree, so its enable has about
+0.5 ns less than a register's data. The rounds keep the tree, the gates and the registers as built, and no sizing,
+buffer or move on the enable logic lowered the cost, so round 2 changed nothing.
+
+The target of +1.393 ns is missed by up to 36 ps at three of those clock-gate enables. The premium revision meets 7.5 ns with
++1.357 ns of setup slack.
+
+Rounds on rebuild-4
+-------------------
+
+These rounds ran on the base before the closure changes (routing channels, the flow's parasitics), and their layout
+is no longer built.
+
 The rounds below ran with ``make eco`` in the main build on the base of run rebuild-4 (``runs/review_cases.rst``),
 signed off as signoff-9 at +0.612 ns. Every figure is sign-off's: from the partial runs (``--only parasitics,slack``)
 that the make flow makes on the base and on round 1, and from the whole premium sign-off for the final layout. Setup is at the slow corner and hold at the fast corner, in the functional mode at 7.5 ns. TNS is the

@@ -53,3 +53,7 @@ place,d435a4f,0.955,0.000,,,,729726,33806,"rebuild-5: placed, ideal clocks, 7.8 
 route,d435a4f,1.364,0.000,0.077,0,0,776959,36043,"rebuild-5: routed, flow extraction with the kit's rules, 7.8 ns (1.214 ns at 7.5 ns); no global route overflow"
 groute,d435a4f,1.110,0.000,0.100,0,,,33718,"seed-2: rebuild-5 with PLACE_SEED 2 on a clean clone; no global route overflow"
 signoff,d435a4f,1.393,0.000,0.077,,0,776959,36043,"signoff-12: rebuild-5, whole run with --record, SIGNOFF PASS, 29 passed; own floorplan, scan, reset and clock checks pass"
+eco,62d9096,1.242,0.000,0.077,,0,776959,36043,"eco round 0: the base of rebuild-5 timed at 7.5 ns by sign-off's partial run; 32 endpoints under the aim of 1.47 ns"
+eco,62d9096,1.357,0.000,0.077,,0,777170,36047,"eco round 1: 17 resized, 4 added, 6 moved (10 of 36090 disturbed, 11.88 um at most); sign-off's partial run at 7.5 ns"
+eco,62d9096,1.357,0.000,0.077,,0,777170,36047,"eco round 2: 5 endpoints under the aim, at the entropy buffer's clock-gate enables; no change"
+signoff,146db9a,1.357,0.000,0.077,,0,777170,36047,"signoff-premium-3: whole premium run with --record, SIGNOFF PASS, 30 passed; own ECO, scan, reset and clock checks pass"

@@ -13,15 +13,15 @@ mbaff_context,synth_cells,26652
 mbaff_context,timed_endpoints,33632
 mbaff_context,wire_length_um,3.62455e+06
 mbaff_context_premium,bench_retire_cycles,108
-mbaff_context_premium,cell_area_um2,778980
+mbaff_context_premium,cell_area_um2,777171
 mbaff_context_premium,core_area_um2,2.85076e+06
 mbaff_context_premium,die_area_um2,3.03116e+06
 mbaff_context_premium,excepted_endpoints,0
 mbaff_context_premium,exceptions,2
-mbaff_context_premium,hold_slack_ns,0.046637
+mbaff_context_premium,hold_slack_ns,0.077017
 mbaff_context_premium,period_ns,7.5
-mbaff_context_premium,power_mw,16.781
-mbaff_context_premium,setup_slack_ns,0.840111
+mbaff_context_premium,power_mw,16.99
+mbaff_context_premium,setup_slack_ns,1.35736
 mbaff_context_premium,synth_cells,26652
 mbaff_context_premium,timed_endpoints,33632
-mbaff_context_premium,wire_length_um,3.61168e+06
+mbaff_context_premium,wire_length_um,3.62492e+06
