@@ -40,8 +40,8 @@ corners, and holds ``scan_en`` at 0 as sign-off's functional mode does.
   round starts from exactly the misses that sign-off reports. The nets that a round changes are then estimated by
   the timer with the flow's own wire values (``doc/floorplan.rst``, section "Parasitics"). The files come from a
   partial sign-off run (``--only parasitics,slack``) on the round's input, which also gives the input's figures.
-  The flow's own extraction now reads the same slacks as sign-off within 2 ps as well (``runs/correlation.rst``), so
-  the files serve to make each round's input exactly sign-off's.
+  The flow's own extraction now reads setup within 29 ps of sign-off and hold equal to it (``runs/correlation.rst``),
+  so the files serve to make each round's input exactly sign-off's.
 - Constraints. They are read after the parasitics, because the port delays count from the register whose clock
   arrival is nearest the mean, and sign-off picks that register with its parasitics in place. Read before them, the
   register picked was one 65 ps earlier, and the input paths looked that much better than sign-off saw them.
@@ -73,7 +73,7 @@ A round then works in these steps:
    sizing then runs on the legal places, whose changes are legalized once more.
 #. Routing. The nets whose connections changed, those of the new buffers, lose their wires. The global route is
    closed and the detailed router completes the nets, extending the kept wires of resized and shifted cells to their
-   new pins. With every net of a changed cell rewired as well, round 1 lost 88 ps between
+   new pins. In the trials on the earlier base, with every net of a changed cell rewired as well, round 1 lost 88 ps between
    its own view and sign-off and 15 ps of hold, against 36 ps and 4 ps with the wires kept. The clock nets are marked
    fixed while the router runs, because in a trial it rerouted two clock nets of the tree to make way and the skew
    cost 81 ps of hold. The round stops if a clock wire moved all the same.
@@ -89,7 +89,8 @@ Results
 -------
 
 The rounds on the base of run rebuild-5 (``runs/eco.rst``), each figure by sign-off at 7.5 ns, setup at the slow
-corner and hold at the fast corner. Disturbed cells are those added or moved, as a share of the base's 36,090.
+corner and hold at the fast corner. Disturbed cells are those added or moved, as a share of the base's 36,090 instances (cells,
+antenna diodes and SRAMs, fill excluded).
 
 =====  ===========  ==========  ==========  =====  =====  =======  ==============  ============
 Round  Setup WNS    Setup TNS   Hold WNS    Added  Moved  Resized  Disturbed       Largest move

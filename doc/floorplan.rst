@@ -43,7 +43,7 @@ the die's own grid and the die keeps its corner at the origin. The outline is wi
 The table is the derivation at the RTL freeze, and the outline has been held since. The floorplan settings give the
 frozen core as 385 rows of 4,081 sites, and the script only prints what the current netlist would derive. After the
 reference-context change (26,652 cells) that is 386 rows of 4,084 sites, and utilization over the core less the
-keep-out reads 52.12% on the frozen core.
+keep-out reads 52.00% on the frozen core (run rebuild-5).
 
 Keep-out
 --------
@@ -290,7 +290,7 @@ it chained 3,197 buffers 32 levels deep (run cts-1 in the runs table).
   (the platform's SRAM Liberty states their capacitance limit in farads), and it drops the capture strips, whose
   regions kept every buffer out of the capture pocket.
 - ``scan_en`` stays on buffers alone, each driving at most 8 loads. Placement repair deepens the stitching stage's
-  tree from 6 levels to 27 (1,555 buffers after routing in route-5), which shift mode meets with 6.5 ns to spare at
+  tree, which shift mode meets with 6.8 ns to spare at
   the slow corner.
 
 =====================================  =======================================================
@@ -393,7 +393,7 @@ gather into its response buffer follows within 1 ps. Sign-off reads setup 29 ps 
 same (``runs/correlation.rst``). The sign-off figure at 7.5 ns is round 0 of the ECO (``runs/eco.rst``).
 
 ================================  ==========
-Stage (route-5)                   Time (s)
+Stage (route-5, earlier flow)     Time (s)
 ================================  ==========
 Clock tree and repair             19
 Global route and repair           14

@@ -4,13 +4,14 @@ Integration notes
 ``mbaff_context`` goes to the chip as one flat hardened block in IHP SG13G2, 2,009.76 x 1,508.22 um with eight SRAMs
 inside. Coordinates below are the block's own, with the origin at the lower left corner of the outline. There are two
 revisions of the same RTL. The base runs at 7.8 ns (128 MHz). The premium revision runs at 7.5 ns (133 MHz) and is a
-timing ECO on the routed base that resized four cells and moved none ("Premium revision", ``doc/eco.rst``). Outline,
+timing ECO on the routed base that resized 17 cells, added 4 buffers and moved 6 cells by at most 11.88 um
+("Premium revision", ``doc/eco.rst``). Outline,
 pins, keep-out, power grid and clock tree are the same in both, so the top level places and wires either revision in
 the same way.
 
-Every measured figure names the run that gave it. The base figures are from the layout of run rebuild-4, which run
-route-6 built again to the byte, and from its sign-off runs signoff-9, signoff-10 and signoff-11. The premium figures
-are from signoff-premium-2 and signoff-10 (``runs/runs.csv``, ``runs/eco.rst``).
+Every measured figure names the run that gave it. The base figures are from the layout of run rebuild-5 and its
+sign-off run signoff-12, the premium figures from signoff-premium-3, and ``make signoff`` on a clean checkout (run
+signoff-13) gave the same layouts and figures (``runs/runs.csv``, ``runs/eco.rst``).
 
 Views
 -----
@@ -65,7 +66,8 @@ fast SRAM models are characterized at -55 C, and the fast corner pairs them with
   reserved input bits, which the interface note says are ignored, have no arc, and neither have ``scan_en`` and
   ``scan_in``, which reach no register in the functional mode. No input reaches an output without a register.
 - A model is an abstract of the netlist, so chip timing with the models is an estimate. The slow model's session
-  reads the same worst setup slack as sign-off (+0.612 ns on the base). For flat timing, the netlist is linked under
+  reads +1.438 ns of worst setup slack on the base against sign-off's +1.393 ns, because its constraints leave the
+  input drivers out. For flat timing, the netlist is linked under
   the top and each SPEF is read with ``-path`` and the instance name.
 - The port delays in the SDC files name a reference register inside the block (the register whose clock arrival is
   nearest the mean). They state the block's budgets, and serve flat timing with the block's hierarchy in place.
@@ -81,31 +83,29 @@ are timed as single core-cycle paths, and sign-off times the two clocks as relat
 ``doc/specification.rst``, section "Clocks, resets and modes").
 
 Inside the block the ``axi_aclk`` tree is delayed to the mean latency of the 56 core registers that trade data with
-it (1.693 ns against 1.631 ns after the tree in run rebuild-4). The hold slack of the crossings at the fast corner,
-with sign-off's parasitics of the rebuild-4 layout, is 0.204 ns from ``clk`` to ``axi_aclk`` and 0.266 ns the other
-way, and their setup slack is over 5.9 ns. The two pins must therefore see their rising edges within 0.15 ns of each
+it (1.721 ns against 1.750 ns after the tree in run rebuild-5). The hold slack of the crossings at the fast corner,
+with sign-off's parasitics of the rebuild-5 layout, is 0.210 ns from ``clk`` to ``axi_aclk`` and 0.262 ns the other
+way, and their setup slack is over 3.7 ns at the slow corner. The two pins must therefore see their rising edges within 0.15 ns of each
 other. In scan shift both pins get the tester's 20 ns clock with rising edges together.
 
 The project's own clock check (``make check-clocks``) times the routed layout at each corner in the functional mode
 and reads the clock arrival at every flop of each clock, which is the insertion delay from the clock pin. Its limit
-on the skew is 0.300 ns for both clocks. The figures below are the last ones recorded. The rows marked "not recorded"
-were printed by the check in run rebuild-4 but not kept.
+on the skew is 0.300 ns for both clocks. The figures below are from the checks of signoff-12 and signoff-premium-3,
+which read the same in both revisions, because the premium revision keeps the base's tree.
 
-============  ======  =====  ============  ============  ============  ============  =========
-Clock         Corner  Flops  Min (ns)      Max (ns)      Mean (ns)     Skew (ns)     Run
-============  ======  =====  ============  ============  ============  ============  =========
-``clk``       slow    7,749  not recorded  not recorded  1.50          0.227         rebuild-4
-``clk``       fast    7,749  not recorded  not recorded  not recorded  0.090         rebuild-4
-``axi_aclk``  slow    138    not recorded  not recorded  not recorded  not recorded  rebuild-4
-``axi_aclk``  fast    138    not recorded  not recorded  not recorded  not recorded  rebuild-4
-============  ======  =====  ============  ============  ============  ============  =========
+============  ======  =====  ========  ========  =========  =========
+Clock         Corner  Flops  Min (ns)  Max (ns)  Mean (ns)  Skew (ns)
+============  ======  =====  ========  ========  =========  =========
+``clk``       slow    7,749  1.500     1.746     1.613      0.246
+``clk``       fast    7,749  0.655     0.757     0.701      0.102
+``axi_aclk``  slow    138    1.744     1.749     1.746      0.005
+``axi_aclk``  fast    138    0.742     0.748     0.745      0.005
+============  ======  =====  ========  ========  =========  =========
 
-The mean of ``clk`` at the slow corner is from "Rebuild after the reference-context change"
-(``runs/review_cases.rst``), section "Layout". The SRAM clock pins are hung about 0.5 ns ahead of the flops' mean
-("Floorplan and placement", ``doc/floorplan.rst``, section "Clock tree") and are not in the skew. The premium revision
-keeps the base's tree, and its clock check passed in signoff-premium-2 without recorded figures. Sign-off's own
-clock skew figure is 0.212 ns in both revisions. The timing models carry each clock's insertion delay in their arcs,
-so a chip timer with the models accounts for it.
+The SRAM clock pins are hung 0.46 to 0.59 ns ahead of the flops' mean at the slow corner ("Floorplan and placement",
+``doc/floorplan.rst``, section "Clock tree") and are not in the skew. Sign-off's own clock skew figure is 0.229 ns in
+both revisions. The timing models carry each clock's insertion delay in their arcs, so a chip timer with the models
+accounts for it.
 
 Ports
 -----
@@ -115,7 +115,7 @@ outside the block is what the top level may spend on the path to or from the par
 arrival at the block's registers, so the partner's register should be clocked at the same time, as a chip tree
 balanced to the block's insertion delay gives. The least delay is 0 in every case, so a partner may drive straight
 from a register of the same clock. The shares are the locked limits of ``signoff/mbaff_context.limits.toml``, and the
-block meets them at both corners (sign-off's ``sdc`` and ``constrained`` checks in signoff-10, both revisions).
+block meets them at both corners (sign-off's ``sdc`` and ``constrained`` checks in signoff-12 and signoff-premium-3).
 
 ================================================  =====  ===============================  ==============
 Ports                                             Edge   Span (um)                        Layers
@@ -171,17 +171,17 @@ Scan
 
 The block has full scan with 16 chains, one from each ``scan_in[i]`` to ``scan_out[i]``. Fifteen chains on ``clk`` hold
 511 to 517 flops each, and one chain of 138 flops holds the AXI registers on ``axi_aclk``, so no chain mixes the
-domains (16 chains of 138 to 517 flops in signoff-10). In the stitching of rebuild-4 the AXI chain is chain 3, so
-``scan_out[3]`` launches from ``axi_aclk``, as its arc in the models shows. The clock gates of the context registers
+domains (16 chains of 138 to 517 flops in rebuild-5). In the stitching of rebuild-5 the AXI chain is chain 2, so
+``scan_out[2]`` launches from ``axi_aclk``, as its arc in the models shows. The clock gates of the context registers
 pass the clock while ``scan_en`` is 1, so every flop shifts.
 
 - Shift. ``scan_en`` at 1, both clocks at 20 ns (50 MHz) with rising edges together, half of the period outside the
   block on every port (``constraints/shift.sdc``). A load takes 517 shift cycles. Sign-off timed the shift mode on the
-  rebuild-4 layout with a setup slack of +6.649 ns at the slow corner and a hold slack of +0.195 ns at the slow and
-  +0.047 ns at the fast corner (signoff-11).
+  rebuild-5 layout with a setup slack of +6.764 ns at the slow corner and a hold slack of +0.269 ns at the slow and
+  +0.077 ns at the fast corner (signoff-12).
 - Capture. ``scan_en`` at 0, which is the functional mode and its constraints.
 - The project's scan check shifts a pattern through every chain of the routed netlist (``SCAN PASS 16 chains, 1743
-  shift cycles at 20.0 ns`` in signoff-premium-2).
+  shift cycles at 20.0 ns`` in signoff-12 and signoff-premium-3).
 
 Power
 -----
@@ -197,14 +197,15 @@ add. We share it as below. The block's share is the worst case derived in "Floor
 grid", for straps fed only at their north and south ends at a budget of 120 mW, and rests on estimated power, so it is
 an estimate. The measured drop is sign-off's, at the workload's power, with every strap fed along its whole length.
 
-=============================================  ==========================  ==========================
-Figure                                         Base                        Premium
-=============================================  ==========================  ==========================
-Block's share of the limit                     12 mV (estimate)            12 mV (estimate)
-Top's share, supply to the TopMetal1 pins      24 mV                       24 mV
-Measured block drop, worst rail                0.07%, 0.89 mV (signoff-9)  0.08% (signoff-premium-2)
-Power at the workload                          16.14 mW (signoff-9)        16.78 mW (signoff-premium-2)
-=============================================  ==========================  ==========================
+=============================================  ============================  ============================
+Figure                                         Base                          Premium
+=============================================  ============================  ============================
+Block's share of the limit                     12 mV (estimate)              12 mV (estimate)
+Top's share, supply to the TopMetal1 pins      24 mV                         24 mV
+Measured block drop, worst rail                0.07%, 0.89 mV (signoff-12)   0.08%, 0.92 mV
+                                                                             (signoff-premium-3)
+Power at the workload                          16.34 mW (signoff-12)         16.99 mW (signoff-premium-3)
+=============================================  ============================  ============================
 
 Keep-out
 --------
@@ -216,7 +217,7 @@ whole outline, keep-out included, and Metal5 and TopMetal1 over the outline arou
 
 The block's Metal5 signals and straps and its TopMetal1 straps pass over the keep-out. The abstract gives them there
 as their own shapes grown by one pitch and leaves the rest open, 81% of the keep-out on Metal5 and 93% on TopMetal1
-(rebuild-4 layout, read from the abstract, so an estimate). The monitor is placed by the top as a fixed instance
+(rebuild-5 layout, read from the abstract, so an estimate). The monitor is placed by the top as a fixed instance
 inside the block's outline, and its own layout is the only Metal1 to Metal4 that the keep-out may hold. Its
 connections come down from TopMetal2 through those openings, so its pins must be reached from Metal5 or above. The
 top's placement checks must accept the monitor's overlap with the block.
@@ -248,28 +249,28 @@ Figures
 =======================================  ============================  ============================
 Figure                                   Base, 7.8 ns                  Premium, 7.5 ns
 =======================================  ============================  ============================
-Periods of ``clk`` and ``axi_aclk``      7.8 and 15.6 ns (signoff-10)  7.5 and 15.0 ns (signoff-10)
-Setup slack, slow (sign-off)             +0.612 ns (signoff-9, 10)     +0.840 ns (signoff-premium-2,
-                                                                       10)
-Hold slack, slow and fast (sign-off)     +0.195, +0.047 ns             +0.195, +0.047 ns
-                                         (signoff-9)                   (signoff-premium-2)
-Shift-mode setup slack, slow             +6.649 ns (signoff-11)        not recorded
-Crossing hold slack, fast                0.204 and 0.266 ns            not recorded
-                                         (rebuild-4 layout)
-Own clock check, ``clk`` skew            0.227 ns slow, 0.090 ns       passed, not recorded
-                                         fast (rebuild-4)              (signoff-premium-2)
-Sign-off clock skew                      0.212 ns (signoff-9)          0.212 ns (signoff-premium-2)
-Power at the workload                    16.14 mW (signoff-9)          16.78 mW (signoff-premium-2)
-Static IR drop, worst rail               0.07%, 0.89 mV (signoff-9)    0.08% (signoff-premium-2)
-Cells without fill and diodes            36,605 (rebuild-4)            36,605, 4 resized (signoff-10)
-Cell area                                778,964 um2 (signoff-10)      778,980 um2 (signoff-10)
-Signal wire                              3.61 m (signoff-10)           3.61 m (signoff-10)
+Periods of ``clk`` and ``axi_aclk``      7.8 and 15.6 ns               7.5 and 15.0 ns
+Setup slack, slow (sign-off)             +1.393 ns (signoff-12)        +1.357 ns (signoff-premium-3)
+Hold slack, slow and fast (sign-off)     +0.269, +0.077 ns             +0.269, +0.077 ns
+                                         (signoff-12)                  (signoff-premium-3)
+Shift-mode setup slack, slow             +6.764 ns (signoff-12)        +6.764 ns (signoff-premium-3)
+Crossing hold slack, fast                0.210 and 0.262 ns            not measured
+                                         (rebuild-5 layout)
+Own clock check, ``clk`` skew            0.246 ns slow, 0.102 ns       0.246 ns slow, 0.102 ns
+                                         fast (signoff-12)             fast (signoff-premium-3)
+Sign-off clock skew                      0.229 ns (signoff-12)         0.229 ns (signoff-premium-3)
+Power at the workload                    16.34 mW (signoff-12)         16.99 mW (signoff-premium-3)
+Static IR drop, worst rail               0.07%, 0.89 mV (signoff-12)   0.08%, 0.92 mV
+                                                                       (signoff-premium-3)
+Cells without fill and diodes            36,043 (rebuild-5)            36,047 (signoff-premium-3)
+Cell area                                776,959 um2 (signoff-12)      777,170 um2 (signoff-premium-3)
+Signal wire                              3.62 m (signoff-12)           3.62 m (signoff-premium-3)
 Scan chains                              16, 138 to 517 flops          as the base
-                                         (signoff-10)
-Keep-out open on Metal5 and TopMetal1    81% and 93% (rebuild-4        as the base
+                                         (rebuild-5)
+Keep-out open on Metal5 and TopMetal1    81% and 93% (rebuild-5        as the base
                                          layout, estimate)
-DRC and LVS                              clean (signoff-10)            clean (signoff-10)
-Hand-off views check                     passed (signoff-10)           passed (signoff-10)
+DRC and LVS                              clean (signoff-12)            clean (signoff-premium-3)
+Hand-off views check                     passed (signoff-13)           passed (signoff-13)
 =======================================  ============================  ============================
 
 Building and checking
@@ -277,7 +278,7 @@ Building and checking
 
 Each revision's views come from one partial sign-off run for the parasitics, then four sessions of the layout tool
 on the routed database, one for each corner's model, which also copies that corner's SPEF, and one for the abstract,
-the netlist and the constraints, followed by a copy of the GDS. ``make views`` takes about four minutes, most of it
+the netlist and the constraints, followed by a copy of the GDS. Most of the time of ``make views`` is
 the extraction, and the logs stay in ``build/NAME/views_run``. ``make signoff`` writes both sets after the sign-off
 of each revision.
 

@@ -37,7 +37,7 @@ Sign-off (signoff-11)                                   +0.612       +0.195     
   12% more capacitance and the fast corner with 12% less, while the flow read nominal at both. The worst path, the
   vector port's gather into its response buffer, runs over long wires, so it moves most.
 - The last 39 ps of hold came from the constraints. The port delays count from the register whose clock arrival is
-  nearest the mean, and the helper picks that register when the constraints are read. The flow read them before the
+  nearest the mean, and ``at_mean_arrival`` picks that register when the constraints are read. The flow read them before the
   extraction, with no wires, and picked another register than sign-off.
 - The 59 ps of the ECO notes was read in the first ECO trials, on the layout of the RTL before the
   reference-context change, whose worst path was the read path of ``u_mvd48`` with little wire on it. It was not

@@ -15,10 +15,11 @@ Round  Setup     Setup TNS  Hold      Hold TNS  Under +1.47     Resized  Added  
 =====  ========  =========  ========  ========  ==============  =======  =====  =====  ==========  ============
 0      +1.242    0          +0.077    0         32, 2.824 ns    0        0      0      0           0
 1      +1.357    0          +0.077    0         5, 0.327 ns     17       4      6      10 (0.03%)  11.88 um
-2      +1.357    0          +0.077    0         5, 0.337 ns     17       4      6      10 (0.03%)  11.88 um
+2      +1.357    0          +0.077    0         5, 0.327 ns     17       4      6      10 (0.03%)  11.88 um
 =====  ========  =========  ========  ========  ==============  =======  =====  =====  ==========  ============
 
-The counts are against the base, whose budget is 1,082 cells (3% of 36,090). Round 0 is the base timed at 7.5 ns.
+The counts are against the base, whose budget is 1,082 (3% of its 36,090 instances, which are cells, antenna diodes
+and SRAMs, fill excluded). Round 0 is the base timed at 7.5 ns.
 It passes every timing check of the premium configuration, so the rounds work toward the base's guard band of
 +1.393 ns (``doc/eco.rst``), with an aim of +1.47 ns inside a round.
 
@@ -106,8 +107,8 @@ elsewhere. Round 2 started from sign-off's parasitics of round 1, found no endpo
 
 Hold stayed at +0.047 ns at the fast corner, on a scan path that no round touches.
 
-Premium sign-off
-----------------
+Premium sign-off on rebuild-4
+-----------------------------
 
 signoff-premium-1, the first whole run of ``make signoff-premium``, failed ``power`` and ``ir``, because the
 workload ran the bench at the base period::
@@ -142,8 +143,8 @@ Clock skew (sign-off figure)           0.212 ns          0.212 ns
 The premium run took 26 minutes with the rounds, which it rebuilt because the configuration had changed. The kit's
 extra DRC rules and the density rules were not run, as for the base.
 
-signoff-10
-----------
+signoff-10 on rebuild-4
+-----------------------
 
 ``make signoff`` on a clean checkout of f5700f5, with an empty home folder, rebuilt the base, signed it off, wrote
 its views, ran both ECO rounds, signed off the premium revision and wrote its views, in 51 minutes::
@@ -258,7 +259,6 @@ Other checks
 On round 2's layout::
 
     ECO PASS added 1, removed 0, moved 40, resized 101, largest displacement 13.86 um, disturbed 41 of 36327 (0.11%), 8 macros, 1492 clock nets, 1490 tree cells
-    Verdict: EQUIVALENT (exit 0)
     PASS  frozen       10 of 10 items passed, 145 s
             note: placement: frozen.except allows 40 changes
     PASS  routing      6 of 6 items passed, 396 s

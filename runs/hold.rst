@@ -17,7 +17,7 @@ Diagnosis
 Two causes lay between the repair and sign-off.
 
 - Constraints read before the wires. At global route the flow read the constraints before any wire was estimated,
-  so the helper picked the register nearest the mean arrival from ideal wires, and the input delays of every port
+  so ``at_mean_arrival`` picked the register nearest the mean arrival from ideal wires, and the input delays of every port
   counted from another register than sign-off's. The decomposition in ``runs/correlation.rst`` shows 21 ps of the
   fast corner's hold from this alone. The flow now reads the constraints again once the wires are estimated, and
   again after extraction.

@@ -62,7 +62,7 @@ Sign-off                            signoff-7        signoff-8        none      
 
 The frozen outline is 2,009.76 x 1,508.22 um.
 
-rebuild-4 is the base layout. Placed with ideal clocks it reads +0.111 ns at 7.8 ns and -0.189 ns at 7.5 ns (TNS
+rebuild-4 was the base layout until rebuild-5 (``runs/routability.rst``). Placed with ideal clocks it reads +0.111 ns at 7.8 ns and -0.189 ns at 7.5 ns (TNS
 -0.509 ns, on the ``u_mvd48`` read path, which the SRAM clock advance recovers after the tree). Its global route overflow of 33 tracks
 lies beside the keep-out's west edge (tightest gcell at x 1,037 um, y 806 um, 105% of what detailed routing can
 fill), and the detailed router clears it with no violation.

@@ -4,12 +4,9 @@ Global route overflow
 Before
 ------
 
-Run route-6 built the base of commit 0804b80, whose layout equals rebuild-4 to the byte. Global routing left
-overflow over the derated capacity::
-
-    [INFO GRT-9010] 31 gcell edges exceed the adjusted capacity by 33 tracks; all have free tracks.
-
-The edges lay in four places:
+Run route-6 built the base of commit 0804b80, whose layout equals rebuild-4 to the byte. Global routing left 33
+tracks of overflow over the derated capacity on 31 gcell edges, each beside free tracks. The edges lay in four
+places:
 
 =====================================  ==================  ==========  =============================================
 Place                                  Gcells (um)         Over        Nets there
@@ -54,19 +51,19 @@ The widths and adjustments are derived in ``doc/floorplan.rst`` (sections "Routi
 router also kept a congestion report of an earlier run when it found no congestion, so the stage now deletes it
 first.
 
-=======  ===========================================================  ==========  ==========  =================
-Run      Change (seed 1 unless stated)                                Tracks      Edges       Commit
-=======  ===========================================================  ==========  ==========  =================
-route-6  none                                                         33          31          0804b80
-chan-1   band offset 20 um and the keep-out ring                      3           3           working tree
-chan-2   and a 20 um channel at the band's east end                   6           5           working tree
-chan-2b  the same, seed 2                                             1           1           working tree
-chan-3   the east channel at 45 um                                    2           2           working tree
-chan-3b  the same, seed 2                                             1           1           working tree
-chan-4   and the derived adjustments, seeds 1 and 2                   0           0           working tree
-rebuild  all of it, the base (rebuild-5)                              0           0           d435a4f
-seed-2   all of it, seed 2                                            0           0            d435a4f
-=======  ===========================================================  ==========  ==========  =================
+=========  ==============================================  ======  =====  ============
+Run        Change (seed 1 unless stated)                   Tracks  Edges  Commit
+=========  ==============================================  ======  =====  ============
+route-6    none                                            33      31     0804b80
+chan-1     band offset 20 um and the keep-out ring         3       3      working tree
+chan-2     and a 20 um channel at the band's east end      6       5      working tree
+chan-2     the same, seed 2                                1       1      working tree
+chan-3     the east channel at 45 um                       2       2      working tree
+chan-3     the same, seed 2                                1       1      working tree
+chan-4     and the derived adjustments, seeds 1 and 2      0       0      working tree
+rebuild-5  all of it, the base                             0       0      d435a4f
+seed-2     all of it, seed 2                               0       0      d435a4f
+=========  ==============================================  ======  =====  ============
 
 The trial runs chan-1 to chan-4 ran on the working tree before the change was committed, with the settings that
 commit d2c076e then took. Runs rebuild-5 and seed-2 ran from commit d435a4f, seed-2 on a clean clone. Each count is
@@ -75,12 +72,9 @@ the stage's last report of global routing, after repair and the incremental rout
 After
 -----
 
-Global routing of rebuild-5 ends with no edge over its capacity::
-
-    Total          2069924        501214           24.21%             0 /  0 /  0
-
-The detailed router closed with no violation, as before. The tightest area was at x 950 to 979 um, y 806 to
-835 um, west of the keep-out, at 105% of what the router reports it can fill.
+Global routing of rebuild-5 ends with no edge over its capacity on any layer, at 24.2% of the derated capacity in
+use over the whole block. The detailed router closed with no violation, as before. The tightest area was at x 950
+to 979 um, y 806 to 835 um, west of the keep-out, at 105% of what the router reports it can fill.
 
 Not checked
 -----------

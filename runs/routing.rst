@@ -2,12 +2,15 @@ Clock tree and routing
 ======================
 
 These runs took the placed block (``PAIRS`` = 1, 33,827 cells) through the clock tree, global and detailed routing,
-fill and the GDS merge, and then through sign-off. Each run is named in the runs table by its first word.
+fill and the GDS merge, and then through sign-off. They ran with the flow of that time, which took its wire values
+from the platform's script and its routing adjustments by trial. Both have since been replaced
+(``runs/correlation.rst``, ``runs/routability.rst``). Each run is named in the runs table by its first word.
 
 Clock tree
 ----------
 
-cts-1 gave the tree builder a buffer distance of 160 um, the closing notes' figure for the root. The builder then
+cts-1 gave the tree builder a buffer distance of 160 um, the figure for the root that the sign-off command's help
+on closing gives for IHP (section "ihp-sg13g2"). The builder then
 chained its buffers across the die::
 
     [INFO CTS-0018]     Created 3197 clock buffers.
@@ -49,7 +52,7 @@ route-1 was the first detailed route. The router left 434 violations, all betwee
 - The 36 shorts lay along y = 344.02 um, where ``u_mvd48`` and ``u_mvd64`` touched back to back and the Metal4
   supply pins of one met those of the other net. The macros now stand 2 um apart.
 
-route-1 also showed soft overflow in global routing. With the closing notes' adjustments (0.65 on Metal2, 0.5 on
+route-1 also showed soft overflow in global routing. With the adjustments that the same help gives (0.65 on Metal2, 0.5 on
 Metal3, 0.15 above) the first pass left 206 tracks over the derated capacity, 138 of them on Metal2. The overflow
 sat at the north-west corner of the keep-out and in the 25 um margin west of the band, where vertical capacity is
 scarce. Metal2 at 0.5 left 64 tracks, 39 of them on Metal3 at the keep-out corner, and Metal3 at 0.4 then left 42,

@@ -50,6 +50,7 @@ groute,working tree,1.227,0.000,0.100,6,,,,"chan-2: and a 20 um channel at the b
 groute,working tree,1.151,0.000,0.100,2,,,,"chan-3: east channel 45 um; seed 2 left 1 track"
 groute,working tree,1.167,0.000,0.100,0,,,,"chan-4: and the derived routing adjustments; seeds 1 and 2 without overflow, detailed route clean"
 place,d435a4f,0.955,0.000,,,,729726,33806,"rebuild-5: placed, ideal clocks, 7.8 ns (0.655 ns at 7.5 ns); 2557 tie cells and 915 scan-enable buffers included"
+cts,d435a4f,1.289,0.000,0.097,,,,,"rebuild-5: after the tree and its repair, estimated wires, 7.8 ns (1.010 ns at 7.5 ns)"
 route,d435a4f,1.364,0.000,0.077,0,0,776959,36043,"rebuild-5: routed, flow extraction with the kit's rules, 7.8 ns (1.214 ns at 7.5 ns); no global route overflow"
 groute,d435a4f,1.110,0.000,0.100,0,,,33718,"seed-2: rebuild-5 with PLACE_SEED 2 on a clean clone; no global route overflow"
 signoff,d435a4f,1.393,0.000,0.077,,0,776959,36043,"signoff-12: rebuild-5, whole run with --record, SIGNOFF PASS, 29 passed; own floorplan, scan, reset and clock checks pass"
