@@ -58,3 +58,7 @@ eco,62d9096,1.242,0.000,0.077,,0,776959,36043,"eco round 0: the base of rebuild-
 eco,62d9096,1.357,0.000,0.077,,0,777170,36047,"eco round 1: 17 resized, 4 added, 6 moved (10 of 36090 disturbed, 11.88 um at most); sign-off's partial run at 7.5 ns"
 eco,62d9096,1.357,0.000,0.077,,0,777170,36047,"eco round 2: 5 endpoints under the aim, at the entropy buffer's clock-gate enables; no change"
 signoff,146db9a,1.357,0.000,0.077,,0,777170,36047,"signoff-premium-3: whole premium run with --record, SIGNOFF PASS, 30 passed; own ECO, scan, reset and clock checks pass"
+signoff,bf1097e,1.393,0.000,0.077,0,0,776959,36043,"signoff-13: make signoff on a clean checkout (57 min), base SIGNOFF PASS 30 passed with record; own checks and views pass"
+signoff,bf1097e,1.357,0.000,0.077,0,0,777171,36047,"signoff-13: same run, premium SIGNOFF PASS 31 passed with record after two ECO rounds (10 of 36090 disturbed); own ECO, scan, reset, clock checks and views pass"
+release,bf1097e,1.393,0.000,0.077,0,0,776959,36043,"release-1: signoff run --release of the base on the layout of signoff-13, SIGNOFF PASS 30 passed"
+release,bf1097e,1.357,0.000,0.077,0,0,777171,36047,"release-2: signoff run --release of the premium revision on the layout of signoff-13, SIGNOFF PASS 31 passed"

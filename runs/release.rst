@@ -1,0 +1,130 @@
+Sign-off and release of both revisions
+======================================
+
+signoff-12 and signoff-premium-3
+--------------------------------
+
+The closure changes (``runs/routability.rst``, ``runs/correlation.rst``) rebuilt the base as run rebuild-5 at commit
+d435a4f. ``make signoff-base SIGNOFF_ARGS=--record`` signed it off in the main build, then ``make eco`` ran the two
+rounds at 62d9096 and ``make signoff-premium SIGNOFF_ARGS=--record`` signed off the premium revision at 146db9a.
+Both runs renewed ``runs/signoff.csv``, because every figure had moved::
+
+    signoff-12
+    PASS  lvs          12 of 12 items passed, 1079 s
+    PASS  drc          3 of 3 items passed, 1151 s
+    figures: ... power_mw=16.336 period_ns=7.8 setup_slack_ns=1.3932 hold_slack_ns=0.077047 ...
+    SIGNOFF PASS mbaff_context: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS utilization          52.00% over the core less the keep-out (target 52.0 +/- 0.5), 48.68% over the whole core
+    SCAN PASS 16 chains, 1743 shift cycles at 20.0 ns
+    RESET PASS 19 control outputs known in all 300 cycles after reset
+    CLOCKS PASS slow
+    CLOCKS PASS fast
+
+    signoff-premium-3
+    PASS  frozen       10 of 10 items passed, 416 s
+    figures: ... power_mw=16.99 period_ns=7.5 setup_slack_ns=1.3574 hold_slack_ns=0.077017 ...
+    SIGNOFF PASS mbaff_context_premium: 30 passed; not applicable: rebuilt, levels, faults, record
+    ECO PASS added 4, removed 0, moved 6, resized 17, largest displacement 11.88 um, disturbed 10 of 36090 (0.03%)
+    SCAN PASS 16 chains, 1743 shift cycles at 20.0 ns
+    CLOCKS PASS slow
+    CLOCKS PASS fast
+
+The own clock check read, in both revisions:
+
+==========  ======  =====  ========  ========  =========  =========
+Clock       Corner  Flops  Min (ns)  Max (ns)  Mean (ns)  Skew (ns)
+==========  ======  =====  ========  ========  =========  =========
+clk         slow    7,749  1.500     1.746     1.613      0.246
+clk         fast    7,749  0.655     0.757     0.701      0.102
+axi_aclk    slow    138    1.744     1.749     1.746      0.005
+axi_aclk    fast    138    0.742     0.748     0.745      0.005
+==========  ======  =====  ========  ========  =========  =========
+
+Sign-off's own figures beyond those above, from each run's report:
+
+===================================  =================  =================
+Figure                               signoff-12         signoff-premium-3
+===================================  =================  =================
+Setup slack, shift mode, slow        +6.764 ns          +6.764 ns
+Hold slack, slow / fast              +0.269 / +0.077    +0.269 / +0.077
+Clock skew (sign-off)                0.229 ns           0.229 ns
+Static IR drop                       0.074%, 0.89 mV    0.077%, 0.92 mV
+Cell area                            776,959 um2        777,171 um2
+Mutants caught                       28 of 30           28 of 30
+Lines and branches covered           98.7%, 97.5%       98.7%, 97.5%
+===================================  =================  =================
+
+``make views`` on rebuild-5 ended in ``VIEWS PASS``. The abstract's line of the check read::
+
+    PASS mbaff_context.lef: 2009.76 x 1508.22 um, 825 signal pins (west 312, east 364, south 149), VDD 23 and VSS 23
+      straps on TopMetal1, keep-out closed on Metal1 to Metal4, open over 81% on Metal5 and 93% on TopMetal1
+
+signoff-13
+----------
+
+``make signoff`` on a clean checkout of bf1097e, with an empty home folder, rebuilt the base, signed it off and wrote
+its views, ran both ECO rounds, signed off the premium revision and wrote its views, in 57 minutes::
+
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS mbaff_context: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SCAN PASS 16 chains, 1743 shift cycles at 20.0 ns
+    CLOCKS PASS slow
+    CLOCKS PASS fast
+    VIEWS PASS
+    figures: period_ns=7.5 setup_slack_ns=1.2424 hold_slack_ns=0.077047
+    figures: period_ns=7.5 setup_slack_ns=1.3574 hold_slack_ns=0.077017
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS mbaff_context_premium: 31 passed; not applicable: rebuilt, levels, faults
+    ECO PASS added 4, removed 0, moved 6, resized 17, largest displacement 11.88 um, disturbed 10 of 36090 (0.03%)
+    SCAN PASS 16 chains, 1743 shift cycles at 20.0 ns
+    CLOCKS PASS slow
+    CLOCKS PASS fast
+    VIEWS PASS
+
+The floorplan and reset checks passed as well, and the premium netlist was proved equivalent to the RTL. Every
+figure equals that of signoff-12 and signoff-premium-3 in the main build, and the rounds repeated exactly: the two
+``figures`` lines are rounds 0 and 1 at 7.5 ns. The kit's extra DRC rules and the density rules were not run.
+
+Release bars
+------------
+
+``signoff run ... --release`` then ran on the layouts of signoff-13, in the same clean checkout, one revision after
+the other. No item is open in either revision: there is no ``tb/pending`` or ``signoff/pending``, and no extra bench.
+The release leaves out the kit's extra DRC rules, as it does for a block of over 10,000 cells, and the density rules
+are not among its bars.
+
+release-1, the base::
+
+    PASS  slack        30 of 30 items passed, 234 s
+    PASS  lvs          12 of 12 items passed, 976 s
+    PASS  drc          3 of 3 items passed, 1060 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS mbaff_context: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+release-2, the premium revision::
+
+    PASS  frozen       10 of 10 items passed, 431 s
+    PASS  slack        30 of 30 items passed, 207 s
+    PASS  lvs          12 of 12 items passed, 1114 s
+    PASS  drc          3 of 3 items passed, 1211 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS mbaff_context_premium: 31 passed; not applicable: rebuilt, levels, faults
+
+The release bars found nothing to fix. Each run took about 20 minutes, most of it in DRC and LVS.
+
+=============  ===============  ================  ========================================================
+Check          release-1        release-2         Figures (base / premium)
+=============  ===============  ================  ========================================================
+slack          30 of 30         30 of 30          setup +1.393 / +1.357 ns, hold +0.077 / +0.077 ns
+clocks         16 of 16         16 of 16          sign-off clock skew 0.229 ns in both
+electrical     19 of 19         19 of 19          no slew, capacitance or fanout limit broken
+power, ir      4, 2             4, 2              16.34 / 16.99 mW, drop 0.074% / 0.077%
+bench          16 of 16         16 of 16          largest retire interval 108 cycles
+coverage       3 of 3           3 of 3            lines 98.7%, branches 97.5%
+mutants        2 of 2           2 of 2            28 of 30, control 20 of 20
+drc, lvs       3, 12            3, 12             no marker, every pin matched
+frozen         not applicable   10 of 10          6 moved cells listed, 10 of 36,090 disturbed
+record         15 of 15         15 of 15          every figure within 2% of ``runs/signoff.csv``
+=============  ===============  ================  ========================================================
