@@ -17,6 +17,9 @@ set_design_rules -same_polarity
 read_rtl -top $::env(DESIGN_TOP) {*}$::env(RTL_FILES)
 link_design
 set_dont_touch [get_cells -of_objects [get_pins -hierarchical */$::env(CLOCK_GATE_OUTPUT)]]
+
+# Each revision bit keeps its own tie cell and the spare tie beside it, and no constant reaches the read multiplexer.
+set_dont_touch [get_cells -hierarchical {*u_value *u_opposite}]
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # BUILD
