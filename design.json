@@ -18,6 +18,7 @@
     "rtl/entropy_port.v",
     "rtl/intra_port.v",
     "rtl/vector_port.v",
+    "rtl/revision_bit.v",
     "rtl/axi_registers.v",
     "rtl/mbaff_context.v"
   ],

@@ -70,9 +70,15 @@ column and the in-flight records answer every MBAFF neighbor case at 4x4-block l
      - high
      - Both reconstruction units must end every macroblock, whatever its type. A pair's records are cleared to zero at admission, except ``field`` and ``skip``, so an unwritten field reads as the standard's default in the records and in the line store.
      - bench ``test=directed``, its third part (``+test=unwritten`` alone: inter and skipped pairs whose intra unit sends only the ``last`` word, intra and skipped pairs after pairs with large mvd, read back to the right and from the row below)
+   * - R11
+     - A fault found after the masks of release 1.0 would need every layer again, because the layout has no spare cells, and no register tells software which metal revision it runs on.
+     - medium
+     - Spare-cell clusters on a grid over the standard-cell area, tied off and kept by the flow, and a read-only ``REVISION`` register whose bits each come from a tie cell with a tie of the other value beside it, so a metal-only change can use the spares and raise the revision.
+     - bench ``test=registers`` (value 0x11 and read-only behavior of ``REVISION``); the floorplan check (spare count, clusters clear of the keep-out, halos and channels, each revision tie beside its opposite); the spare-cell run record
 
 A second reading of the plan, after the base revision was signed off, found R8 to R10. R9 and R10 were already
-handled by the interface note, which now states the rules outright. R8 needed an RTL change.
+handled by the interface note, which now states the rules outright. R8 needed an RTL change. A review of release 1.0
+for changes after the masks found R11, which adds the revision register to the RTL and spare cells to the layout.
 
 At ``PAIRS`` = 3 the gather grows to more sources, so 2 is preferred when setting the size. Every
 IHP flop has a reset pin, so registers without a reset need tie cells, which are counted apart from

@@ -435,12 +435,18 @@ offset  name             type  fields
 0x014   ``MAX_INTERVAL`` RO    [15:0] largest number of core cycles between two successive
                                retirements since the core reset or the last clear, saturating
 0x018   ``PARAMS``       RO    [1:0] ``PAIRS``, [15:8] pair columns of the line store (128)
+0x01C   ``REVISION``     RO    [3:0] minor, [7:4] major revision of the layout's metal;
+                               reads 0x11 (revision 1.1)
 ======= ================ ===== ===========================================================
 
 Other bits read 0. A write to a read-only register gets SLVERR and changes nothing. An access to
 any other address, an unaligned one included, gets DECERR, and a read then returns 0. Every other
 access gets OKAY. The slave takes one write and one read at a time and answers each with one
 response. The write address and the write data may arrive in either order.
+
+``REVISION`` gives the revision of the layout, 1.1 in this release. Each bit is wired to a
+constant in the metal, so it reads the same under either reset and in every cycle, and a
+metal-only change can raise it without new base layers.
 
 ``MAX_INTERVAL`` counts from one retirement to the next. The first retirement after a core reset
 gives no interval. A clear lasts one host cycle, which is two core cycles, and wins over a

@@ -1,6 +1,7 @@
 // AXI4-Lite control and status registers in the host clock domain.
 module axi_registers #(
-    parameter PAIRS = 2
+    parameter PAIRS = 2,
+    parameter REVISION = 8'h11   // major [7:4], minor [3:0]
 ) (
     input             axi_aclk,
     input             axi_aresetn,
@@ -48,6 +49,7 @@ module axi_registers #(
     localparam RETIRED = 12'h010;
     localparam MAX_INTERVAL = 12'h014;
     localparam PARAMS = 12'h018;
+    localparam REVISION_ADDRESS = 12'h01c;
 
     // RESET
     reg run;
@@ -109,7 +111,7 @@ module axi_registers #(
     // WRITE
     wire write_control = write_now && write_address == CONTROL && write_strobe[0];
     wire write_scratch = write_now && write_address == SCRATCH;
-    wire read_only = write_address == ID || write_address == STATUS || write_address == RETIRED || write_address == MAX_INTERVAL || write_address == PARAMS;
+    wire read_only = write_address == ID || write_address == STATUS || write_address == RETIRED || write_address == MAX_INTERVAL || write_address == PARAMS || write_address == REVISION_ADDRESS;
     wire writable = write_address == CONTROL || write_address == SCRATCH;
 
     always @(posedge axi_aclk) begin
@@ -172,6 +174,20 @@ module axi_registers #(
             read_address <= s_axi_araddr;
     end
 
+    // METAL REVISION
+    wire [7:0] revision;
+
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin : revision_bits
+            revision_bit #(
+                .VALUE(REVISION[bit_index])
+            ) u_bit (
+                .value(revision[bit_index])
+            );
+        end
+    endgenerate
+
     // READ DATA
     wire [7:0] status = {core_in_reset, in_flight == 2'd0 && queued == 2'd0, reconstruction_active, entropy_active, queued, in_flight};
     localparam integer PAIR_COUNT = PAIRS;
@@ -181,7 +197,7 @@ module axi_registers #(
 
     assign s_axi_rresp = {read_error, read_error};
 
-    wire read_known = read_address == ID || read_address == CONTROL || read_address == STATUS || read_address == SCRATCH || read_address == RETIRED || read_address == MAX_INTERVAL || read_address == PARAMS;
+    wire read_known = read_address == ID || read_address == CONTROL || read_address == STATUS || read_address == SCRATCH || read_address == RETIRED || read_address == MAX_INTERVAL || read_address == PARAMS || read_address == REVISION_ADDRESS;
 
     // The response bits have a reset, so they are known before the first read.
     always @(posedge axi_aclk) begin
@@ -201,6 +217,7 @@ module axi_registers #(
                 RETIRED: s_axi_rdata <= retired;
                 MAX_INTERVAL: s_axi_rdata <= {16'd0, max_interval};
                 PARAMS: s_axi_rdata <= {16'd0, 8'd128, 6'd0, PAIR_COUNT[1:0]};
+                REVISION_ADDRESS: s_axi_rdata <= {24'd0, revision};
                 default: s_axi_rdata <= 32'd0;
             endcase
         end

@@ -735,6 +735,9 @@ module mbaff_context_tb;
   localparam logic [11:0] RETIRED = 12'h010;
   localparam logic [11:0] MAX_INTERVAL = 12'h014;
   localparam logic [11:0] PARAMS = 12'h018;
+  localparam logic [11:0] REVISION = 12'h01C;
+
+  localparam logic [31:0] REVISION_VALUE = 32'h00000011;   // major 1, minor 1
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -1719,6 +1722,7 @@ module mbaff_context_tb;
     logic [31:0] scratch;
     int request_gap;
     int writeback_gap;
+    int revision_read;
 
     scratch = stimulus.next_random();
     host_write(SCRATCH, scratch, 4'hF, OKAY);
@@ -1740,15 +1744,21 @@ module mbaff_context_tb;
       host_check(MAX_INTERVAL, 32'h0);
       host_check(SCRATCH, scratch);
       host_check(CONTROL, 32'h1);
+      host_check(REVISION, REVISION_VALUE);
       cycles(4);
       rst_n = 1'b1;
     end else begin
       rst_n = 1'b1;
       stimulus.add_picture(3 + stimulus.below(5), 3, stimulus.chance(50), 50, 15, 15, 10, RANDOM_VALUES);
     end
+    revision_read = host_post(1'b0, REVISION, '0, '0);
     cycles(2);
     request_gap_pct = request_gap;
     writeback_gap_pct = writeback_gap;
+
+    host_wait(revision_read);
+    if (host_response[revision_read] !== OKAY || host_data[revision_read] !== REVISION_VALUE)
+      fail($sformatf("REVISION reads %h after the core reset", host_data[revision_read]));
   endtask
 
   task automatic run_core_reset();
@@ -1776,6 +1786,7 @@ module mbaff_context_tb;
     int write_id;
     int read_id;
     int id_read;
+    int revision_read;
     int scratch_write;
     logic [31:0] status;
 
@@ -1800,16 +1811,20 @@ module mbaff_context_tb;
     // Accesses offered for the first cycle after the reset
     scratch_write = host_post(1'b1, SCRATCH, 32'hA5A50001, 4'hF);
     id_read = host_post(1'b0, ID, '0, '0);
+    revision_read = host_post(1'b0, REVISION, '0, '0);
     cycles(8);
     descriptor_blocked = 1'b1;
     @(negedge clk);
     axi_aresetn = 1'b1;
     host_wait(scratch_write);
     host_wait(id_read);
+    host_wait(revision_read);
     if (host_response[scratch_write] !== OKAY)
       fail("first write after the host reset failed");
     if (host_response[id_read] !== OKAY || host_data[id_read] !== 32'h4D424146)
       fail("first read after the host reset failed");
+    if (host_response[revision_read] !== OKAY || host_data[revision_read] !== REVISION_VALUE)
+      fail($sformatf("REVISION reads %h after the host reset", host_data[revision_read]));
     host_check(CONTROL, 32'h0);
     host_check(SCRATCH, 32'hA5A50001);
 
@@ -1989,13 +2004,21 @@ module mbaff_context_tb;
     host_check(MAX_INTERVAL, 32'h0);
     host_check(PARAMS, 32'h00008000 | 32'(pairs_parameter));
 
+    // REVISION
+    host_check(REVISION, REVISION_VALUE);
+    host_write(REVISION, 32'hFFFFFFFF, 4'hF, SLVERR);
+    host_check(REVISION, REVISION_VALUE);
+    host_write(REVISION, 32'h000000EE, 4'b0001, SLVERR);
+    host_write(REVISION, 32'hFFFFFF00, 4'b1110, SLVERR);
+    host_check(REVISION, REVISION_VALUE);
+
     // Unmapped addresses
-    host_check(12'h01C, 32'h0, '1, DECERR);
+    host_check(12'h01D, 32'h0, '1, DECERR);
     host_check(12'h020, 32'h0, '1, DECERR);
     host_check(12'h100, 32'h0, '1, DECERR);
     host_check(12'h80C, 32'h0, '1, DECERR);
     host_check(12'hFFC, 32'h0, '1, DECERR);
-    host_write(12'h01C, 32'hFFFFFFFF, 4'hF, DECERR);
+    host_write(12'h01E, 32'hFFFFFFFF, 4'hF, DECERR);
     host_write(12'h80C, 32'hFFFFFFFF, 4'hF, DECERR);
     host_check(SCRATCH, 32'h0);
     host_check(CONTROL, 32'h0);
