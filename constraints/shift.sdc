@@ -7,8 +7,8 @@ set_clock_uncertainty -setup 0.600 [get_clocks {clk axi_aclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk axi_aclk}]
 
 # SCAN ENABLE
-# Held at 1 because this mode covers shift alone. Capture is timed in the functional mode.
-set_case_analysis 1 [get_ports scan_en]
+# Left free, so that shift, capture and the scan_en tree to every SCE pin are all timed at the shift clock. The
+# tester changes scan_en with the port budget below, between the last shift edge and the capture edge.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk axi_aclk}]

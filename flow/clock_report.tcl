@@ -5,16 +5,8 @@
 # the core registers within one core period, so the same bound holds for their clock.
 set skew_limit 0.300
 
-# LIBRARIES OF ONE CORNER
 # One corner is loaded at a time, so that every arrival read below belongs to that corner.
-read_lef $::env(TECH_LEF)
-read_lef $::env(STDCELL_LEF)
-foreach lef $::env(SRAM_LEFS) {
-  read_lef $lef
-}
-foreach lib $::env(CORNER_LIBS) {
-  read_liberty $lib
-}
+source [file join [file dirname [info script]] open_corner.tcl]
 
 # DESIGN
 set ::clock_tree_built 1

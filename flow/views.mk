@@ -48,7 +48,7 @@ define corner_views
 %/views/$(DESIGN_TOP)_$(1).lib %/views/$(DESIGN_TOP)_$(1).spef: \
   %/final.odb %/views_run/signoff/parasitics/$(VIEW_SPEF_$(1)) %/views_run/func_undriven.sdc flow/views.tcl
 	mkdir -p $$*/views
-	VIEW_CORNER=$(1) VIEW_LIBS="$$(VIEW_LIBS_$(1))" VIEW_SDC=$$*/views_run/func_undriven.sdc VIEW_DIR=$$*/views \
+	VIEW_CORNER=$(1) CORNER_LIBS="$$(VIEW_LIBS_$(1))" VIEW_SDC=$$*/views_run/func_undriven.sdc VIEW_DIR=$$*/views \
 	  VIEW_SPEF=$$*/views_run/signoff/parasitics/$(VIEW_SPEF_$(1)) \
 	  SIGNOFF_MODE=func CORE_PERIOD=$$(VIEW_PERIOD) INPUT_DB=$$*/final.odb \
 	  $$(LAYOUT) flow/views.tcl 2>&1 | tee $$*/views_run/$(1).log
@@ -58,7 +58,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,$(corner))))
 # ABSTRACT, NETLIST AND CONSTRAINTS
 %/views/$(DESIGN_TOP).lef %/views/$(DESIGN_TOP).v %/views/$(DESIGN_TOP)_func.sdc %/views/$(DESIGN_TOP)_shift.sdc: \
   %/final.odb %/views/$(DESIGN_TOP)_slow.spef constraints/func.sdc constraints/shift.sdc flow/views.tcl
-	VIEW_LIBS="$(SLOW_LIBS)" SPEF=$*/views/$(DESIGN_TOP)_slow.spef VIEW_DIR=$*/views \
+	CORNER_LIBS="$(SLOW_LIBS)" SPEF=$*/views/$(DESIGN_TOP)_slow.spef VIEW_DIR=$*/views \
 	  FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc SIGNOFF_MODE=func CORE_PERIOD=$(VIEW_PERIOD) \
 	  INPUT_DB=$*/final.odb $(LAYOUT) flow/views.tcl 2>&1 | tee $*/views_run/abstract.log
 
@@ -70,6 +70,22 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,$(corner))))
 # CHECK
 %/views_run/check.txt: $(addprefix %/views/,$(VIEW_FILES)) %/final.def checks/views_check.py
 	python3 checks/views_check.py $*/views $*/final.def $(VIEW_PERIOD) | tee $@
+
+# SCAN ENABLE
+# The worst paths from scan_en at the shift clock, setup and hold at the slow and fast corners, on the same extraction.
+.PHONY: timing-scan-enable timing-scan-enable-premium
+timing-scan-enable: $(BUILD)/views_run/scan_enable.txt
+timing-scan-enable-premium: $(ECO_BUILD)/views_run/scan_enable.txt
+
+define scan_enable_corner
+SCAN_ENABLE_CORNER=$(1) CORNER_LIBS="$(VIEW_LIBS_$(1))" VIEW_SPEF=$(2)/views_run/signoff/parasitics/$(VIEW_SPEF_$(1)) \
+  SHIFT_SDC=constraints/shift.sdc INPUT_DB=$(2)/final.odb $(LAYOUT) flow/scan_enable.tcl > $(2)/views_run/scan_enable_$(1).log 2>&1
+endef
+
+%/views_run/scan_enable.txt: %/final.odb $(addprefix %/,$(VIEW_SPEFS)) constraints/shift.sdc flow/scan_enable.tcl
+	$(call scan_enable_corner,slow,$*)
+	$(call scan_enable_corner,fast,$*)
+	grep -h '^scan_en' $*/views_run/scan_enable_slow.log $*/views_run/scan_enable_fast.log | tee $@
 
 # The check is run on faulty copies of a built set of views, and each copy must fail it.
 VIEW_SELFTEST_SOURCE ?= $(BUILD)

@@ -1,14 +1,6 @@
 set ::clock_tree_built 1
 
-# LIBRARIES
-read_lef $::env(TECH_LEF)
-read_lef $::env(STDCELL_LEF)
-foreach lef $::env(SRAM_LEFS) {
-  read_lef $lef
-}
-foreach lib $::env(VIEW_LIBS) {
-  read_liberty $lib
-}
+source [file join [file dirname [info script]] open_corner.tcl]
 
 # DESIGN
 read_db $::env(INPUT_DB)
