@@ -367,7 +367,9 @@ def check_sdc(path, layout, periods, shares, case):
             r"\[get_ports \{(.+?)\}\]$", text, re.M):
         for name in names.split():
             delays.setdefault(name, []).append((bound, clock, float(value)))
-    held = re.search(rf"^set_case_analysis {case} \[get_ports \{{scan_en\}}\]", text, re.M)
+    # The functional mode holds scan_en at 0. The shift mode (case None) leaves it free with its port budget.
+    cases = re.findall(r"^set_case_analysis (\S+) \[get_ports \{scan_en\}\]", text, re.M)
+    held = cases == [str(case)] if case is not None else not cases
     signals = {name for name, pin in layout["pins"].items() if not pin["supply"]} - set(CLOCKS)
     unconstrained = signals - set(delays)
     outside, off = {}, []
@@ -383,7 +385,7 @@ def check_sdc(path, layout, periods, shares, case):
         and not unconstrained and not off
     report(ok, os.path.basename(path),
            f"clocks {', '.join(f'{name} {period:.2f} ns' for name, period in clocks.items())}, "
-           f"scan_en {'held at ' + str(case) if held else 'not held'}, {len(signals) - len(unconstrained)} "
+           f"scan_en {'held at ' + ', '.join(cases) if cases else 'free'}, {len(signals) - len(unconstrained)} "
            f"of {len(signals)} ports with a delay, "
            + (f"{len(off)} off their share ({'; '.join(off[:3])})" if off else
               "outside the block " + ", ".join(f"{side} {budget:.2f} ns" for side, budget in sorted(outside.items()))))
@@ -422,7 +424,7 @@ def main():
            + ("" if ordered else ", not falling from slow to fast"))
     check_sdc(view[f"{top}_func.sdc"], layout, {"clk": period, "axi_aclk": 2 * period}, OUTSIDE_SHARE, 0)
     check_sdc(view[f"{top}_shift.sdc"], layout, {"clk": SHIFT_PERIOD, "axi_aclk": SHIFT_PERIOD},
-              dict.fromkeys(OUTSIDE_SHARE, 0.5), 1)
+              dict.fromkeys(OUTSIDE_SHARE, 0.5), None)
 
     # A model written with several corners loaded takes the slow clock to output at every corner, so each corner
     # must be at least a tenth faster than the one below it.

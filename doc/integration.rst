@@ -38,7 +38,7 @@ File                           Corner or mode          Source
 ``mbaff_context_func.sdc``     func, 7.8 or 7.5 ns     ``constraints/func.sdc`` as the timer reads it for sign-off,
                                                        at the revision's period, ``scan_en`` held at 0
 ``mbaff_context_shift.sdc``    shift, 20 ns            ``constraints/shift.sdc`` as the timer reads it, ``scan_en``
-                                                       held at 1
+                                                       free with half the shift period as its budget
 =============================  ======================  ============================================================
 
 The three SPEF files are the corners that sign-off extracts and times. A partial sign-off run of the revision's own
@@ -139,7 +139,8 @@ Ports                                             Clock     Share       Base (ns
 
 - The block was signed off with an ``sg13g2_buf_2`` driving every input, an ``sg13g2_buf_8`` on each clock pin and
   20 fF on every output. A weaker driver or a larger load at the top must be timed with the models' tables.
-- ``scan_en`` is held at 0 in the functional mode, so it has a budget only in the shift mode.
+- ``scan_en`` is held at 0 in the functional mode, so it has a budget only in the shift mode, where it is timed to
+  every ``SCE`` pin (see "Scan").
 - Reserved input bits are ignored and should be driven low ("Interface", ``doc/interface.rst``, section "Ports").
 
 Resets
@@ -295,10 +296,12 @@ missing, empty, cut short or wrong:
   output falls by a tenth or more from slow to typical and from typical to fast
 - each SPEF is complete, names every port and exactly the layout's routed nets, and the total capacitance falls from
   slow to typical to fast
-- each SDC has both clocks at the mode's period for the revision, ``scan_en`` held, and on every port a least delay
-  of 0 and a largest delay of exactly its side's share of the period, both on the port's own clock
+- each SDC has both clocks at the mode's period for the revision, ``scan_en`` held at 0 in the functional mode and
+  free in the shift mode, and on every port a least delay of 0 and a largest delay of exactly its side's share of the
+  period, both on the port's own clock
 
-``make views-selftest`` runs the check on eleven faulty copies of the built views, and each must fail: a truncated
+``make views-selftest`` runs the check on twelve faulty copies of the built views, and each must fail: a truncated
 model, the slow model under the fast name, a lost pin, a 5 x 5 um hole in the Metal2 obstruction over the keep-out, a
 missing typical model, one cell of another master in the netlist, one net missing from a SPEF, the fast SPEF under
-the slow name, one port with another side's share, a missing shift SDC and the base checked at the premium period.
+the slow name, one port with another side's share, a missing shift SDC, a shift SDC that holds ``scan_en``, and the
+base checked at the premium period.

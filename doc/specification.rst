@@ -55,6 +55,8 @@ unit                  job
 ``response_buffer``   four-entry response queue whose head register drives the port
 ``axi_registers``     AXI4-Lite control and status in the ``axi_aclk`` domain
 ``clock_gate``        wrapper of the scan-enabled ICG cell (sg13g2_slgcp_1)
+``revision_bit``      one bit of the ``REVISION`` register: the tie cell that drives it and a tie
+                      cell of the other value beside it, for a metal-only change
 ``sram_256x64``,      wrappers of the SRAM macros: BIST inputs tied off, ``A_DLY`` held at 1, byte
 ``sram_256x48``,      masks tied to all ones
 ``sram_256x16``
@@ -214,8 +216,9 @@ Clocks, resets and modes
   registers. Data registers, records and the SRAMs are not reset, and the valid bits that guard
   them are.
 * A reset of one domain alone acts as the interface note says.
-* Modes ``func`` and ``shift`` (scan shift, 20 ns on both clock ports, ``scan_en`` = 1). The
-  constraint files are arranged by mode.
+* Modes ``func`` (``scan_en`` = 0) and ``shift`` (20 ns on both clock ports). The shift mode
+  leaves ``scan_en`` free with half the shift period as its port budget, so that shift, capture
+  and the ``scan_en`` tree are all timed at 20 ns. The constraint files are arranged by mode.
 * Full scan with 16 chains, stitched by location after the first global placement. A chain never
   mixes clock domains, so the AXI domain has a chain of its own. The clock gates of the context
   registers use the scan-enabled ICG cell behind the ``clock_gate`` wrapper, with ``scan_en`` on

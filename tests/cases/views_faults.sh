@@ -77,6 +77,12 @@ sed '0,/^set_input_delay 3.1200 /s//set_input_delay 3.9000 /' "$build/views/${to
 copy no_shift
 rm "$out/no_shift/${top}_shift.sdc"
 
+# A shift mode that holds scan_en, which would leave its tree untimed.
+copy held_enable
+rm "$out/held_enable/${top}_shift.sdc"
+{ cat "$build/views/${top}_shift.sdc"; echo 'set_case_analysis 1 [get_ports {scan_en}]'; } \
+  > "$out/held_enable/${top}_shift.sdc"
+
 # CASES
 . checks/expect.sh
 views_check() {
@@ -93,6 +99,7 @@ expect lost_net "^FAIL ${top}_typ.spef: .* 1 of the layout's [0-9]+ routed nets 
 expect swapped_corners "^FAIL parasitics: .*not falling from slow to fast" views_check swapped_corners 7.8
 expect wrong_budget "^FAIL ${top}_func.sdc: .*1 off their share" views_check wrong_budget 7.8
 expect no_shift "^FAIL ${top}_shift.sdc: missing or empty" views_check no_shift 7.8
+expect held_enable "^FAIL ${top}_shift.sdc: .*scan_en held at 1" views_check held_enable 7.8
 cp -al "$build/views" "$out/wrong_period"
 expect wrong_period "^FAIL ${top}_func.sdc: clocks clk 7.80 ns" views_check wrong_period 7.5
 exit $((failures > 0))
