@@ -4,6 +4,7 @@ BUILD ?= build/$(DESIGN_TOP)
 SDC_FILE ?= constraints/func.sdc
 PICTURE ?= doc/images/placement.png
 LAYOUT_PICTURE ?= doc/images/layout.png
+SPARES_PICTURE ?= doc/images/spares.png
 FLOW_HOME ?= /opt/orfs/flow
 
 include flow/config.mk
@@ -19,7 +20,7 @@ SHELL = /bin/bash
 export DESIGN_TOP SDC_FILE
 export RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-.PHONY: synth floorplan place picture timing-placed equivalence ci-flow FORCE
+.PHONY: synth floorplan place picture spares-picture timing-placed equivalence ci-flow FORCE
 .PHONY: cts route final gds timing-cts timing-routed layout-picture signoff
 .DELETE_ON_ERROR:
 
@@ -28,6 +29,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/7_place.odb
 timing-placed: $(BUILD)/timing_placed.txt
 picture: $(PICTURE)
+spares-picture: $(SPARES_PICTURE)
 equivalence: $(BUILD)/equivalence.pass
 cts: $(BUILD)/8_cts.odb
 route: $(BUILD)/10_route.odb
@@ -52,12 +54,13 @@ $(eval $(call stamp,1_synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl,SYNTHESIS))
 $(eval $(call stamp,2_floorplan,$(BUILD)/1_synth.v $(SDC_FILE) flow/open.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl,SYNTHESIS FLOORPLAN SCAN))
 $(eval $(call stamp,3_power,$(BUILD)/2_floorplan.odb $(SDC_FILE) flow/open.tcl flow/power.tcl,FLOORPLAN POWER))
 $(eval $(call stamp,4_scan,$(BUILD)/3_power.odb $(SDC_FILE) flow/open.tcl flow/scan.tcl,SCAN))
-$(eval $(call stamp,5_global,$(BUILD)/4_scan.odb $(SDC_FILE) flow/open.tcl flow/global_place.tcl,SYNTHESIS FLOORPLAN SCAN PLACEMENT))
+$(eval $(call stamp,5_global,$(BUILD)/4_scan.odb $(SDC_FILE) flow/open.tcl flow/global_place.tcl flow/spares.tcl,SYNTHESIS FLOORPLAN SCAN SPARES PLACEMENT))
 $(eval $(call stamp,6_stitch,$(BUILD)/5_global.odb $(SDC_FILE) flow/open.tcl flow/stitch.tcl,SYNTHESIS SCAN))
 $(eval $(call stamp,7_place,$(BUILD)/6_stitch.odb $(SDC_FILE) flow/open.tcl flow/detail_place.tcl,SYNTHESIS PLACEMENT))
 $(eval $(call stamp,timing_placed,$(BUILD)/7_place.odb $(SDC_FILE) flow/open.tcl flow/timing.tcl,SCAN TIMING))
 $(eval $(call stamp,equivalence,$(BUILD)/7_place.odb $(BUILD)/1_synth.v tools/equivalence.tcl tools/equivalence_job.sh tools/flow.mk,SCAN))
 $(eval $(call stamp,picture,$(BUILD)/7_place.odb flow/picture.tcl,PICTURE))
+$(eval $(call stamp,spares_picture,$(BUILD)/7_place.odb flow/picture.tcl,PICTURE))
 $(eval $(call stamp,8_cts,$(BUILD)/7_place.odb $(SDC_FILE) flow/open_corners.tcl flow/cts.tcl,SYNTHESIS FLOORPLAN SCAN CTS))
 $(eval $(call stamp,9_groute,$(BUILD)/8_cts.odb $(SDC_FILE) flow/open_corners.tcl flow/global_route.tcl,SYNTHESIS CTS ROUTING))
 $(eval $(call stamp,10_route,$(BUILD)/9_groute.odb $(SDC_FILE) flow/open_corners.tcl flow/detail_route.tcl,ROUTING))
@@ -111,6 +114,11 @@ $(BUILD)/timing_placed.txt: $(BUILD)/timing_placed.key
 $(PICTURE): $(BUILD)/picture.key
 	QT_QPA_PLATFORM=offscreen INPUT_DEF=$(BUILD)/7_place.def OUTPUT_IMAGE=$(abspath $@) \
 	  openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(BUILD)/picture.log
+
+# The spare clusters alone, with the macros and rows.
+$(SPARES_PICTURE): $(BUILD)/spares_picture.key
+	QT_QPA_PLATFORM=offscreen INPUT_DEF=$(BUILD)/7_place.def OUTPUT_IMAGE=$(abspath $@) HIGHLIGHT='spare_*' \
+	  openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(BUILD)/spares_picture.log
 
 # CLOCK TREE
 $(BUILD)/8_cts.odb: $(BUILD)/8_cts.key

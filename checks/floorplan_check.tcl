@@ -222,14 +222,22 @@ report [expr {![llength $intruders]}] keep-out-empty \
     [expr {[llength $intruders] ? "[llength $intruders] inside, such as [join [lrange $intruders 0 4] {, }]" : "no cell and no Metal1 to Metal4 shape inside"}]
 
 # UTILIZATION
-# Counted over the core less the keep-out. Sign-off's own figure counts the whole core, so both are printed.
+# Counted over the core less the keep-out, without the spare cells as the outline was sized, and with them. Sign-off's
+# own figure counts the whole core, so that is printed too.
 set cell_area 0.0
+set spare_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
 }
 lassign $core core_x1 core_y1 core_x2 core_y2
 set core_area [expr {($core_x2 - $core_x1) * ($core_y2 - $core_y1)}]
@@ -237,10 +245,11 @@ lassign $region kx1 ky1 kx2 ky2
 set keepout_area [expr {(min($kx2, $core_x2) - max($kx1, $core_x1)) * (min($ky2, $core_y2) - max($ky1, $core_y1))}]
 set used [expr {$cell_area + $macro_area}]
 set utilization [expr {100.0 * $used / ($core_area - $keepout_area)}]
-set whole_core [expr {100.0 * $used / $core_area}]
+set with_spares [expr {100.0 * ($used + $spare_area) / ($core_area - $keepout_area)}]
+set whole_core [expr {100.0 * ($used + $spare_area) / $core_area}]
 report [expr {abs($utilization - 52.0) <= 0.5}] utilization \
-    [format "%.2f%% over the core less the keep-out (target 52.0 +/- 0.5), %.2f%% over the whole core, cells %.0f um2, macros %.0f um2" \
-        $utilization $whole_core $cell_area $macro_area]
+    [format "%.2f%% over the core less the keep-out (target 52.0 +/- 0.5), %.2f%% with the spares, %.2f%% over the whole core, cells %.0f um2, spares %.0f um2, macros %.0f um2" \
+        $utilization $with_spares $whole_core $cell_area $spare_area $macro_area]
 
 # PIN SIDES
 proc edge_of {rect} {
@@ -378,6 +387,7 @@ proc clock_port {net} {
 set scan_flops {}
 set plain_flops {}
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     switch [kind [$inst getMaster]] {
         scan { lappend scan_flops $inst }
         flop { lappend plain_flops $inst }
@@ -435,6 +445,111 @@ set summary [lmap domain [lsort -unique $chain_domains] {
 }]
 report [expr {![llength $chain_problems]}] scan-chains \
     [expr {[llength $chain_problems] ? "[llength $chain_problems] faults, such as [join [lrange $chain_problems 0 3] {; }]" : "16 chains, [llength $scan_flops] flops, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] long, [join $summary {, }]"}]
+
+# SPARE CELLS
+# Spares are found by name, spare_ and their cluster's grid point. Each cluster must hold the mix of the settings,
+# every input must be tied low by a tie cell of its own cluster, the flops must be clocked by clk and sit on no chain,
+# and no spare may stand in the keep-out, a macro's halo or a routing channel.
+set spare_problems {}
+foreach name {SPARE_GATES SPARE_FLOPS SPARE_TIE_FANOUT MACRO_HALO} {
+    if {![info exists ::env($name)]} { lappend spare_problems "no setting $name" }
+}
+set held [dict create]
+set spare_kinds [dict create gates 0 flops 0 ties 0]
+if {![llength $spare_problems]} {
+    set mix [dict create]
+    foreach {master count} [concat $::env(SPARE_GATES) $::env(SPARE_FLOPS)] { dict incr mix $master $count }
+    set barred {}
+    foreach blockage [$block getBlockages] {
+        if {[$blockage getInstance] eq "NULL"} { lappend barred [rect_um [$blockage getBBox]] }
+    }
+    set halo $::env(MACRO_HALO)
+    foreach inst $macro_insts {
+        lassign [rect_um [$inst getBBox]] x1 y1 x2 y2
+        lappend barred [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name]} continue
+        if {![regexp {^(spare_r[0-9]+_c[0-9]+)_} $name -> cluster]} {
+            lappend spare_problems "$name names no grid point"
+            continue
+        }
+        set master [$inst getMaster]
+        set box [rect_um [$inst getBBox]]
+        foreach area $barred {
+            if {[overlaps $box $area]} { lappend spare_problems "$name in [show $area]" }
+        }
+        if {[$master getName] eq "sg13g2_tielo"} {
+            dict incr spare_kinds ties
+            set net [[$inst findITerm L_LO] getNet]
+            set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
+            if {$loads < 1 || $loads > $::env(SPARE_TIE_FANOUT)} { lappend spare_problems "$name ties $loads inputs" }
+            continue
+        }
+        dict incr held [list $cluster [$master getName]]
+        dict incr spare_kinds [expr {[kind $master] eq "scan" ? "flops" : "gates"}]
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal]} {
+                if {$net ne "NULL"} { lappend spare_problems "$name/$pin drives [$net getName]" }
+            } elseif {[$iterm isInputSignal] && $pin eq "CLK"} {
+                if {$net eq "NULL" || [clock_port $net] ne "clk"} { lappend spare_problems "$name/CLK is not on clk" }
+            } elseif {[$iterm isInputSignal]} {
+                set tied 0
+                if {$net ne "NULL"} {
+                    foreach driver [$net getITerms] {
+                        if {[$driver isOutputSignal] && [string match ${cluster}_tie* [[$driver getInst] getName]]} { set tied 1 }
+                    }
+                }
+                if {!$tied} { lappend spare_problems "$name/$pin is not tied in its cluster" }
+            }
+        }
+        if {[dict exists $on_chain $name]} { lappend spare_problems "$name on chain [dict get $on_chain $name]" }
+    }
+    set clusters [lsort -unique [lmap key [dict keys $held] {lindex $key 0}]]
+    foreach cluster $clusters {
+        set masters [lsort -unique [concat [dict keys $mix] [lmap key [dict keys $held] {
+            expr {[lindex $key 0] eq $cluster ? [lindex $key 1] : [continue]}
+        }]]]
+        foreach master $masters {
+            set want [expr {[dict exists $mix $master] ? [dict get $mix $master] : 0}]
+            set found [expr {[dict exists $held [list $cluster $master]] ? [dict get $held [list $cluster $master]] : 0}]
+            if {$found != $want} { lappend spare_problems "$cluster holds $found $master, not $want" }
+        }
+    }
+    if {![llength $clusters]} { lappend spare_problems "no spare clusters" }
+}
+report [expr {![llength $spare_problems]}] spare-cells \
+    [expr {[llength $spare_problems] ? "[llength $spare_problems] faults, such as [join [lrange $spare_problems 0 3] {; }]" : [format "%d clusters, %d gates, %d flops, %d tie cells, none in the keep-out, a halo or a channel" [llength $clusters] [dict get $spare_kinds gates] [dict get $spare_kinds flops] [dict get $spare_kinds ties]]}]
+
+# REVISION TIE PAIRS
+# Each bit's driving tie (u_value) and its opposite (u_opposite) must share a row, at most one cell width apart.
+set pair_problems {}
+set pairs 0
+if {![info exists ::env(REVISION_PAIRS)]} { lappend pair_problems "no setting REVISION_PAIRS" }
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match *revision*u_value $name]} continue
+    incr pairs
+    set opposite [$block findInst [string range $name 0 end-7]u_opposite]
+    if {$opposite eq "NULL"} {
+        lappend pair_problems "$name has no u_opposite"
+        continue
+    }
+    lassign [rect_um [$inst getBBox]] ax1 ay1 ax2 ay2
+    lassign [rect_um [$opposite getBBox]] bx1 by1 bx2 by2
+    set gap [expr {max($ax1, $bx1) - min($ax2, $bx2)}]
+    if {abs($ay1 - $by1) > 0.01 || $gap > $bx2 - $bx1 + 0.01} {
+        lappend pair_problems [format "%s is %.2f um from its u_opposite, rows at %.2f and %.2f" $name $gap $ay1 $by1]
+    }
+}
+if {[info exists ::env(REVISION_PAIRS)] && $pairs != $::env(REVISION_PAIRS)} {
+    lappend pair_problems "$pairs revision pairs, not $::env(REVISION_PAIRS)"
+}
+report [expr {![llength $pair_problems]}] revision-pairs \
+    [expr {[llength $pair_problems] ? [join [lrange $pair_problems 0 3] "; "] : "$pairs revision pairs, each u_opposite beside its u_value"}]
 
 # ROUTING LAYERS
 # Flow settings, then the DEF's pins and wires

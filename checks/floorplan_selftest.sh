@@ -35,7 +35,8 @@ failures=0
 for case in macro_turned:macro-orientation keepout_cell:keep-out-empty keepout_strap:keep-out-empty keepout_wire:keep-out-empty \
             keepout_open:keep-out-blockages utilization_high:utilization pin_below_band:pin-sides \
             pin_wrong_edge:pin-sides chain_broken:scan-chains chain_mixed:scan-chains \
-            wire_above_metal5:routing-layers; do
+            wire_above_metal5:routing-layers spare_in_channel:spare-cells spare_removed:spare-cells \
+            revision_apart:revision-pairs; do
     fault=${case%%:*}
     if ! DEF=$placed FAULT=$fault OUT=$out/$fault.def openroad -exit -no_init tests/cases/floorplan_faults.tcl \
             > "$out/$fault.log" 2>&1; then

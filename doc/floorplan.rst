@@ -111,7 +111,7 @@ allows, 1.35 on Metal2 and 1.77 on Metal4 after the adjustments below, 3.1 in al
 Channel                  Nets that must use it                  Needed (um)      Given (um)       Tracks
 =======================  =====================================  ===============  ===============  ===========
 West end of the band     88 pocket nets with logic to the west  28               45               142
-East end of the band     156 pocket nets with logic to the      50               55               172
+East end of the band     156 pocket nets with logic to the      50               65               203
                          east
 West side of keep-out    47 nets over the keep-out's west half  15               20               62
 East side of keep-out    29 nets over the keep-out's east half  9                20               62
@@ -119,15 +119,22 @@ East side of keep-out    29 nets over the keep-out's east half  9               
 
 - West end. The die margin is 25.44 um wide and holds no cells. The band stands 20 um off the core edge
   (``BAND_OFFSET``), inside its own halo, which makes 45 um.
-- East end. A soft placement blockage 45 um wide (``BAND_EAST_CHANNEL``) stands beside the halo at the east end of
-  ``u_mvd64``, from the halo of the south row to 45 um above the band.
+- East end. A soft placement blockage 55 um wide (``BAND_EAST_CHANNEL``) stands beside the halo at the east end of
+  ``u_mvd64``, from the halo of the south row to 55 um above the band. It was 45 um until the spare cells came.
+  One of the TopMetal1 straps always falls inside it, and the strap's via stacks down to the rails close about nine
+  of the 21 vertical tracks of each gcell that they cross.
+- Overhang. A second soft blockage covers the area under ``u_mvd64`` east of ``u_mvd48``, from the bottom of
+  ``u_mvd48`` to the halo of ``u_mvd64``. The placer had filled it with gather logic whose nets all ran north
+  through the east channel, along the edge of the band.
 - Keep-out. A soft placement blockage rings the keep-out, 20 um wide (``KEEPOUT_CHANNEL``). Horizontal nets need
   none, because Metal5 crosses the keep-out.
 
 A soft blockage keeps the global placer out, while the buffers of later repairs may still be legalized there. The
 counts are from the placement of run chan-1. A net counts for a band end if it has a pin in the pocket, or under
 the band, and one north of the band, and for a side of the keep-out if it has pins south and north of it and its
-box overlaps the keep-out, by the side of its pins' mean.
+box overlaps the keep-out, by the side of its pins' mean. The netlist of release 1.1 with its spare cells put 18%
+more nets past the east end (counted by pin positions, 254 against 215 in the placement of release 1.0), which the
+wider channel and the overhang blockage take (run record "Global route overflow", section "Release 1.1").
 
 Pins
 ----
@@ -210,6 +217,153 @@ Placement
 Global placement is timing-driven at a target density of 0.60 with virtual clock trees. Detailed placement follows
 port buffering, design repair and a setup repair, so that the placed timing is not dominated by small drivers on long
 wires. Signals are routed on Metal2 to Metal5.
+
+Spare cells
+-----------
+
+The block carries clusters of spare cells, so that a fix after the masks are made can be done in the metal layers
+alone. A cluster holds 14 gates, 2 scan flops and 5 tie cells in two abutting rows, 39.36 um wide and 7.56 um high
+(298 um2). The clusters stand on a square grid over the standard-cell area. They are placed FIRM on legal sites just
+before global placement, so the placer works round them and no later step moves them. Every spare instance and
+every spare net begins with ``spare_`` and names its grid point (``spare_r06_c14_nand2_0``, ``spare_r06_c14_tie0``,
+``spare_r06_c14_low0``), so that scripts find them by name.
+
+Mix
+~~~
+
+A late fix is most likely in the control logic, so we took the mix from it. The state registers of the pair
+scheduler (234 flops), the control bits of the descriptor queue and the valid, select, status and count registers
+of the three ports make 322 flops. Their fan-in cones in the placed netlist, traced back to the previous registers,
+hold 1,395 cells. We scaled the counts of the cones to 13 gates, rounded by the largest remainder, and added one
+2:1 multiplexer.
+
+==============================  ==========  =======  ===========
+Cell                            In cones    Share    Per cluster
+==============================  ==========  =======  ===========
+``sg13g2_inv_1``                251         18.0%    2
+``sg13g2_o21ai_1``              164         11.8%    2
+``sg13g2_nand2_1``              163         11.7%    2
+``sg13g2_nor2_1``               115         8.2%     1
+``sg13g2_a21oi_1``              86          6.2%     1
+``sg13g2_buf_1`` and ``_2``     88          6.3%     1 (``sg13g2_buf_2``)
+``sg13g2_a22oi_1``              78          5.6%     1
+``sg13g2_nand3_1``              72          5.2%     1
+``sg13g2_and2_1``               44          3.2%     1
+``sg13g2_xnor2_1``, xor2        53          3.8%     1 (``sg13g2_xnor2_1``)
+``sg13g2_mux2_1``               0           0%       1
+25 other kinds                  281         20.1%    none
+==============================  ==========  =======  ===========
+
+- Synthesis maps every multiplexer to ``sg13g2_a22oi_1`` and inverters, and the netlist holds no ``sg13g2_mux2_1``.
+  A late fix most often adds a select or an enable, and the kit has no flop with an enable, so each cluster also
+  holds one ``sg13g2_mux2_1``, which does that in one cell and one tie input less than ``a22oi_1`` and an
+  inverter.
+- The spare buffer is ``sg13g2_buf_2`` rather than the cones' ``buf_1``, because it will most often drive a detour.
+- The flops are ``sg13g2_sdfrbpq_1``, the only flop of the design after the scan swap. A flop without a reset is the
+  same cell with ``RESET_B`` tied high.
+
+Wiring
+~~~~~~
+
+- Every gate input is tied low by an ``sg13g2_tielo`` of its own cluster, at most 8 inputs to a tie cell (the
+  fanout limit). The 32 gate inputs take four tie cells. Outputs are left open.
+- The flops' ``D``, ``SCD``, ``SCE`` and ``RESET_B`` are tied low by a fifth tie cell, so a spare flop is held in
+  reset. Its ``CLK`` is on the net of the port ``clk``, so the tree builder balances it as a sink and a change that
+  uses it needs no clock work.
+- The gates, the tie cells and the tie nets are dont_touch. The flops are not, because the tree builder stops on a
+  dont_touch sink when it moves its clock pin to a leaf net.
+
+The spare flops join no scan chain, and scan stitching skips them. A change that uses one also breaks the scan
+connection nearest to it and puts the flop into that chain: its ``SCD`` takes the ``Q`` of the chain flop ahead, the
+flop behind takes its ``Q``, and its ``SCE`` moves from the tie cell to the nearest scan-enable buffer. The chain
+grows by one, and the scan shift check reads the new length from the change's own chain list. Where no scan
+connection or scan-enable buffer is within reach, the flop stays out of scan, and the change states the stuck-at
+faults of its cone as lost coverage.
+
+Pitch
+~~~~~
+
+The pitch is set by the size of change that a metal fix must take and by the delay that a spare may add to a path.
+
+- Size. A metal fix must take up to 50 gates and 8 flops within a square of one pitch. The four clusters at the
+  corners of any grid square hold 56 gates and 8 flops.
+- Delay. A spare that joins a path adds its own delay and a detour from the path to its cluster and back. No point
+  of a grid square is farther than one pitch P (Manhattan) from its nearest cluster. We take the Liberty delay at
+  the slow corner with an input slew of 0.17 ns, a wire of 0.18 fF/um (0.16 fF/um on Metal2 to Metal4 at nominal,
+  12% more at the slow corner) and 0.44 ohm/um, and one load pin of 3 fF. The driver of the path sees the first leg
+  as extra load, and the spare drives the second.
+
+=========  ============  ============  ============  ============
+P (um)     ``inv_1``     ``nand2_1``   ``nor2_1``    ``o21ai_1``
+=========  ============  ============  ============  ============
+50         0.243 ns      0.287 ns      0.323 ns      0.380 ns
+80         0.324 ns      0.378 ns      0.421 ns      0.486 ns
+100        0.376 ns      0.438 ns      0.486 ns      0.556 ns
+120        0.422 ns      0.491 ns      0.546 ns      0.620 ns
+150        0.484 ns      0.566 ns      0.632 ns      0.715 ns
+=========  ============  ============  ============  ============
+
+We budget 0.5 ns for a two-input spare gate and its detour at the farthest point of a grid square. That is 37% of
+the setup slack of the premium revision at 7.5 ns (+1.357 ns), and leaves the rest for the logic that the change
+itself adds. ``nor2_1`` meets it at 100 um and misses it at 120 um, so the pitch is 100 um (``SPARE_PITCH``). At the
+mean point of a square the detour is half as long, 0.29 to 0.32 ns for the two-input gates. A three-input gate at the
+farthest point takes up to 0.56 ns.
+
+Grid
+~~~~
+
+The grid points lie at 50 um plus a multiple of 100 um from the core's lower left corner. In the busiest logic a
+cluster also stands at the centre of each grid square, which halves the farthest distance there:
+
+- within one pitch of the ring round the keep-out, outside its 20 um channel
+- in the strips of one pitch along the west and east core edges, behind the port registers
+
+No cluster may touch the keep-out, the soft blockages of the routing channels (the ring round the keep-out and the
+band's east channel), a macro with its 10 um halo, or a capture strip. The script reads all of these from the
+database, and a point whose cluster would touch one, or would not lie on two whole rows, gets no cluster. The
+flow places 192 clusters, 155 on the grid and 37 at centres, of 377 candidate points (run rebuild-6).
+
+.. image:: images/spares.png
+   :width: 600
+
+The picture shows the spare clusters alone with the macros, the keep-out and the channels. It is written by ``make
+spares-picture`` from the placed DEF.
+
+==========================================  ==========================
+Spares (run rebuild-6)                      Value
+==========================================  ==========================
+Clusters                                    192
+Gates                                       2,688
+Flops                                       384
+Tie cells                                   960
+Spare cells in all                          4,032
+Area                                        56,435 um2
+Utilization over core less keep-out         52.00% without, 54.11% with
+==========================================  ==========================
+
+With the spares the placement needed a wider channel at the band's east end and a blockage under the band's
+overhang before global routing ended without overflow on two seeds (run records "Spare cells" and "Global route
+overflow"). All 4,032 spares are in the final database, where they stand as placed.
+
+The floorplan check counts the spares apart from the cells as placed. It reports the clusters and their cells,
+checks that each cluster holds the mix of the settings, that every spare input is tied in its own cluster, that the
+flops are on ``clk`` and on no chain, and that no spare stands in the keep-out, a halo or a channel. It holds the
+utilization without the spares to 52.0 +/- 0.5% and prints the figure with them.
+
+Revision bits
+~~~~~~~~~~~~~
+
+Each bit of the read-only ``REVISION`` register comes from a wrapper with two tie cells: ``u_value`` drives the bit
+and ``u_opposite``, a tie of the other kind, has its output open. A metal change swaps the bit by moving the net from
+one to the other, so the two must stand side by side.
+
+- The floorplan makes both dont_touch before the tie cells are repaired, because repair would replace each driving
+  tie by a new one of another name.
+- After detailed placement each ``u_opposite`` is placed on the site next to its own ``u_value`` in the same row,
+  east of it where that site is free and west otherwise. Both are made FIRM, and placement is legalized again.
+- The floorplan check finds the pairs by name (``*revision*u_value`` and ``*u_opposite`` of the same wrapper) and
+  requires exactly ``REVISION_PAIRS`` of them, each pair in one row and at most one cell width apart. The setting is
+  0 until the RTL has the register, and 8 after.
 
 Results
 -------
@@ -329,23 +483,25 @@ Routing
 Signals are routed on Metal2 to Metal5 on the tracks of the floorplan (0.48 um across, 0.42 um up). Global routing
 sees only wires between gcells (7.2 um square), so each layer's capacity is reduced by what the detailed router
 will spend there unseen: wires that start and end in one gcell, and the landing pads of the vias that pass through
-the layer, each taking about 0.6 um of one track. We measured both on the routed base of run route-6 with
-``flow/local_wiring.py`` and took the busiest hundredth of the gcells, then added the power grid's share: the
-via stacks from the rails to TopMetal1 and to the core's Metal5 straps (about 1.5% of Metal2 to Metal4), and on
-Metal5 the straps themselves (1.9%) and the stacks' pads (1%).
+the layer, each taking about 0.6 um of one track. We measured both with ``flow/local_wiring.py`` and took the
+busiest hundredth of the gcells. The power grid's straps and via stacks are not added, because global routing
+already takes each of their shapes out of the gcells that they cross (9 of 21 vertical tracks where a TopMetal1
+strap's stacks meet the rails).
 
-======  =====================  ===========  ==========  ================================
-Layer   Unseen, busiest 1%     Power grid   Sum         Adjustment (``ROUTING_ADJUSTMENTS``)
-======  =====================  ===========  ==========  ================================
-Metal2  29.0%                  1.5%         30.5%       0.35
-Metal3  23.2%                  1.5%         24.7%       0.25
-Metal4  10.6%                  1.5%         12.1%       0.15
-Metal5  5.0%                   2.9%         7.9%        0.10
-======  =====================  ===========  ==========  ================================
+======  ==========================  ==========================  ================================
+Layer   Unseen, busiest 1%,         Unseen, busiest 1%,         Adjustment (``ROUTING_ADJUSTMENTS``)
+        release 1.0 (route-6)       release 1.1 (spares-3)
+======  ==========================  ==========================  ================================
+Metal2  29.0%                       29.9%                       0.30
+Metal3  23.2%                       23.7%                       0.25
+Metal4  10.6%                       11.1%                       0.15
+Metal5  5.0%                        5.1%                        0.10
+======  ==========================  ==========================  ================================
 
-Each sum is rounded up to the next 0.05. The grid's shares are estimated from its geometry. The earlier values (0.5,
-0.4, 0.15, 0.15) had been found by trial, and took 15 to 20 points more from Metal2 and Metal3 than the router
-spends there unseen.
+Each share is rounded up to the next 0.05. Release 1.0 added an estimate of the grid's share as well (1.5% on Metal2
+to Metal4, 2.9% on Metal5), which counted the grid twice and took 0.35 on Metal2. The values before that (0.5, 0.4,
+0.15, 0.15) had been found by trial, and took 15 to 20 points more from Metal2 and Metal3 than the router spends
+there unseen.
 
 - Antennas are repaired after global routing with a 30% margin on the ratios (32 diodes in run rebuild-5), and the
   router cures the rest with 234 jumpers and 7 diodes. ``check_antennas`` then finds nothing.

@@ -57,7 +57,7 @@ export MACRO_HALO = 10
 export CAPTURE_POCKET = 80
 export BAND_GAP = 2
 export BAND_OFFSET = 20
-export BAND_EAST_CHANNEL = 45
+export BAND_EAST_CHANNEL = 55
 export KEEPOUT_CHANNEL = 20
 export PIN_LAYERS_HORIZONTAL = Metal3 Metal5
 export PIN_LAYERS_VERTICAL = Metal2 Metal4
@@ -88,9 +88,18 @@ export SCAN_DATA_PIN = SCD
 export SCAN_IN = scan_in
 export SCAN_OUT = scan_out
 
+# SPARES
+export SPARE_PITCH = 100
+export SPARE_GATES = sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_o21ai_1 2 sg13g2_nor2_1 1 sg13g2_nand3_1 1 \
+                     sg13g2_a21oi_1 1 sg13g2_a22oi_1 1 sg13g2_xnor2_1 1 sg13g2_and2_1 1 sg13g2_buf_2 1 sg13g2_mux2_1 1
+export SPARE_FLOPS = sg13g2_sdfrbpq_1 2
+export SPARE_TIE_FANOUT = 8
+export REVISION_PAIRS = 8
+
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export PLACE_SEED = 1
+export PLACE_ROUTABILITY_CHECK = 0.2
 export CAPTURE_DEPTH = 30
 
 # CTS
@@ -112,7 +121,7 @@ export HOLD_MARGIN = 0.1
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export ROUTING_ADJUSTMENTS = Metal2 0.35 Metal3 0.25 Metal4 0.15 Metal5 0.10
+export ROUTING_ADJUSTMENTS = Metal2 0.30 Metal3 0.25 Metal4 0.15 Metal5 0.10
 export ANTENNA_DIODE = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
 

@@ -111,6 +111,13 @@ source [file join [file dirname [info script]] macros.tcl]
 source [file join [file dirname [info script]] pins.tcl]
 
 # TIE CELLS
+# The tie pairs of the revision bits are kept as the RTL has them, because repair would replace each driving tie by a
+# new cell named after its load, and a metal change swaps a bit between the two cells of its own pair.
+foreach inst [$block getInsts] {
+  if {[string match *revision*u_value [$inst getName]] || [string match *revision*u_opposite [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 repair_tie_fanout [join $::env(TIE_LOW) /]
 repair_tie_fanout [join $::env(TIE_HIGH) /]
 

@@ -92,3 +92,9 @@ set channel [odb::dbBlockage_create $block $channel_x0 [expr {[[$mv2 getBBox] yM
   [expr {$channel_x0 + round($::env(BAND_EAST_CHANNEL) * $dbu)}] \
   [expr {[$band_box yMax] + round($::env(BAND_EAST_CHANNEL) * $dbu)}]]
 $channel setSoft
+
+# Under the band's overhang, east of u_mvd48, the placer put logic whose nets all ran north through that channel,
+# hugging the band's edge. The placer keeps it free too.
+set overhang [odb::dbBlockage_create $block [expr {[[$mvd48 getBBox] xMax] + round($::env(MACRO_HALO) * $dbu)}] \
+  [[$mvd48 getBBox] yMin] $channel_x0 [expr {[$band_box yMin] - round($::env(MACRO_HALO) * $dbu)}]]
+$overhang setSoft

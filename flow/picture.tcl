@@ -6,6 +6,16 @@ foreach lef $::env(SRAM_LEFS) {
 read_def $::env(INPUT_DEF)
 
 # PICTURE
+# With HIGHLIGHT set, only the macros and the cells of that name are drawn. The viewer cannot highlight without a
+# window, so the other cells are dropped from this session's copy.
+if {[info exists ::env(HIGHLIGHT)]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && ![string match $::env(HIGHLIGHT) [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
 # Wires and fill cells are hidden, so that the macros, the keep-out, the rows and the cells on them show at the
 # README's size.
 save_image -resolution $::env(PICTURE_RESOLUTION) \

@@ -5,12 +5,13 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set scan_masters [lmap {plain twin} $::env(SCAN_CELL_MAP) {set twin}]
 
+# Spare flops join no chain. They stay in reset until a metal change puts one to use.
 proc scan_flops {clock} {
   global scan_masters
   set flops {}
   foreach inst [all_registers -clock $clock -cells] {
     set flop [sta::sta_to_db_inst $inst]
-    if {[[$flop getMaster] getName] in $scan_masters} {
+    if {[[$flop getMaster] getName] in $scan_masters && ![string match spare_* [$flop getName]]} {
       lappend flops $flop
     }
   }
@@ -22,7 +23,7 @@ set axi_flops [scan_flops $::env(AXI_CLOCK)]
 # Every scan flop must fall in exactly one of the two domains, or a chain would cross clocks.
 set count 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $scan_masters} {
+  if {[[$inst getMaster] getName] in $scan_masters && ![string match spare_* [$inst getName]]} {
     incr count
   }
 }

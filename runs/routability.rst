@@ -81,3 +81,54 @@ Not checked
 
 - A third seed was not run.
 - The soft blockages keep the global placer out, but the legalizer may still put repair buffers in them.
+
+Release 1.1
+-----------
+
+The revision register changed the netlist, and the spare cells took 2% of the core as fixed clusters before global
+placement. With the settings above, global routing then ended with overflow again on both seeds, and the place moved
+with the seed:
+
+- seed 1 (spares-3), 7 tracks on 7 edges at x 828 to 871 um, y 453 to 468 um, where the band's east channel meets
+  the top of ``u_mvd64``;
+- seed 2 (spares-4), 1 track on the same edge.
+
+The nets on those edges join cells under the band's overhang (x 650 to 830 um, y 170 to 330 um) with logic north of
+the band, for example in run adj-1::
+
+    net12275  sg13g2_buf_2/X at 662, 1139  ->  sg13g2_inv_4/A at 663, 221
+    net12288  sg13g2_buf_1/X at 742, 871   ->  sg13g2_inv_8/A at 726, 331
+    u_line_store.motion_capture[180]  capture flop at 669, 184  ->  sg13g2_inv_1/A at 833, 486
+
+Counted by pin positions, 254 nets now pass the east end of the band against 215 in the placement of release 1.0.
+Two more things narrow the channel. One TopMetal1 strap of the grid always falls inside it (x 853.8 to 857.0 um), and
+its via stacks down to the rails take 9 of the 21 vertical tracks of each gcell that they cross. And the routing
+adjustments of release 1.0 had added the grid's share on top of what the router already takes out for the grid's
+own shapes, so Metal2 lost 1.5% twice.
+
+We made four changes, each judged on both seeds at global route:
+
+=========  ==========================================================  ===============  ===============
+Run        Change                                                      Seed 1           Seed 2
+=========  ==========================================================  ===============  ===============
+spares-3   none (channel 45 um)                                        7 on 7 edges     1 on 1 edge
+chan-5     channel 55 um                                               2 on 2 edges     3 on 3 edges
+chan-6     and routability-driven placement                            2 on 2 edges     3 on 3 edges
+chan-7     and routes looked at from a density overflow of 0.2         2 on 2 edges     none
+chan-8     the same with the channel at 65 um                          2 on 2 edges     1 on 1 edge
+chan-9     chan-7 at a placement density of 0.55                       7 on 7 edges     not run
+adj-1      chan-7 with Metal2 at 0.30                                  2 on 2 edges     none
+adj-2      spares-3 with Metal2 at 0.30                                4 on 4 edges     none
+over-1     adj-1 and the overhang blockage                             none             none
+over-2     over-1 with the channel at 45 um                            3 on 3 edges     1 on 1 edge
+=========  ==========================================================  ===============  ===============
+
+- Run chan-6 gave the same placement as chan-5, because the placer looks at routes only once its density overflow
+  falls to half of 0.3, and the capture strips hold it near 0.17. From 0.2 on (chan-7) it did.
+- A wider channel alone did not help (chan-8): the nets keep to the band's edge, where the gcells are half covered
+  by the macro or its halo.
+- The overhang blockage (over-1) keeps the placer from filling the area under ``u_mvd64`` east of ``u_mvd48`` with
+  logic whose every net runs north along the band. With it, both seeds end without overflow.
+
+All runs are on the working tree over commit 53e1a4e with the spare cells and the revision pairs; the settings that
+passed were then committed. The commit's own rebuild is in the table below.

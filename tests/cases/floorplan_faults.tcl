@@ -114,6 +114,23 @@ switch $::env(FAULT) {
         set flops [scan_flops $block]
         [[lindex $flops [expr {[llength $flops] / 2}]] findITerm SCD] disconnect
     }
+    spare_in_channel {
+        set spare [find_one $block {^spare_r[0-9]+_c[0-9]+_nand2_0$}]
+        foreach blockage [$block getBlockages] {
+            if {[$blockage isSoft] && [[$blockage getBBox] xMin] < $centre_x && [[$blockage getBBox] xMax] > $centre_x} {
+                $spare setPlacementStatus PLACED
+                $spare setLocation [expr {[[$blockage getBBox] xMin] + 2 * $dbu}] $centre_y
+            }
+        }
+    }
+    spare_removed {
+        odb::dbInst_destroy [find_one $block {^spare_r[0-9]+_c[0-9]+_a21oi_0$}]
+    }
+    revision_apart {
+        set opposite [find_one $block {revision_bits.*u_opposite$}]
+        $opposite setPlacementStatus PLACED
+        $opposite setLocation [expr {[lindex [$opposite getLocation] 0] + 50 * $dbu}] [lindex [$opposite getLocation] 1]
+    }
     chain_mixed {
         foreach inst [scan_flops $block] {
             set source [[[$inst findITerm SCD] getNet] getITerms]
