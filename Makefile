@@ -165,13 +165,14 @@ $(LAYOUT_PICTURE): $(BUILD)/layout_picture.key
 # SIGN-OFF
 # One whole run from the built layout. It takes tens of minutes, and only one may run on the machine at a time.
 # The project's own checks run after it, whatever its verdict, and any failure fails the target. Both revisions are
-# signed off in turn, each followed by its hand-off views, which take the parasitics of its run.
+# signed off in turn, each followed by its hand-off views and the report of its scan_en paths, which take the
+# parasitics of its run.
 OWN_CHECKS = check-floorplan check-scan check-reset check-clocks
 
 .PHONY: signoff-base
 signoff: $(BUILD)/final.gds $(LAYOUT_PICTURE) $(BUILD)/timing_routed.txt
 	status=0; \
-	for step in signoff-base views signoff-premium views-premium; do \
+	for step in signoff-base views timing-scan-enable signoff-premium views-premium timing-scan-enable-premium; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status
