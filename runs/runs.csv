@@ -62,3 +62,28 @@ signoff,bf1097e,1.393,0.000,0.077,0,0,776959,36043,"signoff-13: make signoff on 
 signoff,bf1097e,1.357,0.000,0.077,0,0,777171,36047,"signoff-13: same run, premium SIGNOFF PASS 31 passed with record after two ECO rounds (10 of 36090 disturbed); own ECO, scan, reset, clock checks and views pass"
 release,bf1097e,1.393,0.000,0.077,0,0,776959,36043,"release-1: signoff run --release of the base on the layout of signoff-13, SIGNOFF PASS 30 passed"
 release,bf1097e,1.357,0.000,0.077,0,0,777171,36047,"release-2: signoff run --release of the premium revision on the layout of signoff-13, SIGNOFF PASS 31 passed"
+signoff,bf1097e,1.393,0.000,0.077,,,,,"scan-en-1: partial sign-off (slack, sdc, constrained, exceptions, electrical) of the release 1.0 layout with scan_en free in the shift mode; worst scan_en path +3.986 ns setup slow, +0.249 ns hold fast; all passed"
+groute,working tree,1.054,0.000,0.100,0,,,33858,"spares-1: first spare mix (194 clusters, 3880 cells) over 1117924, seed 1; placed +0.902 ns; taken to final, router clean"
+groute,working tree,0.557,0.000,0.100,1,,,33859,"spares-2: spares-1 with seed 2; 1 track of overflow at the band's east end"
+groute,working tree,1.654,0.000,0.100,7,,,33583,"spares-3: final spare mix and the revision pairs over 53e1a4e, seed 1, east channel 45 um; 7 tracks on 7 edges at the band's east end"
+groute,working tree,1.063,0.000,0.100,1,,,,"spares-4: spares-3 with seed 2; 1 track"
+groute,working tree,1.613,0.000,0.100,2,,,,"chan-5: spares-3 with the east channel at 55 um; seed 2 left 3 tracks at the keep-out's south-west corner"
+groute,working tree,1.613,0.000,0.100,2,,,,"chan-6: and routability-driven placement at the default check; same placement as chan-5, seed 2 left 3 tracks"
+groute,working tree,1.445,0.000,0.100,2,,,,"chan-7: routes looked at from a density overflow of 0.2; seed 2 without overflow (+1.619 ns)"
+groute,working tree,1.549,0.000,0.100,2,,,,"chan-8: chan-7 with the east channel at 65 um; seed 2 left 1 track"
+groute,working tree,0.933,0.000,0.100,7,,,,"chan-9: chan-7 at a placement density of 0.55"
+groute,working tree,1.399,0.000,0.100,2,,,,"adj-1: chan-7 with the Metal2 adjustment at 0.30; seed 2 without overflow"
+groute,working tree,1.660,0.000,0.100,4,,,,"adj-2: spares-3 with the Metal2 adjustment at 0.30; seed 2 without overflow"
+groute,working tree,1.739,0.000,0.100,0,,,33775,"over-1: adj-1 and the soft blockage under the band's overhang; seed 2 without overflow (+0.977 ns)"
+groute,working tree,1.194,0.000,0.100,3,,,33470,"over-2: over-1 with the east channel at 45 um; seed 2 left 1 track"
+place,3215a5e,0.966,0.000,,,,729587,33775,"rebuild-6: release 1.1 base placed, ideal clocks, 7.8 ns (0.666 ns at 7.5 ns); 2588 tie cells and 822 scan-enable buffers included, 4032 spare cells apart"
+cts,3215a5e,1.884,0.000,,,,,,"rebuild-6: after the tree and its repair, estimated wires, 7.8 ns (1.638 ns at 7.5 ns)"
+route,3215a5e,1.857,0.000,0.083,0,0,833065,35921,"rebuild-6: routed, flow extraction, 7.8 ns (1.704 ns at 7.5 ns); no global route overflow; 4032 spares apart"
+groute,3215a5e,0.977,0.000,0.100,0,,,33752,"seed-2: rebuild-6 with PLACE_SEED 2; no global route overflow"
+groute,3215a5e,0.920,0.000,0.100,1,,,33935,"seed-3: rebuild-6 with PLACE_SEED 3; 1 track on 1 edge at the keep-out's south-west corner"
+signoff,3215a5e,1.870,0.000,0.080,0,0,833065,35921,"signoff-14: rebuild-6, whole run without --record; 29 passed, record failed on the moved figures (power 19.33 mW, setup 1.870 ns)"
+eco,b40cc03,1.706,0.000,0.080,,,,,"eco round 0 (release 1.1): the base at 7.5 ns by partial sign-off; 301 endpoints under the aim of 1.95 ns"
+eco,b40cc03,1.706,0.000,0.080,,0,,,"eco round 1 (release 1.1): 38 resized, 1 added, 25 moved, 26 of 40012 disturbed, 15.24 um; worst is the u_mvd48 read, out of the rounds' reach"
+eco,b40cc03,1.706,0.000,0.080,,0,,,"eco round 2 (release 1.1): no change"
+signoff,b40cc03,1.870,0.000,0.080,0,0,833065,35921,"signoff-15: rebuild-6, whole run with --record, SIGNOFF PASS, 29 passed"
+signoff,b40cc03,1.706,0.000,0.080,0,0,833330,35922,"signoff-premium-4: premium of release 1.1, whole run with --record, SIGNOFF PASS, 30 passed; power 20.11 mW"
