@@ -12,20 +12,20 @@ Target
 ------
 
 We measured the base at 7.5 ns before any change (round 0 in ``runs/eco.rst``). It already passes every timing check
-of the premium configuration, with a setup slack of +1.242 ns at the slow corner and a hold slack of +0.077 ns at the
-fast corner. So the ECO has no failure to repair. Its target is that the premium grade keeps the setup margin that
-the base grade ships with, +1.393 ns by sign-off at 7.8 ns (run signoff-12):
+of the premium configuration, with a setup slack of +1.706 ns at the slow corner and a hold slack of +0.080 ns at the
+fast corner (release 1.1 base, run signoff-14 and its round 0). So the ECO has no failure to repair. Its target is
+that the premium grade keeps the setup margin that the base grade ships with, +1.870 ns by sign-off at 7.8 ns:
 
-- setup slack of at least +1.393 ns at 7.5 ns at the slow corner, and no negative slack in either mode at any corner;
+- setup slack of at least +1.870 ns at 7.5 ns at the slow corner, and no negative slack in either mode at any corner;
 - hold met at both corners, and every slew, capacitance and fanout limit met, as in the base;
 - at most 3% of the base's cells added or moved, none by more than 20 um.
 
-At round 0, 32 endpoints lay under the aim, short by 2.824 ns in all. They are the vector port's response registers
-behind its stage-3 gather, whose ``sg13g2_a22oi_1`` and ``sg13g2_and4_1`` still drive about 80 fF each with edges
-of up to 1 ns, the descriptor queue's registers behind the port ``pair_valid``, and the enables of the entropy
-buffer's clock gates.
+At round 0, 301 endpoints lay under the round's aim, short by 35.75 ns in all. The worst are the SRAM read paths:
+``u_mvd48`` to its capture flop ``mvd_capture[72]`` reads +1.706 ns, and is the macro's 5.59 ns from clock to data
+into a flop beside its pin. Only the frozen clock tree could move such a path, so no round can lift it. Behind them
+come the AXI read-address registers behind the shift-mode scan inputs and the SRAM inputs.
 
-Inside a round the script aims 78 ps above the target (``ECO_SETUP_TARGET``, +1.47 ns), because a round sees its
+Inside a round the script aims 78 ps above the target (``ECO_SETUP_TARGET``, +1.95 ns), because a round sees its
 edits before routing. In the first trials, on the layout of the RTL before the reference-context change, the
 router's patches added coupling to the clock and data wires beside them, and sign-off's worst slack after round 1
 was 36 ps under the round's own view. A second round then works from sign-off's view of the first.
@@ -88,25 +88,29 @@ first round's layout. The second round repairs what the first left under the aim
 Results
 -------
 
-The rounds on the base of run rebuild-5 (``runs/eco.rst``), each figure by sign-off at 7.5 ns, setup at the slow
-corner and hold at the fast corner. Disturbed cells are those added or moved, as a share of the base's 36,090 instances (cells,
-antenna diodes and SRAMs, fill excluded).
+The rounds on the base of run rebuild-6 (``runs/eco.rst``), each figure by sign-off at 7.5 ns, setup at the slow
+corner and hold at the fast corner. Disturbed cells are those added or moved, as a share of the base's 40,012
+instances (cells, spare cells, antenna diodes and SRAMs, fill excluded).
 
 =====  ===========  ==========  ==========  =====  =====  =======  ==============  ============
 Round  Setup WNS    Setup TNS   Hold WNS    Added  Moved  Resized  Disturbed       Largest move
 =====  ===========  ==========  ==========  =====  =====  =======  ==============  ============
-0      +1.242 ns    0           +0.077 ns   0      0      0        0               0
-1      +1.357 ns    0           +0.077 ns   4      6      17       10 (0.03%)      11.88 um
-2      +1.357 ns    0           +0.077 ns   4      6      17       10 (0.03%)      11.88 um
+0      +1.706 ns    0           +0.080 ns   0      0      0        0               0
+1      +1.706 ns    0           +0.080 ns   1      25     38       26 (0.06%)      15.24 um
+2      +1.706 ns    0           +0.080 ns   1      25     38       26 (0.06%)      15.24 um
 =====  ===========  ==========  ==========  =====  =====  =======  ==============  ============
 
-The target of +1.393 ns is missed by up to 36 ps at three enables of the entropy buffer's clock gates, which sit
-early in the frozen tree. The premium revision meets every limit at 7.5 ns, with +1.357 ns of setup slack and
-+0.077 ns of hold slack (signoff-premium-3, ``SIGNOFF PASS``).
+Round 1 lifted 27 of the 301 endpoints over the aim and cut their summed shortfall from 35.75 to 34.25 ns in its
+own view, but the worst path is the SRAM read above, so the worst slack stayed where it was and the target of
++1.870 ns is missed by 0.164 ns. Round 2 found nothing that lowered its cost. The premium revision meets every limit
+at 7.5 ns. The spare cells are not touched: their gates and tie cells are dont_touch, and the spare flops have no
+timing path.
+
+The rounds of release 1.0, on the base of run rebuild-5, reached +1.357 ns against a target of +1.393 ns, with 4
+cells added, 6 moved and 17 resized (``runs/eco.rst``).
 
 The final premium netlist is proved equivalent to the frozen RTL by ``make eco-equivalence``, with ``scan_en`` held
-at 0, the scan outputs taken off both sides and the eight SRAMs compared at their pins. The proof of the main build
-at commit 62d9096 ended ``EQUIVALENT``.
+at 0, the scan outputs taken off both sides and the eight SRAMs compared at their pins.
 
 Budget and frozen items
 -----------------------

@@ -43,7 +43,7 @@ the die's own grid and the die keeps its corner at the origin. The outline is wi
 The table is the derivation at the RTL freeze, and the outline has been held since. The floorplan settings give the
 frozen core as 385 rows of 4,081 sites, and the script only prints what the current netlist would derive. After the
 reference-context change (26,652 cells) that is 386 rows of 4,084 sites, and utilization over the core less the
-keep-out reads 52.00% on the frozen core (run rebuild-5).
+keep-out reads 52.00% on the frozen core without the spare cells (run rebuild-6).
 
 Keep-out
 --------
@@ -272,6 +272,10 @@ Wiring
   uses it needs no clock work.
 - The gates, the tie cells and the tie nets are dont_touch. The flops are not, because the tree builder stops on a
   dont_touch sink when it moves its clock pin to a leaf net.
+- The clocked spare flops cost power at every edge. Sign-off's workload power rose from 16.34 mW in release 1.0 to
+  19.33 mW (signoff-14), of which 2.06 mW is sequential and 0.94 mW the clock tree. Tying their clocks would save
+  it, but a change that used a flop would then have to join it to a leaf of the tree and time the skew again, and a
+  flop without a clock is an unclocked register at sign-off.
 
 The spare flops join no scan chain, and scan stitching skips them. A change that uses one also breaks the scan
 connection nearest to it and puts the flop into that chain: its ``SCD`` takes the ``Q`` of the chain flop ahead, the
@@ -378,27 +382,29 @@ Figure                              7.8 ns      7.5 ns
 ==================================  ==========  ==========
 Worst slack                         +0.955 ns   +0.655 ns
 Total negative slack                0           0
-Worst slack, ``scan_en`` at 0       +0.955 ns   +0.655 ns
+Worst slack, ``scan_en`` at 0       +0.966 ns   +0.666 ns
 Total negative, ``scan_en`` at 0    0           0
 ==================================  ==========  ==========
 
-The figures are from run rebuild-5. With ``scan_en`` timed against one core period the two readings agree. Before
+The figures are from run rebuild-6. With ``scan_en`` timed against one core period the two readings agree. Before
 the flow had its own wire values (``Parasitics`` below), the same RTL read +0.111 ns and -0.189 ns here (run
 rebuild-4), because the platform's script took the wire resistance of Metal2 and Metal3 up to six times too high.
 
-The cell count as placed takes every standard cell except fill, decap, tap and antenna cells. It includes the tie
-cells and the scan-enable tree, which are shown apart below.
+The cell count as placed takes every standard cell except fill, decap, tap and antenna cells and the spare cells.
+It includes the tie cells and the scan-enable tree, which are shown apart below.
 
 ========================================  =========
-Placed design (run rebuild-5)             Value
+Placed design (run rebuild-6)             Value
 ========================================  =========
-Cells as placed                           33,806
-Of which tie cells                        2,557
-Of which scan-enable buffers              915
+Cells as placed                           33,775
+Of which tie cells                        2,588
+Of which scan-enable buffers              822
+Spare cells, apart                        4,032
 Scan flops                                7,887
 Clock gates                               72
 Utilization over the core less keep-out   52.0%
-Utilization over the whole core           48.7%
+The same with the spares                  54.1%
+Utilization over the whole core           50.7%
 ========================================  =========
 
 =======================  ==========
@@ -436,7 +442,7 @@ it chained 3,197 buffers 32 levels deep (run cts-1 in the runs table).
   the slow corner. The address and write paths lose it, and had over 1.4 ns of slack to give without it.
 - AXI tree. The ``axi_aclk`` tree drives 138 registers and is 0.38 ns long, a nanosecond shorter than the core
   tree. Ten ``sg13g2_buf_4`` between the port and its root bring its mean latency to that of the 56 core registers
-  that exchange data with the AXI domain (1.721 ns against 1.750 ns in run rebuild-5).
+  that exchange data with the AXI domain (1.850 ns against 1.899 ns in run rebuild-6, with eleven buffers).
 - Port budgets. Once the tree stands, the constraints are read again with ``clock_tree_built`` set, so that every
   port delay counts from the mean arrival at the registers.
 - Repair. Design repair, then setup and hold repair at both corners, with a hold margin of 0.1 ns. The tree stage
@@ -448,29 +454,30 @@ it chained 3,197 buffers 32 levels deep (run cts-1 in the runs table).
   the slow corner.
 
 =====================================  =======================================================
-Tree (run rebuild-5)                   Value
+Tree (run rebuild-6)                   Value
 =====================================  =======================================================
-Core tree                              1,397 buffers, 1.58 to 1.68 ns at 7,749 flops as built
-Tree buffers after routing             1,419 (1,204 ``_8``, 215 ``_16``), both clocks
-AXI tree                               10 delay buffers, mean 1.721 ns
-Core mean at the crossing registers    1.750 ns
-SRAM clocks ahead of the registers     0.46 to 0.59 ns, by macro below
+Core tree                              1,453 buffers, mean 1.771 ns at 8,133 flops as built,
+                                       384 of them spares
+Tree buffers after routing             1,475 (1,238 ``_8``, 237 ``_16``), both clocks
+AXI tree                               11 delay buffers, mean 1.850 ns
+Core mean at the crossing registers    1.899 ns
+SRAM clocks ahead of the registers     0.36 to 0.63 ns, by macro below
 Read-net buffers removed               431, on the 448 read nets
-Hold buffers                           519 after the tree, 128 more at global route
-Skew of ``clk`` after routing          0.246 ns at slow, 0.102 ns at fast (clock check)
+Hold buffers                           76 after the tree, 125 more at global route
+Skew of ``clk`` after routing          0.247 ns at slow, 0.102 ns at fast (clock check)
 =====================================  =======================================================
 
 =============  ==========  =============
 SRAM           Tap (um)    Ahead (ns)
 =============  ==========  =============
-``u_flags16``  888         0.462
-``u_mv0``      583         0.585
-``u_mv1``      491         0.458
-``u_mv2``      783         0.517
-``u_mv3``      335         0.479
-``u_mvd48``    635         0.490
-``u_mvd64``    304         0.469
-``u_intra64``  505         0.458
+``u_flags16``  794         0.632
+``u_mv0``      539         0.609
+``u_mv1``      233         0.364
+``u_mv2``      838         0.512
+``u_mv3``      450         0.438
+``u_mvd48``    832         0.512
+``u_mvd64``    347         0.447
+``u_intra64``  672         0.563
 =============  ==========  =============
 
 The upper levels of the tree lie near the centre of the die, so the corner macros reach for their taps. A tap up to
@@ -503,11 +510,11 @@ to Metal4, 2.9% on Metal5), which counted the grid twice and took 0.35 on Metal2
 0.15, 0.15) had been found by trial, and took 15 to 20 points more from Metal2 and Metal3 than the router spends
 there unseen.
 
-- Antennas are repaired after global routing with a 30% margin on the ratios (32 diodes in run rebuild-5), and the
-  router cures the rest with 234 jumpers and 7 diodes. ``check_antennas`` then finds nothing.
+- Antennas are repaired after global routing with a 30% margin on the ratios (40 diodes in run rebuild-6, 51 in the
+  final layout), and the router cures the rest. ``check_antennas`` then finds nothing.
 - The detailed router closes with no violation in about 20 seconds on 8 threads, and the stage stops if it does
   not.
-- Fill is ``sg13g2_fill_1`` to ``_8`` only, 98,211 cells in run rebuild-5. The decap cells break the kit's rule
+- Fill is ``sg13g2_fill_1`` to ``_8`` only, 94,249 cells in run rebuild-6. The decap cells break the kit's rule
   M1.b beside routed wires.
 - The final stage writes the database, its DEF and the netlist before any extraction, which would drop the
   router's patches.
@@ -517,36 +524,37 @@ there unseen.
   Via1 to Via4 and every port has its pin label.
 
 ==========================================  ===============================
-Routed design (run rebuild-5, signoff-12)   Value
+Routed design (run rebuild-6, signoff-14)   Value
 ==========================================  ===============================
 Global overflow over the derated capacity   none
 Router violations                           0
-Wire                                        3.62 m
-Cells (without fill and diodes)             36,043
-Cell area                                   0.777 mm2
-Utilization over the whole core             50.3%
+Wire                                        3.73 m
+Cells (without fill and diodes)             35,921, and 4,032 spares
+Cell area, spares included                  0.833 mm2
+Utilization over the whole core             52.3%
 ==========================================  ===============================
 
 Global routing ends with no gcell edge over its derated capacity, and so did a placement of another seed
-(``runs/routability.rst``). The tightest area lies west of the keep-out, at x 950 to 979 um and y 806 to 835 um.
+(``runs/routability.rst``). The tightest area lies west of the keep-out, at x 950 to 979 um and y 648 to 677 um.
 
 Timing is at the slow corner for setup and at both corners for hold, with 5% derates, ``scan_en`` held at 0 as
 sign-off holds it, and the flow's own parasitics (section "Parasitics" below).
 
 ========================================  ==========  ==========
-Figure (run rebuild-5)                    7.8 ns      7.5 ns
+Figure (run rebuild-6)                    7.8 ns      7.5 ns
 ========================================  ==========  ==========
-Setup slack after the tree                +1.289 ns   +1.010 ns
-Setup slack, routed                       +1.364 ns   +1.214 ns
-Hold slack, slow corner, routed           +0.269 ns   +0.269 ns
-Hold slack, fast corner, routed           +0.077 ns   +0.077 ns
+Setup slack after the tree                +1.884 ns   +1.638 ns
+Setup slack, routed                       +1.857 ns   +1.704 ns
+Hold slack, slow corner, routed           +0.265 ns   +0.265 ns
+Hold slack, fast corner, routed           +0.083 ns   +0.083 ns
 Total negative slack                      0           0
-Setup slack by sign-off                   +1.393 ns   +1.242 ns
+Setup slack by sign-off                   +1.870 ns   +1.706 ns
 ========================================  ==========  ==========
 
-The worst setup path runs from the port ``pair_valid`` into the descriptor queue, and at 7.5 ns the vector port's
-gather into its response buffer follows within 1 ps. Sign-off reads setup 29 ps better than the flow and hold the
-same (``runs/correlation.rst``). The sign-off figure at 7.5 ns is round 0 of the ECO (``runs/eco.rst``).
+At 7.8 ns the worst setup path is the enable of a clock gate in the entropy port's buffer, and at 7.5 ns the read
+of ``u_mvd48`` into its capture flop. Sign-off reads setup 13 ps better than the flow at 7.8 ns and 2 ps better at
+7.5 ns, and hold 12 ps worse at slow and 3 ps worse at fast (``runs/correlation.rst`` for the method). The
+sign-off figure at 7.5 ns is round 0 of the ECO (``runs/eco.rst``).
 
 ================================  ==========
 Stage (route-5, earlier flow)     Time (s)

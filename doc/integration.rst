@@ -4,14 +4,14 @@ Integration notes
 ``mbaff_context`` goes to the chip as one flat hardened block in IHP SG13G2, 2,009.76 x 1,508.22 um with eight SRAMs
 inside. Coordinates below are the block's own, with the origin at the lower left corner of the outline. There are two
 revisions of the same RTL. The base runs at 7.8 ns (128 MHz). The premium revision runs at 7.5 ns (133 MHz) and is a
-timing ECO on the routed base that resized 17 cells, added 4 buffers and moved 6 cells by at most 11.88 um
-("Premium revision", ``doc/eco.rst``). Outline,
-pins, keep-out, power grid and clock tree are the same in both, so the top level places and wires either revision in
-the same way.
+timing ECO on the routed base that resized 38 cells, added 1 buffer and moved 25 cells by at most 15.24 um
+("Premium revision", ``doc/eco.rst``). Outline, pins, keep-out, power grid, clock tree and spare cells are the same
+in both, so the top level places and wires either revision in the same way.
 
-Every measured figure names the run that gave it. The base figures are from the layout of run rebuild-5 and its
-sign-off run signoff-12, the premium figures from signoff-premium-3, and ``make signoff`` on a clean checkout (run
-signoff-13) gave the same layouts and figures (``runs/runs.csv``, ``runs/eco.rst``).
+This note is for release 1.1. Every measured figure names the run that gave it. The base figures are from the
+layout of run rebuild-6 and its sign-off run signoff-15, the premium figures from signoff-premium-4, and ``make
+signoff`` on a clean checkout (run signoff-16) gave the same layouts and figures (``runs/runs.csv``,
+``runs/eco.rst``, ``runs/release.rst``).
 
 Views
 -----
@@ -66,7 +66,7 @@ fast SRAM models are characterized at -55 C, and the fast corner pairs them with
   reserved input bits, which the interface note says are ignored, have no arc, and neither have ``scan_en`` and
   ``scan_in``, which reach no register in the functional mode. No input reaches an output without a register.
 - A model is an abstract of the netlist, so chip timing with the models is an estimate. The slow model's session
-  reads +1.438 ns of worst setup slack on the base against sign-off's +1.393 ns, because its constraints leave the
+  reads +1.921 ns of worst setup slack on the base against sign-off's +1.870 ns, because its constraints leave the
   input drivers out. For flat timing, the netlist is linked under
   the top and each SPEF is read with ``-path`` and the instance name.
 - The port delays in the SDC files name a reference register inside the block (the register whose clock arrival is
@@ -83,28 +83,28 @@ are timed as single core-cycle paths, and sign-off times the two clocks as relat
 ``doc/specification.rst``, section "Clocks, resets and modes").
 
 Inside the block the ``axi_aclk`` tree is delayed to the mean latency of the 56 core registers that trade data with
-it (1.721 ns against 1.750 ns after the tree in run rebuild-5). The hold slack of the crossings at the fast corner,
-with sign-off's parasitics of the rebuild-5 layout, is 0.210 ns from ``clk`` to ``axi_aclk`` and 0.262 ns the other
-way, and their setup slack is over 3.7 ns at the slow corner. The two pins must therefore see their rising edges within 0.15 ns of each
-other. In scan shift both pins get the tester's 20 ns clock with rising edges together.
+it (1.850 ns against 1.899 ns after the tree in run rebuild-6). The hold slack of the crossings at the fast corner,
+with sign-off's parasitics of the rebuild-6 layout (signoff-15), is 0.172 ns from ``clk`` to ``axi_aclk`` and
+0.374 ns the other way, and their setup slack is over 4.4 ns at the slow corner. The two pins must therefore see
+their rising edges within 0.15 ns of each other. In scan shift both pins get the tester's 20 ns clock with rising edges together.
 
 The project's own clock check (``make check-clocks``) times the routed layout at each corner in the functional mode
 and reads the clock arrival at every flop of each clock, which is the insertion delay from the clock pin. Its limit
-on the skew is 0.300 ns for both clocks. The figures below are from the checks of signoff-12 and signoff-premium-3,
-which read the same in both revisions, because the premium revision keeps the base's tree.
+on the skew is 0.300 ns for both clocks. The figures below are from the check of the rebuild-6 layout, and the
+premium revision keeps the base's tree. The 384 spare flops are among the ``clk`` flops.
 
 ============  ======  =====  ========  ========  =========  =========
 Clock         Corner  Flops  Min (ns)  Max (ns)  Mean (ns)  Skew (ns)
 ============  ======  =====  ========  ========  =========  =========
-``clk``       slow    7,749  1.500     1.746     1.613      0.246
-``clk``       fast    7,749  0.655     0.757     0.701      0.102
-``axi_aclk``  slow    138    1.744     1.749     1.746      0.005
-``axi_aclk``  fast    138    0.742     0.748     0.745      0.005
+``clk``       slow    8,133  1.602     1.850     1.688      0.247
+``clk``       fast    8,133  0.681     0.784     0.728      0.102
+``axi_aclk``  slow    138    1.864     1.871     1.867      0.008
+``axi_aclk``  fast    138    0.789     0.796     0.793      0.007
 ============  ======  =====  ========  ========  =========  =========
 
-The SRAM clock pins are hung 0.46 to 0.59 ns ahead of the flops' mean at the slow corner ("Floorplan and placement",
-``doc/floorplan.rst``, section "Clock tree") and are not in the skew. Sign-off's own clock skew figure is 0.229 ns in
-both revisions. The timing models carry each clock's insertion delay in their arcs, so a chip timer with the models
+The SRAM clock pins are hung 0.36 to 0.63 ns ahead of the flops' mean at the slow corner ("Floorplan and placement",
+``doc/floorplan.rst``, section "Clock tree") and are not in the skew. Sign-off's own clock skew figure is 0.240 ns
+(signoff-15). The timing models carry each clock's insertion delay in their arcs, so a chip timer with the models
 accounts for it.
 
 Ports
@@ -115,7 +115,7 @@ outside the block is what the top level may spend on the path to or from the par
 arrival at the block's registers, so the partner's register should be clocked at the same time, as a chip tree
 balanced to the block's insertion delay gives. The least delay is 0 in every case, so a partner may drive straight
 from a register of the same clock. The shares are the locked limits of ``signoff/mbaff_context.limits.toml``, and the
-block meets them at both corners (sign-off's ``sdc`` and ``constrained`` checks in signoff-12 and signoff-premium-3).
+block meets them at both corners (sign-off's ``sdc`` and ``constrained`` checks in signoff-15 and signoff-premium-4).
 
 ================================================  =====  ===============================  ==============
 Ports                                             Edge   Span (um)                        Layers
@@ -172,17 +172,45 @@ Scan
 
 The block has full scan with 16 chains, one from each ``scan_in[i]`` to ``scan_out[i]``. Fifteen chains on ``clk`` hold
 511 to 517 flops each, and one chain of 138 flops holds the AXI registers on ``axi_aclk``, so no chain mixes the
-domains (16 chains of 138 to 517 flops in rebuild-5). In the stitching of rebuild-5 the AXI chain is chain 2, so
+domains (16 chains of 138 to 517 flops in rebuild-6). In the stitching of rebuild-6 the AXI chain is chain 2, so
 ``scan_out[2]`` launches from ``axi_aclk``, as its arc in the models shows. The clock gates of the context registers
 pass the clock while ``scan_en`` is 1, so every flop shifts.
 
 - Shift. ``scan_en`` at 1, both clocks at 20 ns (50 MHz) with rising edges together, half of the period outside the
-  block on every port (``constraints/shift.sdc``). A load takes 517 shift cycles. Sign-off timed the shift mode on the
-  rebuild-5 layout with a setup slack of +6.764 ns at the slow corner and a hold slack of +0.269 ns at the slow and
-  +0.077 ns at the fast corner (signoff-12).
+  block on every port (``constraints/shift.sdc``). A load takes 517 shift cycles.
 - Capture. ``scan_en`` at 0, which is the functional mode and its constraints.
 - The project's scan check shifts a pattern through every chain of the routed netlist (``SCAN PASS 16 chains, 1743
-  shift cycles at 20.0 ns`` in signoff-12 and signoff-premium-3).
+  shift cycles at 20.0 ns``).
+
+Sign-off times the shift mode with ``scan_en`` free, so shift paths, capture paths at the shift clock and the
+``scan_en`` tree to every ``SCE`` pin are all timed at 20 ns. ``scan_en`` has the same budget as every other port in
+that mode: it may change up to 10 ns after a rising edge of the shift clock, counted like the other ports from the
+mean clock arrival at the block's registers, and not before that edge. Between the last shift edge and the capture
+edge the tester must therefore switch ``scan_en`` from 1 to 0 within the first 10 ns, and back to 1 after the
+capture edge for the next load. The tree takes at most 4.23 ns from the pin to the farthest ``SCE`` pin at the slow
+corner, which leaves +4.354 ns of setup slack, and the hold slack of a change right at the edge is +0.286 ns at the
+fast corner (``runs/scan_enable.rst``, run signoff-14). Capture at the functional clock is not timed in the shift
+mode.
+
+Spare cells and the revision register
+-------------------------------------
+
+The block carries 192 clusters of spare cells for a fix in the metal layers after the masks are made ("Floorplan and
+placement", section "Spare cells"). Each cluster holds 14 gates, 2 scan flops ``sg13g2_sdfrbpq_1`` and 5
+``sg13g2_tielo``, 4,032 cells in all (56,435 um2), on a 100 um grid over the standard-cell area with extra clusters
+round the keep-out and behind the port registers. Every spare instance and net is named ``spare_rNN_cNN_...``.
+
+- The spare gates' inputs are tied low and their outputs are open. The top level's netlist and structure checks see
+  them in ``mbaff_context.v`` and must accept open outputs on ``spare_*`` instances.
+- The spare flops are clocked by ``clk`` through the block's tree and held in reset, so they draw clock power at
+  every edge. They are on no scan chain, and they have no timing path, so the timing models do not change with
+  them.
+- A metal change that uses spares is the block's own ECO, made and signed off on its layout.
+
+``REVISION`` at 0x01C reads 0x11, major 1 and minor 1 ("Interface", section "Registers"). Each of its bits comes from
+a tie cell with a tie of the other value beside it, so a metal change raises the number without new base layers.
+Software can read it to tell the metal revisions apart. Release 1.0 has no ``REVISION`` register, and an access
+there gets DECERR.
 
 Power
 -----
@@ -203,9 +231,9 @@ Figure                                         Base                          Pre
 =============================================  ============================  ============================
 Block's share of the limit                     12 mV (estimate)              12 mV (estimate)
 Top's share, supply to the TopMetal1 pins      24 mV                         24 mV
-Measured block drop, worst rail                0.07%, 0.89 mV (signoff-12)   0.08%, 0.92 mV
-                                                                             (signoff-premium-3)
-Power at the workload                          16.34 mW (signoff-12)         16.99 mW (signoff-premium-3)
+Measured block drop, worst rail                0.06%, 0.76 mV (signoff-15)   @P_IR@
+                                                                             (signoff-premium-4)
+Power at the workload                          19.33 mW (signoff-15)         @P_POWER@ mW (signoff-premium-4)
 =============================================  ============================  ============================
 
 Keep-out
@@ -217,8 +245,8 @@ must keep to the same rule with its own routing and fill. The abstract therefore
 whole outline, keep-out included, and Metal5 and TopMetal1 over the outline around the keep-out.
 
 The block's Metal5 signals and straps and its TopMetal1 straps pass over the keep-out. The abstract gives them there
-as their own shapes grown by one pitch and leaves the rest open, 81% of the keep-out on Metal5 and 93% on TopMetal1
-(rebuild-5 layout, read from the abstract, so an estimate). The monitor is placed by the top as a fixed instance
+as their own shapes grown by one pitch and leaves the rest open, 84% of the keep-out on Metal5 and 93% on TopMetal1
+(rebuild-6 layout, read from the abstract, so an estimate). The monitor is placed by the top as a fixed instance
 inside the block's outline, and its own layout is the only Metal1 to Metal4 that the keep-out may hold. Its
 connections come down from TopMetal2 through those openings, so its pins must be reached from Metal5 or above. The
 top's placement checks must accept the monitor's overlap with the block.
@@ -251,27 +279,30 @@ Figures
 Figure                                   Base, 7.8 ns                  Premium, 7.5 ns
 =======================================  ============================  ============================
 Periods of ``clk`` and ``axi_aclk``      7.8 and 15.6 ns               7.5 and 15.0 ns
-Setup slack, slow (sign-off)             +1.393 ns (signoff-12)        +1.357 ns (signoff-premium-3)
-Hold slack, slow and fast (sign-off)     +0.269, +0.077 ns             +0.269, +0.077 ns
-                                         (signoff-12)                  (signoff-premium-3)
-Shift-mode setup slack, slow             +6.764 ns (signoff-12)        +6.764 ns (signoff-premium-3)
-Crossing hold slack, fast                0.210 and 0.262 ns            not measured
-                                         (rebuild-5 layout)
-Own clock check, ``clk`` skew            0.246 ns slow, 0.102 ns       0.246 ns slow, 0.102 ns
-                                         fast (signoff-12)             fast (signoff-premium-3)
-Sign-off clock skew                      0.229 ns (signoff-12)         0.229 ns (signoff-premium-3)
-Power at the workload                    16.34 mW (signoff-12)         16.99 mW (signoff-premium-3)
-Static IR drop, worst rail               0.07%, 0.89 mV (signoff-12)   0.08%, 0.92 mV
-                                                                       (signoff-premium-3)
-Cells without fill and diodes            36,043 (rebuild-5)            36,047 (signoff-premium-3)
-Cell area                                776,959 um2 (signoff-12)      777,170 um2 (signoff-premium-3)
-Signal wire                              3.62 m (signoff-12)           3.62 m (signoff-premium-3)
+Setup slack, slow (sign-off)             +1.870 ns (signoff-15)        @P_SETUP@ ns (signoff-premium-4)
+Hold slack, slow and fast (sign-off)     +0.253, +0.080 ns             @P_HOLD2@
+                                         (signoff-15)                  (signoff-premium-4)
+Shift-mode setup slack, slow, the        +4.354 ns (signoff-15)        @P_SHIFT@ ns (signoff-premium-4)
+``scan_en`` tree
+Crossing hold slack, fast                0.172 and 0.374 ns            not measured
+                                         (signoff-15 parasitics)
+Own clock check, ``clk`` skew            0.247 ns slow, 0.102 ns       as the base, same tree
+                                         fast (rebuild-6)
+Sign-off clock skew                      0.240 ns (signoff-15)         @P_SKEW@ ns (signoff-premium-4)
+Power at the workload                    19.33 mW (signoff-15)         @P_POWER@ mW (signoff-premium-4)
+Static IR drop, worst rail               0.06%, 0.76 mV (signoff-15)   @P_IR@
+                                                                       (signoff-premium-4)
+Cells without fill and diodes            35,921 and 4,032 spares       35,922 and 4,032 spares
+                                         (rebuild-6)
+Cell area, spares included               833,065 um2 (signoff-15)      @P_AREA@ um2 (signoff-premium-4)
+Signal wire                              3.73 m (signoff-15)           @P_WIRE@ m (signoff-premium-4)
+Spare clusters                           192, 100 um grid              as the base
 Scan chains                              16, 138 to 517 flops          as the base
-                                         (rebuild-5)
-Keep-out open on Metal5 and TopMetal1    81% and 93% (rebuild-5        as the base
+                                         (rebuild-6)
+Keep-out open on Metal5 and TopMetal1    84% and 93% (rebuild-6        as the base
                                          layout, estimate)
-DRC and LVS                              clean (signoff-12)            clean (signoff-premium-3)
-Hand-off views check                     passed (signoff-13)           passed (signoff-13)
+DRC and LVS                              clean (signoff-15)            clean (signoff-premium-4)
+Hand-off views check                     passed (signoff-16)           passed (signoff-16)
 =======================================  ============================  ============================
 
 Building and checking

@@ -235,6 +235,11 @@ has a reset pin, so flops without reset need tie cells, which are shared within 
 ``PAIRS`` is set from the first synthesis to come nearest 31,000 cells as placed (every standard
 cell except fill, decap, tap and antenna cells, tie cells and the scan-enable tree included).
 
-At ``PAIRS`` = 1 the block has 33,806 cells as placed, of which 2,557 are tie cells and 915 are
-buffers of the scan-enable tree (run rebuild-5). After the clock tree, repair and routing it has
-36,043 cells without fill and antenna diodes.
+At ``PAIRS`` = 1 the block has 33,775 cells as placed, of which 2,588 are tie cells and 822 are
+buffers of the scan-enable tree (run rebuild-6). After the clock tree, repair and routing it has
+35,921 cells without fill and antenna diodes.
+
+The layout also holds 4,032 spare cells in 192 clusters, for a fix in the metal layers alone
+("Floorplan and placement", section "Spare cells"). They are counted apart from the cells as placed
+and serve no function until a change connects them. With them the utilization over the core less
+the keep-out is 54.11%, against 52.00% without.

@@ -1,8 +1,56 @@
 ECO rounds to the premium revision
 ==================================
 
-Rounds on rebuild-5
--------------------
+Rounds on rebuild-6 (release 1.1)
+---------------------------------
+
+The rounds below ran with ``make eco`` in the main build at commit b40cc03, on the base of run rebuild-6 (commit
+3215a5e), signed off as signoff-14 at +1.870 ns at 7.8 ns. Every figure is sign-off's, from the partial runs
+(``--only parasitics,slack``) that the make flow makes on the base and on round 1. Setup is at the slow corner and
+hold at the fast corner, in the functional mode at 7.5 ns.
+
+=====  ========  =========  ========  ========  ===============  =======  =====  =====  ==========  ============
+Round  Setup     Setup TNS  Hold      Hold TNS  Under +1.95      Resized  Added  Moved  Disturbed   Largest move
+=====  ========  =========  ========  ========  ===============  =======  =====  =====  ==========  ============
+0      +1.706    0          +0.080    0         301, 35.747 ns   0        0      0      0           0
+1      +1.706    0          +0.080    0         274, 34.247 ns   38       1      25     26 (0.06%)  15.24 um
+2      +1.706    0          +0.080    0         274, 34.247 ns   38       1      25     26 (0.06%)  15.24 um
+=====  ========  =========  ========  ========  ===============  =======  =====  =====  ==========  ============
+
+The counts are against the base, whose budget is 1,200 (3% of its 40,012 instances, which are cells, spare cells,
+antenna diodes and SRAMs, fill excluded). The count of endpoints under the aim is the round's own, at its start.
+
+Round 1 sized 35 cells on the failing paths in five passes, buffered one overloaded driver, moved one cell, and
+resized 3 more once the new buffer was legal::
+
+    round1 start setup slow worst slack 1.700 ns, total negative 0.000 ns
+    round1 start 301 endpoints under 1.950 ns, short by 35.747 ns in total
+    round1 sized 273 endpoints under 1.950 ns, short by 34.226 ns in total
+    round1 buffering: 1 overloaded drivers, 1 buffers added
+    round1 moves: 59 cells on failing paths, 1 moved
+    round1 placed 275 endpoints under 1.950 ns, short by 34.281 ns in total
+    round1 routed: 2 nets wired anew, 0 clock nets moved
+    round1 against the base: 38 resized, 1 added, 25 moved, largest displacement 15.24 um, 26 of 40012 cells disturbed (0.06%)
+    figures: period_ns=7.5 setup_slack_ns=1.7055 hold_slack_ns=0.079816
+
+The worst slack did not move in any step. The worst path is the read of ``u_mvd48`` into its capture flop::
+
+    Startpoint: u_line_store.u_mvd48.u_macro (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_line_store.mvd_capture[72]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+                        0.0006    1.1439 ^ u_line_store.u_mvd48.u_macro/A_CLK (RM_IHPSG13_1P_256x48_c2_bm_bist)
+                        5.5925    6.7363 ^ u_line_store.u_mvd48.u_macro/A_DOUT[8] (RM_IHPSG13_1P_256x48_c2_bm_bist)
+                        0.0019    6.7383 ^ u_line_store.mvd_capture[72]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                                  1.7055   slack (MET)
+
+The macro drives the flop directly, so the path holds nothing that a round may size, buffer or move, and only the
+clock tree, which is frozen, could change it. At 7.8 ns the same path has 0.3 ns more and does not bind the base. The
+target of +1.870 ns is therefore missed by 0.164 ns there, while round 1 lifted 27 other endpoints over the aim.
+Round 2 started from sign-off's parasitics of round 1 and found nothing that lowered its cost.
+
+The spare cells took no part: their gates and ties are dont_touch, and the spare flops have no timing path.
+
+Rounds on rebuild-5 (release 1.0)
+---------------------------------
 
 The rounds below ran with ``make eco`` in the main build at commit 62d9096, on the base of run rebuild-5 (commit
 d435a4f), signed off as signoff-12 at +1.393 ns. Every figure is sign-off's: from the partial runs (``--only

@@ -86,4 +86,4 @@ eco,b40cc03,1.706,0.000,0.080,,,,,"eco round 0 (release 1.1): the base at 7.5 ns
 eco,b40cc03,1.706,0.000,0.080,,0,,,"eco round 1 (release 1.1): 38 resized, 1 added, 25 moved, 26 of 40012 disturbed, 15.24 um; worst is the u_mvd48 read, out of the rounds' reach"
 eco,b40cc03,1.706,0.000,0.080,,0,,,"eco round 2 (release 1.1): no change"
 signoff,b40cc03,1.870,0.000,0.080,0,0,833065,35921,"signoff-15: rebuild-6, whole run with --record, SIGNOFF PASS, 29 passed"
-signoff,b40cc03,1.706,0.000,0.080,0,0,833330,35922,"signoff-premium-4: premium of release 1.1, whole run with --record, SIGNOFF PASS, 30 passed; power 20.11 mW"
+signoff,22a25d0,1.706,0.000,0.080,0,0,833330,35922,"signoff-premium-4: premium of release 1.1, whole run with --record, SIGNOFF PASS, 30 passed; power 20.11 mW"

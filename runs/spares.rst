@@ -1,29 +1,39 @@
 Spare cells
 ===========
 
-The block now carries 194 clusters of spare cells on a 100 um grid, placed FIRM before global placement, so that a
+The block now carries 192 clusters of spare cells on a 100 um grid, placed FIRM before global placement, so that a
 fix after the masks are made can be done in metal alone. The mix, the pitch and the grid are derived in "Floorplan
-and placement", section "Spare cells". These runs judge what the spares cost at placement and at global routing.
+and placement", section "Spare cells". These runs judge what the spares cost at placement, at global routing and at
+sign-off.
 
 Runs
 ----
 
-All runs are on 4 threads. Runs spares-1 and spares-2 are on the working tree over commit 1117924, and runs
-spares-0 on that commit itself, without spares. Seed 1 of spares-0 repeats rebuild-5 (33,806 cells, +0.955 ns).
-The global-route slack is the flow's own report after the stage's repair, at 7.8 ns with ``scan_en`` free.
+Runs spares-0 to spares-2 are on 4 threads, spares-1 and spares-2 on the working tree over commit 1117924 with the
+first mix (13 gates, 194 clusters), and spares-0 on that commit itself, without spares. Seed 1 of spares-0 repeats
+rebuild-5 (33,806 cells, +0.955 ns). Run rebuild-6 is the base of release 1.1 at commit 3215a5e, with the final mix
+(one 2:1 multiplexer added), the revision register and the routing changes of the run record "Global route
+overflow", section "Release 1.1"; seed-2 and seed-3 are the same commit with other placement seeds. The global-route
+slack is the flow's own report after the stage's repair, at 7.8 ns with ``scan_en`` free.
 
-================================  =================  =================  =================  =================
-Figure                            spares-0, seed 1   spares-1, seed 1   spares-0, seed 2   spares-2, seed 2
-================================  =================  =================  =================  =================
-Cells as placed, without spares   33,806             33,858             33,718             33,859
-Spare cells                       none               3,880              none               3,880
-Utilization, core less keep-out   52.0%              52.0%, 54.0%       52.0%              52.1%, 54.1%
-                                                     with spares                           with spares
-Placed setup slack, 7.8 ns        +0.955 ns          +0.902 ns          +0.922 ns          +0.830 ns
-Placed setup slack, 7.5 ns        +0.655 ns          +0.602 ns          +0.622 ns          +0.530 ns
-Global route overflow             none               none               none               1 track, 1 edge
-Setup slack at global route       +1.167 ns          +1.054 ns          +1.110 ns          +0.557 ns
-================================  =================  =================  =================  =================
+================================  ===============  ===============  ===============  ===============  ===============
+Figure                            spares-0,        spares-1,        spares-2,        rebuild-6,       seed-2 / seed-3
+                                  seed 1           seed 1           seed 2           seed 1           of rebuild-6
+================================  ===============  ===============  ===============  ===============  ===============
+Cells as placed, without spares   33,806           33,858           33,859           33,775           33,752 / 33,935
+Spare cells                       none             3,880            3,880            4,032            4,032
+Utilization, core less keep-out   52.0%            52.0%, 54.0%     52.1%, 54.1%     52.00%, 54.11%   52.0% / 52.1%
+                                                   with spares      with spares      with spares      without spares
+Placed setup slack, 7.8 ns        +0.955 ns        +0.902 ns        +0.830 ns        +0.966 ns        not taken
+Placed setup slack, 7.5 ns        +0.655 ns        +0.602 ns        +0.530 ns        +0.666 ns        not taken
+Global route overflow             none             none             1 track, 1 edge  none             none / 1 track
+Setup slack at global route       +1.167 ns        +1.054 ns        +0.557 ns        +1.739 ns        +0.977 / +0.920
+================================  ===============  ===============  ===============  ===============  ===============
+
+The new netlist of release 1.1 places better than that of release 1.0 with ideal clocks, so rebuild-6 has more
+placed slack than spares-0 even with the spares. Seed 3 was not needed by the routability rule (the base and a second
+seed); its one track is at the keep-out's south-west corner, x 1116 to 1123 um, y 533 to 540 um, where the nets turn
+round it.
 
 The overflow of spares-2 is one track on one gcell edge at x 828 to 835 um, y 338 to 346 um, in the halo at the east
 end of the SRAM band, and the edge has free tracks beside it::
@@ -49,24 +59,28 @@ not follow the number of clusters, so we kept the pitch that the delay budget gi
 Through the flow
 ----------------
 
-Seed 1 was taken to the final database. The detailed router ended with no violation, and all 3,880 spares are in
-the final DEF, FIXED where they were placed. The floorplan check passes on the placed DEF (52.02% without the
-spares, 54.02% with them) and its spare and revision-pair lines pass on the final DEF. Its selftest fails, as it
-must, on a spare moved into the keep-out's channel, on a spare removed and on a revision pair placed apart.
+Spares-1 (seed 1, first mix) was taken to the final database. The detailed router ended with no violation, all
+3,880 spares were in the final DEF where they had been placed, scan shift passed through all 16 chains with no spare
+flop on them, and the skew of ``clk`` was 0.259 ns at slow and 0.105 ns at fast with the 388 spare flops among the
+sinks. The revision pairs were then tried on a copy of the stitched database with eight pairs added by hand.
 
-- The placed netlist is equivalent to the RTL (``EQUIVALENT``).
+Rebuild-6 (commit 3215a5e) is the base of release 1.1:
+
+- The floorplan check passes on its placed DEF: 192 clusters, 2,688 gates, 384 flops and 960 tie cells, none in the
+  keep-out, a halo or a channel, and 8 revision pairs, each ``u_opposite`` beside its ``u_value``. Its selftest fails,
+  as it must, on a spare moved into the keep-out's channel, on a spare removed and on a revision pair placed apart.
+- All 4,032 spares are in the final DEF, FIXED where they were placed, and the detailed router ended with no
+  violation.
+- The placed netlist is equivalent to the RTL (``EQUIVALENT``), and sign-off's equiv, rtl and structure checks pass
+  with the spares in the final netlist (signoff-14).
 - Scan shift passes through all 16 chains (1,743 shift cycles), with the spare flops on none.
-- The skew of ``clk`` after routing is 0.259 ns at slow and 0.105 ns at fast, under the 0.3 ns limit, with the 388
-  spare flops among the sinks.
-- The revision-bit pairs were placed on a copy of the stitched database with eight pairs added by hand. Each
-  ``u_opposite`` came to rest on the site next to its ``u_value``, and the check passed with ``REVISION_PAIRS`` at 8.
-
-Sign-off's early run on the placed DEF passes (lock, sdc, constrained, exceptions), and so do its structure and
-electrical steps on the final layout of seed 1.
+- The own clock check reads a skew of 0.247 ns at slow and 0.102 ns at fast over 8,133 flops, 384 of them spares.
+- Sign-off at 7.8 ns (signoff-14): setup +1.870 ns, hold +0.253 ns at slow and +0.080 ns at fast, workload power
+  19.33 mW against 16.34 mW in release 1.0, static drop 0.06%. The extra power is the clocked spare flops: 2.06 mW
+  more sequential and 0.94 mW more clock tree.
 
 Not checked
 -----------
 
-- The whole sign-off was not run on a layout with spares, and no routed timing or hold figure was taken.
-- Seed 2 was taken only to global routing.
-- The RTL does not yet hold the revision register, so the pairs were placed only on the hand-made copy.
+- Seeds 2 and 3 were taken only to global routing.
+- A change that uses the spares has not been made; the next release does that.
