@@ -86,7 +86,8 @@ Inside the block the ``axi_aclk`` tree is delayed to the mean latency of the 56 
 it (1.850 ns against 1.899 ns after the tree in run rebuild-6). The hold slack of the crossings at the fast corner,
 with sign-off's parasitics of the rebuild-6 layout (signoff-15), is 0.172 ns from ``clk`` to ``axi_aclk`` and
 0.374 ns the other way, and their setup slack is over 4.4 ns at the slow corner. The two pins must therefore see
-their rising edges within 0.15 ns of each other. In scan shift both pins get the tester's 20 ns clock with rising edges together.
+their rising edges within 0.15 ns of each other. In scan shift both pins get the tester's 20 ns clock with rising
+edges together.
 
 The project's own clock check (``make check-clocks``) times the routed layout at each corner in the functional mode
 and reads the clock arrival at every flop of each clock, which is the insertion delay from the clock pin. Its limit
@@ -189,8 +190,8 @@ mean clock arrival at the block's registers, and not before that edge. Between t
 edge the tester must therefore switch ``scan_en`` from 1 to 0 within the first 10 ns, and back to 1 after the
 capture edge for the next load. The tree takes at most 4.23 ns from the pin to the farthest ``SCE`` pin at the slow
 corner, which leaves +4.354 ns of setup slack, and the hold slack of a change right at the edge is +0.286 ns at the
-fast corner (``runs/scan_enable.rst``, run signoff-14). Capture at the functional clock is not timed in the shift
-mode.
+fast corner (``runs/scan_enable.rst``, runs signoff-14 and signoff-16). No mode times ``scan_en`` switching within
+one core period, so the tester must give it a whole shift cycle before the capture edge.
 
 Spare cells and the revision register
 -------------------------------------
@@ -231,9 +232,9 @@ Figure                                         Base                          Pre
 =============================================  ============================  ============================
 Block's share of the limit                     12 mV (estimate)              12 mV (estimate)
 Top's share, supply to the TopMetal1 pins      24 mV                         24 mV
-Measured block drop, worst rail                0.06%, 0.76 mV (signoff-15)   @P_IR@
+Measured block drop, worst rail                0.06%, 0.76 mV (signoff-15)   0.07%, 0.79 mV
                                                                              (signoff-premium-4)
-Power at the workload                          19.33 mW (signoff-15)         @P_POWER@ mW (signoff-premium-4)
+Power at the workload                          19.33 mW (signoff-15)         20.11 mW (signoff-premium-4)
 =============================================  ============================  ============================
 
 Keep-out
@@ -279,23 +280,23 @@ Figures
 Figure                                   Base, 7.8 ns                  Premium, 7.5 ns
 =======================================  ============================  ============================
 Periods of ``clk`` and ``axi_aclk``      7.8 and 15.6 ns               7.5 and 15.0 ns
-Setup slack, slow (sign-off)             +1.870 ns (signoff-15)        @P_SETUP@ ns (signoff-premium-4)
-Hold slack, slow and fast (sign-off)     +0.253, +0.080 ns             @P_HOLD2@
+Setup slack, slow (sign-off)             +1.870 ns (signoff-15)        +1.706 ns (signoff-premium-4)
+Hold slack, slow and fast (sign-off)     +0.253, +0.080 ns             +0.253, +0.080 ns
                                          (signoff-15)                  (signoff-premium-4)
-Shift-mode setup slack, slow, the        +4.354 ns (signoff-15)        @P_SHIFT@ ns (signoff-premium-4)
+Shift-mode setup slack, slow, the        +4.354 ns (signoff-15)        +4.354 ns (signoff-premium-4)
 ``scan_en`` tree
 Crossing hold slack, fast                0.172 and 0.374 ns            not measured
                                          (signoff-15 parasitics)
 Own clock check, ``clk`` skew            0.247 ns slow, 0.102 ns       as the base, same tree
                                          fast (rebuild-6)
-Sign-off clock skew                      0.240 ns (signoff-15)         @P_SKEW@ ns (signoff-premium-4)
-Power at the workload                    19.33 mW (signoff-15)         @P_POWER@ mW (signoff-premium-4)
-Static IR drop, worst rail               0.06%, 0.76 mV (signoff-15)   @P_IR@
+Sign-off clock skew                      0.240 ns (signoff-15)         0.240 ns (signoff-premium-4)
+Power at the workload                    19.33 mW (signoff-15)         20.11 mW (signoff-premium-4)
+Static IR drop, worst rail               0.06%, 0.76 mV (signoff-15)   0.07%, 0.79 mV
                                                                        (signoff-premium-4)
 Cells without fill and diodes            35,921 and 4,032 spares       35,922 and 4,032 spares
                                          (rebuild-6)
-Cell area, spares included               833,065 um2 (signoff-15)      @P_AREA@ um2 (signoff-premium-4)
-Signal wire                              3.73 m (signoff-15)           @P_WIRE@ m (signoff-premium-4)
+Cell area, spares included               833,065 um2 (signoff-15)      833,330 um2 (signoff-premium-4)
+Signal wire                              3.73 m (signoff-15)           3.73 m (signoff-premium-4)
 Spare clusters                           192, 100 um grid              as the base
 Scan chains                              16, 138 to 517 flops          as the base
                                          (rebuild-6)

@@ -66,3 +66,14 @@ Scratch copy with the bound checker    29 of 30                     20 of 20, de
 The mutant stays listed as a survivor. The block as built cannot show it at its ports, and the one check that sees
 it inside is barred by sign-off. The second survivor, the clear of a freed window entry's ``filled`` bit in
 ``pair_scheduler.v``, stays listed as redundant logic: admission clears the bit again before the entry is used.
+
+The REVISION register
+---------------------
+
+Commit bd22d63 added the ``REVISION`` register and its tie pairs to the RTL, and the bench's ``registers``,
+``core_reset`` and ``host_reset`` runs read it. On that RTL ``signoff run --only design,bench`` passed all twelve
+runs, and ``--only coverage,mutants`` gave the same figures as before: 98.7% of lines (605 of 613), 97.5% of branches
+(311 of 319), 28 of 30 mutants and 20 of 20 in control logic, with the same two survivors. None of the 30 sampled
+mutants fell in the new register, so mutation says nothing about its tests. With the bench's expected value set to
+0x12 in a scratch copy, the three runs that read the register failed, so the checks do see a wrong value. Every whole
+sign-off run since (signoff-14 to signoff-16) repeats these figures.

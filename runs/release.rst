@@ -1,8 +1,130 @@
 Sign-off and release of both revisions
 ======================================
 
+Release 1.1
+-----------
+
+Release 1.1 adds the spare cells, the ``REVISION`` register and the timing of ``scan_en`` in the shift mode
+(``runs/spares.rst``, ``runs/scan_enable.rst``). The base was rebuilt as run rebuild-6 at commit 3215a5e, and the
+ECO rounds ran again on it at b40cc03 (``runs/eco.rst``).
+
+signoff-15 and signoff-premium-4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first whole run on rebuild-6 without recording (signoff-14) passed every check but ``record``, because every main
+figure had moved: setup from +1.393 to +1.870 ns, power from 16.34 to 19.33 mW, the timed endpoints from 33,632 to
+41,591 with the shift mode's free ``scan_en``, and the exceptions from 2 to 1, since the shift mode no longer holds
+``scan_en`` by case analysis. The base and then the premium revision were signed off again in the main build with
+``--record``, which renewed ``runs/signoff.csv``::
+
+    signoff-15
+    PASS  lvs          12 of 12 items passed, 991 s
+    PASS  drc          3 of 3 items passed, 1021 s
+    figures: ... power_mw=19.335 period_ns=7.8 setup_slack_ns=1.8701 hold_slack_ns=0.079816 ...
+    SIGNOFF PASS mbaff_context: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS floorplan: utilization 52.00% over the core less the keep-out, 54.11% with the spares
+    PASS spare-cells          192 clusters, 2688 gates, 384 flops, 960 tie cells, none in the keep-out, a halo or a channel
+    PASS revision-pairs       8 revision pairs, each u_opposite beside its u_value
+    SCAN PASS 16 chains, 1743 shift cycles at 20.0 ns
+    RESET PASS 19 control outputs known in all 300 cycles after reset
+    CLOCKS PASS slow
+    CLOCKS PASS fast
+
+    signoff-premium-4
+    PASS  frozen       10 of 10 items passed, 446 s
+            note: placement: frozen.except allows 25 changes
+    figures: ... power_mw=20.109 period_ns=7.5 setup_slack_ns=1.7055 hold_slack_ns=0.079816 ...
+    SIGNOFF PASS mbaff_context_premium: 30 passed; not applicable: rebuilt, levels, faults, record
+    ECO PASS added 1, removed 0, moved 25, resized 38, largest displacement 15.24 um, disturbed 26 of 40012 (0.06%)
+
+The own checks of the base ran on the rebuild-6 layout in the main build; those of the premium revision ran in the
+clean run below.
+
+===================================  =================  =================
+Figure                               signoff-15         signoff-premium-4
+===================================  =================  =================
+Setup slack, functional, slow        +1.870 ns          +1.706 ns
+Setup slack, shift mode, slow        +4.354 ns          +4.354 ns
+Hold slack, slow / fast              +0.253 / +0.080    +0.253 / +0.080
+Clock skew (sign-off)                0.240 ns           0.240 ns
+Static IR drop                       0.064%, 0.76 mV    0.066%, 0.79 mV
+Workload power                       19.33 mW           20.11 mW
+Cell area, spares included           833,065 um2        833,330 um2
+Mutants caught                       28 of 30           28 of 30
+Lines and branches covered           98.7%, 97.5%       98.7%, 97.5%
+===================================  =================  =================
+
+``make views`` on rebuild-6 ended in ``VIEWS PASS``, with the shift SDC's line reading ``scan_en free``, and ``make
+views-selftest`` failed each of its twelve faulty copies, the shift SDC that holds ``scan_en`` among them.
+
+signoff-16
+~~~~~~~~~~
+
+``make signoff`` on a clean checkout of b8dbe85, with an empty home folder, rebuilt the base, signed it off, wrote its
+views and its ``scan_en`` report, ran both ECO rounds, signed off the premium revision and wrote its views and
+``scan_en`` report, in 50 minutes::
+
+    PASS utilization          52.00% over the core less the keep-out (target 52.0 +/- 0.5), 54.11% with the spares, ...
+    PASS spare-cells          192 clusters, 2688 gates, 384 flops, 960 tie cells, none in the keep-out, a halo or a channel
+    PASS revision-pairs       8 revision pairs, each u_opposite beside its u_value
+    SIGNOFF PASS mbaff_context: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SCAN PASS 16 chains, 1743 shift cycles at 20.0 ns
+    RESET PASS 19 control outputs known in all 300 cycles after reset
+    CLOCKS PASS slow
+    CLOCKS PASS fast
+    VIEWS PASS
+    scan_en setup slow worst slack 4.354 ns at u_window.edge_store[1].stored[337]$_DFF_P_/SCE
+    scan_en hold fast worst slack 0.286 ns at u_window.edge_store[5].stored[31]$_DFF_P_/SCE
+    figures: period_ns=7.5 setup_slack_ns=1.7055 hold_slack_ns=0.079816
+    figures: period_ns=7.5 setup_slack_ns=1.7055 hold_slack_ns=0.079816
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS mbaff_context_premium: 31 passed; not applicable: rebuilt, levels, faults
+    ECO PASS added 1, removed 0, moved 25, resized 38, largest displacement 15.24 um, disturbed 26 of 40012 (0.06%)
+    SCAN PASS 16 chains, 1743 shift cycles at 20.0 ns
+    CLOCKS PASS slow
+    CLOCKS PASS fast
+    VIEWS PASS
+    scan_en setup slow worst slack 4.354 ns at u_window.edge_store[1].stored[337]$_DFF_P_/SCE
+    scan_en hold fast worst slack 0.286 ns at u_window.edge_store[5].stored[31]$_DFF_P_/SCE
+
+The premium netlist was proved equivalent to the RTL. Both final DEFs equal those of the main build byte for byte,
+so every figure equals that of signoff-15 and signoff-premium-4, and the rounds repeated exactly: the two
+``figures`` lines are rounds 0 and 1 at 7.5 ns. The kit's extra DRC rules and the density rules were not run.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run ... --release`` then ran on the layouts of signoff-16, in the same clean checkout with an empty home
+folder, one revision after the other. No item is open in either revision: there is no ``tb/pending`` or
+``signoff/pending``. The release leaves out the kit's extra DRC rules, as it does for a block of over 10,000 cells,
+and the density rules are not among its bars.
+
+release-3, the base::
+
+    PASS  slack        30 of 30 items passed, 194 s
+    PASS  lvs          12 of 12 items passed, 958 s
+    PASS  drc          3 of 3 items passed, 1068 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS mbaff_context: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+release-4, the premium revision::
+
+    PASS  slack        30 of 30 items passed, 189 s
+    PASS  frozen       10 of 10 items passed, 294 s
+    PASS  lvs          12 of 12 items passed, 901 s
+    PASS  drc          3 of 3 items passed, 953 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS mbaff_context_premium: 31 passed; not applicable: rebuilt, levels, faults
+
+The release bars found nothing to fix. Each run took about 18 minutes, most of it in DRC and LVS.
+
+Release 1.0
+-----------
+
 signoff-12 and signoff-premium-3
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The closure changes (``runs/routability.rst``, ``runs/correlation.rst``) rebuilt the base as run rebuild-5 at commit
 d435a4f. ``make signoff-base SIGNOFF_ARGS=--record`` signed it off in the main build, then ``make eco`` ran the two
@@ -60,7 +182,7 @@ Lines and branches covered           98.7%, 97.5%       98.7%, 97.5%
       straps on TopMetal1, keep-out closed on Metal1 to Metal4, open over 81% on Metal5 and 93% on TopMetal1
 
 signoff-13
-----------
+~~~~~~~~~~
 
 ``make signoff`` on a clean checkout of bf1097e, with an empty home folder, rebuilt the base, signed it off and wrote
 its views, ran both ECO rounds, signed off the premium revision and wrote its views, in 57 minutes::
@@ -86,7 +208,7 @@ figure equals that of signoff-12 and signoff-premium-3 in the main build, and th
 ``figures`` lines are rounds 0 and 1 at 7.5 ns. The kit's extra DRC rules and the density rules were not run.
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 ``signoff run ... --release`` then ran on the layouts of signoff-13, in the same clean checkout, one revision after
 the other. No item is open in either revision: there is no ``tb/pending`` or ``signoff/pending``, and no extra bench.

@@ -79,7 +79,7 @@ to 979 um, y 806 to 835 um, west of the keep-out, at 105% of what the router rep
 Not checked
 -----------
 
-- A third seed was not run.
+- For release 1.0 a third seed was not run. For release 1.1 it was (seed-3 above).
 - The soft blockages keep the global placer out, but the legalizer may still put repair buffers in them.
 
 Release 1.1
@@ -131,4 +131,17 @@ over-2     over-1 with the channel at 45 um                            3 on 3 ed
   logic whose every net runs north along the band. With it, both seeds end without overflow.
 
 All runs are on the working tree over commit 53e1a4e with the spare cells and the revision pairs; the settings that
-passed were then committed. The commit's own rebuild is in the table below.
+passed were then committed as 3215a5e, whose own builds are these:
+
+==========  ==========================================  ===============  ========================================
+Run         Seed                                        Overflow         Setup at global route, 7.8 ns
+==========  ==========================================  ===============  ========================================
+rebuild-6   1, the base of release 1.1                  none             +1.739 ns
+seed-2      2                                           none             +0.977 ns
+seed-3      3                                           1 on 1 edge      +0.920 ns
+==========  ==========================================  ===============  ========================================
+
+The one track of seed-3 is at x 1116 to 1123 um, y 533 to 540 um, at the keep-out's south-west corner, where nets
+turn round it inside its 20 um ring. The rule asks for the base and a second seed, and this is listed as open in the
+README. The detailed router of rebuild-6 ended with no violation, and the tightest area of its global route was at x
+950 to 979 um, y 648 to 677 um, west of the keep-out, at 107% of what the router reports it can fill.

@@ -87,3 +87,8 @@ eco,b40cc03,1.706,0.000,0.080,,0,,,"eco round 1 (release 1.1): 38 resized, 1 add
 eco,b40cc03,1.706,0.000,0.080,,0,,,"eco round 2 (release 1.1): no change"
 signoff,b40cc03,1.870,0.000,0.080,0,0,833065,35921,"signoff-15: rebuild-6, whole run with --record, SIGNOFF PASS, 29 passed"
 signoff,22a25d0,1.706,0.000,0.080,0,0,833330,35922,"signoff-premium-4: premium of release 1.1, whole run with --record, SIGNOFF PASS, 30 passed; power 20.11 mW"
+bench,bd22d63,,,,,,,,"bench-r11: design and bench on the REVISION RTL, 12 runs pass; coverage 98.7% lines, 97.5% branches; mutants 28 of 30, 20 of 20 control; expected value 0x12 in a scratch copy fails 3 runs"
+signoff,b8dbe85,1.870,0.000,0.080,0,0,833065,35921,"signoff-16: make signoff on a clean checkout (50 min), base SIGNOFF PASS 30 passed with record; floorplan, scan, reset, clock checks, views and scan_en report pass; layout equal to rebuild-6"
+signoff,b8dbe85,1.706,0.000,0.080,0,0,833330,35922,"signoff-16: same run, premium SIGNOFF PASS 31 passed with record after two ECO rounds (26 of 40012 disturbed); ECO, scan, reset, clock checks, views and scan_en report pass"
+release,b8dbe85,1.870,0.000,0.080,0,0,833065,35921,"release-3: signoff run --release of the base on the layout of signoff-16, SIGNOFF PASS 30 passed"
+release,b8dbe85,1.706,0.000,0.080,0,0,833330,35922,"release-4: signoff run --release of the premium revision on the layout of signoff-16, SIGNOFF PASS 31 passed"

@@ -52,12 +52,12 @@ The shift mode's worst setup slack in signoff-14 is this path (+4.354 ns). With 
 +6.764 ns in signoff-12, on shift paths alone. On the release 1.0 layout the worst path ran through a chain of about
 20 small buffers that the flow's hold repair had put on one branch of the tree; it still met the budget.
 
-What the tester must allow is given in the integration notes, section "Scan".
+On the premium layout the same report, made by ``make signoff`` in run signoff-16, gives the same four paths within
+1 ps, because the ECO rounds do not touch the ``scan_en`` tree. What the tester must allow is given in the
+integration notes, section "Scan".
 
 Not checked
 -----------
 
-- Capture at the functional clock is not timed in the shift mode. A capture at 7.8 ns would need a mode of its own
-  with ``scan_en`` held at 0, which is the functional mode.
-- Slacks of the premium layout are in its own sign-off runs, and equal the base's here, because the ECO rounds do not
-  touch the ``scan_en`` tree.
+- Capture is timed at the shift clock only. No mode times ``scan_en`` switching within one core period, so a tester
+  must give it a whole 20 ns shift cycle before the capture edge.
