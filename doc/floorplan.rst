@@ -452,8 +452,8 @@ it chained 3,197 buffers 32 levels deep (run cts-1 in the runs table).
   (the platform's SRAM Liberty states their capacitance limit in farads), and it drops the capture strips, whose
   regions kept every buffer out of the capture pocket.
 - ``scan_en`` stays on buffers alone, each driving at most 8 loads. Placement repair deepens the stitching stage's
-  tree, which shift mode meets with 6.8 ns to spare at
-  the slow corner.
+  tree. Sign-off times it in the shift mode from the port to every ``SCE`` pin, with +4.354 ns to spare at the slow
+  corner (signoff-15, ``runs/scan_enable.rst``).
 
 =====================================  =======================================================
 Tree (run rebuild-6)                   Value
