@@ -22,6 +22,11 @@ set_dont_touch [get_cells -of_objects [get_pins -hierarchical */$::env(CLOCK_GAT
 set_dont_touch [get_cells -hierarchical {*u_value *u_opposite}]
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# CLOCK GATES
+# Registers with an enable get a gate of the kit's scan-enabled cell, whose test enable synthesis ties to scan_en.
+unset_dont_use $::env(CLOCK_GATE_CELL)
+set_clock_gating -cells $::env(CLOCK_GATE_CELL) -min_bits $::env(CLOCK_GATE_MIN_BITS)
+
 # BUILD
 file mkdir $::env(SYNTH_DIR)/stages
 synthesize -stages $::env(SYNTH_DIR)/stages
