@@ -37,6 +37,8 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp
                         sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 \
                         sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 export CLOCK_GATE_OUTPUT = GCLK
+export CLOCK_GATE_CELL = sg13g2_slgcp_1
+export CLOCK_GATE_MIN_BITS = 4
 export TIE_HIGH = sg13g2_tiehi L_HI
 export TIE_LOW = sg13g2_tielo L_LO
 
@@ -94,6 +96,9 @@ export SPARE_GATES = sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_o21ai_1 2 sg13g2_nor
                      sg13g2_a21oi_1 1 sg13g2_a22oi_1 1 sg13g2_xnor2_1 1 sg13g2_and2_1 1 sg13g2_buf_2 1 sg13g2_mux2_1 1
 export SPARE_FLOPS = sg13g2_sdfrbpq_1 2
 export SPARE_TIE_FANOUT = 8
+# Four clusters, so eight flops, share a clock gate (doc/floorplan.rst, "Spare cells").
+export SPARE_CLOCK_GATE = sg13g2_lgcp_1
+export SPARE_GATE_CLUSTERS = 4
 export REVISION_PAIRS = 8
 
 # PLACEMENT

@@ -89,6 +89,28 @@ puts [format "core tree: mean latency %.3f ns at %d registers" $core_latency [ll
 # Each SRAM clock pin takes the output of a tree buffer that is about SRAM_CLOCK_ADVANCE ahead of the registers,
 # near the macro and with room under the fanout limit. The read path gains that time and every SRAM input gains it
 # as hold margin, while the address and write paths, which have slack, lose it.
+set tree_buffers [concat $::env(CTS_BUFFERS) $::env(CTS_ROOT_BUFFER)]
+set ungated [dict create]
+set frontier [list $core_clock]
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  dict set ungated [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni $tree_buffers} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend frontier [$output getNet]
+      }
+    }
+  }
+}
+
+# A net behind a clock gate would stop the SRAM's clock with its gate, so taps come from the buffers that reach
+# the port through buffers alone.
 set taps {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -97,7 +119,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK" && [dict exists $ungated [$net getName]]} {
       set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       if {[get_name [get_property $pin clocks]] eq $::env(CORE_CLOCK)} {
         lassign [$inst getLocation] x y

@@ -3,6 +3,7 @@ module line_store #(
     parameter PAIRS = 2
 ) (
     input                    clock,
+    input                    test_enable,
     input                    read,
     input                    write,
     input  [7:0]             address,        // pair column, bottom macroblock
@@ -121,13 +122,26 @@ module line_store #(
     );
 
     // CAPTURE
-    // Every macro output goes straight into a flop, because clock to data out takes most of the cycle.
+    // Every macro output goes straight into a flop, because clock to data out takes most of the cycle. The outputs
+    // change only at a read, so the capture flops are clocked only in the cycle after one.
     reg [255:0] motion_capture;
     reg [111:0] mvd_capture;
     reg [62:0]  intra_capture;
     reg [15:0]  flags_capture;
+    reg         read_done;
+    wire        capture_clock;
 
-    always @(posedge clock) begin
+    always @(posedge clock)
+        read_done <= read;
+
+    clock_gate u_capture_gate (
+        .clock(clock),
+        .enable(read_done),
+        .test_enable(test_enable),
+        .gated_clock(capture_clock)
+    );
+
+    always @(posedge capture_clock) begin
         motion_capture <= motion_out;
         mvd_capture <= {mvd_high_out, mvd_low_out};
         intra_capture <= intra_out;

@@ -300,6 +300,7 @@ module mbaff_context #(
         .PAIRS(PAIRS)
     ) u_line_store (
         .clock(clk),
+        .test_enable(scan_en),
         .read(store_read),
         .write(store_write),
         .address(store_address),
