@@ -448,14 +448,24 @@ report [expr {![llength $chain_problems]}] scan-chains \
 
 # SPARE CELLS
 # Spares are found by name, spare_ and their cluster's grid point. Each cluster must hold the mix of the settings,
-# every input must be tied low by a tie cell of its own cluster, the flops must be clocked by clk and sit on no chain,
-# and no spare may stand in the keep-out, a macro's halo or a routing channel.
+# every input must be tied low by a tie cell of its own cluster, the flops must sit on no chain, and no spare may
+# stand in the keep-out, a macro's halo or a routing channel. The flops take clk through a spare clock gate of at
+# most SPARE_GATE_CLUSTERS clusters, whose enable is the output of a flop that it clocks itself, held in reset, and
+# whose tie-high stands beside it.
+proc driver_of {net} {
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
 set spare_problems {}
-foreach name {SPARE_GATES SPARE_FLOPS SPARE_TIE_FANOUT MACRO_HALO} {
+foreach name {SPARE_GATES SPARE_FLOPS SPARE_TIE_FANOUT MACRO_HALO SPARE_CLOCK_GATE SPARE_GATE_CLUSTERS} {
     if {![info exists ::env($name)]} { lappend spare_problems "no setting $name" }
 }
 set held [dict create]
-set spare_kinds [dict create gates 0 flops 0 ties 0]
+set spare_kinds [dict create gates 0 flops 0 ties 0 highs 0 clock_gates 0]
 if {![llength $spare_problems]} {
     set mix [dict create]
     foreach {master count} [concat $::env(SPARE_GATES) $::env(SPARE_FLOPS)] { dict incr mix $master $count }
@@ -480,6 +490,38 @@ if {![llength $spare_problems]} {
         foreach area $barred {
             if {[overlaps $box $area]} { lappend spare_problems "$name in [show $area]" }
         }
+        if {[$master getName] eq "sg13g2_tiehi"} {
+            dict incr spare_kinds highs
+            if {[[$inst findITerm L_HI] getNet] ne "NULL"} { lappend spare_problems "$name drives a net" }
+            set gate [$block findInst [regsub {_high$} $name _gate]]
+            if {$gate eq "NULL" || [$gate getOrigin] ne [list [expr {[lindex [$inst getOrigin] 0] - [[$gate getMaster] getWidth]}] [lindex [$inst getOrigin] 1]]} {
+                lappend spare_problems "$name is not beside a clock gate"
+            }
+            continue
+        }
+        if {[$master getName] eq $::env(SPARE_CLOCK_GATE)} {
+            dict incr spare_kinds clock_gates
+            set clock_net [[$inst findITerm CLK] getNet]
+            if {$clock_net eq "NULL" || [clock_port $clock_net] ne "clk"} { lappend spare_problems "$name/CLK is not on clk" }
+            set holder [driver_of [[$inst findITerm GATE] getNet]]
+            set gated [[$inst findITerm GCLK] getNet]
+            set clocked {}
+            if {$gated ne "NULL"} {
+                foreach iterm [$gated getITerms] {
+                    if {[$iterm isInputSignal]} { lappend clocked [$iterm getInst] }
+                }
+            }
+            if {$holder eq "" || [kind [$holder getMaster]] ne "scan" || $holder ni $clocked \
+                    || [llength [[[$inst findITerm GATE] getNet] getITerms]] != 2} {
+                lappend spare_problems "$name/GATE is not held by a flop that it clocks"
+            } elseif {[set reset [driver_of [[$holder findITerm RESET_B] getNet]]] eq "" || ![string match spare_*_tie* [$reset getName]]} {
+                lappend spare_problems "$name/GATE is held by a flop out of reset"
+            }
+            set others [lmap flop $clocked {expr {[string match spare_* [$flop getName]] && [kind [$flop getMaster]] eq "scan" ? [continue] : $flop}}]
+            if {[llength $others]} { lappend spare_problems "$name clocks [[lindex $others 0] getName]" }
+            if {[llength $clocked] > 2 * $::env(SPARE_GATE_CLUSTERS)} { lappend spare_problems "$name clocks [llength $clocked] flops" }
+            continue
+        }
         if {[$master getName] eq "sg13g2_tielo"} {
             dict incr spare_kinds ties
             set net [[$inst findITerm L_LO] getNet]
@@ -493,9 +535,12 @@ if {![llength $spare_problems]} {
             set pin [[$iterm getMTerm] getName]
             set net [$iterm getNet]
             if {[$iterm isOutputSignal]} {
-                if {$net ne "NULL"} { lappend spare_problems "$name/$pin drives [$net getName]" }
+                if {$net ne "NULL" && ![string match spare_*_enable [$net getName]]} { lappend spare_problems "$name/$pin drives [$net getName]" }
             } elseif {[$iterm isInputSignal] && $pin eq "CLK"} {
-                if {$net eq "NULL" || [clock_port $net] ne "clk"} { lappend spare_problems "$name/CLK is not on clk" }
+                set driver [driver_of $net]
+                if {$driver eq "" || [[$driver getMaster] getName] ne $::env(SPARE_CLOCK_GATE) || [clock_port $net] ne "clk"} {
+                    lappend spare_problems "$name/CLK is not behind a spare clock gate on clk"
+                }
             } elseif {[$iterm isInputSignal]} {
                 set tied 0
                 if {$net ne "NULL"} {
@@ -520,9 +565,12 @@ if {![llength $spare_problems]} {
         }
     }
     if {![llength $clusters]} { lappend spare_problems "no spare clusters" }
+    if {[dict get $spare_kinds highs] != [dict get $spare_kinds clock_gates]} {
+        lappend spare_problems "[dict get $spare_kinds clock_gates] spare clock gates and [dict get $spare_kinds highs] tie-high cells"
+    }
 }
 report [expr {![llength $spare_problems]}] spare-cells \
-    [expr {[llength $spare_problems] ? "[llength $spare_problems] faults, such as [join [lrange $spare_problems 0 3] {; }]" : [format "%d clusters, %d gates, %d flops, %d tie cells, none in the keep-out, a halo or a channel" [llength $clusters] [dict get $spare_kinds gates] [dict get $spare_kinds flops] [dict get $spare_kinds ties]]}]
+    [expr {[llength $spare_problems] ? "[llength $spare_problems] faults, such as [join [lrange $spare_problems 0 3] {; }]" : [format "%d clusters, %d gates, %d flops, %d tie cells, %d clock gates with their tie-high, none in the keep-out, a halo or a channel" [llength $clusters] [dict get $spare_kinds gates] [dict get $spare_kinds flops] [dict get $spare_kinds ties] [dict get $spare_kinds clock_gates]]}]
 
 # REVISION TIE PAIRS
 # Each bit's driving tie (u_value) and its opposite (u_opposite) must share a row, at most one cell width apart.

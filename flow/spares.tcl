@@ -151,6 +151,8 @@ for {set j 0} {[$core yMin] + $pitch / 2 + $j * $pitch < [$core yMax]} {incr j} 
 
 set clusters 0
 set skipped 0
+set flops_of [dict create]
+set cluster_of [dict create]
 foreach point $points {
   lassign $point r c x y
   set name [format "spare_r%02d_c%02d" $r $c]
@@ -193,7 +195,7 @@ foreach point $points {
       incr left [$master getWidth]
       lappend made $inst
       if {$master eq $flop_master} {
-        [$inst findITerm CLK] connect $clock
+        dict lappend flops_of $name $inst
         foreach pin $flop_pins {
           lappend flop_terms [$inst findITerm $pin]
         }
@@ -227,9 +229,102 @@ foreach point $points {
       $inst setDoNotTouch 1
     }
   }
+  dict set cluster_of $name [list $r $c $x0 $y0 $x1 $y]
   incr clusters
+}
+
+# CLOCK GATES
+# The spare flops take the clock through a gate for every few clusters, so that they cost no clock power until a
+# metal fix brings a group into service. The timer takes an enable that a tie cell drives as a constant and stops the
+# clock, which would leave the flops unclocked at sign-off. The enable comes instead from the first flop of the
+# group's host cluster, which its tied reset holds at 0. A tie-high cell beside the gate serves the fix that opens it.
+set gate_master [$db findMaster $::env(SPARE_CLOCK_GATE)]
+set high_master [$db findMaster [lindex $::env(TIE_HIGH) 0]]
+set per_gate $::env(SPARE_GATE_CLUSTERS)
+set blocks [dict create]
+dict for {name spot} $cluster_of {
+  lassign $spot r c
+  dict lappend blocks [list [expr {$r / 4}] [expr {$c / 4}]] $name
+}
+set groups {}
+dict for {key names} $blocks {
+  set keyed [lmap name $names {
+    lassign [dict get $cluster_of $name] r c x0 y0
+    list $x0 $y0 $name
+  }]
+  set names [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+  set count [expr {([llength $names] + $per_gate - 1) / $per_gate}]
+  for {set g 0} {$g < $count} {incr g} {
+    lappend groups [lrange $names [expr {$g * [llength $names] / $count}] [expr {($g + 1) * [llength $names] / $count - 1}]]
+  }
+}
+
+set gates 0
+foreach group $groups {
+  set sx 0
+  set sy 0
+  foreach name $group {
+    lassign [dict get $cluster_of $name] r c x0 y0 x1 y1
+    incr sx [expr {($x0 + $x1) / 2}]
+    incr sy [expr {($y0 + $y1) / 2}]
+  }
+  set sx [expr {$sx / [llength $group]}]
+  set sy [expr {$sy / [llength $group]}]
+  set host [lindex $group 0]
+  set best ""
+  foreach name $group {
+    lassign [dict get $cluster_of $name] r c x0 y0 x1 y1
+    set distance [expr {abs(($x0 + $x1) / 2 - $sx) + abs(($y0 + $y1) / 2 - $sy)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set host $name
+    }
+  }
+
+  # The gate and its tie-high stand on the row above the host cluster, or on the row below it.
+  lassign [dict get $cluster_of $host] r c x0 y0 x1 y1
+  set width [expr {[$gate_master getWidth] + [$high_master getWidth]}]
+  set height [expr {[$gate_master getHeight]}]
+  set row "NULL"
+  foreach y [list $y1 [expr {$y0 - $height}]] {
+    set box [list $x0 $y [expr {$x0 + $width}] [expr {$y + $height}]]
+    set row [row_at $x0 [expr {$x0 + $width}] $y]
+    if {$row ne "NULL" && [[$row getBBox] yMin] == $y \
+        && ![llength [lmap area $barred {expr {[overlaps $box $area] ? 1 : [continue]}}]]} {
+      break
+    }
+    set row "NULL"
+  }
+  if {$row eq "NULL"} {
+    error "no free row beside $host for its clock gate"
+  }
+  set gate [odb::dbInst_create $block $gate_master ${host}_gate]
+  set high [odb::dbInst_create $block $high_master ${host}_high]
+  set left $x0
+  foreach inst [list $gate $high] {
+    $inst setOrient [$row getOrient]
+    $inst setLocation $left [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    incr left [[$inst getMaster] getWidth]
+  }
+
+  set holder [lindex [dict get $flops_of $host] 0]
+  set enable [odb::dbNet_create $block ${host}_enable]
+  [$holder findITerm Q] connect $enable
+  [$gate findITerm GATE] connect $enable
+  [$gate findITerm CLK] connect $clock
+  set gated [odb::dbNet_create $block ${host}_clock]
+  [$gate findITerm GCLK] connect $gated
+  foreach name $group {
+    foreach flop [dict get $flops_of $name] {
+      [$flop findITerm CLK] connect $gated
+    }
+  }
+  $enable setDoNotTouch 1
+  $high setDoNotTouch 1
+  incr gates
 }
 global_connect
 
-puts [format "spares: %d clusters of %d cells on a %.0f um grid, %d grid points barred" \
-  $clusters [llength $members] [expr {double($pitch) / $dbu}] $skipped]
+puts [format "spares: %d clusters of %d cells on a %.0f um grid, %d grid points barred, %d clock gates" \
+  $clusters [llength $members] [expr {double($pitch) / $dbu}] $skipped $gates]

@@ -126,6 +126,20 @@ switch $::env(FAULT) {
     spare_removed {
         odb::dbInst_destroy [find_one $block {^spare_r[0-9]+_c[0-9]+_a21oi_0$}]
     }
+    spare_free_running {
+        set flop [find_one $block {^spare_r[0-9]+_c[0-9]+_flop_1$}]
+        set clock [[$block findBTerm clk] getNet]
+        [$flop findITerm CLK] disconnect
+        [$flop findITerm CLK] connect $clock
+    }
+    spare_tied_enable {
+        set gate [find_one $block {^spare_r[0-9]+_c[0-9]+_gate$}]
+        set cluster [regsub {_gate$} [$gate getName] {}]
+        set tie [[$block findInst ${cluster}_tie0] findITerm L_LO]
+        [$tie getNet] setDoNotTouch 0
+        [$gate findITerm GATE] disconnect
+        [$gate findITerm GATE] connect [$tie getNet]
+    }
     revision_apart {
         set opposite [find_one $block {revision_bits.*u_opposite$}]
         $opposite setPlacementStatus PLACED
