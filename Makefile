@@ -188,3 +188,4 @@ ci-flow: $(BUILD)/7_place.odb $(BUILD)/equivalence.pass
 	! grep -H -E '$(UNMATCHED_CONSTRAINT)' $(BUILD)/*.log
 
 include flow/eco.mk
+include flow/spare_trial.mk

@@ -2,10 +2,15 @@ include = "signoff/mbaff_context.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "axi_aclk"]]   # axi_aclk is the core clock halved, rising with every other clk edge
 
+# A partial run on another layout names it, as in -D layout=build/spare_trial/trial.
+
+[vars]
+layout = "build/mbaff_context/final"
+
 [files]
 synth = "build/mbaff_context/1_synth.v"
-def = "build/mbaff_context/final.def"
-gds = "build/mbaff_context/final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 # MODES
 
