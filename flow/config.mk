@@ -96,9 +96,9 @@ export SPARE_GATES = sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_o21ai_1 2 sg13g2_nor
                      sg13g2_a21oi_1 1 sg13g2_a22oi_1 1 sg13g2_xnor2_1 1 sg13g2_and2_1 1 sg13g2_buf_2 1 sg13g2_mux2_1 1
 export SPARE_FLOPS = sg13g2_sdfrbpq_1 2
 export SPARE_TIE_FANOUT = 8
-# Four clusters, so eight flops, share a clock gate (doc/floorplan.rst, "Spare cells").
+# Sixteen clusters, so 32 flops, share a clock gate (doc/floorplan.rst, "Spare cells").
 export SPARE_CLOCK_GATE = sg13g2_lgcp_1
-export SPARE_GATE_CLUSTERS = 4
+export SPARE_GATE_CLUSTERS = 16
 export REVISION_PAIRS = 8
 
 # PLACEMENT

@@ -274,6 +274,20 @@ def trace_clocks(session, flops, cells):
         driven = [load for net in outputs[inst] for load in loads[net]]
         node["fanout"] = len(driven)
         node["leaf"] = any(load in sinks for load in driven)
+
+    # Buffers that feed spare cells alone count with the spares.
+    for inst, node in tree.items():
+        reached = set()
+        stack = [inst]
+        while stack:
+            current = stack.pop()
+            for net in outputs[current]:
+                for load, _ in loads[net]:
+                    if load in tree and tree[load]["kind"] == "buffer":
+                        stack.append(load)
+                    else:
+                        reached.add(load)
+        node["spare_only"] = bool(reached) and all(load.startswith("spare_") for load in reached)
     return tree, flop_clock, macro_clock, other_loads, loads, outputs
 
 
@@ -288,7 +302,7 @@ def assign_units(instances, tree, flops, loads, outputs, session):
     pending = []
     for name, (cell, *_) in instances.items():
         if name in tree and tree[name]["kind"] == "buffer":
-            unit[name] = "clock tree"
+            unit[name] = "spares" if tree[name]["spare_only"] else "clock tree"
         elif name.startswith("spare_"):
             unit[name] = "spares"
         elif hierarchical_unit(name):
@@ -481,7 +495,7 @@ def main():
         rows.append([kind, sum(kinds[kind].values()), number(mw(kind_power[kind])), places])
     out.append("UNIT ASSIGNMENT OF NAMES WITHOUT HIERARCHY")
     out.append("Hierarchical names go to their first component. Traced clock buffers form 'clock tree', spare_* "
-               "'spares',")
+               "and the buffers that feed spares alone 'spares',")
     out.append("scan_enable_buffer_* 'scan enable', fill and antenna cells 'physical', flops outside any unit 'top'. "
                f"The other {len(by_connection)} cells")
     out.append("go to the unit that most of their loads belong to, else to that of their drivers.")

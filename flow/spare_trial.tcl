@@ -42,7 +42,7 @@ proc gated_flops {gate} {
 }
 
 # GROUP
-# The trial opens the group of four clusters whose gate lies nearest the core's centre.
+# The trial opens the full group whose gate lies nearest the core's centre.
 set core [$block getCoreArea]
 set cx [expr {([$core xMin] + [$core xMax]) / 2}]
 set cy [expr {([$core yMin] + [$core yMax]) / 2}]

@@ -241,10 +241,17 @@ foreach point $points {
 set gate_master [$db findMaster $::env(SPARE_CLOCK_GATE)]
 set high_master [$db findMaster [lindex $::env(TIE_HIGH) 0]]
 set per_gate $::env(SPARE_GATE_CLUSTERS)
+# Clusters are grouped in blocks of grid points, as square as a power of two allows, and a block that holds more
+# than a group, with the clusters of the dense areas, is split in x order.
+set columns 1
+while {4 * $columns * $columns <= $per_gate} {
+  set columns [expr {2 * $columns}]
+}
+set rows [expr {$per_gate / $columns}]
 set blocks [dict create]
 dict for {name spot} $cluster_of {
   lassign $spot r c
-  dict lappend blocks [list [expr {$r / 4}] [expr {$c / 4}]] $name
+  dict lappend blocks [list [expr {$r / (2 * $rows)}] [expr {$c / (2 * $columns)}]] $name
 }
 set groups {}
 dict for {key names} $blocks {
