@@ -101,8 +101,21 @@ module entropy_port #(
     always @(posedge clock) begin
         taken_slot <= current_slot;
         taken_bottom <= current_bottom;
-        write_word <= writeback_word;
     end
+
+    // The write-back word loads only with an accepted write-back, so it changes in no cycle in which
+    // write_valid reads it.
+    wire write_clock;
+
+    clock_gate u_write_gate (
+        .clock(clock),
+        .enable(writeback_valid && writeback_ready),
+        .test_enable(test_enable),
+        .gated_clock(write_clock)
+    );
+
+    always @(posedge write_clock)
+        write_word <= writeback_word;
 
     assign write_slot = taken_slot;
     assign write_bottom = taken_bottom;
@@ -314,7 +327,18 @@ module entropy_port #(
             located_valid <= issued_valid;
     end
 
-    always @(posedge clock) begin
+    // The stage's data load only behind an issued request, so they change in no cycle in which
+    // located_valid reads them.
+    wire located_clock;
+
+    clock_gate u_located_gate (
+        .clock(clock),
+        .enable(issued_valid),
+        .test_enable(test_enable),
+        .gated_clock(located_clock)
+    );
+
+    always @(posedge located_clock) begin
         located_tag <= issued_word[13:6];
         located_chroma <= chroma;
         located_red <= component[1];

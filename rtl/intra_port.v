@@ -62,10 +62,22 @@ module intra_port #(
     // The macroblock current in a cycle serves a write-back and a request taken in that cycle.
     reg taken_bottom;
 
-    always @(posedge clock) begin
+    always @(posedge clock)
         taken_bottom <= current_bottom;
+
+    // The write-back word loads only with an accepted write-back, so it changes in no cycle in which
+    // write_valid reads it.
+    wire write_clock;
+
+    clock_gate u_write_gate (
+        .clock(clock),
+        .enable(writeback_valid && writeback_ready),
+        .test_enable(test_enable),
+        .gated_clock(write_clock)
+    );
+
+    always @(posedge write_clock)
         write_word <= writeback_word[17:0];
-    end
 
     assign write_bottom = taken_bottom;
 
@@ -202,7 +214,18 @@ module intra_port #(
             located_valid <= issued_valid;
     end
 
-    always @(posedge clock) begin
+    // The stage's data load only behind an issued request, so they change in no cycle in which
+    // located_valid reads them.
+    wire located_clock;
+
+    clock_gate u_located_gate (
+        .clock(clock),
+        .enable(issued_valid),
+        .test_enable(test_enable),
+        .gated_clock(located_clock)
+    );
+
+    always @(posedge located_clock) begin
         located_status <= status;
         located_field <= neighbor_field;
         located_a_lanes <= a_lanes;

@@ -73,8 +73,21 @@ module vector_port #(
     // The macroblock current in a cycle serves a write-back and a request taken in that cycle.
     reg taken_bottom;
 
-    always @(posedge clock) begin
+    always @(posedge clock)
         taken_bottom <= current_bottom;
+
+    // The write-back word loads only with an accepted write-back, so it changes in no cycle in which
+    // write_valid reads it.
+    wire write_clock;
+
+    clock_gate u_write_gate (
+        .clock(clock),
+        .enable(writeback_accept),
+        .test_enable(test_enable),
+        .gated_clock(write_clock)
+    );
+
+    always @(posedge write_clock) begin
         write_block <= block_count;
         write_word <= writeback_word;
     end
@@ -229,16 +242,27 @@ module vector_port #(
             located_valid <= issued_valid;
     end
 
+    // The stage's data load only behind an issued request, so they change in no cycle in which
+    // located_valid reads them.
+    wire located_clock;
+
+    clock_gate u_located_gate (
+        .clock(clock),
+        .enable(issued_valid),
+        .test_enable(test_enable),
+        .gated_clock(located_clock)
+    );
+
     generate
         for (n = 0; n < 4; n = n + 1) begin : relation
-            always @(posedge clock) begin
+            always @(posedge located_clock) begin
                 located_frame_over_field[n] <= pair_frame && neighbor_field[n];
                 located_field_over_frame[n] <= !pair_frame && !neighbor_field[n] && status[2*n +: 2] == 2'd1;
             end
         end
     endgenerate
 
-    always @(posedge clock) begin
+    always @(posedge located_clock) begin
         located_status <= status;
         located_field <= neighbor_field;
         located_a_row <= block_y[1:0];
