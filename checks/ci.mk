@@ -1,6 +1,6 @@
 # CONTINUOUS INTEGRATION
 # Each step logs to build/ci, and the closing line counts the steps that passed and failed.
-CI_STEPS = ci-signoff ci-flow check-floorplan check-floorplan-selftest ci-early
+CI_STEPS = ci-signoff ci-flow check-floorplan check-floorplan-selftest check-spare-gate check-spare-gate-selftest ci-early
 CI_LOG = build/ci
 
 .PHONY: ci ci-signoff ci-early

@@ -9,3 +9,22 @@ check-floorplan:
 
 check-floorplan-selftest:
 	$(if $(FLOORPLAN_LEFS),LEFS="$(FLOORPLAN_LEFS)") sh checks/floorplan_selftest.sh $(PLACED_DEF) $(FLOORPLAN_SELFTEST)
+
+# SPARE GATE ENABLE
+# The timer's view of the spare clock gates, which their wiring rests on: a tied enable stops the clock, and one from
+# a flop held in reset does not. The selftest ties the second enable too and expects the check to fail.
+SPARE_GATE_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SPARE_GATE_SELFTEST = $(FLOORPLAN_SELFTEST)/spare_gate
+
+.PHONY: check-spare-gate check-spare-gate-selftest
+
+check-spare-gate:
+	LIBERTY=$(SPARE_GATE_LIBERTY) sta -no_splash -exit tests/cases/spare_gate_enable.tcl
+
+check-spare-gate-selftest:
+	mkdir -p $(SPARE_GATE_SELFTEST)
+	sed 's/\.GATE(enable)/.GATE(low)/' tests/cases/spare_gate_enable.v > $(SPARE_GATE_SELFTEST)/spare_gate_enable.v
+	cp tests/cases/spare_gate_enable.tcl $(SPARE_GATE_SELFTEST)
+	LIBERTY=$(SPARE_GATE_LIBERTY) sta -no_splash -exit $(SPARE_GATE_SELFTEST)/spare_gate_enable.tcl \
+	  > $(SPARE_GATE_SELFTEST)/check.log 2>&1 || test $$? -eq 1
+	grep 'FAIL u_held_flop is not clocked' $(SPARE_GATE_SELFTEST)/check.log
