@@ -117,6 +117,7 @@ export CTS_CLUSTER_SIZE = 8
 # routing, stays under the 0.3 ns that the clock check allows.
 export CTS_MAX_SKEW = 0.25
 export CTS_DELAY_BUFFER = sg13g2_buf_4
+export CTS_SKEW_TRIM = 0.26
 export SRAM_CLOCK_ADVANCE = 0.5
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
 export SRAM_TAP_REACH = 900

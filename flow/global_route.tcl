@@ -22,6 +22,48 @@ global_route -congestion_report_file ${reports}_congestion.rpt -verbose
 estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# SKEW TRIM
+# The gated branches come out later than the free-running registers near the root. With the wires of placement the
+# registers of clk spread over 0.19 ns, but after routing over 0.34 ns, more than the 0.3 ns that the tree may spend
+# (flow/clock_report.tcl). So the tree is trimmed here, on the wires of global routing: each leaf net that drives
+# registers alone, all of them more than CTS_SKEW_TRIM ahead of the latest register, gets one delay buffer. The SRAM
+# clock pins, which are meant to be early, are left out.
+set tree_buffers [concat $::env(CTS_BUFFERS) $::env(CTS_ROOT_BUFFER)]
+proc spread {pins} {
+  set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+  list [lindex $arrivals 0] [lindex $arrivals end]
+}
+set clock_pins [lmap pin [all_registers -clock $::env(CORE_CLOCK) -edge_triggered -clock_pins] {
+  expr {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory] ? [continue] : $pin}
+}]
+lassign [spread $clock_pins] earliest latest
+set leaves [dict create]
+foreach pin $clock_pins {
+  dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set trimmed 0
+dict for {name pins} $leaves {
+  set net [get_nets $name]
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1 || [get_property [get_cells -of_objects $driver] ref_name] ni $tree_buffers} {
+    continue
+  }
+  if {[llength [get_pins -of_objects $net -filter "direction==input"]] != [llength $pins]} {
+    continue
+  }
+  if {[lindex [spread $pins] 1] < $latest - $::env(CTS_SKEW_TRIM)} {
+    insert_buffer -net $name -buffer_cell $::env(CTS_DELAY_BUFFER) -buffer_name skew_trim_$trimmed \
+      -net_name skew_trim_$trimmed
+    incr trimmed
+  }
+}
+estimate_parasitics -global_routing
+lassign [spread $clock_pins] trimmed_earliest trimmed_latest
+puts [format "skew trim: %d delay buffers, registers of clk from %.3f to %.3f ns, before from %.3f to %.3f ns" \
+  $trimmed $trimmed_earliest $trimmed_latest $earliest $latest]
+
+# TIMING REPAIR
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
