@@ -296,6 +296,8 @@ proc size_cells {stage} {
 }
 
 # Only new, resized and moved cells find sites
+# A changed cell keeps a free site on each side, because a larger size placed hard against its locked neighbours left
+# the router no access to its output pin (DRT-0073) in a round of release 1.2.
 proc legalize {} {
   global block changed
   set locked {}
@@ -305,7 +307,14 @@ proc legalize {} {
       lappend locked $inst
     }
   }
+  set padded [get_cells -quiet [dict keys $changed]]
+  if {[llength $padded]} {
+    set_placement_padding -instances $padded -left 1 -right 1
+  }
   detailed_placement -max_displacement $::env(ECO_MOVE_LIMIT)
+  if {[llength $padded]} {
+    set_placement_padding -instances $padded -left 0 -right 0
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
