@@ -435,6 +435,17 @@ for {set i 0} {$i < 16} {incr i} {
     lappend lengths $length
     lappend chain_domains [join $domains +]
 }
+# Every test enable, of the scan flops and of the clock gates, must come from scan_en through buffers, or its
+# registers stop in shift.
+set held_enables {}
+foreach inst [$block getInsts] {
+    set pin [$inst findITerm SCE]
+    if {$pin eq "NULL" || [string match spare_* [$inst getName]]} continue
+    if {[$pin getNet] eq "NULL" || [clock_port [$pin getNet]] ne "scan_en"} { lappend held_enables [$inst getName] }
+}
+if {[llength $held_enables]} {
+    lappend chain_problems "[llength $held_enables] test enables off scan_en, such as [lindex $held_enables 0]"
+}
 set unchained [expr {[llength $scan_flops] - [dict size $on_chain]}]
 if {$unchained} { lappend chain_problems "$unchained scan flops on no chain" }
 if {[llength $plain_flops]} {

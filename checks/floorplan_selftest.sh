@@ -36,7 +36,7 @@ for case in macro_turned:macro-orientation keepout_cell:keep-out-empty keepout_s
             keepout_open:keep-out-blockages utilization_high:utilization pin_below_band:pin-sides \
             pin_wrong_edge:pin-sides chain_broken:scan-chains chain_mixed:scan-chains \
             wire_above_metal5:routing-layers spare_in_channel:spare-cells spare_removed:spare-cells \
-            spare_free_running:spare-cells spare_tied_enable:spare-cells \
+            spare_free_running:spare-cells spare_tied_enable:spare-cells gate_enable_tied:scan-chains \
             revision_apart:revision-pairs; do
     fault=${case%%:*}
     if ! DEF=$placed FAULT=$fault OUT=$out/$fault.def openroad -exit -no_init tests/cases/floorplan_faults.tcl \

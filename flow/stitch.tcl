@@ -108,6 +108,15 @@ foreach iterm [$scan_enable getITerms] {
 foreach flop [concat $core_flops $axi_flops] {
   lappend loads [$flop findITerm $::env(SCAN_ENABLE_PIN)]
 }
+
+# Synthesis ties low the test enable of each clock gate that it adds, which would stop that gate's registers in
+# shift, so every test enable of a clock gate joins the tree too.
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm $::env(SCAN_ENABLE_PIN)]
+  if {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL) && $pin ne "NULL" && [$pin getNet] ne $scan_enable} {
+    lappend loads $pin
+  }
+}
 set sinks {}
 foreach iterm $loads {
   $iterm disconnect

@@ -126,6 +126,12 @@ switch $::env(FAULT) {
     spare_removed {
         odb::dbInst_destroy [find_one $block {^spare_r[0-9]+_c[0-9]+_a21oi_0$}]
     }
+    gate_enable_tied {
+        set gate [find_one $block {^clockgate}]
+        set tie [[$block findInst [lindex [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "sg13g2_tielo" && ![string match spare_* [$inst getName]] ? [$inst getName] : [continue]}}] 0]] findITerm L_LO]
+        [$gate findITerm SCE] disconnect
+        [$gate findITerm SCE] connect [$tie getNet]
+    }
     spare_free_running {
         set flop [find_one $block {^spare_r[0-9]+_c[0-9]+_flop_1$}]
         set clock [[$block findBTerm clk] getNet]
