@@ -12,9 +12,9 @@ ECO_CHECK_DIR ?= build/checks/premium
 # The rounds run on six threads, pinned so that they repeat.
 ECO_THREADS = 6
 export ECO_PERIOD = 7.5
-# The aim is the base's sign-off slack at 7.8 ns (+1.491 ns in run power-9), plus 78 ps that routing took back from a
+# The aim is the base's sign-off slack at 7.8 ns (+1.685 ns in run power-10), plus 78 ps that routing took back from a
 # round's own estimate in the first trials.
-export ECO_SETUP_TARGET = 1.57
+export ECO_SETUP_TARGET = 1.76
 export ECO_PASSES = 30
 export ECO_OVERLOAD_RATIO = 8
 export ECO_LOAD_MARGIN = 0.3
