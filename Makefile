@@ -63,7 +63,8 @@ $(eval $(call stamp,picture,$(BUILD)/7_place.odb flow/picture.tcl,PICTURE))
 $(eval $(call stamp,spares_picture,$(BUILD)/7_place.odb flow/picture.tcl,PICTURE))
 $(eval $(call stamp,8_cts,$(BUILD)/7_place.odb $(SDC_FILE) flow/open_corners.tcl flow/cts.tcl,SYNTHESIS FLOORPLAN SCAN CTS))
 $(eval $(call stamp,9_groute,$(BUILD)/8_cts.odb $(SDC_FILE) flow/open_corners.tcl flow/global_route.tcl,SYNTHESIS CTS ROUTING))
-$(eval $(call stamp,10_route,$(BUILD)/9_groute.odb $(SDC_FILE) flow/open_corners.tcl flow/detail_route.tcl,ROUTING))
+$(eval $(call stamp,10_route,$(BUILD)/9_groute.odb $(SDC_FILE) flow/open_corners.tcl flow/detail_route.tcl \
+  flow/extraction_opens.tcl flow/reroute_opens.tcl,ROUTING))
 $(eval $(call stamp,final,$(BUILD)/10_route.odb $(SDC_FILE) flow/open_corners.tcl flow/final.tcl,FINISH))
 $(eval $(call stamp,final_gds,$(BUILD)/final.def flow/gds.py,GDS))
 $(eval $(call stamp,timing_cts,$(BUILD)/8_cts.odb $(SDC_FILE) flow/open_corners.tcl flow/timing_tree.tcl,SCAN TIMING))
@@ -129,8 +130,17 @@ $(BUILD)/9_groute.odb: $(BUILD)/9_groute.key
 	INPUT_DB=$(BUILD)/8_cts.odb OUTPUT_DB=$@ $(LAYOUT) flow/global_route.tcl 2>&1 | tee $(BUILD)/9_groute.log
 
 # DETAILED ROUTE
+# Nets that sign-off's extractor would find in pieces are routed again, up to three times.
 $(BUILD)/10_route.odb: $(BUILD)/10_route.key
 	INPUT_DB=$(BUILD)/9_groute.odb OUTPUT_DB=$@ $(LAYOUT) flow/detail_route.tcl 2>&1 | tee $(BUILD)/10_route.log
+	for pass in 1 2 3 4; do \
+	  INPUT_DEF=$(BUILD)/10_route.def OPENS=$(BUILD)/10_route_opens.txt SPEF=$(BUILD)/10_route_opens.spef \
+	    openroad -no_splash -no_init -exit flow/extraction_opens.tcl 2>&1 | tee -a $(BUILD)/10_route.log; \
+	  if [ ! -s $(BUILD)/10_route_opens.txt ]; then exit 0; fi; \
+	  if [ $$pass -eq 4 ]; then echo "nets still in pieces after three reroutes"; exit 1; fi; \
+	  INPUT_DB=$@ OUTPUT_DB=$@ OPENS=$(BUILD)/10_route_opens.txt \
+	    $(LAYOUT) flow/reroute_opens.tcl 2>&1 | tee -a $(BUILD)/10_route.log; \
+	done
 
 # FILL AND CHECKS
 $(BUILD)/final.odb $(BUILD)/final.def &: $(BUILD)/final.key
