@@ -45,9 +45,11 @@ eco_spefs = $(foreach corner,$(ECO_CORNERS),$(ECO_BUILD)/$(1)_signoff/parasitics
 eco_round_inputs = $(BUILD)/final.def $(call eco_spefs,$(1)) $(SDC_FILE) flow/eco_round.tcl flow/eco.mk
 
 $(eval $(call eco_stamp,round0_signoff,$(BUILD)/final.def $(ECO_SIGNOFF) signoff/$(DESIGN_TOP).limits.toml,))
-$(eval $(call eco_stamp,round1,$(BUILD)/final.odb $(call eco_round_inputs,round0),ROUTING FINISH))
+$(eval $(call eco_stamp,round1,$(BUILD)/final.odb $(call eco_round_inputs,round0) flow/extraction_opens.tcl \
+  flow/reroute_opens.tcl,ROUTING FINISH))
 $(eval $(call eco_stamp,round1_signoff,$(ECO_BUILD)/round1.def $(ECO_SIGNOFF) signoff/$(DESIGN_TOP).limits.toml,))
-$(eval $(call eco_stamp,round2,$(ECO_BUILD)/round1.odb $(call eco_round_inputs,round1),ROUTING FINISH))
+$(eval $(call eco_stamp,round2,$(ECO_BUILD)/round1.odb $(call eco_round_inputs,round1) flow/extraction_opens.tcl \
+  flow/reroute_opens.tcl,ROUTING FINISH))
 $(eval $(call eco_stamp,final_gds,$(ECO_BUILD)/final.def flow/gds.py,GDS))
 $(eval $(call eco_stamp,equivalence,$(ECO_BUILD)/final.odb $(BUILD)/1_synth.v tools/eco.mk tools/equivalence.tcl \
   tools/equivalence_job.sh,SCAN))
@@ -75,6 +77,15 @@ $(ECO_BUILD)/$(1).odb $(ECO_BUILD)/$(1).def $(ECO_BUILD)/$(1).v \
 	ECO_ROUND=$(1) FINAL=$(if $(4),1,0) INPUT_DB=$(2) BASE_DEF=$(BUILD)/final.def OUTPUT_DIR=$(ECO_BUILD) \
 	  SLOW_SPEF=$(word 1,$(call eco_spefs,$(3))) FAST_SPEF=$(word 2,$(call eco_spefs,$(3))) \
 	  CORE_PERIOD=$(ECO_PERIOD) SIGNOFF_MODE=func $$(LAYOUT) flow/eco_round.tcl 2>&1 | tee $(ECO_BUILD)/$(1).log
+	for pass in 1 2 3 4; do \
+	  INPUT_DEF=$(ECO_BUILD)/$(1).def OPENS=$(ECO_BUILD)/$(1)_opens.txt SPEF=$(ECO_BUILD)/$(1)_opens.spef \
+	    openroad -no_splash -no_init -exit flow/extraction_opens.tcl 2>&1 | tee -a $(ECO_BUILD)/$(1).log; \
+	  if [ ! -s $(ECO_BUILD)/$(1)_opens.txt ]; then break; fi; \
+	  if [ $$$$pass -eq 4 ]; then echo "nets still in pieces after three reroutes"; exit 1; fi; \
+	  INPUT_DB=$(ECO_BUILD)/$(1).odb OUTPUT_DB=$(ECO_BUILD)/$(1).odb OPENS=$(ECO_BUILD)/$(1)_opens.txt \
+	    $$(LAYOUT) flow/reroute_opens.tcl 2>&1 | tee -a $(ECO_BUILD)/$(1).log; \
+	  $(if $(4),cp $(ECO_BUILD)/$(1).odb $(ECO_BUILD)/final.odb; cp $(ECO_BUILD)/$(1).def $(ECO_BUILD)/final.def;) \
+	done
 endef
 
 $(eval $(call eco_round,round1,$(BUILD)/final.odb,round0,))
