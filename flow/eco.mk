@@ -21,6 +21,9 @@ export ECO_LOAD_MARGIN = 0.3
 export ECO_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export ECO_MOVE_LIMIT = 20
 export ECO_MOVE_STEP = 10
+# A buffer sized up and legalized beside locked cells twice left the router no access to a pin (DRT-0073).
+export ECO_PADDING = 1
+export ECO_SIZE_BUFFERS = 0
 export ECO_LEGALIZE_RESERVE = 4
 export ECO_PATH_WEIGHT = 4
 export ECO_SHARE_LIMIT = 3
@@ -74,9 +77,16 @@ $(eval $(call eco_signoff,round1,$(ECO_BUILD)/round1))
 define eco_round
 $(ECO_BUILD)/$(1).odb $(ECO_BUILD)/$(1).def $(ECO_BUILD)/$(1).v \
   $(if $(4),$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v) &: $(ECO_BUILD)/$(1).key
-	ECO_ROUND=$(1) FINAL=$(if $(4),1,0) INPUT_DB=$(2) BASE_DEF=$(BUILD)/final.def OUTPUT_DIR=$(ECO_BUILD) \
-	  SLOW_SPEF=$(word 1,$(call eco_spefs,$(3))) FAST_SPEF=$(word 2,$(call eco_spefs,$(3))) \
-	  CORE_PERIOD=$(ECO_PERIOD) SIGNOFF_MODE=func $$(LAYOUT) flow/eco_round.tcl 2>&1 | tee $(ECO_BUILD)/$(1).log
+	excluded=""; \
+	for attempt in 1 2 3 4 5; do \
+	  if ECO_EXCLUDE="$$$$excluded" ECO_ROUND=$(1) FINAL=$(if $(4),1,0) INPUT_DB=$(2) BASE_DEF=$(BUILD)/final.def \
+	    OUTPUT_DIR=$(ECO_BUILD) SLOW_SPEF=$(word 1,$(call eco_spefs,$(3))) FAST_SPEF=$(word 2,$(call eco_spefs,$(3))) \
+	    CORE_PERIOD=$(ECO_PERIOD) SIGNOFF_MODE=func $$(LAYOUT) flow/eco_round.tcl 2>&1 | tee $(ECO_BUILD)/$(1).log; \
+	  then break; fi; \
+	  cell=$$$$(sed -n 's/.*DRT-0073\] No access point for \([^/]*\)\/.*/\1/p' $(ECO_BUILD)/$(1).log | head -1); \
+	  if [ -z "$$$$cell" ] || [ $$$$attempt -eq 5 ]; then exit 1; fi; \
+	  excluded="$$$$excluded $$$$cell"; \
+	done
 	for pass in 1 2 3 4; do \
 	  INPUT_DEF=$(ECO_BUILD)/$(1).def OPENS=$(ECO_BUILD)/$(1)_opens.txt SPEF=$(ECO_BUILD)/$(1)_opens.spef \
 	    openroad -no_splash -no_init -exit flow/extraction_opens.tcl 2>&1 | tee -a $(ECO_BUILD)/$(1).log; \

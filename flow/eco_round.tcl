@@ -255,7 +255,8 @@ proc size_cells {stage} {
     set scored {}
     dict for {name ratio} $ratios {
       set inst [get_cells $name]
-      if {![fixed_cell $inst] && [llength [larger_sizes [get_property $inst ref_name]]]} {
+      if {![fixed_cell $inst] && [llength [larger_sizes [get_property $inst ref_name]]] \
+          && ($::env(ECO_SIZE_BUFFERS) || ![get_property [get_lib_cells -of_objects $inst] is_buffer])} {
         lappend scored [list $name [expr {$ratio * (1 + log([dict get $paths $name]))}]]
       }
     }
@@ -295,9 +296,8 @@ proc size_cells {stage} {
   }
 }
 
-# Only new, resized and moved cells find sites
-# A changed cell keeps a free site on each side, because a larger size placed hard against its locked neighbours left
-# the router no access to its output pin (DRT-0073) in a round of release 1.2.
+# Only new, resized and moved cells find sites. A changed cell keeps ECO_PADDING free sites on each side, because a
+# larger size placed hard against its locked neighbours left the router no access to a pin (DRT-0073) in release 1.2.
 proc legalize {} {
   global block changed
   set locked {}
@@ -309,7 +309,7 @@ proc legalize {} {
   }
   set padded [get_cells -quiet [dict keys $changed]]
   if {[llength $padded]} {
-    set_placement_padding -instances $padded -left 1 -right 1
+    set_placement_padding -instances $padded -left $::env(ECO_PADDING) -right $::env(ECO_PADDING)
   }
   detailed_placement -max_displacement $::env(ECO_MOVE_LIMIT)
   if {[llength $padded]} {
@@ -530,12 +530,32 @@ report_checks -path_delay max -sort_by_slack -group_path_count 1 -fields {capaci
 report_checks -path_delay min -scenes fast -sort_by_slack -group_path_count 1 -fields {capacitance slew fanout} \
   -digits 3
 
+# CELLS WITHOUT PIN ACCESS
+# A changed cell can stand where the fixed clock wires or the grid leave one of its pins no access point, and the
+# router then stops (DRT-0073). The make rule runs the round again with such cells in ECO_EXCLUDE: an added buffer is
+# taken out again and a resized cell gets back its size in the base, before anything is routed.
+set nets {}
+foreach name $::env(ECO_EXCLUDE) {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![dict exists $changed $name]} {
+    continue
+  }
+  if {[dict get $changed $name] eq "added"} {
+    set input [[$inst findITerm A] getNet]
+    unbuffer [get_cells $name]
+    dict unset changed $name
+    lappend nets $input
+  } else {
+    replace_cell [get_cells $name] [lindex [dict get $::places [base_name $name]] 3]
+  }
+  puts "$round: $name taken back, its pins had no access point"
+}
+
 # ROUTING
 # Only the nets whose connections changed, those of the new buffers, lose their wires. The nets of resized and
 # shifted cells keep theirs, and the router extends them to the new pins: with all their wires removed as well,
 # round 1 lost 88 ps between its own view and sign-off and 15 ps of hold, and 36 ps and 4 ps with them kept.
 set output [file join $::env(OUTPUT_DIR) $round]
-set nets {}
 dict for {name kind} $changed {
   if {$kind eq "added"} {
     lappend nets {*}[signal_nets [$block findInst $name]]
@@ -556,6 +576,7 @@ foreach net [$block getNets] {
   }
 }
 global_route -end_incremental
+
 detailed_route -output_drc ${output}_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 set report [open ${output}_drc.rpt]
