@@ -12,20 +12,20 @@ Target
 ------
 
 We measured the base at 7.5 ns before any change (round 0 in ``runs/eco.rst``). It already passes every timing check
-of the premium configuration, with a setup slack of +1.706 ns at the slow corner and a hold slack of +0.080 ns at the
-fast corner (release 1.1 base, run signoff-14 and its round 0). So the ECO has no failure to repair. Its target is
-that the premium grade keeps the setup margin that the base grade ships with, +1.870 ns by sign-off at 7.8 ns:
+of the premium configuration, with a setup slack of +1.478 ns at the slow corner and a hold slack of +0.069 ns at the
+fast corner (release 1.2 base, run power-10 and its round 0). So the ECO has no failure to repair. Its target is
+that the premium grade keeps the setup margin that the base grade ships with, +1.685 ns by sign-off at 7.8 ns:
 
-- setup slack of at least +1.870 ns at 7.5 ns at the slow corner, and no negative slack in either mode at any corner;
+- setup slack of at least +1.685 ns at 7.5 ns at the slow corner, and no negative slack in either mode at any corner;
 - hold met at both corners, and every slew, capacitance and fanout limit met, as in the base;
 - at most 3% of the base's cells added or moved, none by more than 20 um.
 
-At round 0, 301 endpoints lay under the round's aim, short by 35.75 ns in all. The worst are the SRAM read paths:
-``u_mvd48`` to its capture flop ``mvd_capture[72]`` reads +1.706 ns, and is the macro's 5.59 ns from clock to data
-into a flop beside its pin. Only the frozen clock tree could move such a path, so no round can lift it. Behind them
-come the AXI read-address registers behind the shift-mode scan inputs and the SRAM inputs.
+At round 0, 92 endpoints lay under the round's aim, short by 7.10 ns in all. The worst run from the vector port's
+locate stage into its response buffer and from the entropy port's inputs. A path from an input keeps its budget of
+half the period, so it loses 0.15 ns with the period and has to be sped up by that much to keep the base's margin.
+The SRAM read paths, which only the frozen clock tree could move, lie above the aim on this base.
 
-Inside a round the script aims 78 ps above the target (``ECO_SETUP_TARGET``, +1.95 ns), because a round sees its
+Inside a round the script aims 78 ps above the target (``ECO_SETUP_TARGET``, +1.76 ns), because a round sees its
 edits before routing. In the first trials, on the layout of the RTL before the reference-context change, the
 router's patches added coupling to the clock and data wires beside them, and sign-off's worst slack after round 1
 was 36 ps under the round's own view. A second round then works from sign-off's view of the first.
@@ -88,24 +88,32 @@ first round's layout. The second round repairs what the first left under the aim
 Results
 -------
 
-The rounds on the base of run rebuild-6 (``runs/eco.rst``), each figure by sign-off at 7.5 ns, setup at the slow
-corner and hold at the fast corner. Disturbed cells are those added or moved, as a share of the base's 40,012
+The rounds on the base of run power-10 (``runs/eco.rst``), each figure by sign-off at 7.5 ns, setup at the slow
+corner and hold at the fast corner. Disturbed cells are those added or moved, as a share of the base's 39,955
 instances (cells, spare cells, antenna diodes and SRAMs, fill excluded).
 
 =====  ===========  ==========  ==========  =====  =====  =======  ==============  ============
 Round  Setup WNS    Setup TNS   Hold WNS    Added  Moved  Resized  Disturbed       Largest move
 =====  ===========  ==========  ==========  =====  =====  =======  ==============  ============
-0      +1.706 ns    0           +0.080 ns   0      0      0        0               0
-1      +1.706 ns    0           +0.080 ns   1      25     38       26 (0.06%)      15.24 um
-2      +1.706 ns    0           +0.080 ns   1      25     38       26 (0.06%)      15.24 um
+0      +1.478 ns    0           +0.069 ns   0      0      0        0               0
+1      +1.536 ns    0           +0.068 ns   11     27     34       38 (0.10%)      14.28 um
+2      +1.536 ns    0           +0.068 ns   18     33     40       51 (0.13%)      14.28 um
 =====  ===========  ==========  ==========  =====  =====  =======  ==============  ============
 
-Round 1 lifted 27 of the 301 endpoints over the aim and cut their summed shortfall from 35.75 to 34.25 ns in its
-own view, but the worst path is the SRAM read above, so the worst slack stayed where it was and the target of
-+1.870 ns is missed by 0.164 ns. Round 2 found nothing that lowered its cost. The premium revision meets every limit
+Round 1 cut the endpoints under the aim from 92 to 80 in sign-off's view, and round 2 to 72 in its own. The worst
+path is then the input ``entropy_wb_data[95]`` into ``u_entropy.request_open``, on which no resize helped, so the
+target of +1.685 ns is missed by 0.149 ns and the rounds' aim by 0.224 ns. The premium revision meets every limit
 at 7.5 ns. The spare cells are not touched: their gates and tie cells are dont_touch, and the spare flops have no
 timing path.
 
+A changed cell can stand where the fixed clock wires or the grid leave one of its pins no access point, and the
+router then stops (DRT-0073). Changed cells keep a free site on each side while they are legalized, and buffers are
+no longer sized up, since both cases of release 1.2 began with a buffer. Where the router still stops, the make rule
+reads the cell from the round's log and runs the round again with that cell taken back: an added buffer is removed
+and a resized cell gets its base size again, before anything is routed. Each round took back one added buffer so.
+
+The rounds of release 1.1, on the base of run rebuild-6, stayed at +1.706 ns against a target of +1.870 ns, with 1
+cell added, 25 moved and 38 resized.
 The rounds of release 1.0, on the base of run rebuild-5, reached +1.357 ns against a target of +1.393 ns, with 4
 cells added, 6 moved and 17 resized (``runs/eco.rst``).
 

@@ -270,14 +270,9 @@ Wiring
 - Every gate input is tied low by an ``sg13g2_tielo`` of its own cluster, at most 8 inputs to a tie cell (the
   fanout limit). The 32 gate inputs take four tie cells. Outputs are left open.
 - The flops' ``D``, ``SCD``, ``SCE`` and ``RESET_B`` are tied low by a fifth tie cell, so a spare flop is held in
-  reset. Its ``CLK`` is on the net of the port ``clk``, so the tree builder balances it as a sink and a change that
-  uses it needs no clock work.
-- The gates, the tie cells and the tie nets are dont_touch. The flops are not, because the tree builder stops on a
-  dont_touch sink when it moves its clock pin to a leaf net.
-- The clocked spare flops cost power at every edge. Sign-off's workload power rose from 16.34 mW in release 1.0 to
-  19.33 mW (signoff-14), of which 2.06 mW is sequential and 0.94 mW the clock tree. Tying their clocks would save
-  it, but a change that used a flop would then have to join it to a leaf of the tree and time the skew again, and a
-  flop without a clock is an unclocked register at sign-off.
+  reset. Its ``CLK`` comes from a spare clock gate (below).
+- The gates, the tie cells and the tie nets are dont_touch. The flops and the spare clock gates are not, because the
+  tree builder stops on a dont_touch sink when it moves its clock pin to a leaf net.
 
 The spare flops join no scan chain, and scan stitching skips them. A change that uses one also breaks the scan
 connection nearest to it and puts the flop into that chain: its ``SCD`` takes the ``Q`` of the chain flop ahead, the
@@ -285,6 +280,75 @@ flop behind takes its ``Q``, and its ``SCE`` moves from the tie cell to the near
 grows by one, and the scan shift check reads the new length from the change's own chain list. Where no scan
 connection or scan-enable buffer is within reach, the flop stays out of scan, and the change states the stuck-at
 faults of its cone as lost coverage.
+
+Clocking
+~~~~~~~~
+
+Until a fix uses them, the spare flops must stay clocked registers for sign-off and draw no clock power. In release
+1.1 they sat on the running ``clk``, and their 384 clock pins drew 2.07 mW of the 19.33 mW workload power, with about
+0.9 mW more in the leaf buffers that fed them. Each group of clusters now takes ``clk`` through a spare clock gate
+``sg13g2_lgcp_1`` (``spare_rNN_cNN_gate``), which stands with a tie-high ``sg13g2_tiehi`` (``spare_rNN_cNN_high``)
+on the row above or below the group's host cluster, the cluster nearest the group's centre.
+
+- The gate's ``GATE`` is not tied. The timer takes an enable that a tie cell drives as a constant, carries the
+  constant through the gate and leaves every flop behind it unclocked, as a four-flop netlist in the timer showed. The
+  enable is instead the ``Q`` of the host cluster's ``flop_0`` (net ``spare_rNN_cNN_enable``), which is clocked by
+  the gate itself and held at 0 by its tied reset. The timer cannot see that constant, so the flops stay clocked
+  registers, while in silicon the gate never opens.
+- The tie-high beside the gate has its output open. It is the other value for the fix that opens the group.
+- The tree builder builds a subtree behind each gate and balances it with the rest of ``clk``, so an opened group is
+  clocked with the registers. The subtrees hold 82 buffers, which switch only behind an open gate.
+
+Each gate costs clock power on the running tree whether its group is used or not, because the tree builder gives a
+gate a branch of its own to reach the earlier tap that its subtree needs. Opening a group clocks all its flops, and
+only a fix that uses the group pays that. We measured the standing cost with the breakdown of sign-off's workload
+power (``flow/power_breakdown.py``), as the power of the spare instances and of the tree buffers that feed spares
+alone:
+
+============================  =======  ==================  ======================  ============
+Clusters a gate               Gates    Standing power      Opening one group       Run
+============================  =======  ==================  ======================  ============
+4 (8 flops)                   64       0.348 mW            about 0.04 mW           power-4
+8 (16 flops)                  40       0.382 mW            about 0.09 mW           power-5
+16 (32 flops)                 20       0.188 mW            about 0.17 mW           power-6
+============================  =======  ==================  ======================  ============
+
+Opening a group is costed as its flops' clock pins at 5.3 uW each, the mean of the free-running flops, without its
+subtree. Sixteen clusters a gate (``SPARE_GATE_CLUSTERS``) is the only setting under the aim of 0.3 mW. A group is
+a block of 4 x 4 grid points with the dense-area clusters among them, split in x order where it holds more than
+16 clusters, which gives 20 gates for the 192 clusters.
+
+To bring a spare flop into service by metal alone:
+
+1. Move the gate's ``GATE`` from the enable net to the tie-high beside it. The host's ``flop_0`` is then an ordinary
+   spare, and its ``Q`` is left open or used.
+2. Move the flop's ``RESET_B`` from its tie net to the tie-high, or to the reset that its function needs, and its
+   ``D`` to the logic.
+3. Put it into a scan chain as below.
+
+``make spare-trial`` does steps 1 and 2 on a copy of the routed base, as a trial and not as a release. It opens the
+full group nearest the core's centre, takes two flops of its host cluster out of reset, feeds one from the nearest
+register on ``clk`` and the other from the first through the spare inverter, reroutes the touched nets, and checks
+that no cell was added, removed, moved or resized. A partial sign-off of the trial layout gives its extraction, and
+one timing session a corner reads the clock arrivals and paths. On the release 1.2 base (commit d3e51d5):
+
+========================================  ==================  ==================
+Figure                                    Slow                Fast
+========================================  ==================  ==================
+Registers of ``clk``, arrival             1.776 to 1.976 ns,  0.751 to 0.856 ns,
+                                          median 1.889 ns     median 0.808 ns
+Opened group's flops, arrival             1.900 ns            0.808 ns
+Spare gate's clock pin, arrival           1.357 ns            0.574 ns
+Gated clock slew at the gate              0.127 ns            0.059 ns
+Setup slack into and out of the flops     +6.758, +6.824 ns   +7.249, +7.268 ns
+Hold slack into and out of the flops      +0.484, +0.544 ns   +0.160, +0.191 ns
+========================================  ==================  ==================
+
+The gate and its subtree take 0.54 ns at the slow corner, and the tree builder has tapped the gate that much ahead,
+so the opened flops arrive 0.011 ns after the median register and inside the spread of the other registers. Opening
+the group changes no skew: sign-off reads a clock skew of 0.191 ns and a port skew of 0.102 ns both before and after,
+since the flops were clocked registers already, and its setup and hold slack stay at +1.685 and +0.069 ns. A change
+that puts a spare flop on a path with less hold margin than the trial's must still add hold buffers from the spares.
 
 Pitch
 ~~~~~
@@ -336,25 +400,29 @@ The picture shows the spare clusters alone with the macros, the keep-out and the
 spares-picture`` from the placed DEF.
 
 ==========================================  ==========================
-Spares (run rebuild-6)                      Value
+Spares (run power-10, commit cba3632)       Value
 ==========================================  ==========================
 Clusters                                    192
 Gates                                       2,688
 Flops                                       384
 Tie cells                                   960
-Spare cells in all                          4,032
-Area                                        56,435 um2
-Utilization over core less keep-out         52.00% without, 54.11% with
+Spare clock gates and their tie-highs       20 and 20
+Spare cells in all                          4,072
+Area                                        57,125 um2
+Utilization over core less keep-out         52.02% without, 54.16% with
 ==========================================  ==========================
 
 With the spares the placement needed a wider channel at the band's east end and a blockage under the band's
 overhang before global routing ended without overflow on two seeds (run records "Spare cells" and "Global route
-overflow"). All 4,032 spares are in the final database, where they stand as placed.
+overflow"). All 4,072 spares are in the final database, where they stand as placed.
 
 The floorplan check counts the spares apart from the cells as placed. It reports the clusters and their cells,
 checks that each cluster holds the mix of the settings, that every spare input is tied in its own cluster, that the
-flops are on ``clk`` and on no chain, and that no spare stands in the keep-out, a halo or a channel. It holds the
-utilization without the spares to 52.0 +/- 0.5% and prints the figure with them.
+flops are on no chain, and that no spare stands in the keep-out, a halo or a channel. Each spare flop must take
+``clk`` through a spare clock gate, each gate must clock at most ``SPARE_GATE_CLUSTERS`` clusters' flops and spares
+alone, its enable must come from one of those flops with its reset tied, and its tie-high must abut it. It holds
+the utilization without the spares to 52.0 +/- 0.5% and prints the figure with them. ``make check-spare-gate``
+shows on a small netlist that the timer stops the clock behind a tied enable and keeps it behind a held one.
 
 Revision bits
 ~~~~~~~~~~~~~
@@ -382,28 +450,30 @@ and the second figures do the same.
 ==================================  ==========  ==========
 Figure                              7.8 ns      7.5 ns
 ==================================  ==========  ==========
-Worst slack                         +0.955 ns   +0.655 ns
+Worst slack                         +0.935 ns   +0.635 ns
 Total negative slack                0           0
-Worst slack, ``scan_en`` at 0       +0.966 ns   +0.666 ns
+Worst slack, ``scan_en`` at 0       +0.935 ns   +0.635 ns
 Total negative, ``scan_en`` at 0    0           0
 ==================================  ==========  ==========
 
-The figures are from run rebuild-6. With ``scan_en`` timed against one core period the two readings agree. Before
-the flow had its own wire values (``Parasitics`` below), the same RTL read +0.111 ns and -0.189 ns here (run
-rebuild-4), because the platform's script took the wire resistance of Metal2 and Metal3 up to six times too high.
+The figures are from run power-10 (commit cba3632), and were +0.966 and +0.666 ns in release 1.1 (run rebuild-6),
+before the clock gates' enables joined the paths. With ``scan_en`` timed against one core period the two readings
+agree. Before the flow had its own wire values (``Parasitics`` below), the release 1.0 RTL read +0.111 ns and
+-0.189 ns here (run rebuild-4), because the platform's script took the wire resistance of Metal2 and Metal3 up to six
+times too high.
 
 The cell count as placed takes every standard cell except fill, decap, tap and antenna cells and the spare cells.
 It includes the tie cells and the scan-enable tree, which are shown apart below.
 
 ========================================  =========
-Placed design (run rebuild-6)             Value
+Placed design (run power-10)              Value
 ========================================  =========
-Cells as placed                           33,775
-Of which tie cells                        2,588
-Of which scan-enable buffers              822
-Spare cells, apart                        4,032
-Scan flops                                7,887
-Clock gates                               72
+Cells as placed                           33,500
+Of which tie cells                        2,650
+Of which scan-enable buffers              907
+Spare cells, apart                        4,072
+Scan flops                                7,888
+Clock gates                               148
 Utilization over the core less keep-out   52.0%
 The same with the spares                  54.1%
 Utilization over the whole core           50.7%
@@ -444,7 +514,21 @@ it chained 3,197 buffers 32 levels deep (run cts-1 in the runs table).
   the slow corner. The address and write paths lose it, and had over 1.4 ns of slack to give without it.
 - AXI tree. The ``axi_aclk`` tree drives 138 registers and is 0.38 ns long, a nanosecond shorter than the core
   tree. Ten ``sg13g2_buf_4`` between the port and its root bring its mean latency to that of the 56 core registers
-  that exchange data with the AXI domain (1.850 ns against 1.899 ns in run rebuild-6, with eleven buffers).
+  that exchange data with the AXI domain (1.965 ns against 2.021 ns in run power-10).
+- Taps off gated nets. A tap must reach the clock port through buffers alone. In release 1.2 the capture flops
+  beside the macros went behind a clock gate, and the nearest early net to ``u_mvd64`` then lay behind it, so the
+  macro's clock stopped with the gate and every gate-level run failed (run power-3 in ``runs/power.rst``).
+- Gated branches. With 148 gates in the logic (release 1.1 had 72), 97% of the flops sit behind a gate, and the
+  gated branches come out later than the free-running registers near the root. The builder balances them with its
+  placement estimate to 0.19 ns, but after routing the registers spread over 0.343 ns in run power-8, over the clock
+  check's limit.
+- Skew trim. After global routing, with the router's wires estimated, each leaf net that drives registers alone,
+  all of them more than 0.26 ns ahead of the latest register (``CTS_SKEW_TRIM``), gets one ``sg13g2_buf_4``. In run
+  power-9 that was 15 leaves, and the routed skew fell from 0.343 to 0.298 ns. Smaller trims (0.24, 0.22 ns) put
+  35 and 108 buffers in and left 0.306 and 0.307 ns, since the estimate and the routed tree disagree by some 0.1 ns
+  on single leaves, and 0.20 ns took 263 buffers for 0.277 ns, about 1.3 mW more. In the release base the clock
+  gates' test enables joined the ``scan_en`` tree, which moved the placement, and the tree came out at 0.195 ns,
+  so the trim found no leaf. It stays as a guard, and its count swings with the placement: a second seed got 150.
 - Port budgets. Once the tree stands, the constraints are read again with ``clock_tree_built`` set, so that every
   port delay counts from the mean arrival at the registers.
 - Repair. Design repair, then setup and hold repair at both corners, with a hold margin of 0.1 ns. The tree stage
@@ -452,34 +536,37 @@ it chained 3,197 buffers 32 levels deep (run cts-1 in the runs table).
   (the platform's SRAM Liberty states their capacitance limit in farads), and it drops the capture strips, whose
   regions kept every buffer out of the capture pocket.
 - ``scan_en`` stays on buffers alone, each driving at most 8 loads. Placement repair deepens the stitching stage's
-  tree. Sign-off times it in the shift mode from the port to every ``SCE`` pin, with +4.354 ns to spare at the slow
-  corner (signoff-15, ``runs/scan_enable.rst``).
+  tree. Since release 1.2 it also reaches the test enable of every clock gate, because synthesis ties low those of
+  the gates that it adds. Sign-off times it in the shift mode from the port to every ``SCE`` pin with +3.886 ns to
+  spare at the slow corner (run power-10, ``runs/scan_enable.rst``).
 
 =====================================  =======================================================
-Tree (run rebuild-6)                   Value
+Tree (run power-10, commit cba3632)    Value
 =====================================  =======================================================
-Core tree                              1,453 buffers, mean 1.771 ns at 8,133 flops as built,
-                                       384 of them spares
-Tree buffers after routing             1,475 (1,238 ``_8``, 237 ``_16``), both clocks
-AXI tree                               11 delay buffers, mean 1.850 ns
-Core mean at the crossing registers    1.899 ns
-SRAM clocks ahead of the registers     0.36 to 0.63 ns, by macro below
-Read-net buffers removed               431, on the 448 read nets
-Hold buffers                           76 after the tree, 125 more at global route
-Skew of ``clk`` after routing          0.247 ns at slow, 0.102 ns at fast (clock check)
+Core tree                              mean 2.004 ns at 8,134 flops as built, 384 of them spares
+Clock gates                            148 in the logic (79 from the RTL, 69 from synthesis),
+                                       20 spare clock gates
+Tree buffers after routing             1,633 (1,256 ``_8``, 377 ``_16``), both clocks; no trim
+                                       buffers
+AXI tree                               10 delay buffers, mean 1.965 ns
+Core mean at the crossing registers    2.021 ns
+SRAM clocks ahead of the registers     0.50 to 0.55 ns, by macro below
+Read-net buffers removed               424, on the 448 read nets
+Hold buffers after routing             746
+Skew of ``clk`` after routing          0.195 ns at slow, 0.103 ns at fast (clock check)
 =====================================  =======================================================
 
 =============  ==========  =============
 SRAM           Tap (um)    Ahead (ns)
 =============  ==========  =============
-``u_flags16``  794         0.632
-``u_mv0``      539         0.609
-``u_mv1``      233         0.364
-``u_mv2``      838         0.512
-``u_mv3``      450         0.438
-``u_mvd48``    832         0.512
-``u_mvd64``    347         0.447
-``u_intra64``  672         0.563
+``u_flags16``  831         0.514
+``u_mv0``      481         0.532
+``u_mv1``      432         0.534
+``u_mv2``      806         0.517
+``u_mv3``      400         0.532
+``u_mvd48``    514         0.512
+``u_mvd64``    450         0.495
+``u_intra64``  429         0.545
 =============  ==========  =============
 
 The upper levels of the tree lie near the centre of the die, so the corner macros reach for their taps. A tap up to
@@ -512,11 +599,11 @@ to Metal4, 2.9% on Metal5), which counted the grid twice and took 0.35 on Metal2
 0.15, 0.15) had been found by trial, and took 15 to 20 points more from Metal2 and Metal3 than the router spends
 there unseen.
 
-- Antennas are repaired after global routing with a 30% margin on the ratios (40 diodes in run rebuild-6, 51 in the
+- Antennas are repaired after global routing with a 30% margin on the ratios (15 diodes in run power-10, 23 in the
   final layout), and the router cures the rest. ``check_antennas`` then finds nothing.
 - The detailed router closes with no violation in about 20 seconds on 8 threads, and the stage stops if it does
   not.
-- Fill is ``sg13g2_fill_1`` to ``_8`` only, 94,249 cells in run rebuild-6. The decap cells break the kit's rule
+- Fill is ``sg13g2_fill_1`` to ``_8`` only, 93,411 cells in run power-10. The decap cells break the kit's rule
   M1.b beside routed wires.
 - The final stage writes the database, its DEF and the netlist before any extraction, which would drop the
   router's patches.
@@ -526,37 +613,40 @@ there unseen.
   Via1 to Via4 and every port has its pin label.
 
 ==========================================  ===============================
-Routed design (run rebuild-6, signoff-14)   Value
+Routed design (run power-10, signoff-17)    Value
 ==========================================  ===============================
 Global overflow over the derated capacity   none
 Router violations                           0
-Wire                                        3.73 m
-Cells (without fill and diodes)             35,921, and 4,032 spares
-Cell area, spares included                  0.833 mm2
-Utilization over the whole core             52.3%
+Wire                                        3.76 m
+Cells (without fill and diodes)             35,852, and 4,072 spares
+Antenna diodes                              23
+Fill cells                                  93,411
+Cell area, spares included                  0.840 mm2
+Utilization over the whole core             52.6%
 ==========================================  ===============================
 
 Global routing ends with no gcell edge over its derated capacity, and so did a placement of another seed
-(``runs/routability.rst``). The tightest area lies west of the keep-out, at x 950 to 979 um and y 648 to 677 um.
+(``runs/routability.rst``).
 
 Timing is at the slow corner for setup and at both corners for hold, with 5% derates, ``scan_en`` held at 0 as
 sign-off holds it, and the flow's own parasitics (section "Parasitics" below).
 
 ========================================  ==========  ==========
-Figure (run rebuild-6)                    7.8 ns      7.5 ns
+Figure (run power-10, commit cba3632)     7.8 ns      7.5 ns
 ========================================  ==========  ==========
-Setup slack after the tree                +1.884 ns   +1.638 ns
-Setup slack, routed                       +1.857 ns   +1.704 ns
-Hold slack, slow corner, routed           +0.265 ns   +0.265 ns
-Hold slack, fast corner, routed           +0.083 ns   +0.083 ns
+Setup slack after the tree                +1.495 ns   +1.345 ns
+Setup slack, routed                       +1.676 ns   +1.474 ns
+Hold slack, slow corner, routed           +0.239 ns   +0.239 ns
+Hold slack, fast corner, routed           +0.071 ns   +0.071 ns
 Total negative slack                      0           0
-Setup slack by sign-off                   +1.870 ns   +1.706 ns
+Setup slack by sign-off                   +1.685 ns   +1.478 ns
 ========================================  ==========  ==========
 
-At 7.8 ns the worst setup path is the enable of a clock gate in the entropy port's buffer, and at 7.5 ns the read
-of ``u_mvd48`` into its capture flop. Sign-off reads setup 13 ps better than the flow at 7.8 ns and 2 ps better at
-7.5 ns, and hold 12 ps worse at slow and 3 ps worse at fast (``runs/correlation.rst`` for the method). The
-sign-off figure at 7.5 ns is round 0 of the ECO (``runs/eco.rst``).
+At 7.8 ns the worst setup path runs from the entropy port's input ``entropy_wb_data`` to ``request_open``, and in
+the flow's view from ``entropy_rsp_ready`` into the response buffer. Sign-off reads setup 9 ps better than the flow
+at 7.8 ns, hold 19 ps worse at slow and 2 ps worse at fast (``runs/correlation.rst`` for the method). The sign-off
+figure at 7.5 ns is round 0 of the ECO (``runs/eco.rst``). Fast-corner hold is at a scan data input of the window,
+where the flow's repair margin of 0.1 ns is not quite kept.
 
 ================================  ==========
 Stage (route-5, earlier flow)     Time (s)

@@ -4,14 +4,13 @@ Integration notes
 ``mbaff_context`` goes to the chip as one flat hardened block in IHP SG13G2, 2,009.76 x 1,508.22 um with eight SRAMs
 inside. Coordinates below are the block's own, with the origin at the lower left corner of the outline. There are two
 revisions of the same RTL. The base runs at 7.8 ns (128 MHz). The premium revision runs at 7.5 ns (133 MHz) and is a
-timing ECO on the routed base that resized 38 cells, added 1 buffer and moved 25 cells by at most 15.24 um
+timing ECO on the routed base that resized 40 cells, added 18 buffers and moved 33 cells by at most 14.28 um
 ("Premium revision", ``doc/eco.rst``). Outline, pins, keep-out, power grid, clock tree and spare cells are the same
 in both, so the top level places and wires either revision in the same way.
 
-This note is for release 1.1. Every measured figure names the run that gave it. The base figures are from the
-layout of run rebuild-6 and its sign-off run signoff-15, the premium figures from signoff-premium-4, and ``make
-signoff`` on a clean checkout (run signoff-16) gave the same layouts and figures (``runs/runs.csv``,
-``runs/eco.rst``, ``runs/release.rst``).
+This note is for release 1.2. Every measured figure names the run that gave it. The layouts are those of run
+power-10 and its ECO rounds, and ``make signoff`` on a clean checkout (run signoff-17) rebuilt the same layouts and
+signed off both revisions (``runs/runs.csv``, ``runs/eco.rst``, ``runs/release.rst``).
 
 Views
 -----
@@ -66,8 +65,8 @@ fast SRAM models are characterized at -55 C, and the fast corner pairs them with
   reserved input bits, which the interface note says are ignored, have no arc, and neither have ``scan_en`` and
   ``scan_in``, which reach no register in the functional mode. No input reaches an output without a register.
 - A model is an abstract of the netlist, so chip timing with the models is an estimate. The slow model's session
-  reads +1.921 ns of worst setup slack on the base against sign-off's +1.870 ns, because its constraints leave the
-  input drivers out. For flat timing, the netlist is linked under
+  reads +1.732 ns of worst setup slack on the base against sign-off's +1.685 ns, because its constraints leave
+  the input drivers out. For flat timing, the netlist is linked under
   the top and each SPEF is read with ``-path`` and the instance name.
 - The port delays in the SDC files name a reference register inside the block (the register whose clock arrival is
   nearest the mean). They state the block's budgets, and serve flat timing with the block's hierarchy in place.
@@ -83,29 +82,29 @@ are timed as single core-cycle paths, and sign-off times the two clocks as relat
 ``doc/specification.rst``, section "Clocks, resets and modes").
 
 Inside the block the ``axi_aclk`` tree is delayed to the mean latency of the 56 core registers that trade data with
-it (1.850 ns against 1.899 ns after the tree in run rebuild-6). The hold slack of the crossings at the fast corner,
-with sign-off's parasitics of the rebuild-6 layout (signoff-15), is 0.172 ns from ``clk`` to ``axi_aclk`` and
-0.374 ns the other way, and their setup slack is over 4.4 ns at the slow corner. The two pins must therefore see
-their rising edges within 0.15 ns of each other. In scan shift both pins get the tester's 20 ns clock with rising
+it (1.965 ns against 2.021 ns after the tree in run power-10). The hold slack of the crossings at the fast corner was
+0.172 ns from ``clk`` to ``axi_aclk`` and 0.374 ns the other way on the release 1.1 layout (signoff-15). It was not
+measured on release 1.2, where the AXI tree arrives 0.056 ns before the crossing registers' mean, against 0.049 ns
+in release 1.1. The two pins must therefore see their rising edges within 0.15 ns of each other. In scan shift both pins get the tester's 20 ns clock with rising
 edges together.
 
 The project's own clock check (``make check-clocks``) times the routed layout at each corner in the functional mode
 and reads the clock arrival at every flop of each clock, which is the insertion delay from the clock pin. Its limit
-on the skew is 0.300 ns for both clocks. The figures below are from the check of the rebuild-6 layout, and the
-premium revision keeps the base's tree. The 384 spare flops are among the ``clk`` flops.
+on the skew is 0.300 ns for both clocks. The figures below are from the check of the power-10 layout, and the
+premium revision keeps the base's tree. The 384 spare flops are among the ``clk`` flops, behind their spare gates.
 
 ============  ======  =====  ========  ========  =========  =========
 Clock         Corner  Flops  Min (ns)  Max (ns)  Mean (ns)  Skew (ns)
 ============  ======  =====  ========  ========  =========  =========
-``clk``       slow    8,133  1.602     1.850     1.688      0.247
-``clk``       fast    8,133  0.681     0.784     0.728      0.102
-``axi_aclk``  slow    138    1.864     1.871     1.867      0.008
-``axi_aclk``  fast    138    0.789     0.796     0.793      0.007
+``clk``       slow    8,134  1.778     1.974     1.882      0.195
+``clk``       fast    8,134  0.752     0.854     0.805      0.103
+``axi_aclk``  slow    138    1.965     1.997     1.979      0.032
+``axi_aclk``  fast    138    0.837     0.849     0.844      0.012
 ============  ======  =====  ========  ========  =========  =========
 
-The SRAM clock pins are hung 0.36 to 0.63 ns ahead of the flops' mean at the slow corner ("Floorplan and placement",
-``doc/floorplan.rst``, section "Clock tree") and are not in the skew. Sign-off's own clock skew figure is 0.240 ns
-(signoff-15). The timing models carry each clock's insertion delay in their arcs, so a chip timer with the models
+The SRAM clock pins are hung 0.49 to 0.57 ns ahead of the flops' mean at the slow corner ("Floorplan and placement",
+``doc/floorplan.rst``, section "Clock tree") and are not in the skew. Sign-off's own clock skew figure is 0.191 ns
+(signoff-17). The timing models carry each clock's insertion delay in their arcs, so a chip timer with the models
 accounts for it.
 
 Ports
@@ -116,7 +115,7 @@ outside the block is what the top level may spend on the path to or from the par
 arrival at the block's registers, so the partner's register should be clocked at the same time, as a chip tree
 balanced to the block's insertion delay gives. The least delay is 0 in every case, so a partner may drive straight
 from a register of the same clock. The shares are the locked limits of ``signoff/mbaff_context.limits.toml``, and the
-block meets them at both corners (sign-off's ``sdc`` and ``constrained`` checks in signoff-15 and signoff-premium-4).
+block meets them at both corners (sign-off's ``sdc`` and ``constrained`` checks in signoff-17).
 
 ================================================  =====  ===============================  ==============
 Ports                                             Edge   Span (um)                        Layers
@@ -173,9 +172,9 @@ Scan
 
 The block has full scan with 16 chains, one from each ``scan_in[i]`` to ``scan_out[i]``. Fifteen chains on ``clk`` hold
 511 to 517 flops each, and one chain of 138 flops holds the AXI registers on ``axi_aclk``, so no chain mixes the
-domains (16 chains of 138 to 517 flops in rebuild-6). In the stitching of rebuild-6 the AXI chain is chain 2, so
-``scan_out[2]`` launches from ``axi_aclk``, as its arc in the models shows. The clock gates of the context registers
-pass the clock while ``scan_en`` is 1, so every flop shifts.
+domains (16 chains of 138 to 517 flops in power-10). In the stitching of power-10 the AXI chain is chain 3, so
+``scan_out[3]`` launches from ``axi_aclk``, as its arc in the models shows. Every clock gate, those that synthesis
+adds included, passes the clock while ``scan_en`` is 1, so every flop shifts.
 
 - Shift. ``scan_en`` at 1, both clocks at 20 ns (50 MHz) with rising edges together, half of the period outside the
   block on every port (``constraints/shift.sdc``). A load takes 517 shift cycles.
@@ -188,9 +187,9 @@ Sign-off times the shift mode with ``scan_en`` free, so shift paths, capture pat
 that mode: it may change up to 10 ns after a rising edge of the shift clock, counted like the other ports from the
 mean clock arrival at the block's registers, and not before that edge. Between the last shift edge and the capture
 edge the tester must therefore switch ``scan_en`` from 1 to 0 within the first 10 ns, and back to 1 after the
-capture edge for the next load. The tree takes at most 4.23 ns from the pin to the farthest ``SCE`` pin at the slow
-corner, which leaves +4.354 ns of setup slack, and the hold slack of a change right at the edge is +0.286 ns at the
-fast corner (``runs/scan_enable.rst``, runs signoff-14 and signoff-16). No mode times ``scan_en`` switching within
+capture edge for the next load. At the slow corner the tree leaves +3.885 ns of setup slack to the farthest ``SCE``
+pin, and the hold slack of a change right at the edge is +0.330 ns at the fast corner (``runs/scan_enable.rst``, run
+signoff-17). No mode times ``scan_en`` switching within
 one core period, so the tester must give it a whole shift cycle before the capture edge.
 
 Spare cells and the revision register
@@ -198,20 +197,23 @@ Spare cells and the revision register
 
 The block carries 192 clusters of spare cells for a fix in the metal layers after the masks are made ("Floorplan and
 placement", section "Spare cells"). Each cluster holds 14 gates, 2 scan flops ``sg13g2_sdfrbpq_1`` and 5
-``sg13g2_tielo``, 4,032 cells in all (56,435 um2), on a 100 um grid over the standard-cell area with extra clusters
-round the keep-out and behind the port registers. Every spare instance and net is named ``spare_rNN_cNN_...``.
+``sg13g2_tielo``, on a 100 um grid over the standard-cell area with extra clusters round the keep-out and behind the
+port registers. With 20 spare clock gates and their tie-highs that is 4,072 cells (57,125 um2). Every spare
+instance and net is named ``spare_rNN_cNN_...``.
 
 - The spare gates' inputs are tied low and their outputs are open. The top level's netlist and structure checks see
   them in ``mbaff_context.v`` and must accept open outputs on ``spare_*`` instances.
-- The spare flops are clocked by ``clk`` through the block's tree and held in reset, so they draw clock power at
-  every edge. They are on no scan chain, and they have no timing path, so the timing models do not change with
-  them.
+- The spare flops take ``clk`` through 20 spare clock gates ``sg13g2_lgcp_1``, one for 16 clusters, that never
+  open: each gate's enable is a spare flop held in reset. So they draw no clock power, and the timer still sees them
+  as clocked registers. They are on no scan chain and have no timing path, so the timing models do not change with
+  them. The top level's checks must accept a clock gate whose enable comes from a flop behind it.
 - A metal change that uses spares is the block's own ECO, made and signed off on its layout.
 
 ``REVISION`` at 0x01C reads 0x11, major 1 and minor 1 ("Interface", section "Registers"). Each of its bits comes from
 a tie cell with a tie of the other value beside it, so a metal change raises the number without new base layers.
-Software can read it to tell the metal revisions apart. Release 1.0 has no ``REVISION`` register, and an access
-there gets DECERR.
+Software can read it to tell the metal revisions apart. It counts metal revisions of the silicon, not releases:
+releases 1.1 and 1.2 both read 0x11 ("Specification", section "Releases and the revision register"). Release 1.0 has
+no ``REVISION`` register, and an access there gets DECERR.
 
 Power
 -----
@@ -232,10 +234,15 @@ Figure                                         Base                          Pre
 =============================================  ============================  ============================
 Block's share of the limit                     12 mV (estimate)              12 mV (estimate)
 Top's share, supply to the TopMetal1 pins      24 mV                         24 mV
-Measured block drop, worst rail                0.06%, 0.76 mV (signoff-15)   0.07%, 0.79 mV
-                                                                             (signoff-premium-4)
-Power at the workload                          19.33 mW (signoff-15)         20.11 mW (signoff-premium-4)
+Measured block drop, worst rail                0.04%, 0.51 mV (signoff-17)   0.04%, 0.53 mV (signoff-17)
+Power at the workload                          8.74 mW (signoff-17)          9.09 mW (signoff-17)
+Power of release 1.1, for comparison           19.33 mW (signoff-16)         20.11 mW (signoff-16)
 =============================================  ============================  ============================
+
+The workload power fell by more than half in release 1.2, because most registers and the spare flops now sit behind
+clock gates ("Workload power" run record). The gates open with the work, so a workload that keeps the ports and the
+line store busier than the bench draws more. With every gate open in every cycle the flops would draw about what
+they drew in release 1.0 (16.34 mW in all); that is an estimate, not a measured figure.
 
 Keep-out
 --------
@@ -280,30 +287,29 @@ Figures
 Figure                                   Base, 7.8 ns                  Premium, 7.5 ns
 =======================================  ============================  ============================
 Periods of ``clk`` and ``axi_aclk``      7.8 and 15.6 ns               7.5 and 15.0 ns
-Setup slack, slow (sign-off)             +1.870 ns (signoff-15)        +1.706 ns (signoff-premium-4)
-Hold slack, slow and fast (sign-off)     +0.253, +0.080 ns             +0.253, +0.080 ns
-                                         (signoff-15)                  (signoff-premium-4)
-Shift-mode setup slack, slow, the        +4.354 ns (signoff-15)        +4.354 ns (signoff-premium-4)
+Setup slack, slow (sign-off)             +1.685 ns (signoff-17)        +1.536 ns (signoff-17)
+Hold slack, slow and fast (sign-off)     +0.220, +0.069 ns             +0.220, +0.068 ns
+                                         (signoff-17)                  (signoff-17)
+Shift-mode setup slack, slow, the        +3.885 ns (signoff-17)        +3.885 ns (signoff-17)
 ``scan_en`` tree
-Crossing hold slack, fast                0.172 and 0.374 ns            not measured
-                                         (signoff-15 parasitics)
-Own clock check, ``clk`` skew            0.247 ns slow, 0.102 ns       as the base, same tree
-                                         fast (rebuild-6)
-Sign-off clock skew                      0.240 ns (signoff-15)         0.240 ns (signoff-premium-4)
-Power at the workload                    19.33 mW (signoff-15)         20.11 mW (signoff-premium-4)
-Static IR drop, worst rail               0.06%, 0.76 mV (signoff-15)   0.07%, 0.79 mV
-                                                                       (signoff-premium-4)
-Cells without fill and diodes            35,921 and 4,032 spares       35,922 and 4,032 spares
-                                         (rebuild-6)
-Cell area, spares included               833,065 um2 (signoff-15)      833,330 um2 (signoff-premium-4)
-Signal wire                              3.73 m (signoff-15)           3.73 m (signoff-premium-4)
+Crossing hold slack, fast                not measured in release 1.2   not measured
+Own clock check, ``clk`` skew            0.195 ns slow, 0.103 ns       as the base, same tree
+                                         fast (power-10)
+Sign-off clock skew                      0.191 ns (signoff-17)         0.191 ns (signoff-17)
+Power at the workload                    8.74 mW (signoff-17)          9.09 mW (signoff-17)
+Static IR drop, worst rail               0.04%, 0.51 mV (signoff-17)   0.04%, 0.53 mV (signoff-17)
+Cells without fill and diodes            35,852 and 4,072 spares       35,870 and 4,072 spares
+                                         (power-10)
+Cell area, spares included               840,328 um2 (signoff-17)      840,722 um2 (signoff-17)
+Signal wire                              3.76 m (signoff-17)           3.76 m (signoff-17)
 Spare clusters                           192, 100 um grid              as the base
 Scan chains                              16, 138 to 517 flops          as the base
-                                         (rebuild-6)
+                                         (power-10)
 Keep-out open on Metal5 and TopMetal1    84% and 93% (rebuild-6        as the base
                                          layout, estimate)
-DRC and LVS                              clean (signoff-15)            clean (signoff-premium-4)
-Hand-off views check                     passed (signoff-16)           passed (signoff-16)
+DRC and LVS                              clean (signoff-17), extra     clean (signoff-17), extra
+                                         rules too (xdrc-base)         rules too (xdrc-premium)
+Hand-off views check                     passed (signoff-17)           passed (signoff-17)
 =======================================  ============================  ============================
 
 Building and checking

@@ -444,9 +444,11 @@ any other address, an unaligned one included, gets DECERR, and a read then retur
 access gets OKAY. The slave takes one write and one read at a time and answers each with one
 response. The write address and the write data may arrive in either order.
 
-``REVISION`` gives the revision of the layout, 1.1 in this release. Each bit is wired to a
-constant in the metal, so it reads the same under either reset and in every cycle, and a
-metal-only change can raise it without new base layers.
+``REVISION`` gives the metal revision of the silicon, 1.1 for the first masks. Each bit is
+wired to a constant in the metal, so it reads the same under either reset and in every cycle,
+and a metal-only change can raise it without new base layers. It does not follow the
+repository's release numbers: releases 1.1 and 1.2 both read 0x11, because no masks were made
+from release 1.1 ("Specification", section "Releases and the revision register").
 
 ``MAX_INTERVAL`` counts from one retirement to the next. The first retirement after a core reset
 gives no interval. A clear lasts one host cycle, which is two core cycles, and wins over a

@@ -196,8 +196,10 @@ low end, 7 bits each.
 
 The SRAM read path binds: clock to data out is 5.15 to 5.46 ns at the slow corner against a 7.5 ns
 period. Every data output goes straight into a capture register within about 100 um of its pin
-(output load limit 64 fF). The capture registers load every cycle, and the window entry takes one
-macroblock's word from them two cycles after its read. The write data is the retiring slot's bottom
+(output load limit 64 fF). The macro outputs change only at a read, so the capture registers are
+clocked only in the cycle after one, through a clock gate that the registered read opens, and hold
+the same values as if they loaded every cycle. The window entry takes one macroblock's word from
+them two cycles after its read. The write data is the retiring slot's bottom
 row, selected one-hot by slot and macroblock.
 
 Clocks, resets and modes
@@ -223,6 +225,12 @@ Clocks, resets and modes
   mixes clock domains, so the AXI domain has a chain of its own. The clock gates of the context
   registers use the scan-enabled ICG cell behind the ``clock_gate`` wrapper, with ``scan_en`` on
   its test enable, so every register shifts in shift mode.
+* Clock gating. Besides the context registers, the RTL gates the SRAM capture registers (opened by
+  the registered read), the locate stage of each port (opened by the issued request) and each
+  port's write-back word (opened by the accepted write-back). Each of these registers is read only
+  behind the valid bit that its gate's enable also sets. Synthesis gates every other register with
+  an enable of four bits or more, with the same cell and ``scan_en`` on its test enable. About 97%
+  of the flops are then behind a gate ("Power").
 
 Size
 ----
@@ -235,11 +243,34 @@ has a reset pin, so flops without reset need tie cells, which are shared within 
 ``PAIRS`` is set from the first synthesis to come nearest 31,000 cells as placed (every standard
 cell except fill, decap, tap and antenna cells, tie cells and the scan-enable tree included).
 
-At ``PAIRS`` = 1 the block has 33,775 cells as placed, of which 2,588 are tie cells and 822 are
-buffers of the scan-enable tree (run rebuild-6). After the clock tree, repair and routing it has
-35,921 cells without fill and antenna diodes.
+At ``PAIRS`` = 1 the block has 33,500 cells as placed, of which 2,650 are tie cells and 907 are
+buffers of the scan-enable tree (run power-10). After the clock tree, repair and routing it has
+35,852 cells without fill and antenna diodes.
 
-The layout also holds 4,032 spare cells in 192 clusters, for a fix in the metal layers alone
-("Floorplan and placement", section "Spare cells"). They are counted apart from the cells as placed
-and serve no function until a change connects them. With them the utilization over the core less
-the keep-out is 54.11%, against 52.00% without.
+The layout also holds 4,072 spare cells in 192 clusters, with 20 spare clock gates, for a fix in the
+metal layers alone ("Floorplan and placement", section "Spare cells"). They are counted apart from
+the cells as placed and serve no function until a change connects them. With them the utilization
+over the core less the keep-out is 54.16%, against 52.02% without.
+
+Power
+-----
+
+At the workload of the bench, sign-off puts the base at 8.74 mW and the premium revision at 9.09 mW
+(signoff-17). Most of a free-running flop's power is its clock pin, about 5 uW at 128 MHz whatever its
+data do, so the block keeps its registers behind clock gates wherever they hold their value: 7,679
+of the 7,888 flops of the logic are behind one of 148 gates, and the 384 spare flops behind 20
+spare clock gates that never open. The clock network, tree, gates and the flops' clock pins, still
+takes 6.3 mW, the SRAMs 0.19 mW and the logic 0.8 mW. The breakdown by group and unit, and what is
+left on the free clock and why, are in the run record "Workload power".
+
+Releases and the revision register
+----------------------------------
+
+The repository's releases and the ``REVISION`` register count different things. A release is a
+signed-off state of the repository, numbered major.minor. ``REVISION`` counts the metal
+revisions of the silicon: its minor number rises with each metal-only change made after masks
+exist, and its major number with a new set of base layers. A release that changes the layout
+before any masks are made keeps the value of the release before it. Release 1.1 introduced the
+register at 0x11, and release 1.2, which changed the layout again before any masks, still reads
+0x11, so the first masks will carry revision 1.1. The next metal-only change after those masks
+will read 0x12, whatever its release number.

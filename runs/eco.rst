@@ -1,6 +1,49 @@
 ECO rounds to the premium revision
 ==================================
 
+Rounds on the release 1.2 base
+------------------------------
+
+The rounds below ran with ``make eco`` in the main build at commit e5adef1, on the base of run power-10 (commit
+d3e51d5), which sign-off puts at +1.685 ns at 7.8 ns. The aim is that slack plus 78 ps, +1.76 ns. Every figure is
+sign-off's at 7.5 ns, setup at the slow corner and hold at the fast corner, from the partial runs that the make flow
+makes on the base and on round 1, and from the premium sign-off for round 2 (signoff-17).
+
+=====  ========  =========  ========  ========  ===============  =======  =====  =====  ==========  ============
+Round  Setup     Setup TNS  Hold      Hold TNS  Under +1.76      Resized  Added  Moved  Disturbed   Largest move
+=====  ========  =========  ========  ========  ===============  =======  =====  =====  ==========  ============
+0      +1.478    0          +0.069    0         92, 7.101 ns     0        0      0      0           0
+1      +1.536    0          +0.068    0         80, 5.488 ns     34       11     27     38 (0.10%)  14.28 um
+2      +1.536    0          +0.068    0         72, 4.917 ns     40       18     33     51 (0.13%)  14.28 um
+=====  ========  =========  ========  ========  ===============  =======  =====  =====  ==========  ============
+
+The counts are against the base, whose budget is 1,198 (3% of its 39,955 instances). The count under the aim is the
+round's own at the start of the next round, and round 2's at its end.
+
+The base's worst path at 7.5 ns runs from ``u_vector.located_b_lanes`` into the vector response buffer, +1.478 ns.
+Round 1 sized 25 cells, buffered 14 overloaded drivers with 12 buffers, sized 9 more once they were legal, and
+lifted it::
+
+    round1 start 92 endpoints under 1.760 ns, short by 7.101 ns in total
+    round1 sized 79 endpoints under 1.760 ns, short by 5.934 ns in total
+    round1 buffering: 14 overloaded drivers, 12 buffers added
+    round1 placed 73 endpoints under 1.760 ns, short by 4.951 ns in total
+    round1: round1_buffer21229 taken back, its pins had no access point
+    round1 routed: 23 nets wired anew, 0 clock nets moved
+    round1 against the base: 34 resized, 11 added, 27 moved, largest displacement 14.28 um, 38 of 39955 cells disturbed (0.10%)
+
+The first tries of round 1 stopped in the router on a pin without an access point (DRT-0073): a buffer sized up,
+with a padding of one site, and then the added buffer ``round1_buffer21229``, with no buffer sizing. Two sites of
+padding moved a cell 20.52 um from its base place, over the limit, and rerouting every signal net left the pin shut
+in, so the fixed clock wires or the grid, not signal wires, block it. The round now takes such a cell back and runs
+again (``doc/eco.rst``). Round 2 took back ``round2_buffer21365`` the same way.
+
+After the rounds the worst path runs from the input ``entropy_wb_data[95]`` to ``u_entropy.request_open``, +1.536 ns
+after round 1. Its input delay is half the period, so it loses 0.15 ns when the period falls from 7.8 to 7.5 ns, and
+the rounds found no cell on it whose size helped. The target of keeping the base's +1.685 ns is missed there by
+0.149 ns, and the rounds' aim of +1.76 ns by 0.224 ns. Hold stays at +0.068 ns on a scan data input of the window,
+a path that no round touched.
+
 Rounds on rebuild-6 (release 1.1)
 ---------------------------------
 

@@ -1,6 +1,66 @@
 Sign-off and release of both revisions
 ======================================
 
+Release 1.2
+-----------
+
+Release 1.2 recovers the workload power (``runs/power.rst``), keeps the spares, the ``REVISION`` register (still
+0x11) and the outline, and runs the kit's extra DRC rules once (``runs/extra_drc.rst``). The base was rebuilt as run
+power-10 (commit cba3632, one net rerouted by d3e51d5), and the ECO rounds ran again on it at e5adef1
+(``runs/eco.rst``).
+
+signoff-17
+~~~~~~~~~~
+
+A first clean run of b50d5bb, on the power-9 base, signed off the base but failed the project's scan shift check on
+six chains: synthesis had tied low the test enables of the clock gates that it adds (run signoff-17a). After that fix
+the base failed sign-off's parasitics check on one net that its extractor left in pieces, which the flow now
+reroutes, and the ECO rounds stopped twice on pins without access. Each is in the runs table.
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of 80922a8, with an empty home folder, then rebuilt the
+base, signed it off, wrote its views and its ``scan_en`` report, ran both ECO rounds, signed off the premium revision
+and wrote its views and ``scan_en`` report, in 68 minutes::
+
+    PASS utilization          52.02% over the core less the keep-out (target 52.0 +/- 0.5), 54.16% with the spares, ...
+    PASS scan-chains          16 chains, 7888 flops, 138 to 517 long, 1 on axi_aclk, 15 on clk
+    PASS spare-cells          192 clusters, 2688 gates, 384 flops, 960 tie cells, 20 clock gates with their tie-high, ...
+    N/A   record       13 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mbaff_context: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SCAN PASS 16 chains, 1743 shift cycles at 20.0 ns
+    RESET PASS 19 control outputs known in all 300 cycles after reset
+    CLOCKS PASS slow
+    CLOCKS PASS fast
+    VIEWS PASS
+    scan_en setup slow worst slack 3.885 ns at slot[0].u_record.macroblock[1].position[1].motion[16]$_DFF_P_/SCE
+    scan_en hold fast worst slack 0.330 ns at u_left.macroblock[1].stored[397]$_DFF_P_/SCE
+    figures: period_ns=7.5 setup_slack_ns=1.4776 hold_slack_ns=0.068992
+    figures: period_ns=7.5 setup_slack_ns=1.5357 hold_slack_ns=0.068492
+    Verdict: EQUIVALENT (exit 0)
+    SIGNOFF PASS mbaff_context_premium: 30 passed; not applicable: rebuilt, levels, faults, record
+    ECO PASS added 18, removed 0, moved 33, resized 40, largest displacement 14.28 um, disturbed 51 of 39955 (0.13%)
+    SCAN PASS 16 chains, 1743 shift cycles at 20.0 ns
+    CLOCKS PASS slow
+    CLOCKS PASS fast
+    VIEWS PASS
+
+Both final DEFs equal those of the main build byte for byte, and the GDS files hold the same cells and shapes
+(KLayout's layout compare; only their header dates differ), so the extra DRC runs on the main build's GDS hold for
+these layouts. The ECO rounds repeated exactly: the two ``figures`` lines are rounds 0 and 1 at 7.5 ns, and each
+round took back the same buffer. The figures moved, so ``record`` wrote them to ``runs/signoff.csv`` and compared
+nothing: the release runs below compare them. The base and premium figures are:
+
+===================================  =================  =================
+Figure (signoff-17)                  Base, 7.8 ns       Premium, 7.5 ns
+===================================  =================  =================
+Setup slack, slow                    +1.685 ns          +1.536 ns
+Hold slack, slow and fast            +0.220, +0.069 ns  +0.220, +0.068 ns
+Workload power                       8.74 mW            9.09 mW
+Static IR drop, worst rail           0.043%             0.044%
+Cell area, spares included           840,328 um2        840,722 um2
+Wire                                 3.756 m            3.757 m
+Clock skew                           0.191 ns           0.191 ns
+===================================  =================  =================
+
 Release 1.1
 -----------
 

@@ -145,3 +145,12 @@ The one track of seed-3 is at x 1116 to 1123 um, y 533 to 540 um, at the keep-ou
 turn round it inside its 20 um ring. The rule asks for the base and a second seed, and this is listed as open in the
 README. The detailed router of rebuild-6 ended with no violation, and the tightest area of its global route was at x
 950 to 979 um, y 648 to 677 um, west of the keep-out, at 107% of what the router reports it can fill.
+
+Release 1.2
+-----------
+
+The release 1.2 netlist has 275 cells fewer as placed (33,500), with the gates on the ports and the capture flops and
+a larger ``scan_en`` tree, and 40 more spare cells. No routing setting changed. Global routing ends with no overflow
+on the base (run power-10, seed 1, commit cba3632) and on seed 2 (run seed-2 of release 1.2, commit e5adef1 with
+``PLACE_SEED`` 2, whose placement holds 33,214 cells). On an earlier base of this release (commit 19686d5) seed 2
+ended without overflow as well.

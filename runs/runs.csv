@@ -92,3 +92,27 @@ signoff,b8dbe85,1.870,0.000,0.080,0,0,833065,35921,"signoff-16: make signoff on 
 signoff,b8dbe85,1.706,0.000,0.080,0,0,833330,35922,"signoff-16: same run, premium SIGNOFF PASS 31 passed with record after two ECO rounds (26 of 40012 disturbed); ECO, scan, reset, clock checks, views and scan_en report pass"
 release,b8dbe85,1.870,0.000,0.080,0,0,833065,35921,"release-3: signoff run --release of the base on the layout of signoff-16, SIGNOFF PASS 30 passed"
 release,b8dbe85,1.706,0.000,0.080,0,0,833330,35922,"release-4: signoff run --release of the premium revision on the layout of signoff-16, SIGNOFF PASS 31 passed"
+power,uncommitted,1.672,0.000,0.063,0,,,,"power-1: release 1.1 flow with the spare flops behind 64 spare clock gates of 4 clusters (trial build, 7 threads); workload power 16.97 mW, spare instances 0.13 mW"
+power,uncommitted,1.008,0.000,0.056,0,,,,"power-2: power-1 and synthesis clock gating, 69 gates over 300 bits; 15.63 mW; worst setup is a gate enable from entropy_rsp_ready"
+power,uncommitted,1.427,0.000,0.078,,,,,"power-3: power-2 and the capture-flop gate in the RTL; power, rtl, equiv and every gate-level run failed: the u_mvd64 clock tap lay behind the capture gate"
+power,uncommitted,1.555,0.000,0.065,0,,,,"power-4: power-3 with SRAM clock taps only on ungated nets; 12.18 mW, spares 0.348 mW with the buffers that feed them alone; rtl, equiv, gatesim pass"
+power,uncommitted,1.386,0.000,0.067,0,,840260,,"power-5: spare groups of 8 clusters, 40 gates; 12.22 mW, spares 0.382 mW"
+power,uncommitted,1.245,0.000,0.048,0,,,,"power-6: spare groups of 16 clusters, 20 gates; 11.95 mW, spares 0.188 mW"
+power,uncommitted,1.602,0.000,0.073,0,,,,"power-7: power-6 and gates on the ports' locate stages; 9.77 mW; bench, coverage and mutants as before"
+power,uncommitted,1.498,0.000,0.063,0,,,,"power-8: power-7 and gates on the write-back words; 8.69 mW, spares 0.119 mW; own clock check fails at 0.343 ns skew"
+cts,uncommitted,,,,,,,,"trim-1..4: skew trim after global route at 0.26/0.24/0.22/0.20 ns (7 threads): 15/35/108/263 delay buffers, own clock check 0.298/0.306/0.307/0.277 ns; 0.26 kept"
+power,19686d5,1.491,0.000,0.071,0,0,,33400,"power-9: release 1.2 base with the skew trim (15 buffers); 8.73 mW, spares 0.119 mW; own clock check 0.298 ns slow, 0.129 ns fast; placed slack +0.880 / +0.580 ns"
+groute,19686d5,,,,0,,,33599,"seed-2 (release 1.2): power-9 with PLACE_SEED 2; no global-route overflow; 150 trim buffers"
+eco,8c95440,1.341,0.000,0.071,,,,,"eco round 0 (release 1.2): the base at 7.5 ns by partial sign-off; 12 endpoints under the aim of 1.57 ns"
+eco,8c95440,1.524,0.000,0.071,,0,,,"eco round 1 (release 1.2): 12 resized, 2 added, 8 moved, 10 of 39965 disturbed, 11.40 um; worst is the u_mvd48 read; a first try stopped on DRT-0073 before the legalization padding"
+signoff,b50d5bb,1.491,0.000,0.071,0,0,836413,35855,"signoff-17a: make signoff on a clean checkout of b50d5bb (power-9 base); base SIGNOFF PASS 29 passed, but the scan shift check failed on 6 chains (synthesis tied the added gates' test enables low); stopped"
+power,cba3632,1.685,0.000,0.069,0,0,840328,33500,"power-10: the gates' test enables on scan_en; 8.74 mW, spares 0.180 mW; own clock check 0.195 ns slow, 0.103 ns fast, no trim buffer; scan shift passes; parasitics failed on u_scheduler.last_address[6] in pieces"
+route,d3e51d5,1.685,0.000,0.069,0,0,840328,35852,"power-10 rerouted: the net in pieces routed again with double spacing; sign-off parasitics, slack, power, clocks, gatesim, equiv, rtl, routing pass with the same figures"
+groute,e5adef1,,,,0,,,33214,"seed-2 (release 1.2 final flow): PLACE_SEED 2; no global-route overflow; no skew-trim buffer"
+eco,e5adef1,1.478,0.000,0.069,,,,,"eco round 0 (release 1.2 final): power-10 base at 7.5 ns; 92 endpoints under the aim of 1.76 ns"
+eco,e5adef1,1.536,0.000,0.068,,0,,,"eco round 1 (release 1.2 final): 34 resized, 11 added, 27 moved, 38 of 39955 disturbed, 14.28 um; round1_buffer21229 taken back after DRT-0073; earlier tries stopped on DRT-0073 (padding 1) and on a 20.52 um move (padding 2)"
+eco,e5adef1,1.536,0.000,0.068,,0,,,"eco round 2 (release 1.2 final): 40 resized, 18 added, 33 moved, 51 of 39955 disturbed; round2_buffer21365 taken back; worst is the input entropy_wb_data[95] to request_open"
+drc,80922a8,,,,,0,,,"xdrc-base: the kit's extra DRC rules on the release 1.2 base layout (862 rules), 0 markers, 52 min"
+signoff,80922a8,1.685,0.000,0.069,0,0,840328,35852,"signoff-17: make signoff on a clean checkout (68 min), base SIGNOFF PASS 29 passed, record wrote 13 figures; floorplan, scan, reset, clock checks, views and scan_en report pass; layout equal to power-10 rerouted"
+signoff,80922a8,1.536,0.000,0.068,0,0,840722,35870,"signoff-17: same run, premium SIGNOFF PASS 30 passed after two ECO rounds (51 of 39955 disturbed), power 9.09 mW; ECO, scan, reset, clock checks, views and scan_en report pass; premium netlist EQUIVALENT"
+drc,80922a8,,,,,0,,,"xdrc-prem: the kit's extra DRC rules on the release 1.2 premium layout (862 rules), 0 markers, 59 min"

@@ -56,6 +56,28 @@ On the premium layout the same report, made by ``make signoff`` in run signoff-1
 1 ps, because the ECO rounds do not touch the ``scan_en`` tree. What the tester must allow is given in the
 integration notes, section "Scan".
 
+Release 1.2
+-----------
+
+Synthesis now adds clock gates, and it ties their test enables low. On the first clean rebuild the scan shift check
+found unknown bits at the outputs of six chains, since the registers behind those gates did not shift (run
+signoff-17a). Stitching now puts every clock gate's test enable on the ``scan_en`` tree, which grew from 851 to 907
+buffers, and the floorplan check requires each test enable of a scan flop or clock gate to come from ``scan_en``.
+
+``make signoff`` in run signoff-17 (commit 80922a8) gave, on the base:
+
+==========  ======  ==============  =====================================================  ========
+Run         Corner  Check           Endpoint                                               Slack
+==========  ======  ==============  =====================================================  ========
+signoff-17  slow    setup           ``slot[0].u_record.macroblock[1].position[1].motion``  +3.885
+signoff-17  slow    hold            ``u_entropy.u_buffer.store[2].entry[26]``              +0.942
+signoff-17  fast    setup           ``slot[0].u_record.macroblock[1].position[1].motion``  +7.136
+signoff-17  fast    hold            ``u_left.macroblock[1].stored[397]``                   +0.330
+==========  ======  ==============  =====================================================  ========
+
+The setup endpoint is bit 16 of that ``motion`` register. The ECO rounds do not touch the ``scan_en`` tree, and the
+premium revision's report in the same run reads the same four paths and slacks.
+
 Not checked
 -----------
 

@@ -1,27 +1,27 @@
 name,figure,value
 mbaff_context,bench_retire_cycles,108
-mbaff_context,cell_area_um2,833065
+mbaff_context,cell_area_um2,840328
 mbaff_context,core_area_um2,2.85076e+06
 mbaff_context,die_area_um2,3.03116e+06
 mbaff_context,excepted_endpoints,0
 mbaff_context,exceptions,1
-mbaff_context,hold_slack_ns,0.079816
+mbaff_context,hold_slack_ns,0.068992
 mbaff_context,period_ns,7.8
-mbaff_context,power_mw,19.3349
-mbaff_context,setup_slack_ns,1.87007
-mbaff_context,synth_cells,26643
-mbaff_context,timed_endpoints,41591
-mbaff_context,wire_length_um,3.7306e+06
+mbaff_context,power_mw,8.74232
+mbaff_context,setup_slack_ns,1.68505
+mbaff_context,synth_cells,26253
+mbaff_context,timed_endpoints,41864
+mbaff_context,wire_length_um,3.7559e+06
 mbaff_context_premium,bench_retire_cycles,108
-mbaff_context_premium,cell_area_um2,833330
+mbaff_context_premium,cell_area_um2,840722
 mbaff_context_premium,core_area_um2,2.85076e+06
 mbaff_context_premium,die_area_um2,3.03116e+06
 mbaff_context_premium,excepted_endpoints,0
 mbaff_context_premium,exceptions,1
-mbaff_context_premium,hold_slack_ns,0.079816
+mbaff_context_premium,hold_slack_ns,0.06849
 mbaff_context_premium,period_ns,7.5
-mbaff_context_premium,power_mw,20.1087
-mbaff_context_premium,setup_slack_ns,1.70554
-mbaff_context_premium,synth_cells,26643
-mbaff_context_premium,timed_endpoints,41591
-mbaff_context_premium,wire_length_um,3.7308e+06
+mbaff_context_premium,power_mw,9.09266
+mbaff_context_premium,setup_slack_ns,1.5357
+mbaff_context_premium,synth_cells,26253
+mbaff_context_premium,timed_endpoints,41864
+mbaff_context_premium,wire_length_um,3.75722e+06

@@ -79,8 +79,24 @@ Rebuild-6 (commit 3215a5e) is the base of release 1.1:
   19.33 mW against 16.34 mW in release 1.0, static drop 0.06%. The extra power is the clocked spare flops: 2.06 mW
   more sequential and 0.94 mW more clock tree.
 
+Release 1.2
+-----------
+
+Release 1.2 keeps the count, mix, pitch and grid, and takes the spare flops off the running clock behind 20 spare
+clock gates, each with its tie-high beside it, which adds 40 cells to the spares (4,072). The derivation of the
+grouping and the gates' wiring are in "Floorplan and placement", section "Spare cells", and the power runs in
+``runs/power.rst``. On the release 1.2 base (run power-10, commit cba3632):
+
+- The floorplan check passes: 192 clusters, 2,688 gates, 384 flops, 960 tie cells and 20 clock gates with their
+  tie-high. Its selftest also fails, as it must, on a spare flop moved back onto ``clk`` and on a gate enable tied
+  to a tie cell.
+- The spare cells and the tree buffers that feed them alone draw 0.180 mW of the 8.74 mW workload power, against
+  2.07 mW for the spare flops in release 1.1.
+- ``make spare-trial`` opened one group by metal alone on a copy of the routed base: no cell changed, the opened
+  flops arrive 0.011 ns after the median register at the slow corner, and sign-off's slack and skew did not move.
+
 Not checked
 -----------
 
-- Seeds 2 and 3 were taken only to global routing.
-- A change that uses the spares has not been made; the next release does that.
+- Seeds 2 and 3 of release 1.1 were taken only to global routing.
+- The spare trial is no release: no change that uses the spares has been signed off as a revision.
