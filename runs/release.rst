@@ -61,6 +61,37 @@ Wire                                 3.756 m            3.757 m
 Clock skew                           0.191 ns           0.191 ns
 ===================================  =================  =================
 
+Release bars
+~~~~~~~~~~~~
+
+``signoff run ... --release`` then ran on the layouts of signoff-17, in the same clean checkout updated to the release
+commit 9b37af7 (documents only over 80922a8), with an empty home folder, one revision after the other. No item is
+open in either revision: there is no ``tb/pending`` or ``signoff/pending``. The release leaves out the kit's extra DRC
+rules, as it does for a block of over 10,000 cells, and the density rules are not among its bars. The extra rules
+ran on the same layouts apart (``runs/extra_drc.rst``).
+
+release-5, the base::
+
+    PASS  slack        30 of 30 items passed, 279 s
+    PASS  lvs          12 of 12 items passed, 1163 s
+    PASS  drc          3 of 3 items passed, 1305 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS mbaff_context: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+release-6, the premium revision::
+
+    PASS  slack        30 of 30 items passed, 163 s
+    PASS  frozen       10 of 10 items passed, 372 s
+    PASS  lvs          12 of 12 items passed, 1010 s
+    PASS  drc          3 of 3 items passed, 1015 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS mbaff_context_premium: 31 passed; not applicable: rebuilt, levels, faults
+
+The record item compared each figure with ``runs/signoff.csv`` as signoff-17 wrote it, and all matched. Each run
+took about 20 minutes, most of it in DRC and LVS.
+
 Release 1.1
 -----------
 

@@ -116,3 +116,5 @@ drc,80922a8,,,,,0,,,"xdrc-base: the kit's extra DRC rules on the release 1.2 bas
 signoff,80922a8,1.685,0.000,0.069,0,0,840328,35852,"signoff-17: make signoff on a clean checkout (68 min), base SIGNOFF PASS 29 passed, record wrote 13 figures; floorplan, scan, reset, clock checks, views and scan_en report pass; layout equal to power-10 rerouted"
 signoff,80922a8,1.536,0.000,0.068,0,0,840722,35870,"signoff-17: same run, premium SIGNOFF PASS 30 passed after two ECO rounds (51 of 39955 disturbed), power 9.09 mW; ECO, scan, reset, clock checks, views and scan_en report pass; premium netlist EQUIVALENT"
 drc,80922a8,,,,,0,,,"xdrc-prem: the kit's extra DRC rules on the release 1.2 premium layout (862 rules), 0 markers, 59 min"
+release,9b37af7,1.685,0.000,0.069,0,0,840328,35852,"release-5: signoff run --release of the base on the layout of signoff-17, SIGNOFF PASS 30 passed, record 15 of 15"
+release,9b37af7,1.536,0.000,0.068,0,0,840722,35870,"release-6: signoff run --release of the premium revision on the layout of signoff-17, SIGNOFF PASS mbaff_context_premium: 31 passed"
