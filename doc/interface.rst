@@ -78,6 +78,12 @@ bits      field            meaning
 [63:28]                    reserved
 ========= ================ =====================================================================
 
+A descriptor whose ``column`` exceeds its own ``width_m1`` is *malformed*. Metal revision 1.1 takes
+it without notice. From metal revision 1.2 its acceptance sets ``STATUS.descriptor_error``
+("Registers"). In both revisions the pair is still queued and processed, and its neighbor records,
+and those of every later pair up to the next core reset, are not specified. The host is expected to
+reset the core.
+
 The address of a pair is ``row * (width_m1 + 1) + column``. The slice start of a pair is the
 address of the latest pair, up to and including itself, that had ``slice_first`` set. Before any
 such pair after a core reset, the slice start is 0.
@@ -426,23 +432,33 @@ offset  name             type  fields
 ======= ================ ===== ===========================================================
 0x000   ``ID``           RO    0x4D424146
 0x004   ``CONTROL``      RW    [0] ``enable``: admit descriptors (reset 0);
-                               [1] ``clear``: write 1 to clear ``MAX_INTERVAL``, reads 0
+                               [1] ``clear``: write 1 to clear ``MAX_INTERVAL`` and, from
+                               revision 1.2, ``STATUS.descriptor_error``; reads 0
 0x008   ``STATUS``       RO    [1:0] pairs in flight, [3:2] descriptors queued,
                                [4] entropy phase active, [5] reconstruction phase active,
-                               [6] idle (nothing queued or in flight), [7] core in reset
+                               [6] idle (nothing queued or in flight), [7] core in reset,
+                               [8] ``descriptor_error`` (revision 1.2; reads 0 in 1.1)
 0x00C   ``SCRATCH``      RW    [31:0], reset 0
 0x010   ``RETIRED``      RO    pairs retired since the core reset, wraps
 0x014   ``MAX_INTERVAL`` RO    [15:0] largest number of core cycles between two successive
                                retirements since the core reset or the last clear, saturating
 0x018   ``PARAMS``       RO    [1:0] ``PAIRS``, [15:8] pair columns of the line store (128)
 0x01C   ``REVISION``     RO    [3:0] minor, [7:4] major revision of the layout's metal;
-                               reads 0x11 (revision 1.1)
+                               reads 0x11 (revision 1.1) or 0x12 (revision 1.2)
 ======= ================ ===== ===========================================================
 
 Other bits read 0. A write to a read-only register gets SLVERR and changes nothing. An access to
 any other address, an unaligned one included, gets DECERR, and a read then returns 0. Every other
 access gets OKAY. The slave takes one write and one read at a time and answers each with one
 response. The write address and the write data may arrive in either order.
+
+``STATUS.descriptor_error`` (revision 1.2) is set by the acceptance of a malformed descriptor
+("Pair descriptor") and stays set until a write of 1 to ``CONTROL.clear`` or a core reset clears
+it. The host reset alone leaves it as it is. The bit is a register of the core clock, set at the
+``clk`` edge at which the descriptor is accepted. A ``STATUS`` read answered at a later ``axi_aclk``
+edge returns it set, because a ``STATUS`` read returns the core's state as it stands after the
+``clk`` edge one core period before the host edge that registers the read data. In revision 1.1 the
+bit reads 0.
 
 ``REVISION`` gives the metal revision of the silicon, 1.1 for the first masks. Each bit is
 wired to a constant in the metal, so it reads the same under either reset and in every cycle,
@@ -465,11 +481,12 @@ accepts a transfer and none of its outputs is valid.
 * ``rst_n`` alone clears the queue, the pair slots, the scheduler, the port pipelines and the
   ``RETIRED`` and ``MAX_INTERVAL`` counters. Requests, responses and write-backs in progress are
   lost, and so is a transfer accepted in the cycle in which ``rst_n`` first falls. The line store
-  keeps its contents, but they are not used until written again. The host side is not affected,
-  and ``STATUS`` shows ``core in reset``.
+  keeps its contents, but they are not used until written again. In revision 1.2 it also clears
+  ``STATUS.descriptor_error``. The host side is not affected, and ``STATUS`` shows ``core in
+  reset``.
 * ``axi_aresetn`` alone returns ``CONTROL`` and ``SCRATCH`` to their reset values and drops an
   AXI transaction in progress. The core finishes the pairs in flight and in the queue, but admits no
-  new descriptor until ``CONTROL.enable`` is set again.
+  new descriptor until ``CONTROL.enable`` is set again. ``STATUS.descriptor_error`` is kept.
 
 After a reset ends, ports may take a few cycles to become ready. A transfer offered in the first
 cycle is accepted once they are.
@@ -488,3 +505,6 @@ Meeting on one resource
   free. The descriptor is either taken at once or held until ``enable`` is set again.
 * ``CONTROL.clear`` in the same core cycle as a retirement: the clear wins, and that retirement's
   interval is not counted.
+* ``CONTROL.clear`` against the acceptance of a malformed descriptor in either of its two core
+  cycles (revision 1.2): the set wins, and ``STATUS.descriptor_error`` stays set, so that no error
+  is lost. The clear still clears ``MAX_INTERVAL``.

@@ -161,6 +161,20 @@ Pair flow
   line store in two cycles, and in the same cycles the left column and every window entry waiting
   for this pair, one macroblock per cycle. The slot is freed at the end of the job.
 
+Descriptor check
+----------------
+
+Metal revision 1.2 adds one check at the descriptor port. At each accepted descriptor the block
+compares the descriptor's ``column`` (bits [6:0]) with its ``width_m1`` (bits [22:16]), and a
+``column`` above ``width_m1`` sets a sticky register of the core clock, ``descriptor_error``, which
+``STATUS`` bit 8 reads. The register is cleared by a core reset and by ``CONTROL.clear``, and the
+set wins over the clear, so that an error in either core cycle of a clear is kept. Nothing else
+changes: the pair is queued and processed as any other, and the host is expected to reset the
+core. The logic is a 7-bit compare, one flop, one more term in the ``STATUS`` read path and the two
+``REVISION`` bits that change, so that it fits the spare cells of a routed revision 1.1 layout
+("Floorplan and placement", section "Spare cells"). It is kept as a patch on the revision 1.1 RTL and built only
+as a metal-only change of the routed layouts.
+
 Line store
 ----------
 
@@ -211,7 +225,8 @@ Clocks, resets and modes
   variable (15.6 ns base, 15.0 ns premium) and its port delays as 50% of it. Both clocks are timed
   together, and the crossing check is told that they are related.
 * Paths between the domains are few: ``CONTROL.enable`` and ``CONTROL.clear`` into the core, and
-  the status and counters into the AXI read data register. They are single-cycle paths of the
+  the status and counters into the AXI read data register. Revision 1.2 adds ``CONTROL.clear``
+  into ``descriptor_error`` and that register into the read data. They are single-cycle paths of the
   core clock, since a core edge always precedes the capturing AXI edge by one core period.
 * ``rst_n`` and ``axi_aresetn`` are synchronous, active low, each in its own domain and registered
   at its port. Only control state is reset: valid bits, pointers, counters and the handshake
@@ -272,5 +287,7 @@ revisions of the silicon: its minor number rises with each metal-only change mad
 exist, and its major number with a new set of base layers. A release that changes the layout
 before any masks are made keeps the value of the release before it. Release 1.1 introduced the
 register at 0x11, and release 1.2, which changed the layout again before any masks, still reads
-0x11, so the first masks will carry revision 1.1. The next metal-only change after those masks
-will read 0x12, whatever its release number.
+0x11, so the first masks will carry revision 1.1. Release 1.3 is the first metal-only change on
+those masks: it adds ``STATUS.descriptor_error`` ("Descriptor check") and reads 0x12. Release 1.3
+holds both metal revisions of both speed grades, since revision 1.1 is built as before and
+revision 1.2 is made from its routed layout.
