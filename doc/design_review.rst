@@ -75,10 +75,59 @@ column and the in-flight records answer every MBAFF neighbor case at 4x4-block l
      - medium
      - Spare-cell clusters on a grid over the standard-cell area, tied off and kept by the flow, and a read-only ``REVISION`` register whose bits each come from a tie cell with a tie of the other value beside it, so a metal-only change can use the spares and raise the revision.
      - bench ``test=registers`` (value 0x11 and read-only behavior of ``REVISION``); the floorplan check (spare count, clusters clear of the keep-out, halos and channels, each revision tie beside its opposite); the spare-cell run record
+   * - R12
+     - ``CONTROL.clear`` holds for two core edges. A malformed descriptor accepted at the first sets ``descriptor_error``, and the second, with no set, clears it again, so the error is lost although the set won at its own edge.
+     - high
+     - A second flop, ``descriptor_set``, holds each set for one more core edge, and the sticky register takes the set, the held set or its own value without a clear. The interface note gives the edges.
+     - bench ``test=descriptor_clear`` (a malformed accept at each core edge from the one before a clear to the one after it, each read back); the equivalence of both changed netlists to the patched RTL
+   * - R13
+     - A malformed descriptor is accepted just after a ``STATUS`` read, and the host then clears ``MAX_INTERVAL``. The clear also clears the error, and the host never sees it.
+     - medium
+     - No change to the logic: the clear is specified to clear the bit. The interface note now says that a clear discards every error set before it, read or not, so a host reads ``STATUS`` before it clears.
+     - bench ``test=descriptor_clear`` (a clear with no read between the accept and the clear reads 0 afterwards)
+   * - R14
+     - The note did not say at which core edges a clear acts relative to the write handshake, so a checker could not tell whether a read right after the write response sees the cleared bit.
+     - medium
+     - The note gives the edges: the two core edges of the host cycle in which the write response is first offered.
+     - bench ``test=descriptor_clear`` (a ``STATUS`` read issued in the cycle after the write response)
+   * - R15
+     - With ``RREADY`` held low, "a read answered at a later host edge" and the sampling rule gave two values for an error set between the registering of the read data and the handshake.
+     - medium
+     - The note now says a read returns the state one core period before the host edge that registers its data, and that the data stays until the handshake.
+     - bench ``test=descriptor_error`` (a malformed accept while ``RREADY`` is held low for several cycles)
+   * - R16
+     - A malformed descriptor accepted at the edge at which ``rst_n`` is first sampled low is lost as a transfer, yet its acceptance sets the bit, so ``STATUS`` could show the core in reset with either error value.
+     - medium
+     - The note states that the bit may be set in the first core cycle in reset and reads 0 from the second.
+     - bench ``test=descriptor_resets`` (``rst_n`` falling at a malformed accept, reads in the first and second cycles in reset)
+   * - R17
+     - The note did not say whether a descriptor offered as the host reset starts is accepted, since the core still sees ``CONTROL.enable`` for a cycle or two.
+     - low
+     - The note states that the handshake decides and the error bit follows it.
+     - bench ``test=descriptor_resets`` (a malformed descriptor offered across the start of a host reset, checked against the handshake)
+   * - R18
+     - After a scan shift ``descriptor_error`` holds pattern data, and a host reset alone keeps it, so the bit can read 1 with no bad descriptor. The note also did not say which chain takes the new flops.
+     - medium
+     - The note requires both resets after a scan shift. The metal change records the chain and position of each new flop, and the scan check runs with that chain list.
+     - scan shift check of both changed netlists with the change's chain list; four-state reset check of both (every control output known after ``rst_n``)
+   * - R19
+     - The ``REVISION`` text still said that releases 1.1 and 1.2 read 0x11 while the table gave 0x12 for revision 1.2.
+     - medium
+     - The note ties each value to the metal revision of the layout, not to a release.
+     - bench ``test=registers`` reads 0x11 on the revision 1.1 RTL; ``test=descriptor_error`` reads 0x12 on the patched RTL; sign-off's gate-level runs of each netlist
+   * - R20
+     - Only ``column`` above ``width_m1`` is flagged. A first descriptor that is not column 0, or a width that changes inside a picture, is not, and the note gave no outcome.
+     - low
+     - The note states that other order errors are not detected and leave the records unspecified up to the next core reset.
+     - bench ``test=descriptor_error`` (such descriptors leave the bit at 0)
 
 A second reading of the plan, after the base revision was signed off, found R8 to R10. R9 and R10 were already
 handled by the interface note, which now states the rules outright. R8 needed an RTL change. A review of release 1.0
 for changes after the masks found R11, which adds the revision register to the RTL and spare cells to the layout.
+The first metal-only change, ``STATUS.descriptor_error`` of metal revision 1.2, was reviewed from the interface note
+and the change alone, before any patch was written, working through clear against set, each reset alone, the first
+access after each reset, scan and the read on the half-rate host clock. That found R12 to R20. R12 added a flop to
+the change, and the others were fixed in the interface note.
 
 At ``PAIRS`` = 3 the gather grows to more sources, so 2 is preferred when setting the size. Every
 IHP flop has a reset pin, so registers without a reset need tie cells, which are counted apart from

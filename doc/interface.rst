@@ -452,19 +452,36 @@ any other address, an unaligned one included, gets DECERR, and a read then retur
 access gets OKAY. The slave takes one write and one read at a time and answers each with one
 response. The write address and the write data may arrive in either order.
 
-``STATUS.descriptor_error`` (revision 1.2) is set by the acceptance of a malformed descriptor
-("Pair descriptor") and stays set until a write of 1 to ``CONTROL.clear`` or a core reset clears
-it. The host reset alone leaves it as it is. The bit is a register of the core clock, set at the
-``clk`` edge at which the descriptor is accepted. A ``STATUS`` read answered at a later ``axi_aclk``
-edge returns it set, because a ``STATUS`` read returns the core's state as it stands after the
-``clk`` edge one core period before the host edge that registers the read data. In revision 1.1 the
-bit reads 0.
+``STATUS.descriptor_error`` (revision 1.2) is set at the ``clk`` edge at which a malformed
+descriptor is accepted ("Pair descriptor"). It stays set until a write of 1 to ``CONTROL.clear`` or
+a core reset clears it, and the host reset alone leaves it as it is. It reports only a ``column``
+above ``width_m1``. Other breaks of the descriptor order, such as a first descriptor after a core
+reset that is not column 0 or a ``width_m1`` that changes inside a picture, are not detected. In
+revision 1.1 the bit reads 0.
 
-``REVISION`` gives the metal revision of the silicon, 1.1 for the first masks. Each bit is
-wired to a constant in the metal, so it reads the same under either reset and in every cycle,
-and a metal-only change can raise it without new base layers. It does not follow the
-repository's release numbers: releases 1.1 and 1.2 both read 0x11, because no masks were made
-from release 1.1 ("Specification", section "Releases and the revision register").
+The core's registers and the host's meet at fixed edges, which a checker needs exactly:
+
+* A read returns the core's state as it stands after the ``clk`` edge one core period before the
+  host edge at which its read data is registered. That is the host edge after the one that took
+  the read address. The data then stays as registered until the read handshake, however long
+  ``RREADY`` is held low.
+* A write of 1 to ``CONTROL.clear`` acts at the two core edges of the host cycle in which its write
+  response is first offered (``BVALID`` high), that is the core edge in the middle of that cycle and
+  the host edge that ends it. A read whose address is taken after the write response has been
+  offered sees the cleared state.
+* An acceptance sets ``descriptor_error`` at its own ``clk`` edge and again at the next one, and a
+  set wins over a clear at the same edge. An acceptance at either core edge of a clear therefore
+  leaves the bit set after the clear, and one at the core edge before the clear is cleared by the
+  clear's second edge.
+* A clear discards every error set before it, read or not. A host that must not miss an error
+  reads ``STATUS`` before it writes the clear.
+
+``REVISION`` gives the metal revision of the silicon. Each bit is wired to a constant in the metal,
+so it reads the same under either reset and in every cycle, and a metal-only change can raise it
+without new base layers. A layout of metal revision 1.1 reads 0x11, and one of metal revision 1.2
+reads 0x12. The register does not follow the repository's release numbers: releases 1.1 and 1.2
+hold revision 1.1 only, and release 1.3 holds both revisions ("Specification", section "Releases
+and the revision register").
 
 ``MAX_INTERVAL`` counts from one retirement to the next. The first retirement after a core reset
 gives no interval. A clear lasts one host cycle, which is two core cycles, and wins over a
@@ -481,12 +498,21 @@ accepts a transfer and none of its outputs is valid.
 * ``rst_n`` alone clears the queue, the pair slots, the scheduler, the port pipelines and the
   ``RETIRED`` and ``MAX_INTERVAL`` counters. Requests, responses and write-backs in progress are
   lost, and so is a transfer accepted in the cycle in which ``rst_n`` first falls. The line store
-  keeps its contents, but they are not used until written again. In revision 1.2 it also clears
-  ``STATUS.descriptor_error``. The host side is not affected, and ``STATUS`` shows ``core in
-  reset``.
+  keeps its contents, but they are not used until written again. The host side is not affected,
+  and ``STATUS`` shows ``core in reset``. In revision 1.2 it also clears
+  ``STATUS.descriptor_error``, which reads 0 from the second core cycle in reset on. A malformed
+  descriptor accepted at the edge at which ``rst_n`` is first sampled low is lost as a transfer, but
+  may still set the bit for the first core cycle in reset.
 * ``axi_aresetn`` alone returns ``CONTROL`` and ``SCRATCH`` to their reset values and drops an
   AXI transaction in progress. The core finishes the pairs in flight and in the queue, but admits no
-  new descriptor until ``CONTROL.enable`` is set again. ``STATUS.descriptor_error`` is kept.
+  new descriptor until ``CONTROL.enable`` is set again. ``STATUS.descriptor_error`` is kept. The
+  core sees ``CONTROL.enable`` until the host domain has cleared it, so a descriptor offered as the
+  host reset starts is taken or held as its handshake shows, and the error bit follows that
+  handshake.
+
+After a scan shift every register holds pattern data. Both resets must be applied before the block
+is used again, because the host reset alone leaves the core's state, ``descriptor_error``
+included, as shifted.
 
 After a reset ends, ports may take a few cycles to become ready. A transfer offered in the first
 cycle is accepted once they are.
@@ -505,6 +531,6 @@ Meeting on one resource
   free. The descriptor is either taken at once or held until ``enable`` is set again.
 * ``CONTROL.clear`` in the same core cycle as a retirement: the clear wins, and that retirement's
   interval is not counted.
-* ``CONTROL.clear`` against the acceptance of a malformed descriptor in either of its two core
-  cycles (revision 1.2): the set wins, and ``STATUS.descriptor_error`` stays set, so that no error
-  is lost. The clear still clears ``MAX_INTERVAL``.
+* ``CONTROL.clear`` against the acceptance of a malformed descriptor at either of its two core
+  edges (revision 1.2): the set wins, and ``STATUS.descriptor_error`` stays set after the clear, so
+  that no error is lost. The clear still clears ``MAX_INTERVAL``.

@@ -168,9 +168,11 @@ Metal revision 1.2 adds one check at the descriptor port. At each accepted descr
 compares the descriptor's ``column`` (bits [6:0]) with its ``width_m1`` (bits [22:16]), and a
 ``column`` above ``width_m1`` sets a sticky register of the core clock, ``descriptor_error``, which
 ``STATUS`` bit 8 reads. The register is cleared by a core reset and by ``CONTROL.clear``, and the
-set wins over the clear, so that an error in either core cycle of a clear is kept. Nothing else
-changes: the pair is queued and processed as any other, and the host is expected to reset the
-core. The logic is a 7-bit compare, one flop, one more term in the ``STATUS`` read path and the two
+set wins over the clear. The clear comes from the host domain and so lasts two core cycles. A set
+in its first cycle would be undone by its second, so a second flop, ``descriptor_set``, holds the
+set for one more core cycle, and an error in either cycle of a clear is kept. Nothing else changes:
+the pair is queued and processed as any other, and the host is expected to reset the core. The
+logic is a 7-bit compare, two flops, one more term in the ``STATUS`` read path and the two
 ``REVISION`` bits that change, so that it fits the spare cells of a routed revision 1.1 layout
 ("Floorplan and placement", section "Spare cells"). It is kept as a patch on the revision 1.1 RTL and built only
 as a metal-only change of the routed layouts.
