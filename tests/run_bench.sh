@@ -8,8 +8,10 @@ SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 # SOURCES
+# DESIGN names another design file, such as that of a patched copy under the build folder.
+DESIGN=${DESIGN:-design.json}
 design() {
-  python3 -c 'import json, sys; d = json.load(open("design.json")); print(eval(sys.argv[1]))' "$1"
+  python3 -c 'import json, sys; d = json.load(open(sys.argv[2])); print(eval(sys.argv[1]))' "$1" "$DESIGN"
 }
 RTL=$(design '" ".join(d["files"])')
 BENCH=$(design '" ".join(d["bench"]["files"])')
