@@ -4,6 +4,13 @@ import sys
 
 import pya
 
+
+# KLayout drops the text of sys.exit and exits with 0, so a failed check prints its message and exits with 1.
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
+
 top_name = os.environ["DESIGN_TOP"]
 def_file = os.environ["INPUT_DEF"]
 lefs = [os.path.abspath(path) for path in os.environ["LEFS"].split()]
@@ -26,7 +33,7 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(top_name)
 if top is None:
-    sys.exit(f"{def_file} has no cell {top_name}")
+    fail(f"{def_file} has no cell {top_name}")
 
 # CELL LAYOUTS
 # The cells read from LEF hold only pins and obstructions. They are emptied and the kit's layouts are read over them.
@@ -42,7 +49,7 @@ for other in [cell for cell in layout.top_cells() if cell.cell_index() != top.ce
 empty = sorted({layout.cell(inst.cell_index).name for inst in top.each_inst()
                 if layout.cell(inst.cell_index).bbox().empty()})
 if empty:
-    sys.exit(f"cells without a layout: {', '.join(empty)}")
+    fail(f"cells without a layout: {', '.join(empty)}")
 
 # VIAS AND PINS
 # Routing vias come from the DEF as cells named VIA_*, pins on datatype 2 and their names on datatype 25.
@@ -75,8 +82,8 @@ missing = sorted(ports - labels)
 print(f"{vias} via instances in {top_name}, cuts by layer: {cut_shapes}")
 print(f"{pins} pin shapes, {len(labels)} pin labels for {len(ports)} ports")
 if not vias or not all(cut_shapes.get(name) for name in ("Via1", "Via2", "Via3", "Via4")):
-    sys.exit("the routing vias are missing")
+    fail("the routing vias are missing")
 if missing:
-    sys.exit(f"{len(missing)} ports without a label, such as {missing[:5]}")
+    fail(f"{len(missing)} ports without a label, such as {missing[:5]}")
 
 layout.write(os.environ["OUTPUT_GDS"])
