@@ -127,7 +127,9 @@ for changes after the masks found R11, which adds the revision register to the R
 The first metal-only change, ``STATUS.descriptor_error`` of metal revision 1.2, was reviewed from the interface note
 and the change alone, before any patch was written, working through clear against set, each reset alone, the first
 access after each reset, scan and the read on the half-rate host clock. That found R12 to R20. R12 added a flop to
-the change, and the others were fixed in the interface note.
+the change, and the others were fixed in the interface note. The three bench tests that cover them run inside the
+``test=directed`` run of the patched copy, because sign-off allows twelve runs, and each can be run alone by its own
+name.
 
 At ``PAIRS`` = 3 the gather grows to more sources, so 2 is preferred when setting the size. Every
 IHP flop has a reset pin, so registers without a reset need tie cells, which are counted apart from
