@@ -4,6 +4,7 @@ CHECK_DIR ?= build/checks
 SCAN_NETLIST ?= $(BUILD)/final.v
 STITCH_LOG ?= $(BUILD)/6_stitch.log
 CLOCK_DB ?= $(BUILD)/final.odb
+RESET_RTL ?= $(RTL_FILES)
 export CELL_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(m).v) \
                 $(STDCELL_DIR)/verilog/sg13g2_udp.v $(STDCELL_DIR)/verilog/sg13g2_stdcell.v
@@ -21,7 +22,7 @@ check-scan-selftest:
 # The RTL and the routed netlist are both run, and either failing fails the check.
 check-reset:
 	status=0; \
-	echo "RTL"; checks/reset_check.sh $(CHECK_DIR)/reset/rtl $(RTL_FILES) || status=1; \
+	echo "RTL"; checks/reset_check.sh $(CHECK_DIR)/reset/rtl $(RESET_RTL) || status=1; \
 	echo "netlist"; checks/reset_check.sh $(CHECK_DIR)/reset/netlist $(SCAN_NETLIST) || status=1; \
 	exit $$status
 

@@ -5,7 +5,14 @@ proc report {ok name text} {
     puts [format "%-4s %-20s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $text]
 }
 
+# An item that does not apply to the layout says why, and counts as neither a pass nor a failure.
+proc skip {name text} {
+    puts [format "%-4s %-20s %s" SKIP $name $text]
+}
+
 proc um {value} { expr {$value / double($::dbu)} }
+
+proc plain {name} { string map {\\ {}} $name }
 
 proc rect_um {box} {
     list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
@@ -59,6 +66,51 @@ if {[llength [$block getRows]] == 0 || [llength [$block getInsts]] == 0} {
     exit 1
 }
 set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+
+# METAL CHANGE
+# A routed layout changed in metal alone comes with its mapping onto the spares (SPARE_MAPPING) and the chain
+# lengths after the change (CHAIN_LIST). Names are compared without DEF escapes.
+set change [info exists ::env(SPARE_MAPPING)]
+set used_spares [dict create]
+set opened [dict create]
+set scan_places [dict create]
+set swapped {}
+set mapping_problems {}
+if {$change} {
+    if {![file readable $::env(SPARE_MAPPING)]} {
+        report 0 read "no readable spare mapping in SPARE_MAPPING"
+        exit 1
+    }
+    set handle [open $::env(SPARE_MAPPING)]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    # The lines of nets and of the spares left over are for the reader. A line of another kind stops the check,
+    # since it may be a use of the spares that the rules below do not know.
+    foreach line $lines {
+        set fields [regexp -all -inline {\S+} $line]
+        switch -- [lindex $fields 0] {
+            "" - net - left {}
+            spare {
+                set name [plain [lindex $fields 1]]
+                if {[dict exists $used_spares $name]} { lappend mapping_problems "$name listed twice" }
+                dict set used_spares $name [lindex $fields 2]
+            }
+            opened { dict set opened [plain [lindex $fields 1]] [lmap field [lrange $fields 2 3] {plain $field}] }
+            scan {
+                if {[lindex $fields 2] ne "chain" || [lindex $fields 6] ne "before"} {
+                    report 0 read "cannot read mapping line: $line"
+                    exit 1
+                }
+                dict set scan_places [plain [lindex $fields 1]] [list [lindex $fields 3] [plain [lindex $fields 7]]]
+            }
+            revision { lappend swapped [plain [lindex $fields 1]] }
+            default {
+                report 0 read "cannot read mapping line: $line"
+                exit 1
+            }
+        }
+    }
+}
 
 # MACROS
 # Each SRAM is found by its instance name, whatever wrapper holds it.
@@ -247,9 +299,15 @@ set used [expr {$cell_area + $macro_area}]
 set utilization [expr {100.0 * $used / ($core_area - $keepout_area)}]
 set with_spares [expr {100.0 * ($used + $spare_area) / ($core_area - $keepout_area)}]
 set whole_core [expr {100.0 * ($used + $spare_area) / $core_area}]
-report [expr {abs($utilization - 52.0) <= 0.5}] utilization \
-    [format "%.2f%% over the core less the keep-out (target 52.0 +/- 0.5), %.2f%% with the spares, %.2f%% over the whole core, cells %.0f um2, spares %.0f um2, macros %.0f um2" \
-        $utilization $with_spares $whole_core $cell_area $spare_area $macro_area]
+# The target belongs to the placed layout, so a metal change only prints the figures.
+if {$change} {
+    skip utilization [format "not checked: the target belongs to the placed layout, which a metal change cannot alter since sign-off's frozen base_layers holds every cell in place (as routed %.2f%% over the core less the keep-out, %.2f%% with the spares)" \
+        $utilization $with_spares]
+} else {
+    report [expr {abs($utilization - 52.0) <= 0.5}] utilization \
+        [format "%.2f%% over the core less the keep-out (target 52.0 +/- 0.5), %.2f%% with the spares, %.2f%% over the whole core, cells %.0f um2, spares %.0f um2, macros %.0f um2" \
+            $utilization $with_spares $whole_core $cell_area $spare_area $macro_area]
+}
 
 # PIN SIDES
 proc edge_of {rect} {
@@ -384,10 +442,11 @@ proc clock_port {net} {
     return [set ::clock_port_of($start) unknown]
 }
 
+# A spare flop that a metal change uses is held to the rules of every scan flop.
 set scan_flops {}
 set plain_flops {}
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} continue
+    if {[string match spare_* [$inst getName]] && ![dict exists $used_spares [$inst getName]]} continue
     switch [kind [$inst getMaster]] {
         scan { lappend scan_flops $inst }
         flop { lappend plain_flops $inst }
@@ -395,7 +454,9 @@ foreach inst [$block getInsts] {
 }
 set chain_problems {}
 set on_chain [dict create]
+set next_on_chain [dict create]
 set lengths {}
+set chain_length [dict create]
 set chain_domains {}
 for {set i 0} {$i < 16} {incr i} {
     set port [$block findBTerm "scan_in\[$i\]"]
@@ -406,6 +467,7 @@ for {set i 0} {$i < 16} {incr i} {
     set nets [list [$port getNet]]
     set length 0
     set domains {}
+    set previous ""
     while {1} {
         set next {}
         foreach net $nets { lappend next {*}[successors $net] }
@@ -424,6 +486,8 @@ for {set i 0} {$i < 16} {incr i} {
             break
         }
         dict set on_chain $name $i
+        if {$previous ne ""} { dict set next_on_chain [plain $previous] [plain $name] }
+        set previous $name
         incr length
         lappend domains [clock_port [[$object findITerm CLK] getNet]]
         set nets [output_nets $object]
@@ -433,20 +497,45 @@ for {set i 0} {$i < 16} {incr i} {
         lappend chain_problems "chain $i clocked by [join $domains { and }]"
     }
     lappend lengths $length
+    dict set chain_length $i $length
     lappend chain_domains [join $domains +]
 }
+
+# A changed layout's chains must have the lengths of its own chain list, in the stitch log's form.
+if {[info exists ::env(CHAIN_LIST)]} {
+    if {[file readable $::env(CHAIN_LIST)]} {
+        set handle [open $::env(CHAIN_LIST)]
+        set listed [dict create]
+        foreach {- index count} [regexp -all -inline -line {^chain (\d+): (\d+) flops$} [read $handle]] {
+            dict set listed $index $count
+        }
+        close $handle
+        dict for {index length} $chain_length {
+            if {![dict exists $listed $index]} {
+                lappend chain_problems "chain $index is not in the chain list"
+            } elseif {[dict get $listed $index] != $length} {
+                lappend chain_problems "chain $index has $length flops, the chain list [dict get $listed $index]"
+            }
+        }
+    } else {
+        lappend chain_problems "no readable chain list at $::env(CHAIN_LIST)"
+    }
+} elseif {$change} {
+    lappend chain_problems "no chain list in CHAIN_LIST for the metal change"
+}
+
 # Every test enable, of the scan flops and of the clock gates, must come from scan_en through buffers, or its
 # registers stop in shift.
 set held_enables {}
 foreach inst [$block getInsts] {
     set pin [$inst findITerm SCE]
-    if {$pin eq "NULL" || [string match spare_* [$inst getName]]} continue
+    if {$pin eq "NULL" || ([string match spare_* [$inst getName]] && ![dict exists $used_spares [$inst getName]])} continue
     if {[$pin getNet] eq "NULL" || [clock_port [$pin getNet]] ne "scan_en"} { lappend held_enables [$inst getName] }
 }
 if {[llength $held_enables]} {
     lappend chain_problems "[llength $held_enables] test enables off scan_en, such as [lindex $held_enables 0]"
 }
-set unchained [expr {[llength $scan_flops] - [dict size $on_chain]}]
+set unchained [llength [lmap inst $scan_flops {expr {[dict exists $on_chain [$inst getName]] ? [continue] : $inst}}]]
 if {$unchained} { lappend chain_problems "$unchained scan flops on no chain" }
 if {[llength $plain_flops]} {
     lappend chain_problems "[llength $plain_flops] flops without scan, such as [[lindex $plain_flops 0] getName]"
@@ -462,7 +551,12 @@ report [expr {![llength $chain_problems]}] scan-chains \
 # every input must be tied low by a tie cell of its own cluster, the flops must sit on no chain, and no spare may
 # stand in the keep-out, a macro's halo or a routing channel. The flops take clk through a spare clock gate of at
 # most SPARE_GATE_CLUSTERS clusters, whose enable is the output of a flop that it clocks itself, held in reset, and
-# whose tie-high stands beside it.
+# whose tie-high stands beside it. Once the tree is built, the gate reaches its flops through buffers.
+#
+# A metal change may use only the spares that its mapping lists. Each of them must drive a load and have no open
+# input, and a used flop must sit behind an opened gate and on the chain and place that the mapping gives. An opened
+# gate takes GATE from the tie-high that the mapping names, and the flop that held it keeps its output open. Every
+# other spare keeps the rules above.
 proc driver_of {net} {
     if {$net eq "NULL"} { return "" }
     foreach iterm [$net getITerms] {
@@ -471,13 +565,72 @@ proc driver_of {net} {
     return ""
 }
 
+proc is_driven {net} {
+    if {$net eq "NULL"} { return 0 }
+    if {[driver_of $net] ne ""} { return 1 }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return 1 }
+    }
+    return 0
+}
+
+proc has_load {net} {
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { return 1 }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { return 1 }
+    }
+    return 0
+}
+
+proc spare_gate_of {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} { return "" }
+        if {[[$driver getMaster] getName] eq $::env(SPARE_CLOCK_GATE)} { return $driver }
+        if {[kind [$driver getMaster]] ne "buffer"} { return "" }
+        set net [[$driver findITerm [lindex [pin_names [$driver getMaster] INPUT] 0]] getNet]
+    }
+    return ""
+}
+
+# Antenna diodes on the clock nets are not sinks.
+proc clock_sinks {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
+            if {[kind [$inst getMaster]] eq "buffer"} {
+                lappend queue {*}[output_nets $inst]
+            } else {
+                lappend found $inst
+            }
+        }
+    }
+    return $found
+}
+
 set spare_problems {}
 foreach name {SPARE_GATES SPARE_FLOPS SPARE_TIE_FANOUT MACRO_HALO SPARE_CLOCK_GATE SPARE_GATE_CLUSTERS} {
     if {![info exists ::env($name)]} { lappend spare_problems "no setting $name" }
 }
 set held [dict create]
 set spare_kinds [dict create gates 0 flops 0 ties 0 highs 0 clock_gates 0]
-if {![llength $spare_problems]} {
+set used_kinds [dict create]
+set used_clusters [dict create]
+dict for {name master} $used_spares {
+    if {[regexp {^(spare_r[0-9]+_c[0-9]+)_} $name -> cluster]} { dict set used_clusters $cluster 1 }
+}
+set unlisted [expr {$change ? ", which the mapping does not list" : ""}]
+set seen [dict create]
+set settings_missing [llength $spare_problems]
+lappend spare_problems {*}$mapping_problems
+if {!$settings_missing} {
     set mix [dict create]
     foreach {master count} [concat $::env(SPARE_GATES) $::env(SPARE_FLOPS)] { dict incr mix $master $count }
     set barred {}
@@ -501,55 +654,124 @@ if {![llength $spare_problems]} {
         foreach area $barred {
             if {[overlaps $box $area]} { lappend spare_problems "$name in [show $area]" }
         }
+
+        # Tie-high beside each gate
         if {[$master getName] eq "sg13g2_tiehi"} {
             dict incr spare_kinds highs
-            if {[[$inst findITerm L_HI] getNet] ne "NULL"} { lappend spare_problems "$name drives a net" }
             set gate [$block findInst [regsub {_high$} $name _gate]]
+            set net [[$inst findITerm L_HI] getNet]
+            if {$gate ne "NULL" && [dict exists $opened [$gate getName]] && [lindex [dict get $opened [$gate getName]] 0] eq $name} {
+                set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
+                if {$net eq "NULL" || [[$gate findITerm GATE] getNet] ne $net} {
+                    lappend spare_problems "$name does not drive the GATE of its opened gate"
+                } elseif {$loads > $::env(SPARE_TIE_FANOUT)} {
+                    lappend spare_problems "$name ties $loads inputs"
+                }
+            } elseif {$net ne "NULL"} {
+                lappend spare_problems "$name drives a net$unlisted"
+            }
             if {$gate eq "NULL" || [$gate getOrigin] ne [list [expr {[lindex [$inst getOrigin] 0] - [[$gate getMaster] getWidth]}] [lindex [$inst getOrigin] 1]]} {
                 lappend spare_problems "$name is not beside a clock gate"
             }
             continue
         }
+
+        # Spare clock gates
         if {[$master getName] eq $::env(SPARE_CLOCK_GATE)} {
             dict incr spare_kinds clock_gates
             set clock_net [[$inst findITerm CLK] getNet]
             if {$clock_net eq "NULL" || [clock_port $clock_net] ne "clk"} { lappend spare_problems "$name/CLK is not on clk" }
-            set holder [driver_of [[$inst findITerm GATE] getNet]]
             set gated [[$inst findITerm GCLK] getNet]
-            set clocked {}
-            if {$gated ne "NULL"} {
-                foreach iterm [$gated getITerms] {
-                    if {[$iterm isInputSignal]} { lappend clocked [$iterm getInst] }
+            set clocked [expr {$gated eq "NULL" ? {} : [clock_sinks $gated]}]
+            set enable [[$inst findITerm GATE] getNet]
+            if {[dict exists $opened $name]} {
+                dict set seen $name 1
+                lassign [dict get $opened $name] high holder
+                set driver [driver_of $enable]
+                if {$driver eq "" || [plain [$driver getName]] ne $high || [[$driver getMaster] getName] ne "sg13g2_tiehi"} {
+                    lappend spare_problems "$name/GATE is not on the tie-high $high that the mapping names"
                 }
-            }
-            if {$holder eq "" || [kind [$holder getMaster]] ne "scan" || $holder ni $clocked \
-                    || [llength [[[$inst findITerm GATE] getNet] getITerms]] != 2} {
-                lappend spare_problems "$name/GATE is not held by a flop that it clocks"
-            } elseif {[set reset [driver_of [[$holder findITerm RESET_B] getNet]]] eq "" || ![string match spare_*_tie* [$reset getName]]} {
-                lappend spare_problems "$name/GATE is held by a flop out of reset"
+                set holder_inst [$block findInst $holder]
+                if {$holder_inst eq "NULL" || $holder_inst ni $clocked} {
+                    lappend spare_problems "$name does not clock the flop $holder that held it"
+                } elseif {[has_load [[$holder_inst findITerm Q] getNet]]} {
+                    lappend spare_problems "$holder/Q is not open after its gate was opened"
+                }
+            } else {
+                set holder [driver_of $enable]
+                if {$holder eq "" || [kind [$holder getMaster]] ne "scan" || $holder ni $clocked \
+                        || [llength [$enable getITerms]] != 2} {
+                    lappend spare_problems "$name/GATE is not held by a flop that it clocks"
+                } elseif {[set reset [driver_of [[$holder findITerm RESET_B] getNet]]] eq "" || ![string match spare_*_tie* [$reset getName]]} {
+                    lappend spare_problems "$name/GATE is held by a flop out of reset"
+                }
             }
             set others [lmap flop $clocked {expr {[string match spare_* [$flop getName]] && [kind [$flop getMaster]] eq "scan" ? [continue] : $flop}}]
             if {[llength $others]} { lappend spare_problems "$name clocks [[lindex $others 0] getName]" }
             if {[llength $clocked] > 2 * $::env(SPARE_GATE_CLUSTERS)} { lappend spare_problems "$name clocks [llength $clocked] flops" }
             continue
         }
+
+        # Tie-low cells
         if {[$master getName] eq "sg13g2_tielo"} {
             dict incr spare_kinds ties
             set net [[$inst findITerm L_LO] getNet]
             set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
-            if {$loads < 1 || $loads > $::env(SPARE_TIE_FANOUT)} { lappend spare_problems "$name ties $loads inputs" }
+            set fewest [expr {[dict exists $used_clusters $cluster] ? 0 : 1}]
+            if {$loads < $fewest || $loads > $::env(SPARE_TIE_FANOUT)} { lappend spare_problems "$name ties $loads inputs" }
             continue
         }
+
+        # Gates and flops
         dict incr held [list $cluster [$master getName]]
-        dict incr spare_kinds [expr {[kind $master] eq "scan" ? "flops" : "gates"}]
+        set flop [expr {[kind $master] eq "scan"}]
+        dict incr spare_kinds [expr {$flop ? "flops" : "gates"}]
+        if {[dict exists $used_spares $name]} {
+            dict set seen $name 1
+            dict incr used_kinds [$master getName]
+            if {[dict get $used_spares $name] ne [$master getName]} {
+                lappend spare_problems "$name is [$master getName], not [dict get $used_spares $name] as the mapping says"
+            }
+            set driving 0
+            foreach iterm [$inst getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                if {[$iterm isOutputSignal]} {
+                    if {[has_load $net]} { set driving 1 }
+                } elseif {[$iterm isInputSignal] && $pin eq "CLK"} {
+                    set gate [spare_gate_of $net]
+                    if {$gate eq "" || [clock_port $net] ne "clk"} {
+                        lappend spare_problems "$name/CLK is not behind a spare clock gate on clk"
+                    } elseif {![dict exists $opened [$gate getName]]} {
+                        lappend spare_problems "$name/CLK is behind [$gate getName], which the mapping does not open"
+                    }
+                } elseif {[$iterm isInputSignal] && ![is_driven $net]} {
+                    lappend spare_problems "$name/$pin is open"
+                }
+            }
+            if {!$driving} { lappend spare_problems "$name is in the mapping but drives no load" }
+            if {$flop} {
+                if {![dict exists $on_chain $name]} {
+                    lappend spare_problems "$name is on no chain"
+                } elseif {![dict exists $scan_places $name]} {
+                    lappend spare_problems "$name is on chain [dict get $on_chain $name], which the mapping does not say"
+                } else {
+                    lassign [dict get $scan_places $name] chain before
+                    set after [expr {[dict exists $next_on_chain $name] ? [dict get $next_on_chain $name] : "scan_out"}]
+                    if {[dict get $on_chain $name] != $chain || $after ne $before} {
+                        lappend spare_problems "$name is on chain [dict get $on_chain $name] before $after, not on chain $chain before $before"
+                    }
+                }
+            }
+            continue
+        }
         foreach iterm [$inst getITerms] {
             set pin [[$iterm getMTerm] getName]
             set net [$iterm getNet]
             if {[$iterm isOutputSignal]} {
-                if {$net ne "NULL" && ![string match spare_*_enable [$net getName]]} { lappend spare_problems "$name/$pin drives [$net getName]" }
+                if {$net ne "NULL" && ![string match spare_*_enable [$net getName]]} { lappend spare_problems "$name/$pin drives [$net getName]$unlisted" }
             } elseif {[$iterm isInputSignal] && $pin eq "CLK"} {
-                set driver [driver_of $net]
-                if {$driver eq "" || [[$driver getMaster] getName] ne $::env(SPARE_CLOCK_GATE) || [clock_port $net] ne "clk"} {
+                if {[spare_gate_of $net] eq "" || [clock_port $net] ne "clk"} {
                     lappend spare_problems "$name/CLK is not behind a spare clock gate on clk"
                 }
             } elseif {[$iterm isInputSignal]} {
@@ -559,10 +781,13 @@ if {![llength $spare_problems]} {
                         if {[$driver isOutputSignal] && [string match ${cluster}_tie* [[$driver getInst] getName]]} { set tied 1 }
                     }
                 }
-                if {!$tied} { lappend spare_problems "$name/$pin is not tied in its cluster" }
+                if {!$tied} { lappend spare_problems "$name/$pin is not tied in its cluster$unlisted" }
             }
         }
-        if {[dict exists $on_chain $name]} { lappend spare_problems "$name on chain [dict get $on_chain $name]" }
+        if {[dict exists $on_chain $name]} { lappend spare_problems "$name on chain [dict get $on_chain $name]$unlisted" }
+    }
+    foreach name [concat [dict keys $used_spares] [dict keys $opened]] {
+        if {![dict exists $seen $name]} { lappend spare_problems "$name of the mapping is no spare of its kind in the layout" }
     }
     set clusters [lsort -unique [lmap key [dict keys $held] {lindex $key 0}]]
     foreach cluster $clusters {
@@ -580,13 +805,28 @@ if {![llength $spare_problems]} {
         lappend spare_problems "[dict get $spare_kinds clock_gates] spare clock gates and [dict get $spare_kinds highs] tie-high cells"
     }
 }
+set use ""
+if {$change} {
+    set counts [lmap master [lsort [dict keys $used_kinds]] {format "%d %s" [dict get $used_kinds $master] $master}]
+    set use [format ", used by the change %d (%s) behind %d opened gate%s" [tcl::mathop::+ 0 {*}[dict values $used_kinds]] \
+        [join $counts {, }] [dict size $opened] [expr {[dict size $opened] == 1 ? "" : "s"}]]
+}
 report [expr {![llength $spare_problems]}] spare-cells \
-    [expr {[llength $spare_problems] ? "[llength $spare_problems] faults, such as [join [lrange $spare_problems 0 3] {; }]" : [format "%d clusters, %d gates, %d flops, %d tie cells, %d clock gates with their tie-high, none in the keep-out, a halo or a channel" [llength $clusters] [dict get $spare_kinds gates] [dict get $spare_kinds flops] [dict get $spare_kinds ties] [dict get $spare_kinds clock_gates]]}]
+    [expr {[llength $spare_problems] ? "[llength $spare_problems] faults, such as [join [lrange $spare_problems 0 3] {; }]$use" : [format "%d clusters, %d gates, %d flops, %d tie cells, %d clock gates with their tie-high, none in the keep-out, a halo or a channel%s" [llength $clusters] [dict get $spare_kinds gates] [dict get $spare_kinds flops] [dict get $spare_kinds ties] [dict get $spare_kinds clock_gates] $use]}]
 
 # REVISION TIE PAIRS
-# Each bit's driving tie (u_value) and its opposite (u_opposite) must share a row, at most one cell width apart.
+# Each bit's driving tie (u_value) and its opposite (u_opposite) must share a row, at most one cell width apart. The
+# opposite's output stays open, unless a metal change swaps the pair, which its mapping then lists.
+proc output_loaded {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [has_load [$iterm getNet]]} { return 1 }
+    }
+    return 0
+}
+
 set pair_problems {}
 set pairs 0
+set swaps_found {}
 if {![info exists ::env(REVISION_PAIRS)]} { lappend pair_problems "no setting REVISION_PAIRS" }
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -603,12 +843,28 @@ foreach inst [$block getInsts] {
     if {abs($ay1 - $by1) > 0.01 || $gap > $bx2 - $bx1 + 0.01} {
         lappend pair_problems [format "%s is %.2f um from its u_opposite, rows at %.2f and %.2f" $name $gap $ay1 $by1]
     }
+    set driving $inst
+    set idle $opposite
+    foreach pair $swapped {
+        if {[string first "$pair." [plain $name]] == 0} {
+            lappend swaps_found $pair
+            set driving $opposite
+            set idle $inst
+        }
+    }
+    if {![output_loaded $driving] || [output_loaded $idle]} {
+        set loaded [lmap tie [list $inst $opposite] {expr {[output_loaded $tie] ? [lindex [split [$tie getName] .] end] : [continue]}}]
+        lappend pair_problems "[plain [string range $name 0 end-8]] is read from [expr {[llength $loaded] ? [join $loaded { and }] : {neither tie}}], not from [lindex [split [$driving getName] .] end] alone"
+    }
+}
+foreach pair $swapped {
+    if {$pair ni $swaps_found} { lappend pair_problems "$pair of the mapping is no revision pair" }
 }
 if {[info exists ::env(REVISION_PAIRS)] && $pairs != $::env(REVISION_PAIRS)} {
     lappend pair_problems "$pairs revision pairs, not $::env(REVISION_PAIRS)"
 }
 report [expr {![llength $pair_problems]}] revision-pairs \
-    [expr {[llength $pair_problems] ? [join [lrange $pair_problems 0 3] "; "] : "$pairs revision pairs, each u_opposite beside its u_value"}]
+    [expr {[llength $pair_problems] ? [join [lrange $pair_problems 0 3] "; "] : "$pairs revision pairs, each u_opposite beside its u_value, [llength $swaps_found] swapped"}]
 
 # ROUTING LAYERS
 # Flow settings, then the DEF's pins and wires

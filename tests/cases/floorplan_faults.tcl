@@ -40,6 +40,44 @@ proc scan_flops {block} {
     }
 }
 
+# Lines of a metal change's mapping, split into words
+proc mapping {kind} {
+    set handle [open $::env(SPARE_MAPPING)]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    lmap line $lines {
+        set fields [regexp -all -inline {\S+} $line]
+        expr {[lindex $fields 0] eq $kind ? $fields : [continue]}
+    }
+}
+
+proc used_spare {block kind} {
+    foreach fields [mapping spare] {
+        set flop [string match *dfr* [lindex $fields 2]]
+        if {$flop == ($kind eq "flop")} { return [$block findInst [lindex $fields 1]] }
+    }
+    error "no used spare $kind in the mapping"
+}
+
+# Tie and spare nets are dont_touch, which is lifted for the fault.
+proc rewire {iterm net} {
+    [$iterm getInst] setDoNotTouch 0
+    if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+        $iterm disconnect
+    }
+    if {$net ne ""} {
+        $net setDoNotTouch 0
+        $iterm connect $net
+    }
+}
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+}
+
 if {[info exists ::env(LEFS)]} {
     set lefs $::env(LEFS)
 } else {
@@ -162,6 +200,72 @@ switch $::env(FAULT) {
             $clock_pin disconnect
             $clock_pin connect [[$block findBTerm $port] getNet]
         }
+    }
+
+    used_output_open {
+        rewire [output_of [used_spare $block gate]] ""
+    }
+    used_input_open {
+        set gate [used_spare $block gate]
+        foreach iterm [$gate getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} break
+        }
+        rewire $iterm ""
+    }
+    used_flop_off_chain {
+        set flop [$block findInst [lindex [lindex [mapping scan] 0] 1]]
+        set chain_in [[$flop findITerm SCD] getNet]
+        foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SCD"} { set next $iterm }
+        }
+        rewire [$flop findITerm SCD] ""
+        rewire $next $chain_in
+    }
+    used_flop_closed_gate {
+        set flop [used_spare $block flop]
+        set opened [lmap fields [mapping opened] {lindex $fields 1}]
+        foreach inst [$block getInsts] {
+            if {[regexp {^spare_r[0-9]+_c[0-9]+_gate$} [$inst getName]] && [$inst getName] ni $opened} { set gate $inst }
+        }
+        rewire [$flop findITerm CLK] [[$gate findITerm GCLK] getNet]
+    }
+    gate_closed {
+        lassign [lindex [mapping opened] 0] - gate high holder
+        set net [odb::dbNet_create $block selftest_enable]
+        rewire [[$block findInst $gate] findITerm GATE] $net
+        rewire [[$block findInst $holder] findITerm Q] $net
+    }
+    holder_driving {
+        lassign [lindex [mapping opened] 0] - gate high holder
+        set net [odb::dbNet_create $block selftest_holder]
+        rewire [[$block findInst $holder] findITerm Q] $net
+        rewire [[$block findInst [regsub {_flop_0$} $holder _nor2_0]] findITerm A] $net
+    }
+    unused_spare_wired {
+        set used [lmap fields [mapping spare] {lindex $fields 1}]
+        foreach inst [$block getInsts] {
+            if {[string match spare_*_nor2_0 [$inst getName]] && [$inst getName] ni $used} break
+        }
+        rewire [output_of $inst] [odb::dbNet_create $block selftest_spare]
+    }
+    revision_unlisted {
+        set swapped [lmap fields [mapping revision] {lindex $fields 1}]
+        foreach value [$block getInsts] {
+            set name [string map {\\ {}} [$value getName]]
+            if {[regexp {^(.*revision_bits\[[0-9]+\])\..*u_value$} $name -> pair] && $pair ni $swapped} break
+        }
+        set opposite [$block findInst [string range [$value getName] 0 end-7]u_opposite]
+        set net [[output_of $value] getNet]
+        rewire [output_of $value] ""
+        rewire [output_of $opposite] $net
+    }
+    used_enable_tied {
+        set flop [used_spare $block flop]
+        regexp {^(spare_r[0-9]+_c[0-9]+)_} [$flop getName] -> cluster
+        rewire [$flop findITerm SCE] [[[$block findInst ${cluster}_tie0] findITerm L_LO] getNet]
+    }
+    default {
+        error "no fault $::env(FAULT)"
     }
 }
 
