@@ -176,13 +176,15 @@ $(LAYOUT_PICTURE): $(BUILD)/layout_picture.key
 # One whole run from the built layout. It takes tens of minutes, and only one may run on the machine at a time.
 # The project's own checks run after it, whatever its verdict, and any failure fails the target. Both revisions are
 # signed off in turn, each followed by its hand-off views and the report of its scan_en paths, which take the
-# parasitics of its run.
+# parasitics of its run. The metal revision 1.2 of each follows, signed off in the same way.
 OWN_CHECKS = check-floorplan check-scan check-reset check-clocks
 
 .PHONY: signoff-base
 signoff: $(BUILD)/final.gds $(LAYOUT_PICTURE) $(BUILD)/timing_routed.txt
 	status=0; \
-	for step in signoff-base views timing-scan-enable signoff-premium views-premium timing-scan-enable-premium; do \
+	for step in signoff-base views timing-scan-enable signoff-premium views-premium timing-scan-enable-premium \
+	    signoff-rev12 views-rev12 timing-scan-enable-rev12 \
+	    signoff-premium-rev12 views-premium-rev12 timing-scan-enable-premium-rev12; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status
@@ -199,3 +201,46 @@ ci-flow: $(BUILD)/7_place.odb $(BUILD)/equivalence.pass
 
 include flow/eco.mk
 include flow/spare_trial.mk
+include flow/metal_change.mk
+include flow/spares_picture.mk
+
+# METAL REVISION 1.2 SIGN-OFF
+# Each changed revision has a whole run of its own configuration, then the project's own checks on its layout and
+# netlist: the floorplan check with the change's spare mapping, scan shift over the change's chain list, reset on the
+# patched RTL and on the changed netlist, and the clock tree. The premium's clocks are read at its own period.
+REV12_CHECK_DIR ?= build/checks/rev12
+REV12_PREMIUM_CHECK_DIR ?= build/checks/premium_rev12
+REV12_OWN_CHECKS = check-scan check-reset check-clocks
+
+.PHONY: signoff-rev12 signoff-premium-rev12 check-rev12 check-premium-rev12
+
+signoff-rev12: rev12 $(REV12_BUILD)/equivalence.pass
+	status=0; \
+	signoff run signoff/$(DESIGN_TOP)_rev12.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory check-rev12 || status=1; \
+	exit $$status
+
+signoff-premium-rev12: rev12-premium $(REV12_PREMIUM_BUILD)/equivalence.pass
+	status=0; \
+	signoff run signoff/$(DESIGN_TOP)_premium_rev12.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory check-premium-rev12 || status=1; \
+	exit $$status
+
+check-rev12:
+	status=0; \
+	$(MAKE) --no-print-directory check-floorplan-rev12 || status=1; \
+	for check in $(REV12_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(REV12_BUILD)/final.v STITCH_LOG=$(REV12_BUILD)/chains.txt \
+	    CLOCK_DB=$(REV12_BUILD)/final.odb CHECK_DIR=$(REV12_CHECK_DIR) RESET_RTL="$(REV12_RTL)" || status=1; \
+	done; \
+	exit $$status
+
+check-premium-rev12:
+	status=0; \
+	$(MAKE) --no-print-directory check-floorplan-premium-rev12 || status=1; \
+	for check in $(REV12_OWN_CHECKS); do \
+	  CORE_PERIOD=$(ECO_PERIOD) $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(REV12_PREMIUM_BUILD)/final.v \
+	    STITCH_LOG=$(REV12_PREMIUM_BUILD)/chains.txt CLOCK_DB=$(REV12_PREMIUM_BUILD)/final.odb \
+	    CHECK_DIR=$(REV12_PREMIUM_CHECK_DIR) RESET_RTL="$(REV12_RTL)" || status=1; \
+	done; \
+	exit $$status

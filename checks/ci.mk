@@ -1,9 +1,10 @@
 # CONTINUOUS INTEGRATION
 # Each step logs to build/ci, and the closing line counts the steps that passed and failed.
-CI_STEPS = ci-signoff ci-flow check-floorplan check-floorplan-selftest check-spare-gate check-spare-gate-selftest ci-early
+CI_STEPS = ci-signoff ci-rev12 ci-flow check-floorplan check-floorplan-selftest check-spare-gate check-spare-gate-selftest \
+           ci-early
 CI_LOG = build/ci
 
-.PHONY: ci ci-signoff ci-early
+.PHONY: ci ci-signoff ci-rev12 ci-early
 
 ci:
 	@mkdir -p $(CI_LOG); passed=0; failed=0; \
@@ -20,6 +21,10 @@ ci:
 
 ci-signoff:
 	signoff run signoff/mbaff_context.toml --only lock,design,bench,coverage,mutants
+
+# The patched copy of metal revision 1.2 runs its design and bench checks, as the RTL does above.
+ci-rev12: rev12-source
+	signoff run signoff/mbaff_context_rev12.toml --only design,bench
 
 ci-early: $(PLACED_DEF)
 	signoff run signoff/mbaff_context.toml --early $(PLACED_DEF)

@@ -295,7 +295,8 @@ on the row above or below the group's host cluster, the cluster nearest the grou
   enable is instead the ``Q`` of the host cluster's ``flop_0`` (net ``spare_rNN_cNN_enable``), which is clocked by
   the gate itself and held at 0 by its tied reset. The timer cannot see that constant, so the flops stay clocked
   registers, while in silicon the gate never opens.
-- The tie-high beside the gate has its output open. It is the other value for the fix that opens the group.
+- The tie-high beside the gate has its output open. It is one source of the other value for the fix that opens the
+  group (step 1 below).
 - The tree builder builds a subtree behind each gate and balances it with the rest of ``clk``, so an opened group is
   clocked with the registers. The subtrees hold 82 buffers, which switch only behind an open gate.
 
@@ -320,8 +321,11 @@ a block of 4 x 4 grid points with the dense-area clusters among them, split in x
 
 To bring a spare flop into service by metal alone:
 
-1. Move the gate's ``GATE`` from the enable net to the tie-high beside it. The host's ``flop_0`` is then an ordinary
-   spare, and its ``Q`` is left open or used.
+1. Move the gate's ``GATE`` from the enable net to a tie-high. The host's ``flop_0`` is then an ordinary spare, and
+   its ``Q`` is left open or used. The tie-high beside the gate serves, but sign-off's frozen check counts a cell
+   whose every pin is open as absent from the start layout, so its first net reads as an added cell. Metal revision
+   1.2 therefore took the nearest tie-high of the layout that already drives a net ("Premium revision", section
+   "Metal revision 1.2").
 2. Move the flop's ``RESET_B`` from its tie net to the tie-high, or to the reset that its function needs, and its
    ``D`` to the logic.
 3. Put it into a scan chain as below.

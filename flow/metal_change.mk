@@ -116,3 +116,9 @@ endef
 	$(call change_paths,fast_1p32V_m40C,shift,$*)
 	grep -h '^change' $(foreach corner,$(CHANGE_CORNERS),$(foreach mode,func shift,$*/change_paths_$(corner)_$(mode).log)) \
 	  | tee $@
+
+# MUTANTS OF THE NEW LOGIC
+# Sign-off draws its mutants over the whole RTL, so the few new lines are also mutated one by one here.
+.PHONY: rev12-mutants
+rev12-mutants:
+	tests/rev12_mutants.sh

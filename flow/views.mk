@@ -1,18 +1,23 @@
 # HAND-OFF VIEWS
 # Each revision writes its views from its own routed layout into build/NAME/views, with the session logs and the
-# check in build/NAME/views_run. The premium revision is timed at its own period.
+# check in build/NAME/views_run. The premium revision and its metal revision 1.2 are timed at their own period.
 ECO_BUILD ?= build/$(DESIGN_TOP)_premium
+REV12_BUILD ?= build/$(DESIGN_TOP)_rev12
+REV12_PREMIUM_BUILD ?= build/$(DESIGN_TOP)_premium_rev12
 VIEW_CORNERS = slow typ fast
 VIEW_FILES = $(DESIGN_TOP).gds $(DESIGN_TOP).lef $(DESIGN_TOP).v $(DESIGN_TOP)_func.sdc $(DESIGN_TOP)_shift.sdc \
              $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(corner).lib $(DESIGN_TOP)_$(corner).spef)
 VIEW_PERIOD = 7.8
 $(ECO_BUILD)/%: VIEW_PERIOD = 7.5
+$(REV12_PREMIUM_BUILD)/%: VIEW_PERIOD = 7.5
 
 # SIGN-OFF PARASITICS
 # The models are timed on sign-off's own extraction of the revision's layout. A partial run of the revision's
 # configuration writes it at every corner that sign-off extracts, so the views need no earlier sign-off run.
 VIEW_SIGNOFF = signoff/$(DESIGN_TOP).toml
 $(ECO_BUILD)/%: VIEW_SIGNOFF = signoff/$(DESIGN_TOP)_premium.toml -D layout=$(ECO_BUILD)/final
+$(REV12_BUILD)/%: VIEW_SIGNOFF = signoff/$(DESIGN_TOP)_rev12.toml
+$(REV12_PREMIUM_BUILD)/%: VIEW_SIGNOFF = signoff/$(DESIGN_TOP)_premium_rev12.toml
 VIEW_SPEF_slow = slow_1p08V_125C.spef
 VIEW_SPEF_typ = typ_1p20V_25C.spef
 VIEW_SPEF_fast = fast_1p32V_m40C.spef
@@ -23,11 +28,13 @@ VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                 $(foreach m,$(SRAM_MACROS),$(call view,lib/$(m)_typ_1p20V_25C.lib))
 VIEW_LIBS_fast = $(FAST_LIBS)
 
-.PHONY: views views-premium views-selftest
+.PHONY: views views-premium views-rev12 views-premium-rev12 views-selftest
 .NOTINTERMEDIATE: $(addprefix %/views/,$(VIEW_FILES)) $(addprefix %/,$(VIEW_SPEFS)) %/views_run/func_undriven.sdc
 
 views: $(BUILD)/views_run/check.txt
 views-premium: $(ECO_BUILD)/views_run/check.txt
+views-rev12: $(REV12_BUILD)/views_run/check.txt
+views-premium-rev12: $(REV12_PREMIUM_BUILD)/views_run/check.txt
 
 # CONSTRAINTS FOR THE TIMING MODELS
 # A model writer can count the clock port's driving cell into every arc, so the models are written from a copy of
@@ -73,9 +80,11 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,$(corner))))
 
 # SCAN ENABLE
 # The worst paths from scan_en at the shift clock, setup and hold at the slow and fast corners, on the same extraction.
-.PHONY: timing-scan-enable timing-scan-enable-premium
+.PHONY: timing-scan-enable timing-scan-enable-premium timing-scan-enable-rev12 timing-scan-enable-premium-rev12
 timing-scan-enable: $(BUILD)/views_run/scan_enable.txt
 timing-scan-enable-premium: $(ECO_BUILD)/views_run/scan_enable.txt
+timing-scan-enable-rev12: $(REV12_BUILD)/views_run/scan_enable.txt
+timing-scan-enable-premium-rev12: $(REV12_PREMIUM_BUILD)/views_run/scan_enable.txt
 
 define scan_enable_corner
 SCAN_ENABLE_CORNER=$(1) CORNER_LIBS="$(VIEW_LIBS_$(1))" VIEW_SPEF=$(2)/views_run/signoff/parasitics/$(VIEW_SPEF_$(1)) \
