@@ -181,3 +181,181 @@ Target                   Result
 =======================  ==============================================================================
 
 The rounds' settings stand in ``flow/eco.mk``. They run on six threads, pinned so that they repeat.
+
+Metal revision 1.2
+------------------
+
+Metal revision 1.2 adds ``STATUS.descriptor_error`` and reads 0x12 in ``REVISION`` ("Specification", section
+"Descriptor check"). It is made on the routed layouts of both 1.1 revisions, the base's final layout and the
+premium's last ECO round, in the metal layers alone, so that the base layers of release 1.2 serve again. The 1.1
+RTL, bench and flow are left as they are, and make still builds both 1.1 layouts from them.
+
+- The RTL, model and bench changes are patches, ``eco/rev12/rtl.patch`` and ``eco/rev12/bench.patch``, which
+  ``make rev12-source`` applies to a copy under ``build/mbaff_context_rev12/source``. The copy's own synthesis, with
+  the flow's script, is the reference for equivalence and sign-off's ``files.synth``. No cell of the layout comes
+  from it.
+- The change is written a second time as gates of the kinds that the spare clusters hold,
+  ``eco/rev12/descriptor_error.v``, and ``eco/rev12/bindings.txt`` names the signal of the layout that each of its
+  ports joins.
+- ``flow/spare_map.py`` reads the routed DEF, finds each bound signal by query, and gives each gate the nearest free
+  spare of its kind. It repeats the choice until it settles, since each gate's place depends on its neighbours'.
+  ``flow/metal_change.tcl`` then moves only pins between nets, reroutes the touched nets and stops if any cell was
+  added, removed, moved or resized.
+
+Mapping
+~~~~~~~
+
+The compare takes each field bit at its pin through a spare buffer of its own. The input buffers already there drive
+wires of up to 1.2 mm to the queue, whose slew of 1.24 ns cost 0.48 ns of setup in the first trial, and sign-off
+allows nothing but a buffer on a port's net (run record "Metal revision 1.2"). The compare works from the top bit down with multiplexers, so it needs the spare
+``xnor2`` and ``mux2`` of seven clusters. The two flops, the set and the next-value logic sit between the compare and
+the pins of ``pair_valid`` and ``pair_ready``. The read path's two gates sit beside the read data register, and one
+buffer at each end of the long wires to and from the host registers keeps their slews short.
+
+The same script maps the same spares on both revisions. The table is the base's record,
+``build/mbaff_context_rev12/mapping.txt``:
+
+=======================  =======================================  =========================  ====================
+Gate                     Function                                 Spare instance             Kind
+=======================  =======================================  =========================  ====================
+``u_column_0``           buffer of ``column`` bit 0 at its pin    ``spare_r10_c00_buf_0``    ``sg13g2_buf_2``
+``u_column_1``           buffer of ``column`` bit 1 at its pin    ``spare_r09_c01_buf_0``    ``sg13g2_buf_2``
+``u_column_2``           buffer of ``column`` bit 2 at its pin    ``spare_r11_c01_buf_0``    ``sg13g2_buf_2``
+``u_column_3``           buffer of ``column`` bit 3 at its pin    ``spare_r12_c00_buf_0``    ``sg13g2_buf_2``
+``u_column_4``           buffer of ``column`` bit 4 at its pin    ``spare_r10_c02_buf_0``    ``sg13g2_buf_2``
+``u_column_5``           buffer of ``column`` bit 5 at its pin    ``spare_r10_c04_buf_0``    ``sg13g2_buf_2``
+``u_column_6``           buffer of ``column`` bit 6 at its pin    ``spare_r12_c02_buf_0``    ``sg13g2_buf_2``
+``u_width_0``            buffer of ``width_m1`` bit 0 at its pin  ``spare_r14_c00_buf_0``    ``sg13g2_buf_2``
+``u_width_1``            buffer of ``width_m1`` bit 1 at its pin  ``spare_r13_c01_buf_0``    ``sg13g2_buf_2``
+``u_width_2``            buffer of ``width_m1`` bit 2 at its pin  ``spare_r12_c04_buf_0``    ``sg13g2_buf_2``
+``u_width_3``            buffer of ``width_m1`` bit 3 at its pin  ``spare_r16_c00_buf_0``    ``sg13g2_buf_2``
+``u_width_4``            buffer of ``width_m1`` bit 4 at its pin  ``spare_r14_c02_buf_0``    ``sg13g2_buf_2``
+``u_width_5``            buffer of ``width_m1`` bit 5 at its pin  ``spare_r10_c06_buf_0``    ``sg13g2_buf_2``
+``u_width_6``            buffer of ``width_m1`` bit 6 at its pin  ``spare_r12_c06_buf_0``    ``sg13g2_buf_2``
+``u_equal_0``            bit 0 of the two fields equal            ``spare_r11_c01_xnor2_0``  ``sg13g2_xnor2_1``
+``u_equal_1``            bit 1 of the two fields equal            ``spare_r10_c02_xnor2_0``  ``sg13g2_xnor2_1``
+``u_equal_2``            bit 2 of the two fields equal            ``spare_r12_c02_xnor2_0``  ``sg13g2_xnor2_1``
+``u_equal_3``            bit 3 of the two fields equal            ``spare_r12_c00_xnor2_0``  ``sg13g2_xnor2_1``
+``u_equal_4``            bit 4 of the two fields equal            ``spare_r12_c04_xnor2_0``  ``sg13g2_xnor2_1``
+``u_equal_5``            bit 5 of the two fields equal            ``spare_r10_c04_xnor2_0``  ``sg13g2_xnor2_1``
+``u_equal_6``            bit 6 of the two fields equal            ``spare_r12_c06_xnor2_0``  ``sg13g2_xnor2_1``
+``u_above_0``            ``column`` above in bit 0                ``spare_r10_c00_mux2_0``   ``sg13g2_mux2_1``
+``u_above_10``           above in bits 1:0                        ``spare_r09_c01_mux2_0``   ``sg13g2_mux2_1``
+``u_guess_32``           bits 3:2, where they differ              ``spare_r12_c00_mux2_0``   ``sg13g2_mux2_1``
+``u_differ_32``          bits 3:2 differ                          ``spare_r12_c00_nand2_0``  ``sg13g2_nand2_1``
+``u_above_30``           above in bits 3:0                        ``spare_r11_c01_mux2_0``   ``sg13g2_mux2_1``
+``u_guess_54``           bits 5:4, where they differ              ``spare_r10_c04_mux2_0``   ``sg13g2_mux2_1``
+``u_guess_64``           bits 6:4, where they differ              ``spare_r12_c04_mux2_0``   ``sg13g2_mux2_1``
+``u_differ_64``          bits 6:4 differ                          ``spare_r10_c04_nand3_0``  ``sg13g2_nand3_1``
+``u_above``              ``column`` above ``width_m1``            ``spare_r10_c02_mux2_0``   ``sg13g2_mux2_1``
+``u_set_n``              malformed descriptor accepted, low       ``spare_r09_c01_nand3_0``  ``sg13g2_nand3_1``
+``u_set``                the same, high                           ``spare_r10_c02_inv_1``    ``sg13g2_inv_1``
+``u_descriptor_set``     register ``descriptor_set``              ``spare_r10_c04_flop_1``   ``sg13g2_sdfrbpq_1``
+``u_clear_far``          buffer of ``CONTROL.clear``              ``spare_r06_c18_buf_0``    ``sg13g2_buf_2``
+``u_clear_n``            clear, low                               ``spare_r10_c12_inv_1``    ``sg13g2_inv_1``
+``u_hold_n``             kept without a clear, low                ``spare_r10_c08_nand2_0``  ``sg13g2_nand2_1``
+``u_set_or_hold``        set or kept                              ``spare_r10_c04_nand2_1``  ``sg13g2_nand2_1``
+``u_next_n``             next value with the core reset, low      ``spare_r10_c04_o21ai_0``  ``sg13g2_o21ai_1``
+``u_next``               next value                               ``spare_r10_c04_inv_1``    ``sg13g2_inv_1``
+``u_descriptor_sticky``  register ``descriptor_error``            ``spare_r10_c06_flop_1``   ``sg13g2_sdfrbpq_1``
+``u_sticky_far``         buffer of the error to the read path     ``spare_r10_c10_buf_0``    ``sg13g2_buf_2``
+``u_read_n``             ``STATUS`` term or the old bit 8, low    ``spare_r00_c16_a21oi_0``  ``sg13g2_a21oi_1``
+``u_read``               read data bit 8                          ``spare_r00_c16_inv_0``    ``sg13g2_inv_1``
+=======================  =======================================  =========================  ====================
+
+Seven signals of the layout are joined: the pins ``pair_data[6:0]`` and ``pair_data[22:16]``, the input buffer's copy
+of ``pair_valid``, the net ahead of the output buffer of ``pair_ready``, a buffered copy of the core reset register
+``core_run``, the register ``u_registers.control_clear``, the existing decode of ``read_address == STATUS``
+(``spare_map.py`` finds it by the truth table of each net over the address register), and the old input of the
+read data register's bit 8, which moves to the change's output. The revision tie pairs of bits 0 and 1 trade their
+nets, so that bit 0 reads 0 and bit 1 reads 1, and each unused tie keeps an open net as before.
+
+After the change, within 500 um of its centre, 19 ``buf_2``, 27 ``xnor2`` and 27 ``mux2`` are still free, with 32 to
+65 of every other kind, and 63 spare flops.
+
+Opened group and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+- Both flops are taken from the group of ``spare_r12_c02_gate``, whose enable moves from its holder flop to a tie-high,
+  so its 32 flops are clocked from then on. The holder's output is left open. The flops' ``RESET_B`` move to the same
+  tie-high, since their reset is in the logic.
+- The tie-high is an existing one of the layout (the tie of a window register), not the open tie-high beside the gate
+  that "Floorplan and placement", section "Spare cells", names. Sign-off's frozen check counts a cell whose every pin
+  is open as absent from the start layout, so the first net on that tie-high reads as one added cell. The two are the
+  same cell kind, both in place since release 1.1.
+- Each flop goes into the ``clk`` chain where it lengthens the stitching least: ``u_descriptor_set`` into chain 10
+  before position 183 and ``u_descriptor_sticky`` into chain 10 before position 208, so chain 10 has 519 flops. Each
+  takes the scan input of a chain flop, which takes its output, and its test enable from the nearest scan-enable
+  buffer with room. The change's chain list, ``chains.txt``, is what the scan check reads.
+
+Reroute and result
+~~~~~~~~~~~~~~~~~~
+
+Only the touched nets lose their wires and are routed again, by an incremental global route and a detailed route.
+The detailed route mends antennas with metal bridges alone (11 bridges on 9 nets), because a diode would be a new
+cell; without that option the first trial's router placed one diode over two fill cells, which the script's own check
+stopped. The record of each build lists every touched net with its pins and wire length (``final_nets.txt``).
+
+Both changed revisions pass every check of sign-off in whole runs of their own configurations, the frozen items
+and the goals of no added, removed, moved or resized cell included (run signoff-18). Against the 1.1 layouts they were
+made from:
+
+============================================  ==============  ==============  ==============  ==============
+Figure (sign-off unless named)                Base 1.1        Base 1.2        Premium 1.1     Premium 1.2
+============================================  ==============  ==============  ==============  ==============
+Setup slack, slow                             +1.685 ns       +0.383 ns       +1.536 ns       +0.234 ns
+Hold slack, slow and fast                     +0.220,         +0.224,         +0.220,         +0.224,
+                                              +0.069 ns       +0.069 ns       +0.068 ns       +0.068 ns
+Skew of ``clk``, sign-off                     0.191 ns        0.191 ns        0.191 ns        0.191 ns
+Skew of ``clk``, own check, slow and fast     0.195, 0.103    0.196, 0.103    as the base     0.196, 0.103
+Workload power                                8.74 mW         9.07 mW         9.09 mW         9.43 mW
+Static IR drop, worst rail                    0.043%          0.043%          0.044%          0.044%
+Cells added, removed, moved, resized          ..              0, 0, 0, 0      ..              0, 0, 0, 0
+Nets rerouted (sign-off's count)              ..              106             ..              106
+============================================  ==============  ==============  ==============  ==============
+
+The 1.1 figures are those of run signoff-17. The worst setup path of each changed revision is now the new one, from a
+descriptor pin through the compare into ``descriptor_error``: its input budget is half the period, and the spare
+cells stand 100 um apart. The new paths, timed by ``make rev12-paths`` on the extraction and constraints of each
+sign-off run:
+
+=========================================================  ===============  ===============  ===============
+Path (worst of each kind)                                  Base, slow       Premium, slow    Both, fast
+                                                           setup            setup            hold
+=========================================================  ===============  ===============  ===============
+Descriptor pins into ``descriptor_set``                    +0.570 ns        +0.419 ns        +0.219 ns
+Descriptor pins and ``descriptor_set`` into the sticky     +0.383 ns        +0.234 ns        +0.278 ns
+register
+``descriptor_error`` to read data bit 8                    +5.523 ns        +5.242 ns        +0.356 ns
+Scan data into the new flops                               +6.451 ns        +6.151 ns        +0.179 ns
+A new flop to the next flop of its chain                   +6.437 ns        +6.140 ns        +0.105 ns
+=========================================================  ===============  ===============  ===============
+
+Opening the group costs 0.32 mW: the spares' share of the workload power, with the tree buffers that feed them
+alone, rises from 0.180 mW to 0.502 mW, because the group's 32 flops and its subtree of the tree now take every clock
+edge (``flow/power_breakdown.py`` on the base's sign-off folder). The rest of the change adds 0.01 mW.
+
+The equivalence checker proves each changed netlist equal to the patched RTL (``make rev12-equivalence``). The 1.1
+netlists are still proved equal to the 1.1 RTL, as before.
+
+=========================  ===========================================================================
+Target                     Result
+=========================  ===========================================================================
+``rev12-source``           the patched copy of the RTL, model and bench
+``rev12``                  the changed base, ``build/mbaff_context_rev12/final.{odb,def,v,gds}``
+``rev12-premium``          the changed premium revision, ``build/mbaff_context_premium_rev12``
+``rev12-equivalence``      both changed netlists proved equal to the patched RTL
+``rev12-paths``            the new paths at both corners in both modes
+``rev12-mutants``          thirteen mutants of the new RTL lines, each to be caught by the bench
+``rev12-picture``          ``doc/images/spares_rev12.png``
+``signoff-rev12``,         the whole sign-off and the own checks of each changed revision
+``signoff-premium-rev12``
+``views-rev12``,           the hand-off views of each changed revision
+``views-premium-rev12``
+=========================  ===========================================================================
+
+.. image:: images/spares_rev12.png
+   :width: 600
+
+The picture shows the changed base: the 192 spare clusters in grey, the 43 spares that the change uses in red and the
+opened group's clock gate in blue, with the SRAMs and the keep-out.

@@ -8,9 +8,15 @@ timing ECO on the routed base that resized 40 cells, added 18 buffers and moved 
 ("Premium revision", ``doc/eco.rst``). Outline, pins, keep-out, power grid, clock tree and spare cells are the same
 in both, so the top level places and wires either revision in the same way.
 
-This note is for release 1.2. Every measured figure names the run that gave it. The layouts are those of run
-power-10 and its ECO rounds, and ``make signoff`` on a clean checkout (run signoff-17) rebuilt the same layouts and
-signed off both revisions (``runs/runs.csv``, ``runs/eco.rst``, ``runs/release.rst``).
+Each speed grade also comes in metal revision 1.2, which adds ``STATUS.descriptor_error`` and is made from the grade's
+routed 1.1 layout by a change in the metal layers alone, with spare cells ("Premium revision", section "Metal
+revision 1.2"). Its base layers, pins, outline, grid and clock tree are those of 1.1, so the top level places it in
+the same way, and its views replace the 1.1 views of the same grade.
+
+This note is for release 1.3. Every measured figure names the run that gave it. The 1.1 layouts are those of run
+power-10 and its ECO rounds, and ``make signoff`` on a clean checkout (run signoff-18) rebuilt them, made both 1.2
+layouts from them and signed off all four (``runs/runs.csv``, ``runs/eco.rst``, ``runs/metal_change.rst``,
+``runs/release.rst``).
 
 Views
 -----
@@ -209,11 +215,24 @@ instance and net is named ``spare_rNN_cNN_...``.
   them. The top level's checks must accept a clock gate whose enable comes from a flop behind it.
 - A metal change that uses spares is the block's own ECO, made and signed off on its layout.
 
-``REVISION`` at 0x01C reads 0x11, major 1 and minor 1 ("Interface", section "Registers"). Each of its bits comes from
-a tie cell with a tie of the other value beside it, so a metal change raises the number without new base layers.
-Software can read it to tell the metal revisions apart. It counts metal revisions of the silicon, not releases:
-releases 1.1 and 1.2 both read 0x11 ("Specification", section "Releases and the revision register"). Release 1.0 has
-no ``REVISION`` register, and an access there gets DECERR.
+``REVISION`` at 0x01C gives the metal revision, major and minor ("Interface", section "Registers"). Each of its bits
+comes from a tie cell with a tie of the other value beside it, so a metal change raises the number without new base
+layers. It counts metal revisions of the silicon, not releases ("Specification", section "Releases and the revision
+register"). Release 1.0 has no ``REVISION`` register, and an access there gets DECERR.
+
+Software tells the revisions apart as below. A host driver that supports both reads ``REVISION`` once after reset and
+uses ``STATUS.descriptor_error`` only on 0x12.
+
+==================  =============  ======================  ==========================================================
+Metal revision      ``REVISION``   ``STATUS[8]``           Layouts
+==================  =============  ======================  ==========================================================
+1.1                 0x11           always 0                ``build/mbaff_context``, ``build/mbaff_context_premium``
+1.2                 0x12           ``descriptor_error``    ``build/mbaff_context_rev12``,
+                                                           ``build/mbaff_context_premium_rev12``
+==================  =============  ======================  ==========================================================
+
+In revision 1.2 one spare group is open, its two flops are on scan chain 10, which then has 519 flops, and 43 spare
+cells are in use. The top level's netlist checks see the used spares as ordinary cells. The others are as above.
 
 Power
 -----
@@ -236,8 +255,12 @@ Block's share of the limit                     12 mV (estimate)              12 
 Top's share, supply to the TopMetal1 pins      24 mV                         24 mV
 Measured block drop, worst rail                0.04%, 0.51 mV (signoff-17)   0.04%, 0.53 mV (signoff-17)
 Power at the workload                          8.74 mW (signoff-17)          9.09 mW (signoff-17)
+Power at the workload, metal revision 1.2      9.07 mW (signoff-18)          9.43 mW (signoff-18)
 Power of release 1.1, for comparison           19.33 mW (signoff-16)         20.11 mW (signoff-16)
 =============================================  ============================  ============================
+
+Metal revision 1.2 draws 0.33 mW more than 1.1, almost all of it in the spare group that it opened, whose 32 flops
+and subtree now take every clock edge ("Premium revision", section "Metal revision 1.2").
 
 The workload power fell by more than half in release 1.2, because most registers and the spare flops now sit behind
 clock gates ("Workload power" run record). The gates open with the work, so a workload that keeps the ports and the
@@ -310,6 +333,20 @@ Keep-out open on Metal5 and TopMetal1    84% and 93% (rebuild-6        as the ba
 DRC and LVS                              clean (signoff-17), extra     clean (signoff-17), extra
                                          rules too (xdrc-base)         rules too (xdrc-premium)
 Hand-off views check                     passed (signoff-17)           passed (signoff-17)
+=======================================  ============================  ============================
+
+Metal revision 1.2 differs from 1.1 only in these figures; its views are checked in the same way:
+
+=======================================  ============================  ============================
+Figure                                   Base 1.2, 7.8 ns              Premium 1.2, 7.5 ns
+=======================================  ============================  ============================
+Setup slack, slow (sign-off)             +0.383 ns (signoff-18)        +0.234 ns (signoff-18)
+Hold slack, slow and fast (sign-off)     +0.224, +0.069 ns             +0.224, +0.068 ns
+Power at the workload                    9.07 mW (signoff-18)          9.43 mW (signoff-18)
+Scan chains                              16, 138 to 519 flops          as the base 1.2
+Spare cells in use                       43 of 4,072, 1 of 20 gates    as the base 1.2
+                                         open
+``REVISION``                             0x12                          0x12
 =======================================  ============================  ============================
 
 Building and checking

@@ -1,6 +1,58 @@
 Sign-off and release of both revisions
 ======================================
 
+Release 1.3
+-----------
+
+Release 1.3 adds metal revision 1.2 of both speed grades (``runs/metal_change.rst``). The 1.1 layouts are those of
+release 1.2, rebuilt by the same flow: the clean run's base and premium DEFs equal those of the main build byte for
+byte, and so do the changed base's.
+
+signoff-18
+~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of f6b562b, with an empty home folder, rebuilt the base,
+the premium revision and both changed revisions, signed off all four with their own checks, and wrote every set of
+views and ``scan_en`` reports, in 115 minutes. For the changed base::
+
+    SIGNOFF PASS mbaff_context_rev12: 30 passed; not applicable: rebuilt, levels, faults, record
+    SKIP utilization          not checked: the target belongs to the placed layout, which a metal change cannot alter
+                              since sign-off's frozen base_layers holds every cell in place (as routed 54.00% ...)
+    PASS scan-chains          16 chains, 7890 flops, 138 to 519 long, 1 on axi_aclk, 15 on clk
+    PASS spare-cells          192 clusters, 2688 gates, 384 flops, 960 tie cells, 20 clock gates with their
+                              tie-high, ..., used by the change 43 (1 sg13g2_a21oi_1, 16 sg13g2_buf_2,
+                              4 sg13g2_inv_1, 7 sg13g2_mux2_1, 3 sg13g2_nand2_1, 2 sg13g2_nand3_1, 1 sg13g2_o21ai_1,
+                              2 sg13g2_sdfrbpq_1, 7 sg13g2_xnor2_1) behind 1 opened gate
+    PASS revision-pairs       8 revision pairs, each u_opposite beside its u_value, 2 swapped
+    SCAN PASS 16 chains, 1749 shift cycles at 20.0 ns
+    RESET PASS 19 control outputs known in all 300 cycles after reset
+    slow   clk            8134   1.778   1.974   1.882   0.196   0.300
+    fast   clk            8134   0.752   0.855   0.805   0.103   0.300
+    VIEWS PASS
+    scan_en setup slow worst slack 3.881 ns at slot[0].u_record.macroblock[1].position[1].motion[16]$_DFF_P_/SCE
+
+For the changed premium revision, at 7.5 ns::
+
+    SIGNOFF PASS mbaff_context_premium_rev12: 30 passed; not applicable: rebuilt, levels, faults, record
+    PASS scan-chains          16 chains, 7890 flops, 138 to 519 long, 1 on axi_aclk, 15 on clk
+    PASS revision-pairs       8 revision pairs, each u_opposite beside its u_value, 2 swapped
+    SCAN PASS 16 chains, 1749 shift cycles at 20.0 ns
+    RESET PASS 19 control outputs known in all 300 cycles after reset
+    slow   clk            8134   1.778   1.974   1.882   0.196   0.300
+    VIEWS PASS
+
+Both changed netlists were proved equal to the patched RTL (``Verdict: EQUIVALENT (exit 0)``), and ``record`` wrote
+13 figures of each changed revision to ``runs/signoff.csv``.
+
+The base and the premium revision of 1.1 gave the lines and figures of signoff-17 again (29 and 30 passed, ECO PASS
+with 51 of 39,955 disturbed, both netlists EQUIVALENT).
+
+Release bars, 1.3
+~~~~~~~~~~~~~~~~~
+
+``signoff run ... --release`` runs on the layouts of signoff-18, in the same clean checkout updated to the release
+commit, with an empty home folder, one changed revision after the other (runs release-7 and release-8, below).
+
 Release 1.2
 -----------
 

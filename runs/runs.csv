@@ -118,3 +118,15 @@ signoff,80922a8,1.536,0.000,0.068,0,0,840722,35870,"signoff-17: same run, premiu
 drc,80922a8,,,,,0,,,"xdrc-prem: the kit's extra DRC rules on the release 1.2 premium layout (862 rules), 0 markers, 59 min"
 release,9b37af7,1.685,0.000,0.069,0,0,840328,35852,"release-5: signoff run --release of the base on the layout of signoff-17, SIGNOFF PASS 30 passed, record 15 of 15"
 release,9b37af7,1.536,0.000,0.068,0,0,840722,35870,"release-6: signoff run --release of the premium revision on the layout of signoff-17, SIGNOFF PASS mbaff_context_premium: 31 passed"
+metal,uncommitted,-0.485,-0.752,0.069,,0,,,"rev12-1: metal revision 1.2 on the release 1.2 base, descriptor bits from the input buffers' nets (slew 1.24 ns); pair_data[3] to the sticky register fails setup"
+metal,uncommitted,,,,,0,,,"rev12-2: descriptor bits from the pins; setup met, sign-off port_buffers fails on 15 ports"
+metal,uncommitted,,,,,,,,"rev12-3: a spare buffer at each field pin; the router's antenna repair placed a diode over two fill cells, the script stopped"
+metal,uncommitted,0.381,0.000,0.069,,0,,,"rev12-4: antennas by bridges alone (11 on 9 nets); frozen, electrical, parasitics, slack, clocks pass"
+metal,uncommitted,,,,,,,,"eq-1: equivalence of the rev12-1 netlist to the patched RTL NOT-EQUIVALENT at s_axi_rdata[0], the REVISION swap missing from the bindings"
+metal,uncommitted,,,,,,,,"rev12-5: group opened from the open tie-high beside the gate; sign-off counts 1 cell added, 2 removed"
+metal,637d11a,0.383,0.000,0.069,,0,840328,,"rev12-6 whole run: existing tie-high, revision ties trade nets; 0 added/removed/moved/resized, 106 nets rerouted, power 9.07 mW; all checks pass but record"
+metal,637d11a,0.234,0.000,0.068,,0,840722,,"rev12-6 premium whole run at 7.5 ns: same mapping, power 9.43 mW; all checks pass but record"
+signoff,f6b562b,1.685,0.000,0.069,0,0,840328,35852,"signoff-18: make signoff on a clean checkout (115 min), base SIGNOFF PASS 29 passed, record wrote 13 figures; layout byte-equal to signoff-17's; own checks, views, scan_en report pass"
+signoff,f6b562b,1.536,0.000,0.068,0,0,840722,35870,"signoff-18: same run, premium SIGNOFF PASS 30 passed after two ECO rounds (51 of 39955 disturbed); ECO, scan, reset, clock checks, views pass; EQUIVALENT"
+signoff,f6b562b,0.383,0.000,0.069,0,0,840328,35852,"signoff-18: same run, metal revision 1.2 of the base SIGNOFF PASS 30 passed, 43 spares, 0 cells added/removed/moved/resized, 106 nets rerouted, power 9.07 mW; floorplan with mapping, scan (chain 10 at 519), reset, clocks, views pass; EQUIVALENT to the patched RTL"
+signoff,f6b562b,0.234,0.000,0.068,0,0,840722,35870,"signoff-18: same run, metal revision 1.2 of the premium SIGNOFF PASS 30 passed at 7.5 ns, power 9.43 mW; own checks and views pass; EQUIVALENT to the patched RTL"

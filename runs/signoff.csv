@@ -25,3 +25,29 @@ mbaff_context_premium,setup_slack_ns,1.5357
 mbaff_context_premium,synth_cells,26253
 mbaff_context_premium,timed_endpoints,41864
 mbaff_context_premium,wire_length_um,3.75722e+06
+mbaff_context_premium_rev12,bench_retire_cycles,108
+mbaff_context_premium_rev12,cell_area_um2,840722
+mbaff_context_premium_rev12,core_area_um2,2.85076e+06
+mbaff_context_premium_rev12,die_area_um2,3.03116e+06
+mbaff_context_premium_rev12,excepted_endpoints,0
+mbaff_context_premium_rev12,exceptions,1
+mbaff_context_premium_rev12,hold_slack_ns,0.068491
+mbaff_context_premium_rev12,period_ns,7.5
+mbaff_context_premium_rev12,power_mw,9.42955
+mbaff_context_premium_rev12,setup_slack_ns,0.23357
+mbaff_context_premium_rev12,synth_cells,26303
+mbaff_context_premium_rev12,timed_endpoints,41872
+mbaff_context_premium_rev12,wire_length_um,3.76849e+06
+mbaff_context_rev12,bench_retire_cycles,108
+mbaff_context_rev12,cell_area_um2,840328
+mbaff_context_rev12,core_area_um2,2.85076e+06
+mbaff_context_rev12,die_area_um2,3.03116e+06
+mbaff_context_rev12,excepted_endpoints,0
+mbaff_context_rev12,exceptions,1
+mbaff_context_rev12,hold_slack_ns,0.068992
+mbaff_context_rev12,period_ns,7.8
+mbaff_context_rev12,power_mw,9.06634
+mbaff_context_rev12,setup_slack_ns,0.383312
+mbaff_context_rev12,synth_cells,26303
+mbaff_context_rev12,timed_endpoints,41872
+mbaff_context_rev12,wire_length_um,3.76719e+06
