@@ -50,8 +50,31 @@ with 51 of 39,955 disturbed, both netlists EQUIVALENT).
 Release bars, 1.3
 ~~~~~~~~~~~~~~~~~
 
-``signoff run ... --release`` runs on the layouts of signoff-18, in the same clean checkout updated to the release
-commit, with an empty home folder, one changed revision after the other (runs release-7 and release-8, below).
+``signoff run ... --release`` then ran on the layouts of signoff-18, in the same clean checkout updated to the
+release commit 6da621b (documents and run records only over f6b562b), with an empty home folder, one changed revision
+after the other. No item is open: there is no ``tb/pending`` or ``signoff/pending``. The release leaves out the kit's
+extra DRC rules, as for a block of over 10,000 cells.
+
+release-7, the changed base::
+
+    PASS  slack        30 of 30 items passed, 279 s
+    PASS  frozen       8 of 8 items passed, 410 s
+    PASS  lvs          12 of 12 items passed, 1169 s
+    PASS  drc          3 of 3 items passed, 1303 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS mbaff_context_rev12: 31 passed; not applicable: rebuilt, levels, faults
+
+release-8, the changed premium revision::
+
+    PASS  slack        30 of 30 items passed, 255 s
+    PASS  frozen       8 of 8 items passed, 397 s
+    PASS  lvs          12 of 12 items passed, 1253 s
+    PASS  drc          3 of 3 items passed, 1341 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS mbaff_context_premium_rev12: 31 passed; not applicable: rebuilt, levels, faults
 
 Release 1.2
 -----------

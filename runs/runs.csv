@@ -130,3 +130,5 @@ signoff,f6b562b,1.685,0.000,0.069,0,0,840328,35852,"signoff-18: make signoff on 
 signoff,f6b562b,1.536,0.000,0.068,0,0,840722,35870,"signoff-18: same run, premium SIGNOFF PASS 30 passed after two ECO rounds (51 of 39955 disturbed); ECO, scan, reset, clock checks, views pass; EQUIVALENT"
 signoff,f6b562b,0.383,0.000,0.069,0,0,840328,35852,"signoff-18: same run, metal revision 1.2 of the base SIGNOFF PASS 30 passed, 43 spares, 0 cells added/removed/moved/resized, 106 nets rerouted, power 9.07 mW; floorplan with mapping, scan (chain 10 at 519), reset, clocks, views pass; EQUIVALENT to the patched RTL"
 signoff,f6b562b,0.234,0.000,0.068,0,0,840722,35870,"signoff-18: same run, metal revision 1.2 of the premium SIGNOFF PASS 30 passed at 7.5 ns, power 9.43 mW; own checks and views pass; EQUIVALENT to the patched RTL"
+release,6da621b,0.383,0.000,0.069,0,0,840328,35852,"release-7: signoff run --release of metal revision 1.2 of the base on the layout of signoff-18, SIGNOFF PASS 31 passed, record 15 of 15"
+release,6da621b,0.234,0.000,0.068,0,0,840722,35870,"release-8: signoff run --release of metal revision 1.2 of the premium on the layout of signoff-18, SIGNOFF PASS 31 passed, record 15 of 15"
