@@ -207,10 +207,11 @@ Mapping
 
 The compare takes each field bit at its pin through a spare buffer of its own. The input buffers already there drive
 wires of up to 1.2 mm to the queue, whose slew of 1.24 ns cost 0.48 ns of setup in the first trial, and sign-off
-allows nothing but a buffer on a port's net (run record "Metal revision 1.2"). The compare works from the top bit down with multiplexers, so it needs the spare
-``xnor2`` and ``mux2`` of seven clusters. The two flops, the set and the next-value logic sit between the compare and
-the pins of ``pair_valid`` and ``pair_ready``. The read path's two gates sit beside the read data register, and one
-buffer at each end of the long wires to and from the host registers keeps their slews short.
+allows nothing but a buffer on a port's net (run record "Metal revision 1.2"). The compare works from the top bit down
+with multiplexers, so it needs the spare ``xnor2`` and ``mux2`` of seven clusters. The two flops, the set and the
+next-value logic sit between the compare and the pins of ``pair_valid`` and ``pair_ready``. The read path's two gates
+sit beside the read data register, and one buffer at each end of the long wires to and from the host registers keeps
+their slews short.
 
 The same script maps the same spares on both revisions. The table is the base's record,
 ``build/mbaff_context_rev12/mapping.txt``:
