@@ -577,6 +577,29 @@ The upper levels of the tree lie near the centre of the die, so the corner macro
 900 um away is allowed, because the buffer at each macro restores the edge. With 600 um, ``u_flags16`` in the
 north-west corner found no early tap and was clocked 0.01 ns after the registers.
 
+150 MHz grade
+~~~~~~~~~~~~~
+
+The grade is laid out by the same scripts from its own synthesis (``make grade``, ``flow/grade.mk``), in
+``build/mbaff_context_150mhz``. The floorplan, macro, pin, keep-out and power-grid stages read only the outline
+settings and the port list, which the grade shares with the base, so its outline, pins and TopMetal1 grid come out as
+the base's. Sign-off holds them to the base's final DEF by its ``frozen`` table.
+
+The clock plan at 6.666 ns keeps the base's structure and is checked against the budgets in "Specification",
+section "150 MHz grade":
+
+- SRAM clocks. Each macro stays on its own ``sg13g2_buf_8`` on the tree net nearest 0.5 ns ahead of the register
+  mean. With the base's tree that puts the macros' clock pins at about 1.35 ns against a mean of 1.88 ns. The read
+  path of ``u_mvd48`` then has about +0.8 ns, and the write side, which pays for the early clock, about +1.3 ns.
+  More advance would only move slack from the write to the read side, so it stays at 0.5 ns.
+- Skew. The registers of ``clk`` must stay within the clock check's 0.3 ns, and the tree builder keeps its bound
+  of 0.25 ns. Sign-off's port-register skew limits (0.3 ns, 0.5 ns with the macros) do not change with the period.
+- Useful skew. The macros are the only planned place. If the stage-3 path binds after the tree, a later clock at the
+  response buffers is the next candidate: their outputs drive the port pins, whose 40% budget leaves 3.8 ns for a
+  register to a pin, and that side would pay for it.
+- AXI tree. The delay buffers that align ``axi_aclk`` with the core registers that exchange data with it stay, since
+  both trees are built as in the base and their difference does not depend on the period.
+
 Routing
 -------
 

@@ -221,7 +221,7 @@ row, selected one-hot by slot and macroblock.
 Clocks, resets and modes
 ------------------------
 
-* ``clk``, the core clock, 7.8 ns base and 7.5 ns premium.
+* ``clk``, the core clock, 7.8 ns base, 7.5 ns premium and 6.666 ns in the 150 MHz grade.
 * ``axi_aclk``, half the core clock and synchronous, entering at a port with its rising edges on
   every other ``clk`` edge. The constraints derive its period as twice the core period from one
   variable (15.6 ns base, 15.0 ns premium) and its port delays as 50% of it. Both clocks are timed
@@ -279,6 +279,63 @@ of the 7,888 flops of the logic are behind one of 148 gates, and the 384 spare f
 spare clock gates that never open. The clock network, tree, gates and the flops' clock pins, still
 takes 6.3 mW, the SRAMs 0.19 mW and the logic 0.8 mW. The breakdown by group and unit, and what is
 left on the free clock and why, are in the run record "Workload power".
+
+150 MHz grade
+-------------
+
+The 150 MHz grade is a third implementation of the block, laid out from synthesis on, for the decoder's next speed
+bin. It has the function of metal revision 1.2 and the base's outline, pins, keep-out, macro places and power grid,
+so it takes the base's place in the chip with only the clock changed. Its limits are the base's but for the clocks.
+
+=====================  ===============  =====================================
+Clock                  Period           Setup and hold uncertainty
+=====================  ===============  =====================================
+``clk``                6.666 ns         0.200 ns (3%) and 0.050 ns
+``axi_aclk``           13.332 ns        0.400 ns (3%) and 0.050 ns
+shift, both ports      20 ns            as the base
+=====================  ===============  =====================================
+
+The port budgets are the base's shares of the grade's periods. The delay given outside the block is the first
+figure, and the block keeps the rest of the period, less the setup uncertainty.
+
+===================================  ========  ================  ===============
+Ports                                Share     Outside (ns)      Inside (ns)
+===================================  ========  ================  ===============
+Descriptors and entropy port         50%       3.333             3.133
+Intra and vector ports               40%       2.666             3.800
+AXI4-Lite, ``axi_aclk``              50%       6.666             6.266
+``rst_n``, ``scan_in``, ``scan_out``   50%       3.333             3.133
+===================================  ========  ================  ===============
+
+Budgets at 6.666 ns
+~~~~~~~~~~~~~~~~~~~
+
+We derive the budgets from the release 1.3 base at the slow corner, read with the flow's extraction by
+``make sram-paths`` (``flow/sram_paths.tcl``). Its core registers see the clock at 1.881 ns on average.
+
+- SRAM read. Clock to ``A_DOUT`` takes 5.29 to 5.63 ns with the 5% derate, the most at ``u_mvd48``. The wire to
+  the capture flop, which stands in front of its pin, and the flop's setup take 0.46 ns together. Each macro's
+  clock arrives 0.44 to 0.52 ns ahead of its capture flop's. The read path of ``u_mvd48`` then needs
+  5.63 + 0.46 - 0.44 = 5.65 ns of the 6.466 ns left after uncertainty, +0.82 ns. Without the earlier macro clock it
+  would keep +0.38 ns, so the early clock is still worth having, but it need not grow.
+- SRAM write. Address, data and enables come from the scheduler's head registers and the write data select. At
+  7.8 ns their worst slack is +2.43 ns (``u_mv3``), with the macro clock 0.5 ns early already counted against it, so
+  at 6.666 ns about +1.33 ns is left. Up to about 1 ns more of early macro clock would be paid for by the write
+  side, and the hold margin into the macros (hold times up to 1.05 ns at the slow corner) grows with it.
+- Descriptors and entropy port. Their inputs have 3.133 ns inside the block. The base's worst such path
+  (``entropy_wb_data`` to ``request_open``) takes 1.98 ns inside, so about +1.15 ns is expected. The new descriptor
+  compare is a 7-bit magnitude compare behind the descriptor's input flops and sits well inside that.
+- Request to response. The three stages are each one cycle, so the bound is a single register-to-register path,
+  stage 3 of the vector port: the lane selects, the AND-OR gather over records spread round the keep-out and
+  along the SRAMs, and the vector remap into the response buffer. The synthesis estimate at 6.666 ns puts it at
+  6.05 ns against 6.22 ns required with ideal clocks: 0.36 ns clock to output, 1.1 ns to fan the lane selects out,
+  0.7 ns of selection and 3.9 ns of remap. That leaves +0.17 ns for the wires of a gather that crosses the block,
+  so this path is expected to bind.
+- Write-back selected in the next cycle. A write-back register loads the record through the record's clock gate,
+  whose enable is the decoded slot and macroblock. That path loses the time by which the gate's clock leads its
+  flops' (about one tree level), and the record is then read by stage 3 above. Both are single-cycle paths.
+
+"Floorplan and placement", section "150 MHz grade", gives the clock plan that these budgets assume.
 
 Releases and the revision register
 ----------------------------------
