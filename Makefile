@@ -21,7 +21,7 @@ export DESIGN_TOP SDC_FILE
 export RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 .PHONY: synth floorplan place picture spares-picture timing-placed equivalence ci-flow FORCE
-.PHONY: cts route final gds timing-cts timing-routed layout-picture signoff
+.PHONY: cts groute route final gds timing-cts timing-routed layout-picture signoff
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -32,6 +32,7 @@ picture: $(PICTURE)
 spares-picture: $(SPARES_PICTURE)
 equivalence: $(BUILD)/equivalence.pass
 cts: $(BUILD)/8_cts.odb
+groute: $(BUILD)/9_groute.odb
 route: $(BUILD)/10_route.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
@@ -51,7 +52,8 @@ $(BUILD)/$(1).key: $(2) FORCE
 endef
 
 $(eval $(call stamp,1_synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl,SYNTHESIS))
-$(eval $(call stamp,2_floorplan,$(BUILD)/1_synth.v $(SDC_FILE) flow/open.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl,SYNTHESIS FLOORPLAN SCAN))
+$(eval $(call stamp,2_floorplan,$(BUILD)/1_synth.v $(SDC_FILE) flow/open.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+  $(PIN_PLACEMENT_DEF),SYNTHESIS FLOORPLAN SCAN))
 $(eval $(call stamp,3_power,$(BUILD)/2_floorplan.odb $(SDC_FILE) flow/open.tcl flow/power.tcl,FLOORPLAN POWER))
 $(eval $(call stamp,4_scan,$(BUILD)/3_power.odb $(SDC_FILE) flow/open.tcl flow/scan.tcl,SCAN))
 $(eval $(call stamp,5_global,$(BUILD)/4_scan.odb $(SDC_FILE) flow/open.tcl flow/global_place.tcl flow/spares.tcl,SYNTHESIS FLOORPLAN SCAN SPARES PLACEMENT))
@@ -176,7 +178,8 @@ $(LAYOUT_PICTURE): $(BUILD)/layout_picture.key
 # One whole run from the built layout. It takes tens of minutes, and only one may run on the machine at a time.
 # The project's own checks run after it, whatever its verdict, and any failure fails the target. Both revisions are
 # signed off in turn, each followed by its hand-off views and the report of its scan_en paths, which take the
-# parasitics of its run. The metal revision 1.2 of each follows, signed off in the same way.
+# parasitics of its run. The metal revision 1.2 of each follows, signed off in the same way, and last the 150 MHz
+# grade, which takes the base's pins.
 OWN_CHECKS = check-floorplan check-scan check-reset check-clocks
 
 .PHONY: signoff-base
@@ -184,7 +187,8 @@ signoff: $(BUILD)/final.gds $(LAYOUT_PICTURE) $(BUILD)/timing_routed.txt
 	status=0; \
 	for step in signoff-base views timing-scan-enable signoff-premium views-premium timing-scan-enable-premium \
 	    signoff-rev12 views-rev12 timing-scan-enable-rev12 \
-	    signoff-premium-rev12 views-premium-rev12 timing-scan-enable-premium-rev12; do \
+	    signoff-premium-rev12 views-premium-rev12 timing-scan-enable-premium-rev12 \
+	    signoff-150mhz views-150mhz timing-scan-enable-150mhz; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status

@@ -1,10 +1,10 @@
 # CONTINUOUS INTEGRATION
 # Each step logs to build/ci, and the closing line counts the steps that passed and failed.
-CI_STEPS = ci-signoff ci-rev12 ci-flow check-floorplan check-floorplan-selftest check-spare-gate check-spare-gate-selftest \
+CI_STEPS = ci-signoff ci-rev12 ci-grade ci-flow check-floorplan check-floorplan-selftest check-spare-gate check-spare-gate-selftest \
            ci-early
 CI_LOG = build/ci
 
-.PHONY: ci ci-signoff ci-rev12 ci-early
+.PHONY: ci ci-signoff ci-rev12 ci-grade ci-early
 
 ci:
 	@mkdir -p $(CI_LOG); passed=0; failed=0; \
@@ -25,6 +25,12 @@ ci-signoff:
 # The patched copy of metal revision 1.2 runs its design and bench checks, as the RTL does above.
 ci-rev12: rev12-source
 	signoff run signoff/mbaff_context_rev12.toml --only design,bench
+
+# The 150 MHz grade is laid out from the base's routed pins, which CI does not build, so only its configuration and
+# locked limits are checked here.
+ci-grade:
+	signoff validate signoff/mbaff_context_150mhz.toml
+	signoff run signoff/mbaff_context_150mhz.toml --only lock
 
 ci-early: $(PLACED_DEF)
 	signoff run signoff/mbaff_context.toml --early $(PLACED_DEF)

@@ -63,6 +63,9 @@ export BAND_EAST_CHANNEL = 55
 export KEEPOUT_CHANNEL = 20
 export PIN_LAYERS_HORIZONTAL = Metal3 Metal5
 export PIN_LAYERS_VERTICAL = Metal2 Metal4
+# Empty, or the DEF of a layout whose signal pins this one takes over exactly ("Floorplan and placement", section
+# "150 MHz grade").
+export PIN_PLACEMENT_DEF =
 
 # POWER
 export RAIL_WIDTH = 0.44

@@ -8,6 +8,9 @@ GRADE_PERIOD = 6.666
 GRADE_SDC = $(GRADE_BUILD)/func.sdc
 GRADE_SETTINGS =
 
+# The grade takes the base's pins exactly.
+GRADE_PIN_DEF = $(BUILD)/final.def
+
 # The flow reads one constraints file: the period, then the functional constraints, then the grade's own lines.
 # Sign-off reads the same two files in the same order, with CORE_PERIOD set by the configuration.
 $(GRADE_SDC): constraints/func.sdc constraints/func_150mhz.sdc flow/grade.mk
@@ -17,14 +20,15 @@ $(GRADE_SDC): constraints/func.sdc constraints/func_150mhz.sdc flow/grade.mk
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN_JSON=$(REV12_SOURCE)/design.json \
-  SDC_FILE=$(GRADE_SDC) TIMING_PERIODS=$(GRADE_PERIOD) LAYOUT_PICTURE=doc/images/layout_150mhz.png \
+  SDC_FILE=$(GRADE_SDC) PIN_PLACEMENT_DEF=$(GRADE_PIN_DEF) TIMING_PERIODS=$(GRADE_PERIOD) \
+  LAYOUT_PICTURE=doc/images/layout_150mhz.png \
   PICTURE=doc/images/placement_150mhz.png $(GRADE_SETTINGS)
 
 .PHONY: grade
 grade: grade-final grade-gds grade-timing-routed
 
 # Any stage of the grade by its base name: grade-place, grade-route, grade-timing-placed.
-grade-%: rev12-source $(GRADE_SDC) FORCE
+grade-%: rev12-source $(GRADE_SDC) $(GRADE_PIN_DEF) FORCE
 	$(GRADE_MAKE) $*
 
 # SRAM PATH BUDGETS
@@ -36,3 +40,48 @@ SRAM_PATHS_DB ?= $(BUILD)/final.odb
 sram-paths:
 	SIGNOFF_MODE=func $(if $(SRAM_PATHS_SPEF),SPEF=$(SRAM_PATHS_SPEF)) INPUT_DB=$(SRAM_PATHS_DB) \
 	  $(LAYOUT) flow/sram_paths.tcl
+
+# SIGN-OFF OF THE GRADE
+# A whole run of the grade's configuration, then the project's own checks on its layout and netlist: the floorplan
+# check on the placed DEF, scan shift, reset on the patched RTL and on the netlist, and the clock tree at 6.666 ns.
+GRADE_CHECK_DIR ?= build/checks/150mhz
+GRADE_OWN_CHECKS = check-scan check-reset check-clocks
+
+.PHONY: signoff-150mhz check-150mhz grade-equivalence
+
+grade-equivalence: $(GRADE_BUILD)/equivalence.pass
+
+# The grade's netlist is proved equal to the patched RTL as the changed revisions' are, with the hints of its own
+# synthesis, which read the patched copy under its build path.
+$(eval $(call metal_change_equivalence,$(GRADE_BUILD),$(GRADE_BUILD),$(REV12_SOURCE)/))
+
+signoff-150mhz: grade $(GRADE_BUILD)/equivalence.pass
+	status=0; \
+	signoff run signoff/$(DESIGN_TOP)_150mhz.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory check-150mhz || status=1; \
+	exit $$status
+
+check-150mhz:
+	status=0; \
+	$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(GRADE_BUILD)/7_place.def || status=1; \
+	for check in $(GRADE_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(GRADE_BUILD)/final.v STITCH_LOG=$(GRADE_BUILD)/6_stitch.log \
+	    CLOCK_DB=$(GRADE_BUILD)/final.odb SDC_FILE=$(GRADE_SDC) CHECK_DIR=$(GRADE_CHECK_DIR) \
+	    RESET_RTL="$(REV12_RTL)" || status=1; \
+	done; \
+	exit $$status
+
+# HAND-OFF VIEWS OF THE GRADE
+# As the other layouts', timed at 6.666 ns on the extraction of a partial run of the grade's configuration, and
+# constrained by the grade's functional constraints.
+.PHONY: views-150mhz timing-scan-enable-150mhz
+views-150mhz: $(GRADE_BUILD)/views_run/check.txt
+timing-scan-enable-150mhz: $(GRADE_BUILD)/views_run/scan_enable.txt
+
+$(GRADE_BUILD)/%: VIEW_PERIOD = $(GRADE_PERIOD)
+$(GRADE_BUILD)/%: VIEW_SIGNOFF = signoff/$(DESIGN_TOP)_150mhz.toml
+$(GRADE_BUILD)/%: VIEW_FUNC_SDC = $(GRADE_SDC)
+
+$(GRADE_BUILD)/views_run/func_undriven.sdc: $(GRADE_SDC)
+	mkdir -p $(@D)
+	grep -v 'set_driving_cell' $< > $@

@@ -1,3 +1,34 @@
+# PINS FROM THE BASE
+# A layout that must take the base's place in the chip copies every signal pin, with its layer and shape, from the
+# base's DEF, since the placer below orders the pins by the netlist and would move them.
+if {$::env(PIN_PLACEMENT_DEF) ne ""} {
+  set file [open $::env(PIN_PLACEMENT_DEF)]
+  set text [read $file]
+  close $file
+  regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units
+  set section [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
+  set copied 0
+  foreach entry [split $section ";"] {
+    if {![regexp {^\s*- (\S+) \+ NET \S+ (\+ SPECIAL )?} $entry -> name special] || $special ne ""} {
+      continue
+    }
+    if {![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N$} \
+        [string trim $entry] -> layer x0 y0 x1 y1 x y]} {
+      error "pin $name in $::env(PIN_PLACEMENT_DEF) is not one placed shape"
+    }
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($x + ($x0 + $x1) / 2.0) / $units}] [expr {($y + ($y0 + $y1) / 2.0) / $units}]] \
+      -pin_size [list [expr {double($x1 - $x0) / $units}] [expr {double($y1 - $y0) / $units}]]
+    incr copied
+  }
+  set ports [lsearch -all -not -regexp [lmap bterm [[ord::get_db_block] getBTerms] {$bterm getSigType}] {POWER|GROUND}]
+  if {$copied != [llength $ports]} {
+    error "copied $copied pins from $::env(PIN_PLACEMENT_DEF) for [llength $ports] signal ports"
+  }
+  puts "copied $copied pins from $::env(PIN_PLACEMENT_DEF)"
+  return
+}
+
 # PINS
 proc edge {inst side} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]

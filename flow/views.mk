@@ -8,6 +8,7 @@ VIEW_CORNERS = slow typ fast
 VIEW_FILES = $(DESIGN_TOP).gds $(DESIGN_TOP).lef $(DESIGN_TOP).v $(DESIGN_TOP)_func.sdc $(DESIGN_TOP)_shift.sdc \
              $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(corner).lib $(DESIGN_TOP)_$(corner).spef)
 VIEW_PERIOD = 7.8
+VIEW_FUNC_SDC = constraints/func.sdc
 $(ECO_BUILD)/%: VIEW_PERIOD = 7.5
 $(REV12_PREMIUM_BUILD)/%: VIEW_PERIOD = 7.5
 
@@ -66,7 +67,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,$(corner))))
 %/views/$(DESIGN_TOP).lef %/views/$(DESIGN_TOP).v %/views/$(DESIGN_TOP)_func.sdc %/views/$(DESIGN_TOP)_shift.sdc: \
   %/final.odb %/views/$(DESIGN_TOP)_slow.spef constraints/func.sdc constraints/shift.sdc flow/views.tcl
 	CORNER_LIBS="$(SLOW_LIBS)" SPEF=$*/views/$(DESIGN_TOP)_slow.spef VIEW_DIR=$*/views \
-	  FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc SIGNOFF_MODE=func CORE_PERIOD=$(VIEW_PERIOD) \
+	  FUNC_SDC=$(VIEW_FUNC_SDC) SHIFT_SDC=constraints/shift.sdc SIGNOFF_MODE=func CORE_PERIOD=$(VIEW_PERIOD) \
 	  INPUT_DB=$*/final.odb $(LAYOUT) flow/views.tcl 2>&1 | tee $*/views_run/abstract.log
 
 # GDS
