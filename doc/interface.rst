@@ -480,8 +480,9 @@ The core's registers and the host's meet at fixed edges, which a checker needs e
 so it reads the same under either reset and in every cycle, and a metal-only change can raise it
 without new base layers. A layout of metal revision 1.1 reads 0x11, and one of metal revision 1.2
 reads 0x12. The register does not follow the repository's release numbers: releases 1.1 and 1.2
-hold revision 1.1 only, and release 1.3 holds both revisions ("Specification", section "Releases
-and the revision register").
+hold revision 1.1 only, and release 1.3 holds both revisions. The 150 MHz grade of release 1.4 has
+the function of revision 1.2 and reads 0x12 ("Specification", section "Releases and the revision
+register").
 
 ``MAX_INTERVAL`` counts from one retirement to the next. The first retirement after a core reset
 gives no interval. A clear lasts one host cycle, which is two core cycles, and wins over a

@@ -341,12 +341,17 @@ Releases and the revision register
 ----------------------------------
 
 The repository's releases and the ``REVISION`` register count different things. A release is a
-signed-off state of the repository, numbered major.minor. ``REVISION`` counts the metal
-revisions of the silicon: its minor number rises with each metal-only change made after masks
-exist, and its major number with a new set of base layers. A release that changes the layout
+signed-off state of the repository, numbered major.minor. ``REVISION`` counts the revisions of
+the function as it reaches silicon: its minor number rises with each metal-only change made after
+masks exist, and its major number with a change of function that needs new base layers. A release that changes the layout
 before any masks are made keeps the value of the release before it. Release 1.1 introduced the
 register at 0x11, and release 1.2, which changed the layout again before any masks, still reads
 0x11, so the first masks will carry revision 1.1. Release 1.3 is the first metal-only change on
 those masks: it adds ``STATUS.descriptor_error`` ("Descriptor check") and reads 0x12. Release 1.3
 holds both metal revisions of both speed grades, since revision 1.1 is built as before and
 revision 1.2 is made from its routed layout.
+
+Release 1.4 adds the 150 MHz grade, a new set of base layers with the function of revision 1.2,
+which reads 0x12 as well. ``REVISION`` therefore tells the function, not the speed grade or the
+mask set, and the two parts that read 0x12 are told apart outside the block ("Integration notes",
+section "Telling the parts apart").

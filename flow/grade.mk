@@ -6,7 +6,16 @@
 GRADE_BUILD ?= build/$(DESIGN_TOP)_150mhz
 GRADE_PERIOD = 6.666
 GRADE_SDC = $(GRADE_BUILD)/func.sdc
-GRADE_SETTINGS =
+# The placer keeps a 30 um ring round the keep-out free, where the base keeps 20 um. With 20 um a second placement
+# seed ended global routing 2 tracks over on one gcell edge at the keep-out's west side, where the nets that cross
+# the keep-out climb to Metal5 beside two clock tree nets (runs/grade_150mhz.rst).
+GRADE_KEEPOUT_CHANNEL = 30
+# The skew trim judges the tree on global routing's wires. On the grade these put the registers of clk 0.1 ns further
+# apart than the routed tree has them (0.373 against 0.277 ns), so the trim took 731 buffers for a routed skew that
+# was no smaller. Its margin is raised by that 0.1 ns from the base's 0.26 ns.
+GRADE_SKEW_TRIM = 0.36
+GRADE_SEED ?= 1
+GRADE_SETTINGS = KEEPOUT_CHANNEL=$(GRADE_KEEPOUT_CHANNEL) CTS_SKEW_TRIM=$(GRADE_SKEW_TRIM) PLACE_SEED=$(GRADE_SEED)
 
 # The grade takes the base's pins exactly.
 GRADE_PIN_DEF = $(BUILD)/final.def
@@ -53,7 +62,9 @@ grade-equivalence: $(GRADE_BUILD)/equivalence.pass
 
 # The grade's netlist is proved equal to the patched RTL as the changed revisions' are, with the hints of its own
 # synthesis, which read the patched copy under its build path.
+ifneq ($(BUILD),$(GRADE_BUILD))
 $(eval $(call metal_change_equivalence,$(GRADE_BUILD),$(GRADE_BUILD),$(REV12_SOURCE)/))
+endif
 
 signoff-150mhz: grade $(GRADE_BUILD)/equivalence.pass
 	status=0; \

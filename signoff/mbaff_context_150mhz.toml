@@ -56,7 +56,7 @@ reason = "Scan flops are swapped in after the floorplan and stitched into 16 cha
 # POWER
 
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=6.666"   # the bench then runs axi_aclk at 13.332 ns too
 
 # STRUCTURE
 
