@@ -34,7 +34,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN_JSON=$(REV
   PICTURE=doc/images/placement_150mhz.png $(GRADE_SETTINGS)
 
 .PHONY: grade
-grade: grade-final grade-gds grade-timing-routed
+grade: grade-final grade-gds grade-timing-routed grade-layout-picture
 
 # Any stage of the grade by its base name: grade-place, grade-route, grade-timing-placed.
 grade-%: rev12-source $(GRADE_SDC) $(GRADE_PIN_DEF) FORCE
@@ -66,7 +66,9 @@ ifneq ($(BUILD),$(GRADE_BUILD))
 $(eval $(call metal_change_equivalence,$(GRADE_BUILD),$(GRADE_BUILD),$(REV12_SOURCE)/))
 endif
 
-signoff-150mhz: grade $(GRADE_BUILD)/equivalence.pass
+signoff-150mhz:
+	$(MAKE) --no-print-directory grade
+	$(MAKE) --no-print-directory grade-equivalence
 	status=0; \
 	signoff run signoff/$(DESIGN_TOP)_150mhz.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-150mhz || status=1; \

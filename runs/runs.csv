@@ -132,3 +132,11 @@ signoff,f6b562b,0.383,0.000,0.069,0,0,840328,35852,"signoff-18: same run, metal 
 signoff,f6b562b,0.234,0.000,0.068,0,0,840722,35870,"signoff-18: same run, metal revision 1.2 of the premium SIGNOFF PASS 30 passed at 7.5 ns, power 9.43 mW; own checks and views pass; EQUIVALENT to the patched RTL"
 release,6da621b,0.383,0.000,0.069,0,0,840328,35852,"release-7: signoff run --release of metal revision 1.2 of the base on the layout of signoff-18, SIGNOFF PASS 31 passed, record 15 of 15"
 release,6da621b,0.234,0.000,0.068,0,0,840722,35870,"release-8: signoff run --release of metal revision 1.2 of the premium on the layout of signoff-18, SIGNOFF PASS 31 passed, record 15 of 15"
+place,4e1d01c,-0.167,-0.436,,,,,33749,"grade-1: 150 MHz grade placed at 6.666 ns, ideal clocks; worst on the u_mvd48 read through a placement buffer"
+route,4e1d01c,0.674,0.000,0.077,1,,,,"grade-1: routed, flow extraction; worst pair_data[17] to descriptor_sticky; 1 track over at u_mvd64's corner; sign-off frozen fails on 763 pins"
+route,e1a63d1,0.562,0.000,0.071,0,,,,"grade-2: pins copied from the base's final DEF; worst vector stage 3; 125 skew-trim buffers; sign-off frozen passes, power fails on the workload's period"
+groute,e1a63d1,,,,2,,,,"grade-seed2a: grade-2 with PLACE_SEED 2; 2 tracks over on one edge west of the keep-out; 293 skew-trim buffers"
+route,e1a63d1,0.394,0.000,0.069,0,,,,"grade-3: KEEPOUT_CHANNEL=30 on the command line; 731 skew-trim buffers (0.75 mW in sign-off); routed clk skew 0.287 ns"
+route,e1a63d1,,,,0,,,,"grade-notrim: grade-3 with CTS_SKEW_TRIM=5 on the command line, so without the skew trim; routed clk skew 0.277 ns at slow, 0.130 ns at fast"
+groute,e1a63d1,,,,0,,,,"grade-seed2: the settings of 43edd09 on the command line with PLACE_SEED 2; no overflow; no skew-trim buffer"
+route,43edd09,0.437,0.000,0.062,0,,,,"grade-4: keep-out ring 30 um, trim margin 0.36 ns; 3 skew-trim buffers; routed clk skew 0.274 ns at slow"

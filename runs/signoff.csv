@@ -12,6 +12,19 @@ mbaff_context,setup_slack_ns,1.68505
 mbaff_context,synth_cells,26253
 mbaff_context,timed_endpoints,41864
 mbaff_context,wire_length_um,3.7559e+06
+mbaff_context_150mhz,bench_retire_cycles,108
+mbaff_context_150mhz,cell_area_um2,838004
+mbaff_context_150mhz,core_area_um2,2.85076e+06
+mbaff_context_150mhz,die_area_um2,3.03116e+06
+mbaff_context_150mhz,excepted_endpoints,0
+mbaff_context_150mhz,exceptions,1
+mbaff_context_150mhz,hold_slack_ns,0.058012
+mbaff_context_150mhz,period_ns,6.666
+mbaff_context_150mhz,power_mw,10.3778
+mbaff_context_150mhz,setup_slack_ns,0.436903
+mbaff_context_150mhz,synth_cells,26349
+mbaff_context_150mhz,timed_endpoints,41874
+mbaff_context_150mhz,wire_length_um,3.79149e+06
 mbaff_context_premium,bench_retire_cycles,108
 mbaff_context_premium,cell_area_um2,840722
 mbaff_context_premium,core_area_um2,2.85076e+06
