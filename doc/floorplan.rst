@@ -581,9 +581,39 @@ north-west corner found no early tap and was clocked 0.01 ns after the registers
 ~~~~~~~~~~~~~
 
 The grade is laid out by the same scripts from its own synthesis (``make grade``, ``flow/grade.mk``), in
-``build/mbaff_context_150mhz``. The floorplan, macro, pin, keep-out and power-grid stages read only the outline
-settings and the port list, which the grade shares with the base, so its outline, pins and TopMetal1 grid come out as
-the base's. Sign-off holds them to the base's final DEF by its ``frozen`` table.
+``build/mbaff_context_150mhz``. Its settings differ from the base's in three places, each given on the command line
+of a second make so that the base's stages and stamps stay as they are:
+
+- Pins. The pin placer orders each side's pins by the netlist, so on the grade's own netlist it moved 763 of them.
+  The pin script copies every signal pin, with its layer and shape, from the base's final DEF
+  (``PIN_PLACEMENT_DEF``). The outline, macro places, keep-out and power grid follow from the outline settings
+  alone and come out as the base's. Sign-off holds ports, pins, pin order, outline and the TopMetal1 grid with its
+  vias to the base's final DEF by its ``frozen`` table.
+- Keep-out ring. The placer keeps 30 um round the keep-out free, against the base's 20 um. At 6.666 ns the logic on
+  both sides of the keep-out packs tighter, and with 20 um a second seed ended global routing 2 tracks over where the
+  nets that cross the keep-out climb to Metal5.
+- Skew trim. The trim acts on leaves more than 0.36 ns ahead of the latest register, against 0.26 ns in the base.
+  On the grade, global routing's wires put the registers 0.1 ns further apart than the routed tree has them, and at
+  0.26 ns the trim put in 731 buffers for a routed skew of 0.287 ns where none gave 0.277 ns.
+
+Everything else, scan, spare cells, spare clock gates and ``REVISION`` tie pairs included, is the base's.
+
+The plan held. On the final grade (run grade-4, flow extraction, ``make sram-paths``) the macros' clocks lead the
+register mean by 0.49 to 0.58 ns, the read of ``u_mvd48`` keeps +0.832 ns against the plan's +0.82 ns, and the worst
+write path into a macro +1.472 ns (``u_flags16``). The worst path of the grade is the vector port's stage 3, as
+planned, at +0.437 ns.
+
+=======================================  =====================================================
+Grade (run grade-4, commit 43edd09)      Value
+=======================================  =====================================================
+Placed setup, ideal clocks               -0.189 ns (total -1.189 ns), SRAM read paths only
+Routed setup at slow, flow extraction    +0.437 ns, ``located_b_lanes[55]`` to ``u_buffer.data[142]``
+Routed hold at slow and fast             +0.219 and +0.062 ns, at ``u_mv0`` data inputs
+Global route overflow                    none, and none with placement seed 2 (run grade-seed2)
+Skew-trim buffers                        3
+Skew of ``clk`` after routing            0.274 ns at slow, 0.127 ns at fast (clock check)
+Utilization, core less keep-out          51.99% without spares, 54.13% with them
+=======================================  =====================================================
 
 The clock plan at 6.666 ns keeps the base's structure and is checked against the budgets in "Specification",
 section "150 MHz grade":
