@@ -360,3 +360,18 @@ Target                     Result
 
 The picture shows the changed base: the 192 spare clusters in grey, the 43 spares that the change uses in red and the
 opened group's clock gate in blue, with the SRAMs and the keep-out.
+
+150 MHz grade
+-------------
+
+The 150 MHz grade is a new implementation, not a change of a frozen layout, so the premium's budget of 3% of the
+instances and 20 um does not bind it. The scripted rounds would have run on its routed database had any violation
+been left. None was: round 0, the routed grade itself, is the signed-off layout (``runs/grade_150mhz.rst``).
+
+=====  ===========  ==========  ==========  =========
+Round  Setup WNS    Setup TNS   Hold WNS    Disturbed
+=====  ===========  ==========  ==========  =========
+0      +0.437 ns    0           +0.058 ns   0
+=====  ===========  ==========  ==========  =========
+
+The figures are sign-off's at 6.666 ns (signoff-19).

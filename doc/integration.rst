@@ -13,18 +13,25 @@ routed 1.1 layout by a change in the metal layers alone, with spare cells ("Prem
 revision 1.2"). Its base layers, pins, outline, grid and clock tree are those of 1.1, so the top level places it in
 the same way, and its views replace the 1.1 views of the same grade.
 
-This note is for release 1.3. Every measured figure names the run that gave it. The 1.1 layouts are those of run
+The 150 MHz grade is a third layout with the function of metal revision 1.2, laid out on base layers of its own
+for a core clock of 6.666 ns ("Specification", section "150 MHz grade"). Its outline, pins, keep-out, macro places
+and TopMetal1 grid are the base's, so it takes the base's place in the chip with only the clock changed, and its
+views replace those of the base.
+
+This note is for release 1.4. Every measured figure names the run that gave it. The 1.1 layouts are those of run
 power-10 and its ECO rounds, and ``make signoff`` on a clean checkout (run signoff-18) rebuilt them, made both 1.2
 layouts from them and signed off all four (``runs/runs.csv``, ``runs/eco.rst``, ``runs/metal_change.rst``,
-``runs/release.rst``).
+``runs/release.rst``). The clean run of release 1.4 (signoff-19) rebuilt those four byte for byte and laid out and
+signed off the 150 MHz grade (``runs/grade_150mhz.rst``).
 
 Views
 -----
 
 ``make views`` writes the base's views into ``build/mbaff_context/views``, and ``make views-premium`` writes the
-premium revision's into ``build/mbaff_context_premium/views``. Each set comes from the revision's own routed database
-(``final.odb``, ``final.def``, ``final.gds`` in the revision's build folder) and from sign-off's own extraction of that
-layout.
+premium revision's into ``build/mbaff_context_premium/views``. ``make views-150mhz`` writes the grade's into
+``build/mbaff_context_150mhz/views``, timed at 6.666 ns on the grade's constraints. Each set comes from the
+revision's own routed database (``final.odb``, ``final.def``, ``final.gds`` in the revision's build folder) and from
+sign-off's own extraction of that layout.
 
 =============================  ======================  ============================================================
 File                           Corner or mode          Source
@@ -80,7 +87,8 @@ fast SRAM models are characterized at -55 C, and the fast corner pairs them with
 Clocks
 ------
 
-``clk`` is the core clock and ``axi_aclk`` the host clock at twice its period (15.6 ns base, 15.0 ns premium). Both
+``clk`` is the core clock and ``axi_aclk`` the host clock at twice its period (15.6 ns base, 15.0 ns premium,
+13.332 ns in the 150 MHz grade). Both
 must come from one source. Every rising edge of ``axi_aclk`` must reach its pin together with a rising edge of
 ``clk``, so that ``axi_aclk`` rises on every other ``clk`` edge. There is no synchronizer between the two domains.
 The crossings (``CONTROL.enable`` and ``CONTROL.clear`` into the core, the status and counters into the AXI read data)
@@ -108,6 +116,20 @@ Clock         Corner  Flops  Min (ns)  Max (ns)  Mean (ns)  Skew (ns)
 ``axi_aclk``  fast    138    0.837     0.849     0.844      0.012
 ============  ======  =====  ========  ========  =========  =========
 
+The 150 MHz grade has a tree of its own. Its check (run grade-4) reads:
+
+============  ======  =====  ========  ========  =========  =========
+Clock         Corner  Flops  Min (ns)  Max (ns)  Mean (ns)  Skew (ns)
+============  ======  =====  ========  ========  =========  =========
+``clk``       slow    8,136  1.538     1.812     1.642      0.274
+``clk``       fast    8,136  0.652     0.779     0.702      0.127
+``axi_aclk``  slow    138    1.697     1.717     1.707      0.020
+``axi_aclk``  fast    138    0.725     0.733     0.730      0.008
+============  ======  =====  ========  ========  =========  =========
+
+Its SRAM clock pins lead the flops' mean by 0.50 to 0.58 ns at slow and 0.19 to 0.25 ns at fast, and its AXI tree
+arrives 0.065 ns after the core mean at slow, against 0.056 ns before it in the base.
+
 The SRAM clock pins are hung 0.49 to 0.57 ns ahead of the flops' mean at the slow corner ("Floorplan and placement",
 ``doc/floorplan.rst``, section "Clock tree") and are not in the skew. Sign-off's own clock skew figure is 0.191 ns
 (signoff-17). The timing models carry each clock's insertion delay in their arcs, so a chip timer with the models
@@ -120,8 +142,9 @@ Every signal port is a pin on the edge of the outline. The share of the clock pe
 outside the block is what the top level may spend on the path to or from the partner. It counts from the mean clock
 arrival at the block's registers, so the partner's register should be clocked at the same time, as a chip tree
 balanced to the block's insertion delay gives. The least delay is 0 in every case, so a partner may drive straight
-from a register of the same clock. The shares are the locked limits of ``signoff/mbaff_context.limits.toml``, and the
-block meets them at both corners (sign-off's ``sdc`` and ``constrained`` checks in signoff-17).
+from a register of the same clock. The shares are the specification's limits, the same for every layout, and each
+layout meets them at both corners (sign-off's ``sdc`` and ``constrained`` checks in signoff-17, and in signoff-19
+for the 150 MHz grade).
 
 ================================================  =====  ===============================  ==============
 Ports                                             Edge   Span (um)                        Layers
@@ -132,16 +155,16 @@ Ports                                             Edge   Span (um)              
 ``s_axi_``, clocks, resets, ``scan_`` (149)       south  x 820.3 to 1,189.0               Metal2, Metal4
 ================================================  =====  ===============================  ==============
 
-================================================  ========  ==========  ===========  ==============
-Ports                                             Clock     Share       Base (ns)    Premium (ns)
-================================================  ========  ==========  ===========  ==============
-``pair_``, ``entropy_``, ``rst_n``                clk       50%         3.90         3.75
-``intra_``, ``vector_``                           clk       40%         3.12         3.00
-``s_axi_``, ``axi_aresetn``                       axi_aclk  50%         7.80         7.50
-``scan_in[15:0]``, ``scan_out[15:0]``             clk       50%         3.90         3.75
-``scan_en``, and every port in shift mode         its own   50% of      10.0         10.0
+================================================  ========  ==========  ===========  ==============  ============
+Ports                                             Clock     Share       Base (ns)    Premium (ns)    150 MHz (ns)
+================================================  ========  ==========  ===========  ==============  ============
+``pair_``, ``entropy_``, ``rst_n``                clk       50%         3.90         3.75            3.333
+``intra_``, ``vector_``                           clk       40%         3.12         3.00            2.666
+``s_axi_``, ``axi_aresetn``                       axi_aclk  50%         7.80         7.50            6.666
+``scan_in[15:0]``, ``scan_out[15:0]``             clk       50%         3.90         3.75            3.333
+``scan_en``, and every port in shift mode         its own   50% of      10.0         10.0            10.0
                                                             20 ns
-================================================  ========  ==========  ===========  ==============
+================================================  ========  ==========  ===========  ==============  ============
 
 - The block was signed off with an ``sg13g2_buf_2`` driving every input, an ``sg13g2_buf_8`` on each clock pin and
   20 fF on every output. A weaker driver or a larger load at the top must be timed with the models' tables.
@@ -234,6 +257,23 @@ Metal revision      ``REVISION``   ``STATUS[8]``           Layouts
 In revision 1.2 one spare group is open, its two flops are on scan chain 10, which then has 519 flops, and 43 spare
 cells are in use. The top level's netlist checks see the used spares as ordinary cells. The others are as above.
 
+Telling the parts apart
+-----------------------
+
+The 150 MHz grade and the 128 MHz base of metal revision 1.2 have the same function, the same ports and the same
+footprint, so nothing that software reads tells them apart: both read ``REVISION`` 0x12 and use ``STATUS[8]`` as
+``descriptor_error``. They differ in their base layers and their timing alone.
+
+- The chip must carry the speed bin in its own identification, such as a chip ID register or a fuse that the top
+  level sets, and software must take the core clock from there, never from ``REVISION``.
+- The two sets of views come from different build folders (``build/mbaff_context_rev12/views`` and
+  ``build/mbaff_context_150mhz/views``), and keep the same cell name, ``mbaff_context``, so that one replaces the other
+  in the chip without any change of the top level's netlist. The grade's constraints clock ``clk`` at 6.666 ns and
+  ``axi_aclk`` at 13.332 ns, and its models' arcs are the grade's. The views check holds each set to the period of
+  its own layout, so a set timed at the wrong period fails it.
+- The netlists differ, since the grade is synthesized and laid out on its own. A top-level netlist check against the
+  delivered ``mbaff_context.v`` shows which one is in place.
+
 Power
 -----
 
@@ -261,6 +301,10 @@ Power of release 1.1, for comparison           19.33 mW (signoff-16)         20.
 
 Metal revision 1.2 draws 0.33 mW more than 1.1, almost all of it in the spare group that it opened, whose 32 flops
 and subtree now take every clock edge ("Premium revision", section "Metal revision 1.2").
+
+The 150 MHz grade has the same grid and pins. At its workload, run at 6.666 ns, it draws 10.38 mW, and its worst
+rail drops 0.064% (0.77 mV), well within the block's share (signoff-19). Of the power, 7.53 mW is in the clock
+network, as in the base, where most registers sit behind clock gates.
 
 The workload power fell by more than half in release 1.2, because most registers and the spare flops now sit behind
 clock gates ("Workload power" run record). The gates open with the work, so a workload that keeps the ports and the
@@ -348,6 +392,29 @@ Spare cells in use                       43 of 4,072, 1 of 20 gates    as the ba
                                          open
 ``REVISION``                             0x12                          0x12
 =======================================  ============================  ============================
+
+The 150 MHz grade has base layers of its own, so each figure is its own:
+
+=======================================  =====================================================
+Figure                                   150 MHz grade, 6.666 ns
+=======================================  =====================================================
+Periods of ``clk`` and ``axi_aclk``      6.666 and 13.332 ns
+Setup uncertainty                        0.200 and 0.400 ns (3%), hold 0.05 ns
+Setup slack, slow (sign-off)             +0.437 ns (signoff-19)
+Hold slack, slow and fast (sign-off)     +0.208, +0.058 ns (signoff-19)
+Shift-mode setup slack, slow, the        +4.106 ns, and +0.312 ns of hold at fast (signoff-19)
+``scan_en`` tree
+Own clock check, ``clk`` skew            0.274 ns slow, 0.127 ns fast (grade-4)
+Sign-off clock skew                      0.270 ns (signoff-19)
+Power at the workload                    10.38 mW (signoff-19)
+Static IR drop, worst rail               0.064%, 0.77 mV (signoff-19)
+Cells as placed, after routing           33,532 and 35,913, with 4,072 spares (grade-4)
+Scan chains                              16, 138 to 517 flops (grade-4)
+Spare cells                              as the base, 192 clusters, none in use
+``REVISION``                             0x12
+DRC and LVS                              clean (signoff-19), the kit's extra rules not run
+Hand-off views check                     passed (signoff-19)
+=======================================  =====================================================
 
 Building and checking
 ---------------------

@@ -224,8 +224,8 @@ Clocks, resets and modes
 * ``clk``, the core clock, 7.8 ns base, 7.5 ns premium and 6.666 ns in the 150 MHz grade.
 * ``axi_aclk``, half the core clock and synchronous, entering at a port with its rising edges on
   every other ``clk`` edge. The constraints derive its period as twice the core period from one
-  variable (15.6 ns base, 15.0 ns premium) and its port delays as 50% of it. Both clocks are timed
-  together, and the crossing check is told that they are related.
+  variable (15.6 ns base, 15.0 ns premium, 13.332 ns in the 150 MHz grade) and its port delays as
+  50% of it. Both clocks are timed together, and the crossing check is told that they are related.
 * Paths between the domains are few: ``CONTROL.enable`` and ``CONTROL.clear`` into the core, and
   the status and counters into the AXI read data register. Revision 1.2 adds ``CONTROL.clear``
   into ``descriptor_error`` and that register into the read data. They are single-cycle paths of the
@@ -273,12 +273,13 @@ Power
 -----
 
 At the workload of the bench, sign-off puts the base at 8.74 mW and the premium revision at 9.09 mW
-(signoff-17). Most of a free-running flop's power is its clock pin, about 5 uW at 128 MHz whatever its
-data do, so the block keeps its registers behind clock gates wherever they hold their value: 7,679
-of the 7,888 flops of the logic are behind one of 148 gates, and the 384 spare flops behind 20
-spare clock gates that never open. The clock network, tree, gates and the flops' clock pins, still
-takes 6.3 mW, the SRAMs 0.19 mW and the logic 0.8 mW. The breakdown by group and unit, and what is
-left on the free clock and why, are in the run record "Workload power".
+(signoff-17), and the 150 MHz grade at 10.38 mW with the bench at 6.666 ns (signoff-19). Most of a
+free-running flop's power is its clock pin, about 5 uW at 128 MHz whatever its data do, so the block
+keeps its registers behind clock gates wherever they hold their value: 7,679 of the 7,888 flops of the
+logic are behind one of 148 gates, and the 384 spare flops behind 20 spare clock gates that never open.
+The clock network, tree, gates and the flops' clock pins, still takes 6.3 mW, the SRAMs 0.19 mW and the
+logic 0.8 mW. The breakdown by group and unit, and what is left on the free clock and why, are in the
+run record "Workload power".
 
 150 MHz grade
 -------------
@@ -341,15 +342,15 @@ Releases and the revision register
 ----------------------------------
 
 The repository's releases and the ``REVISION`` register count different things. A release is a
-signed-off state of the repository, numbered major.minor. ``REVISION`` counts the revisions of
-the function as it reaches silicon: its minor number rises with each metal-only change made after
-masks exist, and its major number with a change of function that needs new base layers. A release that changes the layout
-before any masks are made keeps the value of the release before it. Release 1.1 introduced the
-register at 0x11, and release 1.2, which changed the layout again before any masks, still reads
-0x11, so the first masks will carry revision 1.1. Release 1.3 is the first metal-only change on
-those masks: it adds ``STATUS.descriptor_error`` ("Descriptor check") and reads 0x12. Release 1.3
-holds both metal revisions of both speed grades, since revision 1.1 is built as before and
-revision 1.2 is made from its routed layout.
+signed-off state of the repository, numbered major.minor. ``REVISION`` counts the revisions of the
+function as it reaches silicon: its minor number rises with each metal-only change made after masks
+exist, and its major number with a change of function that needs new base layers. A release that changes
+the layout before any masks are made keeps the value of the release before it. Release 1.1 introduced
+the register at 0x11, and release 1.2, which changed the layout again before any masks, still reads
+0x11, so the first masks will carry revision 1.1. Release 1.3 is the first metal-only change on those
+masks: it adds ``STATUS.descriptor_error`` ("Descriptor check") and reads 0x12. Release 1.3 holds both
+metal revisions of both speed grades, since revision 1.1 is built as before and revision 1.2 is made
+from its routed layout.
 
 Release 1.4 adds the 150 MHz grade, a new set of base layers with the function of revision 1.2,
 which reads 0x12 as well. ``REVISION`` therefore tells the function, not the speed grade or the

@@ -124,8 +124,16 @@ and an ``and4_1`` into 0.184 pF, 1.383 ns)::
     1    0.184    1.166    1.383    5.690 ^ _34970_/X (sg13g2_and4_1)
                                     0.437   slack (MET)
 
-An ECO round could size both up, but none was run, since the grade meets its clock with this margin and nothing is
-left to fix.
+The two paths of the known risks, read on grade-4 with the flow's extraction at slow:
+
+- Request to response is bound by stage 3 above, +0.437 ns.
+- A write-back reaches the record's clock gate in the next cycle with +1.353 ns, from ``u_entropy.write_word[1]``
+  to the enable of ``position[4].u_parse_gate``. The gate's clock arrives at 0.76 ns, against 1.61 ns at the write
+  word, so the path loses 0.85 ns to the tree, as the plan expected of a gate that sits higher in the tree than its
+  flops.
+
+An ECO round could size up the two small drivers on the stage-3 path, but none was run, since the grade meets its
+clock with this margin and nothing is left to fix.
 
 Sign-off
 --------

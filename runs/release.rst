@@ -1,5 +1,42 @@
-Sign-off and release of both revisions
-======================================
+Sign-off and release runs
+=========================
+
+Release 1.4
+-----------
+
+Release 1.4 adds the 150 MHz grade (``runs/grade_150mhz.rst``). The four layouts of release 1.3 are rebuilt by the
+same flow with the changed pin script: the clean run's DEFs of the base, the premium revision and both changed
+revisions equal those of release 1.3 byte for byte (SHA-256 compared), and the grade's equals that of run grade-4.
+
+signoff-19
+~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of ff1067b, with an empty home folder, rebuilt all five
+layouts, signed off each with its own checks, and wrote every set of views and ``scan_en`` reports, in about 175
+minutes. The four configurations of release 1.3 gave the lines of signoff-18 again::
+
+    SIGNOFF PASS mbaff_context: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS mbaff_context_premium: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS mbaff_context_rev12: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS mbaff_context_premium_rev12: 30 passed; not applicable: rebuilt, levels, faults, record
+
+For the 150 MHz grade, at 6.666 ns::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  slack        30 of 30 items passed
+    figures: ... power_mw=10.378 period_ns=6.666 setup_slack_ns=0.4369 hold_slack_ns=0.058012 ...
+    SIGNOFF PASS mbaff_context_150mhz: 30 passed; not applicable: rebuilt, levels, faults, record
+    PASS utilization          51.99% over the core less the keep-out (target 52.0 +/- 0.5), 54.13% with the spares
+    PASS pin-sides            west 312 above the band, east 364 clear of intra64, south 149 between mv2 and mv3
+    PASS scan-chains          16 chains, 7890 flops, 138 to 517 long, 1 on axi_aclk, 15 on clk
+    SCAN PASS 16 chains, 1743 shift cycles at 20.0 ns
+    RESET PASS 19 control outputs known in all 300 cycles after reset
+    slow   clk            8136   1.538   1.812   1.642   0.274   0.300
+    fast   clk            8136   0.652   0.779   0.702   0.127   0.300
+    VIEWS PASS
+
+The grade's netlist was proved equal to the patched RTL (``Verdict: EQUIVALENT (exit 0)``). ``record`` wrote 13
+figures of each configuration to ``runs/signoff.csv``, equal to those already there.
 
 Release 1.3
 -----------
