@@ -110,7 +110,7 @@ Target                                 Builds or checks
                                        ``grade-timing-placed``). ``grade-layout-picture`` writes
                                        ``doc/images/layout_150mhz.png``. A second seed is ``make grade-groute
                                        GRADE_BUILD=build/grade_seed2 GRADE_SEED=2``.
-``grade-equivalence``                 the grade's netlist proved equal to the patched RTL, with the hints of its own
+``grade-equivalence``                  the grade's netlist proved equal to the patched RTL, with the hints of its own
                                        synthesis
 ``signoff-150mhz``                     the grade built, proved and signed off by one whole run, then
                                        ``check-150mhz``

@@ -299,14 +299,14 @@ shift, both ports      20 ns            as the base
 The port budgets are the base's shares of the grade's periods. The delay given outside the block is the first
 figure, and the block keeps the rest of the period, less the setup uncertainty.
 
-===================================  ========  ================  ===============
-Ports                                Share     Outside (ns)      Inside (ns)
-===================================  ========  ================  ===============
-Descriptors and entropy port         50%       3.333             3.133
-Intra and vector ports               40%       2.666             3.800
-AXI4-Lite, ``axi_aclk``              50%       6.666             6.266
-``rst_n``, ``scan_in``, ``scan_out``   50%       3.333             3.133
-===================================  ========  ================  ===============
+=======================================  ========  ================  ===============
+Ports                                    Share     Outside (ns)      Inside (ns)
+=======================================  ========  ================  ===============
+Descriptors and entropy port             50%       3.333             3.133
+Intra and vector ports                   40%       2.666             3.800
+AXI4-Lite, ``axi_aclk``                  50%       6.666             6.266
+``rst_n``, ``scan_in``, ``scan_out``     50%       3.333             3.133
+=======================================  ========  ================  ===============
 
 Budgets at 6.666 ns
 ~~~~~~~~~~~~~~~~~~~

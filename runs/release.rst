@@ -38,6 +38,25 @@ For the 150 MHz grade, at 6.666 ns::
 The grade's netlist was proved equal to the patched RTL (``Verdict: EQUIVALENT (exit 0)``). ``record`` wrote 13
 figures of each configuration to ``runs/signoff.csv``, equal to those already there.
 
+Release bars, 1.4
+~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/mbaff_context_150mhz.toml --release`` then ran on the grade's layout of signoff-19, in the same
+clean checkout updated to the release commit 8971282 (documents only over ff1067b), with an empty home folder, in
+30 minutes. No item is open: there is no ``tb/pending`` or ``signoff/pending``. The release leaves out the kit's extra
+DRC rules, as for a block of over 10,000 cells.
+
+release-9, the 150 MHz grade::
+
+    PASS  slack        30 of 30 items passed, 408 s
+    PASS  frozen       6 of 6 items passed, 708 s
+    PASS  lvs          12 of 12 items passed, 1677 s
+    PASS  drc          3 of 3 items passed, 1769 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS mbaff_context_150mhz: 31 passed; not applicable: rebuilt, levels, faults
+
 Release 1.3
 -----------
 

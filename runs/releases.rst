@@ -13,7 +13,7 @@ Release  Commit    Clean ``make signoff``              Release runs
 1.1      b8dbe85   signoff-16                          release-3, release-4
 1.2      9b37af7   signoff-17, of commit 80922a8       release-5, release-6
 1.3      6da621b   signoff-18, of commit f6b562b       release-7, release-8
-1.4      this      signoff-19, of commit ff1067b       release-9
+1.4      8971282   signoff-19, of commit ff1067b       release-9
 =======  ========  ==================================  ======================
 
 The releases leave out the kit's extra DRC rules, as for every block of over 10,000 cells, and run no density rules.
@@ -27,14 +27,15 @@ on base layers of its own, with the base's outline, pins, keep-out, macro places
 the base's place in the chip (``runs/grade_150mhz.rst``). The four layouts of release 1.3 were rebuilt byte for byte,
 although the pin script changed, and all five layouts are signed off.
 
-Release 1.4 is the commit that completes the documents on top of commit ff1067b and changes nothing that the
-build reads. We decided it by these runs:
+Release 1.4 is commit 8971282, which completes the documents on top of commit ff1067b and changes nothing that
+the build reads. We decided it by these runs:
 
 - signoff-19: the clean ``make signoff`` of ff1067b rebuilt all five layouts to GDS and ended in ``SIGNOFF PASS`` for
   each, with every own check and all five sets of views passing. Its DEFs of the four released layouts equal those
   of release 1.3, and the grade's equals that of run grade-4.
-- release-9: on the grade's layout of that run, from a checkout of the release commit, ``signoff run
-  signoff/mbaff_context_150mhz.toml --release``, whose report lines are in ``runs/release.rst``.
+- release-9: on the grade's layout of that run, from a checkout of 8971282, ``signoff run
+  signoff/mbaff_context_150mhz.toml --release`` ended in ``SIGNOFF PASS mbaff_context_150mhz: 31 passed``, with
+  nothing open.
 
 Release 1.3
 -----------

@@ -140,3 +140,6 @@ route,e1a63d1,0.394,0.000,0.069,0,,,,"grade-3: KEEPOUT_CHANNEL=30 on the command
 route,e1a63d1,,,,0,,,,"grade-notrim: grade-3 with CTS_SKEW_TRIM=5 on the command line, so without the skew trim; routed clk skew 0.277 ns at slow, 0.130 ns at fast"
 groute,e1a63d1,,,,0,,,,"grade-seed2: the settings of 43edd09 on the command line with PLACE_SEED 2; no overflow; no skew-trim buffer"
 route,43edd09,0.437,0.000,0.062,0,,,,"grade-4: keep-out ring 30 um, trim margin 0.36 ns; 3 skew-trim buffers; routed clk skew 0.274 ns at slow"
+signoff,43edd09,0.437,0.000,0.058,0,0,838004,35913,"grade-4 whole run: signoff run of the 150 MHz grade with --record, SIGNOFF PASS 30 passed, 10.378 mW, IR 0.064%; own checks, views and equivalence pass"
+signoff,ff1067b,0.437,0.000,0.058,0,0,838004,35913,"signoff-19: make signoff on a clean checkout (176 min), all five SIGNOFF PASS (29, 30, 30, 30, 30 passed); the four layouts of release 1.3 byte-equal to theirs, the grade's to grade-4's; own checks, views, scan_en reports pass; EQUIVALENT"
+release,8971282,0.437,0.000,0.058,0,0,838004,35913,"release-9: signoff run --release of the 150 MHz grade on the layout of signoff-19, SIGNOFF PASS 31 passed, record 15 of 15"
