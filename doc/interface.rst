@@ -66,17 +66,20 @@ be the first pair of a picture.
 bits      field            meaning
 ========= ================ =====================================================================
 [6:0]     ``column``       pair column, 0 to ``width_m1``
-[7]                        reserved
+[7]                        reserved; in the 4K derivative bit 7 of ``column``
 [14:8]    ``row``          pair row
 [15]                       reserved
 [22:16]   ``width_m1``     picture width in pair columns, minus one (0 to 127)
-[23]                       reserved
+[23]                       reserved; in the 4K derivative bit 7 of ``width_m1`` (0 to 255)
 [24]      ``field``        the pair is a field macroblock pair
 [25]      ``slice_first``  the pair is the first of its slice
 [26]      ``top_skip``     the top macroblock is skipped
 [27]      ``bottom_skip``  the bottom macroblock is skipped
 [63:28]                    reserved
 ========= ================ =====================================================================
+
+The 4K derivative takes pictures of 1 to 256 pair columns, so its ``column`` is [7:0] and its ``width_m1``
+[23:16]. Everything else in this note holds for it unchanged unless a line says otherwise.
 
 A descriptor whose ``column`` exceeds its own ``width_m1`` is *malformed*. Metal revision 1.1 takes
 it without notice. From metal revision 1.2 its acceptance sets ``STATUS.descriptor_error``
@@ -442,9 +445,12 @@ offset  name             type  fields
 0x010   ``RETIRED``      RO    pairs retired since the core reset, wraps
 0x014   ``MAX_INTERVAL`` RO    [15:0] largest number of core cycles between two successive
                                retirements since the core reset or the last clear, saturating
-0x018   ``PARAMS``       RO    [1:0] ``PAIRS``, [15:8] pair columns of the line store (128)
+0x018   ``PARAMS``       RO    [1:0] ``PAIRS``, [15:8] pair columns of the line store (128;
+                               0 in the 4K derivative), [24:16] pair columns of the line store
+                               when over 255 (256 in the 4K derivative; 0 otherwise)
 0x01C   ``REVISION``     RO    [3:0] minor, [7:4] major revision of the layout's metal;
-                               reads 0x11 (revision 1.1) or 0x12 (revision 1.2)
+                               reads 0x11 (revision 1.1), 0x12 (revision 1.2) or 0x20 (the 4K
+                               derivative)
 ======= ================ ===== ===========================================================
 
 Other bits read 0. A write to a read-only register gets SLVERR and changes nothing. An access to
@@ -482,7 +488,9 @@ without new base layers. A layout of metal revision 1.1 reads 0x11, and one of m
 reads 0x12. The register does not follow the repository's release numbers: releases 1.1 and 1.2
 hold revision 1.1 only, and release 1.3 holds both revisions. The 150 MHz grade of release 1.4 has
 the function of revision 1.2 and reads 0x12 ("Specification", section "Releases and the revision
-register").
+register"). The 4K derivative of release 1.5 reads 0x20, and ``PARAMS[24:16]`` gives its 256 pair
+columns. Software tells it from the 2,048-wide parts by either register ("Specification", section
+"4K derivative").
 
 ``MAX_INTERVAL`` counts from one retirement to the next. The first retirement after a core reset
 gives no interval. A clear lasts one host cycle, which is two core cycles, and wins over a

@@ -338,6 +338,129 @@ We derive the budgets from the release 1.3 base at the slow corner, read with th
 
 "Floorplan and placement", section "150 MHz grade", gives the clock plan that these budgets assume.
 
+4K derivative
+-------------
+
+The 4K derivative is a fourth implementation of the block, for the decoder's 4K product at 30 frames a
+second. It keeps the context of 256 pair columns, for pictures up to 4,096 samples wide, in eight line stores of
+512 words, and otherwise has the function of metal revision 1.2. It is laid out from synthesis on, on an outline
+of its own, and runs at the 150 MHz grade's clocks (``clk`` 6.666 ns, ``axi_aclk`` 13.332 ns, uncertainties and
+port shares as in "150 MHz grade"). Its limits are the grade's, without a die-area goal.
+
+Throughput
+~~~~~~~~~~
+
+A 3,840 x 2,160 picture is 240 pair columns by 68 pair rows (2,176 coded lines), so 16,320 pairs, and a
+4,096 x 2,160 picture 17,408. At 30 frames a second and 150 MHz a pair is due every 306 and every 287 cycles. At
+128 MHz these would be 261 and 245 cycles, at or under the block's own retire bound of 256 cycles, which leaves no
+room for the decoder's stalls, so the derivative runs at 150 MHz. The retire bound and ``PAIRS`` = 1 are kept: no
+budget below needs more pairs in flight, and the workload retires a pair every 108 cycles.
+
+What changes
+~~~~~~~~~~~~
+
+* Descriptor. ``column`` widens to bits [7:0] and ``width_m1`` to bits [23:16]. Both extra bits are reserved in the
+  2,048-wide parts. Pictures are 1 to 256 pair columns wide. ``row`` stays [14:8].
+* Pair address. ``row * (width_m1 + 1) + column`` reaches 32,767, so the address, the slice start and the running
+  distance of "Pair flow" each grow by one bit.
+* Window and scheduler. Column numbers, the writer's distance back (the pair width or width - 1, up to 256) and
+  the line-store column counter grow by one bit.
+* Line store. Each store has 512 words, two for each of the 256 pair columns, at ``{column[7:0], bottom}``.
+* Descriptor check. The malformed-descriptor compare is 8 bits wide, on bits [7:0] and [23:16].
+* Registers. ``PARAMS`` and ``REVISION`` change as below.
+
+Ports and their widths, pin edges, modes, full scan, synchronous resets, clock gates, the request-to-response
+bound of 3 cycles and the retire bound are those of metal revision 1.2.
+
+Line store of 512 words
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ======================================================= ===================
+instance        macros                                                  word
+=============== ======================================================= ===================
+``u_mv0`` to    RM_IHPSG13_1P_512x64_c2_bm_bist, one each               as the 256-word
+``u_mv3``                                                               stores
+``u_mvd64``     RM_IHPSG13_1P_512x64_c2_bm_bist                         mvd row [63:0]
+``u_mvd48``     RM_IHPSG13_1P_512x32_c2_bm_bist (``u_low``, bits        mvd row [111:64]
+                [31:0]) and RM_IHPSG13_1P_512x16_c2_bm_bist
+                (``u_high``, bits [47:32])
+``u_intra64``   RM_IHPSG13_1P_512x64_c2_bm_bist                         as the 256-word store
+``u_flags16``   RM_IHPSG13_1P_512x16_c2_bm_bist                         flags [15:0]
+=============== ======================================================= ===================
+
+The stores are built from the kit's single-port 512-word macros, nine in all, rather than as two 256-word banks
+each:
+
+* Area. The nine macros take 1.071 mm2. Banks of 256 words would take 16 macros and 1.316 mm2, and their halos
+  and channels more again. At 52% utilization the difference is some 0.5 mm2 of core.
+* Read. A bank pair keeps the 256-word read time but puts a bank select between each macro and its capture flop,
+  or doubles the 447 capture flops and puts the select behind them, on the way into the window. The 512-word
+  macros read 1.2 ns slower (below), and that time is found in the macro clock's lead, which costs only paths
+  that have it to give.
+* Fewer macros on the outline leave the pins' edges and the channels of the 2,048-wide floorplan in place.
+
+The kit has no 512x48, so ``u_mvd48`` is a 512x32 and a 512x16 side by side on the same address, behind one
+wrapper. A 512x64 with 16 bits unused would take 25,000 um2 more. The read pipeline is not changed: every data
+output still goes straight into a capture flop beside its pin, opened in the cycle after a read, and the window
+takes the word two cycles after its read.
+
+SRAM budgets at 6.666 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock to ``A_DOUT`` at the slow corner, at a clock slew of 60 ps and a 10 fF load, is 6.45 ns for the 512x64,
+6.41 ns for the 512x32 and 6.28 ns for the 512x16 (5.19 and 5.30 ns for the 256x64 and 256x48). Sign-off adds its
+5% derate, so 6.77, 6.73 and 6.60 ns. The wire to the capture flop and the flop's setup took 0.46 ns in the
+2,048-wide layouts ("150 MHz grade", "Budgets at 6.666 ns"). With the grade's 0.5 ns of macro clock lead, the
+64-bit stores would miss by 0.26 ns and ``u_mvd48`` by 0.23 ns.
+
+We move the macros' clock taps to 1.0 ns ahead of the register mean (``SRAM_CLOCK_ADVANCE``), 0.5 ns more than in
+the released parts. Every macro input pays for that lead, and every read path and every input's hold margin gains
+it. The write side had +1.47 ns in the grade (``u_flags16``), and the address and enables from the scheduler's
+head registers about +1.33 ns, so about +0.9 ns and +0.8 ns are left, less the longer wires of a larger outline.
+Hold times into the macros are up to 1.05 ns at the slow corner, and the lead is hold margin for each of them.
+The capture flops sit 1.0 ns after their macro's clock at slow and about 0.45 ns at fast, far inside the macro's
+shortest clock to output.
+
+=============== ========================================= =========== ===========================
+store           read (slow, 6.466 ns after uncertainty)   read slack  write, address and enables
+=============== ========================================= =========== ===========================
+``u_mv0`` to    6.77 + 0.46 - 1.0 = 6.23 ns               +0.24 ns    at least +0.5 ns
+``u_mv3``
+``u_mvd64``     6.77 + 0.46 - 1.0 = 6.23 ns               +0.24 ns    at least +0.5 ns
+``u_mvd48``     6.73 + 0.46 - 1.0 = 6.19 ns (``u_low``)   +0.27 ns    at least +0.5 ns
+``u_intra64``   6.77 + 0.46 - 1.0 = 6.23 ns               +0.24 ns    at least +0.5 ns
+``u_flags16``   6.60 + 0.46 - 1.0 = 6.06 ns               +0.41 ns    at least +0.5 ns
+=============== ========================================= =========== ===========================
+
+The read budget is the one that binds, so the capture flops must stay within the 30 um strip along each pin edge
+that the 2,048-wide floorplan holds them to, and nothing may stand between a macro output and its flop. A read
+that misses by less than the lead's spare on the write side is closed by more lead. A larger miss would call for
+the first of the other measures, a capture flop on a later clock, since its outputs enter the window two cycles
+after the read.
+
+Registers
+~~~~~~~~~
+
+* ``PARAMS[15:8]`` gives the pair columns of the line store, and 256 does not fit in it. In the derivative it
+  reads 0, and the new field ``PARAMS[24:16]`` reads 256. In the 2,048-wide parts ``PARAMS[24:16]`` reads 0 and
+  ``PARAMS[15:8]`` reads 128. Software takes ``PARAMS[24:16]`` when it is not 0 and ``PARAMS[15:8]`` otherwise,
+  and a driver that knows only ``PARAMS[15:8]`` sees 0 columns and stops rather than run a part it does not know.
+* ``REVISION`` reads 0x20. Its major number rises with a change of function that needs new base layers ("Releases
+  and the revision register"), and the wider line store is one. The derivative has revision 1.2's descriptor
+  check, and its first metal revision is 2.0.
+* Software tells the derivative from the 2,048-wide parts by both: ``PARAMS[24:16]`` is the capacity it sizes
+  pictures by, and ``REVISION`` major 2 names the function. The 150 MHz grade and base 1.2, which read the same,
+  are still told apart outside the block.
+
+Design files
+~~~~~~~~~~~~
+
+The derivative's RTL, model and bench are changes to metal revision 1.2's patched copy, kept as patches in
+``eco/4k`` and applied to a copy of that copy under the derivative's build folder, so the released RTL, model,
+bench and layouts stay as they are. ``sram_512x64``, ``sram_512x48`` and ``sram_512x16`` wrap the new macros
+as the 256-word wrappers do. The outline, floorplan and clock plan are in "Floorplan and placement", section
+"4K derivative".
+
 Releases and the revision register
 ----------------------------------
 
@@ -356,3 +479,6 @@ Release 1.4 adds the 150 MHz grade, a new set of base layers with the function o
 which reads 0x12 as well. ``REVISION`` therefore tells the function, not the speed grade or the
 mask set, and the two parts that read 0x12 are told apart outside the block ("Integration notes",
 section "Telling the parts apart").
+
+Release 1.5 adds the 4K derivative, new base layers with a wider line store, which is a change of
+function, so it reads 0x20 ("4K derivative", section "Registers").
