@@ -208,6 +208,7 @@ include flow/spare_trial.mk
 include flow/metal_change.mk
 include flow/spares_picture.mk
 include flow/grade.mk
+include flow/derivative.mk
 
 # METAL REVISION 1.2 SIGN-OFF
 # Each changed revision has a whole run of its own configuration, then the project's own checks on its layout and

@@ -124,6 +124,11 @@ set roles {
     mvd64 RM_IHPSG13_1P_256x64_c2_bm_bist {MX}
     intra64 RM_IHPSG13_1P_256x64_c2_bm_bist {R270 MXR90}
 }
+# A layout with other macros names its own roles. A role may name a macro inside a store's wrapper, as mvd48\W+u_low.
+if {[info exists ::env(MACRO_ROLES)] && $::env(MACRO_ROLES) ne ""} {
+    set roles $::env(MACRO_ROLES)
+}
+set macro_count [expr {[llength $roles] / 3}]
 set macro_insts {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macro_insts $inst }
@@ -138,7 +143,7 @@ foreach {role master orients} $roles {
         continue
     }
     set inst [lindex $found 0]
-    set macro($role) [rect_um [$inst getBBox]]
+    set macro([lindex [split $role \\] 0]) [rect_um [$inst getBBox]]
     if {[[$inst getMaster] getName] ne $master} {
         lappend macro_problems "u_$role is [[$inst getMaster] getName]"
     }
@@ -146,8 +151,8 @@ foreach {role master orients} $roles {
         lappend macro_problems "u_$role is [$inst getOrient], not [join $orients { or }]"
     }
 }
-if {[llength $macro_insts] != 8} {
-    lappend macro_problems "[llength $macro_insts] macros, not 8"
+if {[llength $macro_insts] != $macro_count} {
+    lappend macro_problems "[llength $macro_insts] macros, not $macro_count"
 }
 
 # Pins of the quarter-turned macro must face the logic to its west.
@@ -169,7 +174,7 @@ if {[info exists macro(intra64)]} {
     }
 }
 report [expr {![llength $macro_problems]}] macro-orientation \
-    [expr {[llength $macro_problems] ? [join $macro_problems "; "] : "8 macros, rows R0 and MX, mvd48 R0, mvd64 MX, intra64 pins west"}]
+    [expr {[llength $macro_problems] ? [join $macro_problems "; "] : "$macro_count macros, rows R0 and MX, mvd48 R0, mvd64 MX, intra64 pins west"}]
 
 # KEEP-OUT
 # A square of 6% of the outline, centred at two thirds of the width and half the height. Edges may snap by a row.

@@ -45,7 +45,7 @@ set sites [expr {round(($ratio * $height - 2 * $margin) / $site_width)}]
 puts [format "derived core: %d rows of %d sites" $rows $sites]
 
 # FROZEN OUTLINE
-if {[info exists ::env(OUTLINE_ROWS)]} {
+if {[info exists ::env(OUTLINE_ROWS)] && $::env(OUTLINE_ROWS) ne ""} {
   set rows $::env(OUTLINE_ROWS)
   set sites $::env(OUTLINE_SITES)
 }

@@ -13,6 +13,20 @@ proc find_macro {name} {
   return [lindex $found 0]
 }
 
+# A store may be built from more than one macro behind its wrapper. They are returned widest first.
+proc find_macros {name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp "(^|\[./\])${name}\[./\]" [$inst getName]]} {
+      lappend found [list [[$inst getMaster] getWidth] $inst]
+    }
+  }
+  if {![llength $found]} {
+    error "macro $name: no instance matches"
+  }
+  return [lmap pair [lsort -integer -decreasing -index 0 $found] {lindex $pair 1}]
+}
+
 proc place_at {inst x y orient} {
   set grid 0.005
   place_macro -macro_name [$inst getName] -orientation $orient -exact \
@@ -31,7 +45,7 @@ set mv0 [find_macro u_mv0]
 set mv1 [find_macro u_mv1]
 set mv2 [find_macro u_mv2]
 set mv3 [find_macro u_mv3]
-set mvd48 [find_macro u_mvd48]
+set mvd48_parts [find_macros u_mvd48]
 set mvd64 [find_macro u_mvd64]
 set intra64 [find_macro u_intra64]
 
@@ -56,14 +70,19 @@ place_at $mv3 [expr {$core_x1 - $long}] $core_y0 MX
 # The band stands off the core's west edge, so that the pocket's nets that pass its west end find a channel there.
 set band_x [expr {$core_x0 + $::env(BAND_OFFSET)}]
 set band_y [expr {$core_y0 + $tall + $::env(CAPTURE_POCKET)}]
-place_at $mvd48 $band_x $band_y R0
+set part_x $band_x
+foreach part $mvd48_parts {
+  place_at $part $part_x $band_y R0
+  set part_x [expr {$part_x + double([[$part getMaster] getWidth]) / $dbu + $gap}]
+}
+set mvd48 [lindex $mvd48_parts end]
 place_at $mvd64 $band_x [expr {$band_y + $tall + $::env(BAND_GAP)}] MX
 
 # East column, pins west
 place_at $intra64 [expr {$core_x1 - $tall}] [expr {$core_ymid - $long / 2}] R270
 
 # Macros must lie in the core, clear of each other and of the keep-out.
-set macros [list $flags16 $mv0 $mv1 $mv2 $mv3 $mvd48 $mvd64 $intra64]
+set macros [list $flags16 $mv0 $mv1 $mv2 $mv3 {*}$mvd48_parts $mvd64 $intra64]
 set boxes [list $keepout]
 foreach inst $macros {
   set box [$inst getBBox]
