@@ -16,8 +16,8 @@ design() {
 RTL=$(design '" ".join(d["files"])')
 BENCH=$(design '" ".join(d["bench"]["files"])')
 PERIOD=$(design 'd["clocks"][0]["period_ns"]')
-MODELS="$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v $SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v
-        $SRAM/RM_IHPSG13_1P_256x48_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_256x16_c2_bm_bist.v
+MACROS=$(design '" ".join(d["macros"])')
+MODELS="$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(for macro in $MACROS; do echo "$SRAM/$macro.v"; done)
         $CELLS/sg13g2_udp.v $CELLS/sg13g2_stdcell.v"
 
 # BUILD
