@@ -110,6 +110,12 @@ export PLACE_SEED = 1
 export PLACE_ROUTABILITY_CHECK = 0.2
 export CAPTURE_DEPTH = 30
 
+# REPAIR
+# Margins in percent of each cell's slew and capacitance limits, which repair keeps in hand. The library allows 2.5 ns
+# and 0.3 pF, and the released layouts keep no margin.
+export REPAIR_SLEW_MARGIN = 0
+export REPAIR_CAP_MARGIN = 0
+
 # CTS
 export CTS_ROOT_BUFFER = sg13g2_buf_16
 # No sg13g2_buf_4 in the tree: as leaves in the crowded capture pocket such buffers came out up to 0.25 ns later

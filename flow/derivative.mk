@@ -13,12 +13,19 @@ DERIVATIVE_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_b
 # The 512-word macros read 1.2 ns slower, which the macros' clock lead pays for ("Specification", section
 # "4K derivative").
 DERIVATIVE_SRAM_ADVANCE = 1.0
+# Repair keeps every signal edge under 0.67 ns, a tenth of the period, and every load under 0.15 pF, half the
+# library's limits of 2.5 ns and 0.3 pF. Without margins the grade's worst path kept a 1.17 ns edge on a long gather
+# wire, and the derivative's SRAM reads leave less room than the grade's.
+DERIVATIVE_SLEW_MARGIN = 73
+DERIVATIVE_CAP_MARGIN = 50
+# The keep-out ring and the skew trim are the 150 MHz grade's, whose period the derivative shares.
 DERIVATIVE_KEEPOUT_CHANNEL = 30
 DERIVATIVE_SKEW_TRIM = 0.36
 DERIVATIVE_SEED ?= 1
 DERIVATIVE_OUTLINE_SITES =
 DERIVATIVE_OUTLINE_ROWS =
 DERIVATIVE_SETTINGS = SRAM_MACROS="$(DERIVATIVE_MACROS)" SRAM_CLOCK_ADVANCE=$(DERIVATIVE_SRAM_ADVANCE) \
+  REPAIR_SLEW_MARGIN=$(DERIVATIVE_SLEW_MARGIN) REPAIR_CAP_MARGIN=$(DERIVATIVE_CAP_MARGIN) \
   KEEPOUT_CHANNEL=$(DERIVATIVE_KEEPOUT_CHANNEL) CTS_SKEW_TRIM=$(DERIVATIVE_SKEW_TRIM) PLACE_SEED=$(DERIVATIVE_SEED) \
   OUTLINE_SITES=$(DERIVATIVE_OUTLINE_SITES) OUTLINE_ROWS=$(DERIVATIVE_OUTLINE_ROWS)
 

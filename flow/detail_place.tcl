@@ -4,7 +4,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # REPAIR
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup
 
 # DETAILED PLACEMENT

@@ -64,7 +64,7 @@ puts [format "skew trim: %d delay buffers, registers of clk from %.3f to %.3f ns
   $trimmed $trimmed_earliest $trimmed_latest $earliest $latest]
 
 # TIMING REPAIR
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
