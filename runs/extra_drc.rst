@@ -38,3 +38,41 @@ Nothing was found, so nothing was fixed. The check holds the GDS to the database
 ``gds/cells``), as in a sign-off run, so these results belong to the layouts named. Density rules were not run, as
 in every sign-off run of this block: the block holds no metal fill, and the top level must fill it and run them
 (``doc/integration.rst``, "Density and fill"). The SRAM macros are the kit's black boxes and were not checked inside.
+
+Layouts with the function of metal revision 1.2
+-----------------------------------------------
+
+The extra rules had not run on the three layouts with the function of metal revision 1.2. We ran them side by side
+at 4 cores each, on the layouts that ``make rev12 rev12-premium grade`` rebuilt at commit a6bfb90, whose build inputs
+are those of release 1.4 (commit 8971282)::
+
+    signoff run signoff/extra_drc.toml --only drc -j 4 --out build/xdrc_base12 -D layout=build/mbaff_context_rev12/final
+    signoff run signoff/extra_drc.toml --only drc -j 4 --out build/xdrc_prem12 \
+      -D layout=build/mbaff_context_premium_rev12/final
+    signoff run signoff/extra_drc.toml --only drc -j 4 --out build/xdrc_grade -D layout=build/mbaff_context_150mhz/final
+
+===========  ===========================  ===========  ==========  ==========
+Run          Layout                       Rules        Markers     Time
+===========  ===========================  ===========  ==========  ==========
+xdrc-base12  base 1.2                     862          0           54 min
+xdrc-prem12  premium 1.2                  862          0           53 min
+xdrc-grade   150 MHz grade                862          0           52 min
+===========  ===========================  ===========  ==========  ==========
+
+Each printed ``PASS drc 3 of 3 items passed`` with ``ran 862 KLayout rules``, and every part's log (``extra0`` to
+``extra5``) ends in ``Number of DRC errors for maximum rule set: 0``, with every marker database empty. The GDS
+matched its database in each (``gds/wires`` and ``gds/cells``). As on the 1.1 and 1.2 layouts before, no marker was
+found, so nothing had to be fixed in metal, and the SRAM macros were checked only as the kit's black boxes.
+
+The layouts checked are those of release 1.4. Their final DEFs have these SHA-256 sums, which a later clean build
+must reproduce:
+
+====================  ====================================================================
+Layout                SHA-256 of ``final.def``
+====================  ====================================================================
+base 1.1              ``7f4c943b5c16ce7264c235beeb8f15c4863785eac991cdb90486da9ed2348695``
+premium 1.1           ``4c4f920d9cee4839b9760a01941aca42d427db808f5ade3dae97e23fdd3f9f32``
+base 1.2              ``768ff26ccb4acf21277aba8724b4602e5650524c95f55e4e86bb699f4b3a266b``
+premium 1.2           ``a995c35d6b3963097ba3c5c29333e3963b7709c127c5e92759d5286222fd3d28``
+150 MHz grade         ``c163ded294a0531fd1fd7810a8b5f7f33a4480c597739c70eb5091014e5e421e``
+====================  ====================================================================

@@ -143,3 +143,6 @@ route,43edd09,0.437,0.000,0.062,0,,,,"grade-4: keep-out ring 30 um, trim margin 
 signoff,43edd09,0.437,0.000,0.058,0,0,838004,35913,"grade-4 whole run: signoff run of the 150 MHz grade with --record, SIGNOFF PASS 30 passed, 10.378 mW, IR 0.064%; own checks, views and equivalence pass"
 signoff,ff1067b,0.437,0.000,0.058,0,0,838004,35913,"signoff-19: make signoff on a clean checkout (176 min), all five SIGNOFF PASS (29, 30, 30, 30, 30 passed); the four layouts of release 1.3 byte-equal to theirs, the grade's to grade-4's; own checks, views, scan_en reports pass; EQUIVALENT"
 release,8971282,0.437,0.000,0.058,0,0,838004,35913,"release-9: signoff run --release of the 150 MHz grade on the layout of signoff-19, SIGNOFF PASS 31 passed, record 15 of 15"
+drc,a6bfb90,,,,,0,,,"xdrc-base12: the kit's extra DRC rules on the base 1.2 layout of release 1.4 (862 rules), 0 markers, 54 min"
+drc,a6bfb90,,,,,0,,,"xdrc-prem12: the kit's extra DRC rules on the premium 1.2 layout of release 1.4 (862 rules), 0 markers, 53 min"
+drc,a6bfb90,,,,,0,,,"xdrc-grade: the kit's extra DRC rules on the 150 MHz grade of release 1.4 (862 rules), 0 markers, 52 min"
