@@ -124,7 +124,7 @@ set roles {
     mvd64 RM_IHPSG13_1P_256x64_c2_bm_bist {MX}
     intra64 RM_IHPSG13_1P_256x64_c2_bm_bist {R270 MXR90}
 }
-# A layout with other macros names its own roles. A role may name a macro inside a store's wrapper, as mvd48\W+u_low.
+# A layout with other macros names its own roles. A role may name a macro inside a store's wrapper, as mvd48.*u_low.
 if {[info exists ::env(MACRO_ROLES)] && $::env(MACRO_ROLES) ne ""} {
     set roles $::env(MACRO_ROLES)
 }
@@ -143,7 +143,8 @@ foreach {role master orients} $roles {
         continue
     }
     set inst [lindex $found 0]
-    set macro([lindex [split $role \\] 0]) [rect_um [$inst getBBox]]
+    regexp {^\w+} $role store
+    set macro($store) [rect_um [$inst getBBox]]
     if {[[$inst getMaster] getName] ne $master} {
         lappend macro_problems "u_$role is [[$inst getMaster] getName]"
     }

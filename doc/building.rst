@@ -13,6 +13,7 @@ premium 1.1    ``build/mbaff_context_premium``
 base 1.2       ``build/mbaff_context_rev12``
 premium 1.2    ``build/mbaff_context_premium_rev12``
 150 MHz        ``build/mbaff_context_150mhz``
+4K derivative  ``build/mbaff_context_4k``
 =============  ======================================
 
 Test command
@@ -119,6 +120,22 @@ Target                                 Builds or checks
 ``views-150mhz``                       hand-off views of the grade in ``build/mbaff_context_150mhz/views``, timed at
                                        6.666 ns on the grade's constraints
 ``timing-scan-enable-150mhz``          worst ``scan_en`` paths of the grade
+``derivative-source``                  the 4K derivative's copy: the RTL, model and bench with metal revision 1.2's
+                                       patches and then those of ``eco/4k``, with a design file of its own
+``derivative``                         final layout, GDS and routed timing of the 4K derivative at 6.666 ns
+``derivative-STAGE``                   any stage of the base by its name, run for the derivative on its copy with its
+                                       own settings (``derivative-place``, ``derivative-groute``).
+                                       ``derivative-layout-picture`` writes ``doc/images/layout_4k.png``. A second
+                                       seed is ``make derivative-groute DERIVATIVE_BUILD=build/4k_seed2
+                                       DERIVATIVE_SEED=2``.
+``derivative-equivalence``             the derivative's netlist proved equal to its RTL, with the hints of its own
+                                       synthesis
+``signoff-4k``                         the derivative built, proved and signed off by one whole run, then ``check-4k``
+``check-4k``                           own checks of the derivative: floorplan with its own macro roles, scan, reset
+                                       on its RTL and its netlist, clocks at 6.666 ns
+``views-4k``                           hand-off views of the derivative in ``build/mbaff_context_4k/views``, timed at
+                                       6.666 ns
+``timing-scan-enable-4k``              worst ``scan_en`` paths of the derivative
 ``sram-paths``                         the macros' clock arrivals and their read and write paths at the slow corner,
                                        on a placed database with estimated wires or a routed one with its extraction
                                        (``SRAM_PATHS_DB``, by default the base's ``final.odb``, and
@@ -168,6 +185,8 @@ Target                                 Builds or checks
 ``ci-signoff``                         sign-off's lock, design, bench, coverage and mutants items
 ``ci-rev12``                           sign-off's design and bench items on the patched copy of metal revision 1.2
 ``ci-grade``                           the grade's configuration validated and its lock item
+``ci-4k``                              the derivative's configuration validated, and sign-off's lock, design and bench
+                                       items on its copy
 ``ci-flow``                            the flow through detailed placement and the equivalence check, failing on a
                                        constraint that matches nothing
 ``ci-early``                           sign-off's early run on the placed DEF

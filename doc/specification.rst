@@ -461,6 +461,30 @@ bench and layouts stay as they are. ``sram_512x64``, ``sram_512x48`` and ``sram_
 as the 256-word wrappers do. The outline, floorplan and clock plan are in "Floorplan and placement", section
 "4K derivative".
 
+=======================  ================================================================================
+File                     Change in the derivative
+=======================  ================================================================================
+``mbaff_context.v``      descriptor fields ``{pair_data[27:24], pair_data[23:16], pair_data[14:8],
+                         pair_data[7:0]}`` into the queue, the 8-bit malformed compare, a 20-bit queue head
+                         and a 9-bit store address; bits 7 and 23 are read
+``pair_queue.v``         27-bit arrival register and 20-bit head, first and last column compared on 8 bits
+``pair_scheduler.v``     8-bit column and ``width_m1``, 15-bit pair address, 16-bit slice distance, 9-bit
+                         writer distance back, 8-bit slot column and line-store column counter
+``line_store.v``         9-bit address, the 512-word wrappers under the same instance names
+``axi_registers.v``      ``REVISION`` 0x20, ``PARAMS`` with [15:8] at 0 and [24:16] at 256
+``sram_512x64.v``,       new wrappers of the 512-word macros; ``sram_512x48`` holds ``u_low`` (512x32)
+``sram_512x48.v``,       and ``u_high`` (512x16) on one address
+``sram_512x16.v``
+model and bench          8-bit ``column`` and ``width_m1``, the new register values, a value style that
+                         does not repeat every 128 addresses, and runs ``wide``, ``wide_random``, ``tall``
+                         and ``descriptor_wide``; the workload's second picture is 256 pair columns wide
+design file              the 512-word wrappers and macros, clocks at 6.666 and 13.332 ns, the new runs
+=======================  ================================================================================
+
+The 256-word wrappers stay in the copy's ``rtl`` folder but leave its design file, so they are not compiled. The
+address and the column counter wrap past 32,767 and 255, as the 2,048-wide parts' do past 16,383 and 127, where no
+pair of a well-formed picture follows.
+
 Releases and the revision register
 ----------------------------------
 

@@ -11,8 +11,24 @@ DERIVATIVE_SDC = $(DERIVATIVE_BUILD)/func.sdc
 DERIVATIVE_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
 
 # The 512-word macros read 1.2 ns slower, which the macros' clock lead pays for ("Specification", section
-# "4K derivative").
-DERIVATIVE_SRAM_ADVANCE = 1.0
+# "4K derivative"). Aimed at 1.0 ns, the gated capture flops came out only 0.86 ns after the macro clock of u_mv2,
+# whose read kept +0.05 ns after routing, so the aim is 0.2 ns higher. The writes kept +1.45 ns or more.
+DERIVATIVE_SRAM_ADVANCE = 1.2
+# On the larger die the upper tree lies over 900 um from the corner macros, and the first layout found no tap 1.0 ns
+# ahead for four of them: u_mv2 got 0.38 ns and missed its read by 0.45 ns. The buffer at each macro restores the
+# edge after a longer tap wire.
+DERIVATIVE_TAP_REACH = 1500
+# With the aim at 1.2 ns, the eight taps that the rough guess of wire delay ranked first held none early enough for
+# four macros, which came out 0.68 to 0.80 ns ahead. Each trial is timed, so more trials find the tap nearest the aim.
+DERIVATIVE_TAP_TRIALS = 24
+# The placer ended with the busiest hundredth of its routing estimate at 1.04 to 1.05 of its target, and global
+# routing then ran 1 track over in the gather logic west of the keep-out, on a gcell column that a TopMetal1 strap's
+# via stacks narrow. The placer swells cells there until that estimate is under 0.95.
+DERIVATIVE_ROUTABILITY_TARGET = 0.95
+# The capture pocket's nets turn north round the band's east end, and Metal2 ran over at the band's north-east corner
+# in global routing: by 3 tracks with the base's 55 um channel and by 1 track with 80 um, as the channel keeps the
+# cells' own pin wiring away from the corner. The channel is widened once more.
+DERIVATIVE_BAND_EAST_CHANNEL = 110
 # Repair keeps every signal edge under 0.67 ns, a tenth of the period, and every load under 0.15 pF, half the
 # library's limits of 2.5 ns and 0.3 pF. Without margins the grade's worst path kept a 1.17 ns edge on a long gather
 # wire, and the derivative's SRAM reads leave less room than the grade's.
@@ -22,9 +38,13 @@ DERIVATIVE_CAP_MARGIN = 50
 DERIVATIVE_KEEPOUT_CHANNEL = 30
 DERIVATIVE_SKEW_TRIM = 0.36
 DERIVATIVE_SEED ?= 1
-DERIVATIVE_OUTLINE_SITES =
-DERIVATIVE_OUTLINE_ROWS =
+# The outline was derived from the derivative's first synthesis (26,504 cells) at a starting utilization of 52%, as
+# the base's was, and is held since. With both settings empty the floorplan derives it again.
+DERIVATIVE_OUTLINE_SITES = 4645
+DERIVATIVE_OUTLINE_ROWS = 439
 DERIVATIVE_SETTINGS = SRAM_MACROS="$(DERIVATIVE_MACROS)" SRAM_CLOCK_ADVANCE=$(DERIVATIVE_SRAM_ADVANCE) \
+  SRAM_TAP_REACH=$(DERIVATIVE_TAP_REACH) SRAM_TAP_TRIALS=$(DERIVATIVE_TAP_TRIALS) \
+  PLACE_ROUTABILITY_TARGET=$(DERIVATIVE_ROUTABILITY_TARGET) BAND_EAST_CHANNEL=$(DERIVATIVE_BAND_EAST_CHANNEL) \
   REPAIR_SLEW_MARGIN=$(DERIVATIVE_SLEW_MARGIN) REPAIR_CAP_MARGIN=$(DERIVATIVE_CAP_MARGIN) \
   KEEPOUT_CHANNEL=$(DERIVATIVE_KEEPOUT_CHANNEL) CTS_SKEW_TRIM=$(DERIVATIVE_SKEW_TRIM) PLACE_SEED=$(DERIVATIVE_SEED) \
   OUTLINE_SITES=$(DERIVATIVE_OUTLINE_SITES) OUTLINE_ROWS=$(DERIVATIVE_OUTLINE_ROWS)
@@ -93,7 +113,7 @@ DERIVATIVE_OWN_CHECKS = check-scan check-reset check-clocks
 DERIVATIVE_MACRO_ROLES = flags16 RM_IHPSG13_1P_512x16_c2_bm_bist R0 \
   mv0 RM_IHPSG13_1P_512x64_c2_bm_bist R0 mv1 RM_IHPSG13_1P_512x64_c2_bm_bist R0 \
   mv2 RM_IHPSG13_1P_512x64_c2_bm_bist MX mv3 RM_IHPSG13_1P_512x64_c2_bm_bist MX \
-  mvd48\W+u_low RM_IHPSG13_1P_512x32_c2_bm_bist R0 mvd48\W+u_high RM_IHPSG13_1P_512x16_c2_bm_bist R0 \
+  mvd48.*u_low RM_IHPSG13_1P_512x32_c2_bm_bist R0 mvd48.*u_high RM_IHPSG13_1P_512x16_c2_bm_bist R0 \
   mvd64 RM_IHPSG13_1P_512x64_c2_bm_bist MX intra64 RM_IHPSG13_1P_512x64_c2_bm_bist {R270 MXR90}
 
 .PHONY: signoff-4k check-4k

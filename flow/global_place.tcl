@@ -73,7 +73,8 @@ source [file join [file dirname [info script]] spares.tcl]
 # The capture strips hold the density overflow near 0.17, so the routes are looked at from 0.2, where the default
 # of 0.15 would never be reached.
 global_placement -timing_driven -virtual_cts -routability_driven \
-  -routability_check_overflow [expr {2 * $::env(PLACE_ROUTABILITY_CHECK)}] -density $::env(PLACE_DENSITY) \
+  -routability_check_overflow [expr {2 * $::env(PLACE_ROUTABILITY_CHECK)}] \
+  -routability_target_rc_metric $::env(PLACE_ROUTABILITY_TARGET) -density $::env(PLACE_DENSITY) \
   -random_seed $::env(PLACE_SEED)
 
 # Each capture flop goes to the point of its strip nearest its pin, and detailed placement spreads them along it.
