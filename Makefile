@@ -178,8 +178,8 @@ $(LAYOUT_PICTURE): $(BUILD)/layout_picture.key
 # One whole run from the built layout. It takes tens of minutes, and only one may run on the machine at a time.
 # The project's own checks run after it, whatever its verdict, and any failure fails the target. Both revisions are
 # signed off in turn, each followed by its hand-off views and the report of its scan_en paths, which take the
-# parasitics of its run. The metal revision 1.2 of each follows, signed off in the same way, and last the 150 MHz
-# grade, which takes the base's pins.
+# parasitics of its run. The metal revision 1.2 of each follows, signed off in the same way, then the 150 MHz
+# grade, which takes the base's pins, and last the 4K derivative.
 OWN_CHECKS = check-floorplan check-scan check-reset check-clocks
 
 .PHONY: signoff-base
@@ -188,7 +188,7 @@ signoff: $(BUILD)/final.gds $(LAYOUT_PICTURE) $(BUILD)/timing_routed.txt
 	for step in signoff-base views timing-scan-enable signoff-premium views-premium timing-scan-enable-premium \
 	    signoff-rev12 views-rev12 timing-scan-enable-rev12 \
 	    signoff-premium-rev12 views-premium-rev12 timing-scan-enable-premium-rev12 \
-	    signoff-150mhz views-150mhz timing-scan-enable-150mhz; do \
+	    signoff-150mhz views-150mhz timing-scan-enable-150mhz signoff-4k views-4k timing-scan-enable-4k; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status

@@ -1,6 +1,7 @@
 # CONTINUOUS INTEGRATION
 # Each step logs to build/ci, and the closing line counts the steps that passed and failed.
-CI_STEPS = ci-signoff ci-rev12 ci-grade ci-flow check-floorplan check-floorplan-selftest check-spare-gate check-spare-gate-selftest \
+CI_STEPS = ci-signoff ci-rev12 ci-grade ci-4k ci-flow check-floorplan check-floorplan-selftest check-spare-gate \
+           check-spare-gate-selftest \
            ci-early
 CI_LOG = build/ci
 

@@ -29,6 +29,8 @@ The test command runs these steps in turn, each with its log in ``build/ci``, an
 - ``ci-rev12``: the design and bench items on the patched copy of metal revision 1.2
 - ``ci-grade``: the 150 MHz grade's configuration read by sign-off, and its lock item. The grade is laid out from
   the base's routed pins, which CI does not build, so its flow is left to ``make signoff``
+- ``ci-4k``: the 4K derivative's configuration read by sign-off, and its lock, design and bench items on the
+  derivative's copy. Its layout is left to ``make signoff``
 - ``ci-flow``: the flow through detailed placement and the equivalence check of the placed netlist against the RTL,
   failing on any constraint that matches nothing in the logs
 - ``check-floorplan`` and ``check-floorplan-selftest``
@@ -61,6 +63,9 @@ whatever the verdict of the step before, and any failure fails the target:
 #. ``signoff-150mhz`` synthesizes the patched copy at 6.666 ns and lays the 150 MHz grade out to GDS with the base's
    pins, proves its netlist equal to the patched RTL, runs the whole sign-off of its configuration and then
    ``check-150mhz``. ``views-150mhz`` and ``timing-scan-enable-150mhz`` follow, timed at 6.666 ns.
+#. ``signoff-4k`` makes the 4K derivative's copy, lays it out to GDS on its own outline, proves its netlist equal to
+   its RTL, runs the whole sign-off of its configuration and then ``check-4k``. ``views-4k`` and
+   ``timing-scan-enable-4k`` follow, timed at 6.666 ns.
 
 ``make signoff SIGNOFF_ARGS=--record`` passes ``--record`` to each whole run, which writes the figures of each
 configuration to ``runs/signoff.csv``.

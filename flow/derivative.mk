@@ -159,3 +159,11 @@ $(DERIVATIVE_BUILD)/views_run/func_undriven.sdc: $(DERIVATIVE_SDC)
 ci-4k: derivative-source
 	signoff validate signoff/$(DESIGN_TOP)_4k.toml
 	signoff run signoff/$(DESIGN_TOP)_4k.toml --only lock,design,bench
+
+# SLEWS
+# The slowest edge on each of the derivative's ten worst setup paths, on the flow's extraction of its routed layout.
+.PHONY: derivative-path-slews
+derivative-path-slews: SRAM_MACROS = $(DERIVATIVE_MACROS)
+derivative-path-slews:
+	SIGNOFF_MODE=func SPEF=$(DERIVATIVE_BUILD)/final.spef SDC_FILE=$(DERIVATIVE_SDC) INPUT_DB=$(DERIVATIVE_BUILD)/final.odb \
+	  $(LAYOUT) flow/path_slews.tcl | grep -v '^\[\|^read\|generated-by'
