@@ -279,7 +279,15 @@
    endfunction
  
    // CABAC reference context against vector prediction: direct, skipped and intra neighbors to the left and
-@@ -2336,8 +2460,8 @@
+@@ -2316,6 +2440,7 @@
+     run_descriptor_error();
+     run_descriptor_clear();
+     run_descriptor_resets();
++    run_descriptor_wide();
+   endtask
+ 
+   // DESCRIPTOR CHECK
+@@ -2336,8 +2461,8 @@
    // A one-pair picture in row 0 with its own column and width
    function automatic void add_descriptor(int column, int width_m1);
      stimulus.add_picture(1, 1, 1'b0, 0, 0, 0, 0, RANDOM_VALUES);
@@ -290,7 +298,7 @@
    endfunction
  
    task automatic wait_accepted();
-@@ -2470,6 +2594,66 @@
+@@ -2470,6 +2595,66 @@
        clear_error();
    endtask
  
@@ -357,19 +365,31 @@
    // A STATUS read whose address is taken at host edge k returns the state after edge k + 1; a malformed
    // descriptor is taken at edge k + accept_at.
    task automatic read_against_accept(int accept_at, bit expected);
-@@ -2822,7 +3006,10 @@
+@@ -2822,12 +3007,21 @@
  
      case (test_name)
        "workload": run_workload();
 -      "random": run_random();
-+      "random": run_random(1'b0);
++      "random": begin
++        run_random(1'b0);
++        run_random(1'b1);
++      end
 +      "wide_random": run_random(1'b1);
 +      "wide": run_wide();
 +      "tall": run_tall();
        "core_reset": run_core_reset();
        "host_reset": run_host_reset();
        "narrow": run_narrow();
-@@ -2837,6 +3024,7 @@
+       "slices": run_slices();
+-      "above_right": run_above_right();
++      "above_right": begin
++        run_above_right();
++        run_wide();
++      end
+       "skip_intra": run_skip_intra();
+       "ordering": run_ordering();
+       "registers": run_registers();
+@@ -2837,6 +3031,7 @@
        "descriptor_error": run_descriptor_error();
        "descriptor_clear": run_descriptor_clear();
        "descriptor_resets": run_descriptor_resets();

@@ -31,19 +31,7 @@
      }
    ],
    "reset": {
-@@ -67,15 +67,20 @@
-       "+test=skip_intra",
-       "+test=ordering",
-       "+test=registers",
--      "+test=directed"
-+      "+test=directed",
-+      "+test=wide",
-+      "+test=wide_random +seed=3",
-+      "+test=wide_random +seed=4",
-+      "+test=tall",
-+      "+test=descriptor_wide"
-     ]
-   },
+@@ -73,9 +73,9 @@
    "spec": "doc/specification.rst",
    "model": "tb/mbaff_context_model.sv",
    "macros": [
