@@ -476,9 +476,12 @@ File                     Change in the derivative
 ``sram_512x48.v``,       and ``u_high`` (512x16) on one address
 ``sram_512x16.v``
 model and bench          8-bit ``column`` and ``width_m1``, the new register values, a value style that
-                         does not repeat every 128 addresses, and runs ``wide``, ``wide_random``, ``tall``
-                         and ``descriptor_wide``; the workload's second picture is 256 pair columns wide
-design file              the 512-word wrappers and macros, clocks at 6.666 and 13.332 ns, the new runs
+                         does not repeat every 128 addresses, and tests of pictures 129 to 256 pair columns
+                         wide, random wide pictures, one picture of 256 by 128 pairs and the 8-bit descriptor
+                         check. These run after the ``above_right``, ``random``, ``slices`` and
+                         ``directed`` runs' own content, because sign-off takes at most 12 runs. The
+                         workload's second picture is 256 pair columns wide
+design file              the 512-word wrappers and macros, clocks at 6.666 and 13.332 ns
 =======================  ================================================================================
 
 The 256-word wrappers stay in the copy's ``rtl`` folder but leave its design file, so they are not compiled. The

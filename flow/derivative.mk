@@ -153,12 +153,13 @@ $(DERIVATIVE_BUILD)/views_run/func_undriven.sdc: $(DERIVATIVE_SDC)
 	grep -v 'set_driving_cell' $< > $@
 
 # CI
-# The derivative's design and bench checks on its copy, its configuration and its locked limits. Its layout is left
-# to make signoff.
+# The derivative's design and bench checks on its copy, its configuration and its locked limits, and its long run.
+# Its layout is left to make signoff.
 .PHONY: ci-4k
 ci-4k: derivative-source
 	signoff validate signoff/$(DESIGN_TOP)_4k.toml
 	signoff run signoff/$(DESIGN_TOP)_4k.toml --only lock,design,bench
+	$(MAKE) --no-print-directory derivative-bench-tall
 
 # SLEWS
 # The slowest edge on each of the derivative's ten worst setup paths, on the flow's extraction of its routed layout.
@@ -167,3 +168,13 @@ derivative-path-slews: SRAM_MACROS = $(DERIVATIVE_MACROS)
 derivative-path-slews:
 	SIGNOFF_MODE=func SPEF=$(DERIVATIVE_BUILD)/final.spef SDC_FILE=$(DERIVATIVE_SDC) INPUT_DB=$(DERIVATIVE_BUILD)/final.odb \
 	  $(LAYOUT) flow/path_slews.tcl | grep -v '^\[\|^read\|generated-by'
+
+# LONG RUN
+# The one picture of 256 by 128 pairs that takes pair addresses and the slice distance past 16,383 takes some
+# 2.5 million cycles. Sign-off runs every run of the design file on two netlists from four starts, so this run is
+# kept out of that list and made here on the RTL, and by CI.
+DERIVATIVE_BENCH = build/tb/4k
+
+.PHONY: derivative-bench-tall
+derivative-bench-tall: derivative-source
+	BUILD=$(DERIVATIVE_BENCH) DESIGN=$(DERIVATIVE_SOURCE)/design.json tests/run_bench.sh +test=tall
