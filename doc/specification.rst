@@ -478,9 +478,11 @@ File                     Change in the derivative
 model and bench          8-bit ``column`` and ``width_m1``, the new register values, a value style that
                          does not repeat every 128 addresses, and tests of pictures 129 to 256 pair columns
                          wide, random wide pictures, one picture of 256 by 128 pairs and the 8-bit descriptor
-                         check. These run after the ``above_right``, ``random``, ``slices`` and
-                         ``directed`` runs' own content, because sign-off takes at most 12 runs. The
-                         workload's second picture is 256 pair columns wide
+                         check. The wide pictures run after the ``above_right`` and ``random`` runs' own
+                         content and the descriptor check in ``directed``, because sign-off takes at most
+                         12 runs. The 256 by 128 picture (``+test=tall``, 2.5 million cycles) is made on
+                         the RTL by ``make derivative-bench-tall`` and CI, outside sign-off's gate-level
+                         runs. The workload's second picture is 256 pair columns wide
 design file              the 512-word wrappers and macros, clocks at 6.666 and 13.332 ns
 =======================  ================================================================================
 
