@@ -630,6 +630,99 @@ section "150 MHz grade":
 - AXI tree. The delay buffers that align ``axi_aclk`` with the core registers that exchange data with it stay, since
   both trees are built as in the base and their difference does not depend on the period.
 
+4K derivative
+~~~~~~~~~~~~~
+
+The derivative is laid out by the same scripts from its own synthesis (``make derivative``, ``flow/derivative.mk``),
+in ``build/mbaff_context_4k``, with its settings given on the command line of a second make, as the grade's are.
+
+Outline. The floorplan derives the outline as it derived the base's, from the derivative's first synthesis (26,504
+cells, 7,902 flops) with the nine 512-word macros, at 52% over the core less the keep-out, 4:3 wide and 25 um in from
+the die edge. The result is held as 439 rows of 4,645 sites.
+
+======================================  ====================
+Quantity                                Value
+======================================  ====================
+Cell area with scan twins and growth    0.732 mm2
+Macro area                              1.071 mm2
+Outline                                 2280.48 x 1712.34 um
+Core                                    2229.60 x 1659.42 um
+Keep-out                                483.84 x 483.84 um, from (1278.24, 612.36) um
+======================================  ====================
+
+Macros. The macros keep the 2,048-wide plan, since the data flow is the same: the motion stores feed the vector and
+intra logic, which fills the middle and the east, the mvd stores feed the entropy logic from the west band, and the
+intra store faces the intra port on the east edge. Only ``u_mvd48`` changes shape, as two macros side by side.
+
+==========================  ========  ======  ==========================  ===========================================
+Instance                    Macro     Orient  Lower left (um)             Place
+==========================  ========  ======  ==========================  ===========================================
+``u_flags16``               512x16    R0      25.44, 1494.54              north row, west corner, pins south
+``u_mv0``                   512x64    R0      282.24, 1494.54             north row, pins south
+``u_mv1``                   512x64    R0      1086.72, 1494.54            north row, pins south, 384 um open to its
+                                                                          east for the east pins
+``u_mv2``                   512x64    MX      25.44, 26.46                south row, west corner, pins north
+``u_mv3``                   512x64    MX      1470.56, 26.46              south row, east corner, pins north; a
+                                                                          661 um window for the south pins
+``u_mvd48`` ``u_low``       512x32    R0      45.44, 297.80               west band, pins south into the capture
+                                                                          pocket
+``u_mvd48`` ``u_high``      512x16    R0      482.08, 297.80              beside ``u_low``, 20 um apart
+``u_mvd64``                 512x64    MX      45.44, 491.14               west band, pins north toward the entropy
+                                                                          logic
+``u_intra64``               512x64    R270    2063.70, 463.93             east edge, centered, pins west
+==========================  ========  ======  ==========================  ===========================================
+
+- The north row keeps 384 um open at its east end for the east pins, and the south row a window of 661 um for the
+  south pins, as the 2,048-wide rows do for theirs.
+- ``u_mvd48``'s two macros stand 20 um apart in the band's lower row, so the band's upper macro, ``u_mvd64``,
+  overhangs them by 111 um at the east end. The overhang blockage of the 2,048-wide floorplan covers that area.
+- The keep-out is 6% of the outline, centered at two thirds of the width and half the height as in the base, and
+  ``u_intra64`` stands 301 um east of it.
+
+Settings. The derivative takes the base's scripts, and its settings differ where its macros, outline or period call
+for it. Each is a ``DERIVATIVE_`` variable in ``flow/derivative.mk`` with its reason:
+
+=============================  ===========  ==========  ====================================================
+Setting                        Base         Derivative  Why
+=============================  ===========  ==========  ====================================================
+``SRAM_CLOCK_ADVANCE``         0.5 ns       1.2 ns      the 512-word reads ("Specification", "SRAM budgets
+                                                        at 6.666 ns"); aimed at 1.0 ns the gated capture
+                                                        flops came out 0.86 ns after ``u_mv2``'s clock
+``SRAM_TAP_REACH``             900 um       1500 um     the corner macros found no early tap within 900 um
+``SRAM_TAP_TRIALS``            8            24          the eight best guesses held no tap early enough
+``BAND_EAST_CHANNEL``          55 um        110 um      Metal2 overflow at the band's north-east corner
+``PLACE_ROUTABILITY_TARGET``   1.0          0.95        overflow in the gather logic west of the keep-out
+``REPAIR_SLEW_MARGIN``         0%           73%         edges under 0.67 ns, a tenth of the period
+``REPAIR_CAP_MARGIN``          0%           50%         loads under 0.15 pF
+``KEEPOUT_CHANNEL``            20 um        30 um       as the 150 MHz grade, at the same period
+``CTS_SKEW_TRIM``              0.26 ns      0.36 ns     as the 150 MHz grade
+=============================  ===========  ==========  ====================================================
+
+Scan, spare clusters, spare clock gates and the ``REVISION`` tie pairs are made by the base's scripts, so the
+derivative can take a change in metal alone as the released parts can. The spare clusters are placed on the
+base's 100 um pitch over the larger core, 238 of them against 192.
+
+Clock plan. Each macro's clock pin is hung, through its own ``sg13g2_buf_8``, on the tree net nearest 1.2 ns ahead
+of the register mean, among the 24 best by a guess of the wire's delay, each of which is timed. The registers of
+``clk`` must stay within 0.3 ns, the tree builder keeps its 0.25 ns bound, and the AXI tree's delay buffers align
+it with the core registers that exchange data with it, as in the base.
+
+The runs that decided these settings are in ``runs/derivative_4k.rst``.
+
+=======================================  =====================================================
+Derivative (run 4k-3, commit 8a0ed0f)    Value
+=======================================  =====================================================
+Placed setup, ideal clocks, 4k-trial     -1.073 ns on SRAM reads alone, +0.103 ns elsewhere
+Macro clocks ahead of the register mean  0.99 to 1.27 ns at slow (clock check)
+Global route overflow                    none, and none with placement seed 2
+Routed setup at slow, flow extraction    +0.218 ns, ``u_mv0`` read into ``motion_capture[9]``
+Routed hold at slow and fast             +0.276 and +0.063 ns
+SRAM reads and writes, flow extraction   reads +0.218 to +0.596 ns, writes +1.047 to +1.670 ns
+Skew of ``clk`` after routing            0.229 ns at slow, 0.121 ns at fast (clock check)
+Utilization, core less keep-out          52.49% without spares, 54.54% with them
+Cells as placed                          35,183 and 5,050 spares
+=======================================  =====================================================
+
 Routing
 -------
 

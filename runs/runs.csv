@@ -146,3 +146,11 @@ release,8971282,0.437,0.000,0.058,0,0,838004,35913,"release-9: signoff run --rel
 drc,a6bfb90,,,,,0,,,"xdrc-base12: the kit's extra DRC rules on the base 1.2 layout of release 1.4 (862 rules), 0 markers, 54 min"
 drc,a6bfb90,,,,,0,,,"xdrc-prem12: the kit's extra DRC rules on the premium 1.2 layout of release 1.4 (862 rules), 0 markers, 53 min"
 drc,a6bfb90,,,,,0,,,"xdrc-grade: the kit's extra DRC rules on the 150 MHz grade of release 1.4 (862 rules), 0 markers, 52 min"
+place,211f084,-1.073,-327.177,,,,,26504,"4k-trial: 4K derivative, base settings at 6.666 ns with 512-word macros, outline derived as 439 rows of 4645 sites; SRAM reads only, through placement read buffers; stage 3 +0.103 ns"
+groute,211f084,-0.450,-44.673,0.100,3,,,,"4k-trial: macro clocks aimed 1.0 ns ahead came out 0.38 to 1.11 ns; u_mv2 read -0.450 ns; 3 tracks over at the band's north-east corner"
+route,211f084,0.050,0.000,0.074,1,0,,,"4k-1: taps up to 1500 um, band channel 80 um; global route +0.068 ns and 1 track over; routed (flow extraction) +0.050 ns on the u_mv2 read, hold +0.248/+0.074 ns"
+groute,211f084,0.262,0.000,0.100,0,,,,"4k-seed2: 4k-1 with placement seed 2, no overflow"
+groute,211f084,0.145,0.000,0.100,1,,,,"4k-2: macro clock aim 1.2 ns, band channel 110 um; taps 0.68 to 1.03 ns ahead; 1 track over west of the keep-out on a TopMetal1 strap column"
+groute,211f084,0.100,0.000,0.100,0,,,,"4k-seed2b: 4k-2 with placement seed 2, no overflow"
+route,8a0ed0f,0.218,0.000,0.063,0,0,,35183,"4k-3: 24 tap trials, placer routability target 0.95; global route +0.278 ns, no overflow; routed (flow extraction) +0.218 ns on the u_mv0 read, hold +0.276/+0.063 ns; utilization 52.49%"
+groute,8a0ed0f,0.306,0.000,0.100,0,,,,"4k-seed2c: 4k-3 with placement seed 2, no overflow"
