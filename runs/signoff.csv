@@ -25,6 +25,19 @@ mbaff_context_150mhz,setup_slack_ns,0.436903
 mbaff_context_150mhz,synth_cells,26349
 mbaff_context_150mhz,timed_endpoints,41874
 mbaff_context_150mhz,wire_length_um,3.79149e+06
+mbaff_context_4k,bench_retire_cycles,108
+mbaff_context_4k,cell_area_um2,885854
+mbaff_context_4k,core_area_um2,3.69984e+06
+mbaff_context_4k,die_area_um2,3.90496e+06
+mbaff_context_4k,excepted_endpoints,0
+mbaff_context_4k,exceptions,1
+mbaff_context_4k,hold_slack_ns,0.060191
+mbaff_context_4k,period_ns,6.666
+mbaff_context_4k,power_mw,10.8886
+mbaff_context_4k,setup_slack_ns,0.230124
+mbaff_context_4k,synth_cells,26495
+mbaff_context_4k,timed_endpoints,41995
+mbaff_context_4k,wire_length_um,4.00807e+06
 mbaff_context_premium,bench_retire_cycles,108
 mbaff_context_premium,cell_area_um2,840722
 mbaff_context_premium,core_area_um2,2.85076e+06
