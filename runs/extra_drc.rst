@@ -76,3 +76,7 @@ base 1.2              ``768ff26ccb4acf21277aba8724b4602e5650524c95f55e4e86bb699f
 premium 1.2           ``a995c35d6b3963097ba3c5c29333e3963b7709c127c5e92759d5286222fd3d28``
 150 MHz grade         ``c163ded294a0531fd1fd7810a8b5f7f33a4480c597739c70eb5091014e5e421e``
 ====================  ====================================================================
+
+A clean clone of commit 2a4d433, whose scripts carry the 4K derivative's new settings with the released layouts'
+values left as they were, rebuilt all five layouts with ``make rev12 rev12-premium grade`` (run rebuild-5), and each
+final DEF has the sum above.
