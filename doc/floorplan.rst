@@ -636,6 +636,11 @@ section "150 MHz grade":
 The derivative is laid out by the same scripts from its own synthesis (``make derivative``, ``flow/derivative.mk``),
 in ``build/mbaff_context_4k``, with its settings given on the command line of a second make, as the grade's are.
 
+.. image:: images/layout_4k.png
+   :width: 600
+
+The picture is written by ``make derivative-layout-picture`` from the routed DEF of run 4k-3.
+
 Outline. The floorplan derives the outline as it derived the base's, from the derivative's first synthesis (26,504
 cells, 7,902 flops) with the nine 512-word macros, at 52% over the core less the keep-out, 4:3 wide and 25 um in from
 the die edge. The result is held as 439 rows of 4,645 sites.

@@ -18,7 +18,8 @@ for a core clock of 6.666 ns ("Specification", section "150 MHz grade"). Its out
 and TopMetal1 grid are the base's, so it takes the base's place in the chip with only the clock changed, and its
 views replace those of the base.
 
-This note is for release 1.4. Every measured figure names the run that gave it. The 1.1 layouts are those of run
+This note is for release 1.4, with the 4K derivative of release 1.5 in its own section ("4K derivative"). Every
+measured figure names the run that gave it. The 1.1 layouts are those of run
 power-10 and its ECO rounds, and ``make signoff`` on a clean checkout (run signoff-18) rebuilt them, made both 1.2
 layouts from them and signed off all four (``runs/runs.csv``, ``runs/eco.rst``, ``runs/metal_change.rst``,
 ``runs/release.rst``). The clean run of release 1.4 (signoff-19) rebuilt those four byte for byte and laid out and
@@ -412,9 +413,70 @@ Cells as placed, after routing           33,532 and 35,913, with 4,072 spares (g
 Scan chains                              16, 138 to 517 flops (grade-4)
 Spare cells                              as the base, 192 clusters, none in use
 ``REVISION``                             0x12
-DRC and LVS                              clean (signoff-19), the kit's extra rules not run
+DRC and LVS                              clean (signoff-19), the kit's extra rules 0 markers (xdrc-grade)
 Hand-off views check                     passed (signoff-19)
 =======================================  =====================================================
+
+4K derivative
+-------------
+
+The 4K derivative is a fourth layout, on base layers and an outline of its own, for pictures up to 4,096 samples wide
+("Specification", section "4K derivative"). It has the ports, pin edges, modes, clocks and function of the 150 MHz
+grade, with 256 pair columns in place of 128, so the top level treats it as a new block: its outline, pin positions,
+keep-out, grid and views are its own. ``make views-4k`` writes its views into ``build/mbaff_context_4k/views``,
+timed at 6.666 ns, with the 512-word macros' models.
+
+=====================================  ============================================================================
+Item                                   4K derivative
+=====================================  ============================================================================
+Outline                                2,280.48 x 1,712.34 um (3.905 mm2), 4:3
+Core                                   2,229.60 x 1,659.42 um, inset 25.44 um and 26.46 um
+Keep-out                               x = 1,278.24 to 1,762.08 um, y = 612.36 to 1,096.20 um (483.84 um square),
+                                       no cells and no Metal1 to Metal4, as in the base
+West pins (312)                        descriptors and the entropy port, y = 692.6 to 1,483.9 um
+East pins (364)                        intra and vector ports, y = 228.1 to 1,686.3 um
+South pins (149)                       AXI4-Lite, ``clk``, ``axi_aclk``, resets and scan, x = 820.3 to 1,459.7 um
+Signal layers                          Metal2 to Metal5 inside, pins on Metal2 to Metal5; TopMetal2 is free
+Supply pins                            25 ``VDD`` TopMetal1 straps at x = 90.44 + 90k um and 25 ``VSS`` straps 45 um
+                                       west of them (k = 0 to 24), 3.2 um wide, from y = 26.24 um to 1,686.51 um
+Macros                                 nine single-port 512-word SRAMs, joined to the grid inside the block
+=====================================  ============================================================================
+
+The clocks and port budgets are the 150 MHz grade's. The delay given outside the block is the first figure, and the
+block keeps the rest of the period, less the setup uncertainty.
+
+=======================================  ========  ================  ===============
+Ports                                    Share     Outside (ns)      Inside (ns)
+=======================================  ========  ================  ===============
+Descriptors and entropy port             50%       3.333             3.133
+Intra and vector ports                   40%       2.666             3.800
+AXI4-Lite, ``axi_aclk`` at 13.332 ns     50%       6.666             6.266
+``rst_n``, ``scan_in``, ``scan_out``     50%       3.333             3.133
+=======================================  ========  ================  ===============
+
+=======================================  =====================================================
+Figure                                   4K derivative, 6.666 ns
+=======================================  =====================================================
+Setup slack, slow (sign-off)             +0.230 ns, an SRAM read (signoff-21)
+Hold slack, slow and fast (sign-off)     +0.278, +0.060 ns (signoff-21)
+Shift-mode setup slack, slow, the        +4.856 ns (signoff-21)
+``scan_en`` tree
+Own clock check, ``clk`` skew            0.229 ns slow, 0.121 ns fast (4k-3)
+Sign-off clock skew, port skew           0.230 ns, 0.133 ns (signoff-21)
+SRAM clock pins ahead of the flops       0.99 to 1.27 ns at slow (4k-3)
+Power at the workload                    10.89 mW, 5.02 mW in the clock network (signoff-21)
+Static IR drop, worst rail               0.073%, 0.88 mV (signoff-21)
+Cells as placed                          35,183, with 5,050 spares in 238 clusters (4k-3)
+Scan chains                              16, 138 to 518 flops (4k-3)
+``REVISION``, ``PARAMS``                 0x20, 0x01000001 (256 pair columns in [24:16], ``PAIRS`` = 1)
+DRC and LVS                              clean (signoff-21)
+=======================================  =====================================================
+
+The workload that gives the power holds a picture of 40 and one of 256 pair columns. The derivative draws 0.51 mW
+more than the 150 MHz grade at the same period, on a different workload, and the difference was not broken down.
+
+Software tells the derivative from the 2,048-wide parts by ``PARAMS[24:16]``, which reads 256 and is 0 in the other
+parts, and by ``REVISION`` 0x20. A driver that reads only ``PARAMS[15:8]`` gets 0 there.
 
 Building and checking
 ---------------------

@@ -111,3 +111,42 @@ The own checks of 4k-3 pass (``make check-4k``): the floorplan check with the de
 52.49% over the core less the keep-out), scan shift through 16 chains, the four-state reset on the RTL and the
 netlist, and the clock check (``clk`` skew 0.229 ns at slow and 0.121 ns at fast, macro clock pins 0.99 to 1.27 ns
 ahead at slow). eqcheck proves the final netlist EQUIVALENT to the derivative's RTL (``make derivative-equivalence``).
+
+Sign-off
+--------
+
+The whole sign-off runs of the derivative ran on the layout of run 4k-3, after ``make derivative-equivalence``
+(EQUIVALENT) and the own checks.
+
+- signoff-20 failed two items. ``design`` held the bench to at most 12 runs, and the derivative's design file had
+  17. The new tests were then run inside the ``above_right``, ``random`` and ``directed`` runs, and the 256 by 128
+  picture, 2.5 million cycles on the RTL, became a run of its own outside the design file (``make
+  derivative-bench-tall``), since sign-off makes every run on two netlists from four starts. ``record`` had no row
+  for the new configuration.
+- signoff-21, ``make signoff-4k SIGNOFF_ARGS=--record``, wrote the rows of ``runs/signoff.csv``::
+
+    PASS  slack        30 of 30 items passed
+            setup/func/slow_1p08V_125C pass 0.23012 ns, u_line_store.u_mv0.u_macro/A_DOUT[9] to motion_capture[9]
+            hold/func/fast_1p32V_m40C pass 0.060191 ns, entropy_wb_data[36] to u_entropy.write_word[36]
+    PASS  coverage     3 of 3 items passed
+            lines pass 98.724 % (at least 90), 619 of 627 covered
+            branches pass 97.523 % (at least 90), 315 of 323 covered
+    PASS  mutants      2 of 2 items passed
+            all pass 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent, 1 set aside)
+            control pass 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+    figures: ... power_mw=10.889 period_ns=6.666 setup_slack_ns=0.23012 hold_slack_ns=0.060191 ...
+    SIGNOFF PASS mbaff_context_4k: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its other figures: static IR drop 0.073% (0.88 mV) on ``VSS``, clock skew 0.230 ns, port-register skew 0.133 ns,
+clock slew 47 ps at typical, shift-mode setup +4.856 ns from ``scan_en``, 0 DRC markers on 590 rules, LVS clean with
+161,179 instances compared, and 43,814 cells placed with fill and spares.
+
+The two surviving mutants are those of the 2,048-wide RTL, in code that the derivative does not change, and the run
+record "Surviving clock-gate mutant" explains both. One inverts the clock of a reference-index gate in a pair record's
+right column, which at ``PAIRS`` = 1 no sequence at the ports can observe, and the check that sees it inside the
+block is barred by sign-off's design check. The other is the clear of a freed window entry's ``filled`` bit in
+``pair_scheduler.v`` (line 399 of the derivative's copy), which admission clears again before the entry is used.
+None of the 30 sampled mutants fell in the derivative's own lines. Probes on scratch copies of its RTL showed that
+the new tests catch the faults that those lines could have: a store address that loses bit 8, a 7-bit malformed
+compare or last-column flag, and a 15-bit slice distance each fail at least one run, the last only the 256 by 128
+picture.

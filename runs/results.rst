@@ -137,6 +137,37 @@ Sign-off reports the skew of ``clk`` as a figure and holds only the registers on
 limit is that of our own clock check, which reads every flop of the clock and gives a little more than sign-off on
 the same layout (0.195 against 0.191 ns on base 1.1).
 
+4K derivative
+-------------
+
+The derivative has an outline of its own, so its figures stand apart from the table above. Its limits are the 150 MHz
+grade's, without a die-area goal.
+
+=====================================  =====================  ==================================================
+Target                                 Limit                  4K derivative (signoff-21, run 4k-3)
+=====================================  =====================  ==================================================
+Setup slack at slow, 6.666 ns          0 ns                   +0.230 ns, ``u_mv0`` read
+Hold slack at slow and fast            0 ns                   +0.278 ns, +0.060 ns
+Setup, shift mode, ``scan_en``         0 ns                   +4.856 ns
+Uncertainty, setup and hold            3%, 50 ps              0.200 ns and 0.05 ns
+Port budgets                           50%, 40%, AXI 50%      ``sdc`` and ``constrained`` pass
+Starting utilization                   52.0 +/- 0.5%          52.49%, 54.54% with spares (own floorplan check)
+Outline                                4:3, derived at 52%    2,280.48 x 1,712.34 um, 3.905 mm2
+Static IR drop                         3% per rail            0.073% (0.88 mV)
+Workload power at 6.666 ns             none                   10.89 mW, 5.02 mW of it in the clock network
+Clock skew, own check, ``clk``         0.300 ns               0.229 ns slow, 0.121 ns fast
+Clock skew and port skew, sign-off     reported, 0.5 ns       0.230 ns, 0.133 ns
+Macro clocks ahead of the mean         1.2 ns (aim)           0.99 to 1.27 ns at slow
+Cells                                  62,000 (ceiling)       26,495 at synthesis, 35,183 placed, 5,050 spares
+Global-route overflow, seeds 1 and 2   0 tracks               0, 0
+DRC and LVS                            clean                  clean, 590 rules
+Coverage, lines and branches           90%                    98.72%, 97.52%
+Mutants, all and control               85%, 70%               93.3% (28 of 30), 100% (20 of 20)
+Retire interval, workload              256 cycles             108 cycles
+Equivalence                            proved                 EQUIVALENT (``make derivative-equivalence``)
+Sign-off verdict                       SIGNOFF PASS           SIGNOFF PASS, 29 passed
+=====================================  =====================  ==================================================
+
 Where the figures come from
 ---------------------------
 
@@ -158,6 +189,9 @@ Closed
 - The flow from synthesis to GDS with scan, spare cells, the revision register and equivalence of every netlist.
 - The base at 7.8 ns and the premium revision at 7.5 ns by ECO rounds, each in metal revisions 1.1 and 1.2.
 - The 150 MHz grade at 6.666 ns, on the base's outline, pins and grid (release 1.4, ``runs/grade_150mhz.rst``).
+- The 4K derivative at 6.666 ns, with 512-word line stores on its own outline, signed off by its own whole run
+  (signoff-21, ``runs/derivative_4k.rst``), with its own checks and equivalence.
+- The kit's extra DRC rules on base 1.2, premium 1.2 and the grade: 0 markers (``runs/extra_drc.rst``).
 - Hand-off views of all five layouts and the integration notes.
 - The project's own checks (floorplan, spare gate, scan, reset, clocks, ECO budget, views), each seen to fail on
   planted faults.
@@ -172,7 +206,7 @@ Open
 - The skew trim works on the router's estimate, so its buffer count swings (``doc/floorplan.rst``, "Clock tree").
 - Smaller clock-tree leaves might save power at the present skew, but were not tried (``runs/power.rst``).
 - A third placement seed of release 1.1 left 1 track of global-route overflow (``runs/routability.rst``).
-- The density rules are not run, nor the kit's extra DRC rules on the 1.2 layouts (``doc/integration.rst``).
+- The density rules are not run (``doc/integration.rst``).
 - Two mutants survive, within the bars (``runs/mutants.rst``).
 - 209 flops still run on the free clock, where a gate would not pay for itself (``runs/power.rst``).
 - The flow's parasitics were compared with sign-off's in detail on two release 1.0 layouts, at slow and fast only.
@@ -187,10 +221,12 @@ Open
   needed.
 - The grade's skew trim margin (0.36 ns) rests on one layout's estimate against its routing
   (``runs/grade_150mhz.rst``).
-- The kit's extra DRC rules were not run on the grade's layout either (``runs/release.rst``).
 - Nothing in the block tells the grade from base 1.2, so the chip's own ID must (``doc/integration.rst``).
 - CI does not lay out the grade, which needs the base's routed pins. It checks the grade's configuration and lock.
-- The 4K derivative is specified ("Specification", section "4K derivative") and has no layout yet, so its column
-  of the README's table is open.
+- The derivative's fast hold is +0.060 ns, under the repair margin (``runs/derivative_4k.rst``).
+- The derivative's north-row macros take their clock from taps up to 1,500 um away, found among 24 timed trials,
+  so their lead depends on the tree that each placement gives (0.99 to 1.27 ns in run 4k-3).
+- CI does not lay out the derivative. It checks its configuration, lock, design and bench, and its long run.
+- Release 1.5 is not made: a clean ``make signoff`` of all six configurations has not run yet.
 
 "Releases" (``runs/releases.rst``) gives the open items of release 1.3 with their causes.
