@@ -134,3 +134,51 @@ name.
 At ``PAIRS`` = 3 the gather grows to more sources, so 2 is preferred when setting the size. Every
 IHP flop has a reset pin, so registers without a reset need tie cells, which are counted apart from
 the logic.
+
+4K derivative
+-------------
+
+The derivative changes the architecture (wider descriptor fields and addresses, 512-word stores in nine macros, a new
+outline), so its plan, the specification's and floorplan's "4K derivative" sections, had the same review by a
+reviewer who had no part in it, after its first layouts. The reviewer recomputed and confirmed the pair counts (287.2
+and 306.4 cycles per pair at 150 MHz), the address and distance widths (15 and 16 bits), the ``PARAMS`` and
+``REVISION`` scheme against the reserved-bit rules, the macro area (1.071 mm2), hold into the macros and the capture
+flops at both corners, the outline (52.02% as derived, keep-out 5.995% of the outline) and the pin counts per edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R21
+     - At ``PAIRS`` = 1 the phases serialize, so with every unit at its 64 cycles per macroblock a pair takes about
+       261 cycles, against the 287 that a 4,096-wide picture needs at 150 MHz. The plan had weighed 4K30 against the
+       256-cycle bound of two pairs in flight.
+     - high
+     - The throughput section states the serialized figure and its 9% margin, and keeps ``PAIRS`` = 1 since the budget
+       is met; ``PAIRS`` = 2 is named as the way to more margin.
+     - derived only: no bench run holds every unit at 64 cycles per macroblock (open item)
+   * - R22
+     - The SRAM budget counted the lead against the register mean, but the gated capture flops see the clock 0.15 ns
+       earlier, so at the planned 1.0 ns the read of ``u_mv2`` kept +0.05 ns, not +0.24 ns.
+     - medium
+     - The taps are aimed 1.2 ns ahead; the specification gives the lead over the capture flops and the write cost at
+       1.27 ns.
+     - run 4k-3 (``make sram-paths``), sign-off +0.230 ns (signoff-21)
+   * - R23
+     - The outline derivation adds the base's 7.5% for placement, but with the derivative's repair margins placement
+       adds about 9.9%, so utilization reads 52.49% against 52.0 +/- 0.5%.
+     - low
+     - None: the outline stays as derived and the floorplan check passes. A change of the repair margins would call for
+       a new derivation.
+     - ``make check-4k`` (utilization 52.49%)
+   * - R24
+     - The interface's port table gave ``clk`` only at 7.8 and 7.5 ns, so read alone it would put the derivative at
+       128 MHz, where 4K30 cannot be met.
+     - low
+     - The table gives 6.666 ns for the 150 MHz grade and the derivative.
+     - interface note, "Ports"

@@ -16,7 +16,8 @@ Ports
 ============================== ====== ========= ============================================
 port                           dir    clock     use
 ============================== ====== ========= ============================================
-``clk``                        in               core clock, 7.8 ns (premium 7.5 ns)
+``clk``                        in               core clock, 7.8 ns (premium 7.5 ns, 150 MHz grade and 4K
+                                                derivative 6.666 ns)
 ``rst_n``                      in     clk       core reset, synchronous, active low
 ``axi_aclk``                   in               host clock, twice the core period, edges aligned
 ``axi_aresetn``                in     axi_aclk  host reset, synchronous, active low

@@ -352,9 +352,16 @@ Throughput
 
 A 3,840 x 2,160 picture is 240 pair columns by 68 pair rows (2,176 coded lines), so 16,320 pairs, and a
 4,096 x 2,160 picture 17,408. At 30 frames a second and 150 MHz a pair is due every 306 and every 287 cycles. At
-128 MHz these would be 261 and 245 cycles, at or under the block's own retire bound of 256 cycles, which leaves no
-room for the decoder's stalls, so the derivative runs at 150 MHz. The retire bound and ``PAIRS`` = 1 are kept: no
-budget below needs more pairs in flight, and the workload retires a pair every 108 cycles.
+128 MHz these would be 261 and 245 cycles.
+
+With ``PAIRS`` = 1 the two phases of a pair serialize. When each unit takes the full 64 cycles per macroblock that
+the interface allows, a pair takes four such macroblocks, 256 cycles, plus the admission, the availability write and
+the two-cycle retire job, about 261 cycles in all. That meets the 287 cycles of a 4,096-wide picture at 150 MHz with
+26 cycles to spare for the decoder's stalls (45 at 3,840 wide), and it would not meet the 245 cycles at 128 MHz, so
+the derivative runs at 150 MHz. ``PAIRS`` = 2 would overlap the phases and leave more room, at the cost of one more
+slot and window entry. We keep ``PAIRS`` = 1 because the budget is met, and note that its margin is 9%, against 51%
+for 1080p60 on the base. The workload, whose units never stall, retires a pair every 108 cycles. No bench run holds
+every unit at 64 cycles per macroblock, so the 261 cycles are derived, not measured.
 
 What changes
 ~~~~~~~~~~~~
@@ -431,6 +438,13 @@ store           read (slow, 6.466 ns after uncertainty)   read slack  write, add
 ``u_intra64``   6.77 + 0.46 - 1.0 = 6.23 ns               +0.24 ns    at least +0.5 ns
 ``u_flags16``   6.60 + 0.46 - 1.0 = 6.06 ns               +0.41 ns    at least +0.5 ns
 =============== ========================================= =========== ===========================
+
+As built, the capture flops behind their clock gate see the clock about 0.15 ns before the register mean, so the
+lead that counts is the macro's over its own capture flops. Aimed at 1.0 ns ahead of the mean, that lead was 0.86 ns
+for ``u_mv2`` and its read kept +0.05 ns (run 4k-1). The layout therefore aims the taps 1.2 ns ahead of the mean,
+and the macros came out 0.99 to 1.27 ns ahead (run 4k-3). By the same arithmetic a lead of 1.27 ns leaves the
+writes about +0.7 ns and the address and enables about +0.56 ns, before wires. Measured after routing, the reads
+keep +0.218 to +0.596 ns and the writes +1.047 ns or more ("Floorplan and placement", section "4K derivative").
 
 The read budget is the one that binds, so the capture flops must stay within the 30 um strip along each pin edge
 that the 2,048-wide floorplan holds them to, and nothing may stand between a macro output and its flop. A read
