@@ -150,3 +150,6 @@ None of the 30 sampled mutants fell in the derivative's own lines. Probes on scr
 the new tests catch the faults that those lines could have: a store address that loses bit 8, a 7-bit malformed
 compare or last-column flag, and a 15-bit slice distance each fail at least one run, the last only the 256 by 128
 picture.
+
+The kit's extra DRC rules ran on the same layout (run xdrc-4k, ``runs/extra_drc.rst``): 862 rules in 60 minutes, no
+marker outside the SRAM macros.

@@ -57,12 +57,20 @@ Run          Layout                       Rules        Markers     Time
 xdrc-base12  base 1.2                     862          0           54 min
 xdrc-prem12  premium 1.2                  862          0           53 min
 xdrc-grade   150 MHz grade                862          0           52 min
+xdrc-4k      4K derivative (run 4k-3)     862          0           60 min
 ===========  ===========================  ===========  ==========  ==========
 
-Each printed ``PASS drc 3 of 3 items passed`` with ``ran 862 KLayout rules``, and every part's log (``extra0`` to
-``extra5``) ends in ``Number of DRC errors for maximum rule set: 0``, with every marker database empty. The GDS
-matched its database in each (``gds/wires`` and ``gds/cells``). As on the 1.1 and 1.2 layouts before, no marker was
-found, so nothing had to be fixed in metal, and the SRAM macros were checked only as the kit's black boxes.
+The derivative's run used ``signoff/extra_drc_4k.toml``, which names its 512-word macros, on the layout that
+signoff-21 signed off::
+
+    signoff run signoff/extra_drc_4k.toml --only drc -j 4 --out build/xdrc_4k
+
+Each printed ``PASS drc 3 of 3 items passed`` with ``ran 862 KLayout rules``, and every part of the extra rules
+(``extra0`` to ``extra5``) ends in ``Number of DRC errors for maximum rule set: 0`` with an empty marker database.
+The GDS matched its database in each (``gds/wires`` and ``gds/cells``). The main deck's well part writes markers of
+rule ``NW.b1`` (386 on each 2,048-wide layout, 410 on the derivative), and we located every one of them against the
+macros' boxes in the DEF: all lie inside the SRAM macros, which sign-off checks as the kit's black boxes and does not
+count. No marker was found outside them, so nothing had to be fixed in metal.
 
 The layouts checked are those of release 1.4. Their final DEFs have these SHA-256 sums, which a later clean build
 must reproduce:

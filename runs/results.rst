@@ -160,7 +160,7 @@ Clock skew and port skew, sign-off     reported, 0.5 ns       0.230 ns, 0.133 ns
 Macro clocks ahead of the mean         1.2 ns (aim)           0.99 to 1.27 ns at slow
 Cells                                  62,000 (ceiling)       26,495 at synthesis, 35,183 placed, 5,050 spares
 Global-route overflow, seeds 1 and 2   0 tracks               0, 0
-DRC and LVS                            clean                  clean, 590 rules
+DRC and LVS                            clean                  clean, 590 rules; 862 with the extra rules
 Coverage, lines and branches           90%                    98.72%, 97.52%
 Mutants, all and control               85%, 70%               93.3% (28 of 30), 100% (20 of 20)
 Retire interval, workload              256 cycles             108 cycles
@@ -191,7 +191,8 @@ Closed
 - The 150 MHz grade at 6.666 ns, on the base's outline, pins and grid (release 1.4, ``runs/grade_150mhz.rst``).
 - The 4K derivative at 6.666 ns, with 512-word line stores on its own outline, signed off by its own whole run
   (signoff-21, ``runs/derivative_4k.rst``), with its own checks and equivalence.
-- The kit's extra DRC rules on base 1.2, premium 1.2 and the grade: 0 markers (``runs/extra_drc.rst``).
+- The kit's extra DRC rules on base 1.2, premium 1.2, the grade and the derivative: no marker outside the SRAM
+  black boxes (``runs/extra_drc.rst``).
 - Hand-off views of all five layouts and the integration notes.
 - The project's own checks (floorplan, spare gate, scan, reset, clocks, ECO budget, views), each seen to fail on
   planted faults.

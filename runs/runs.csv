@@ -155,3 +155,4 @@ groute,211f084,0.100,0.000,0.100,0,,,,"4k-seed2b: 4k-2 with placement seed 2, no
 route,8a0ed0f,0.218,0.000,0.063,0,0,,35183,"4k-3: 24 tap trials, placer routability target 0.95; global route +0.278 ns, no overflow; routed (flow extraction) +0.218 ns on the u_mv0 read, hold +0.276/+0.063 ns; utilization 52.49%"
 groute,8a0ed0f,0.306,0.000,0.100,0,,,,"4k-seed2c: 4k-3 with placement seed 2, no overflow"
 route,2a4d433,,,,,,,,"rebuild-5: make rev12 rev12-premium grade in a clean clone of 2a4d433 (scripts with the derivative's settings, none for the released layouts); the five final DEFs equal those of release 1.4 byte for byte (SHA-256)"
+drc,2a4d433,,,,,0,,,"xdrc-4k: the kit's extra DRC rules on the 4K derivative's layout of run 4k-3 (862 rules), 0 markers outside the SRAM black boxes, 60 min"
