@@ -469,7 +469,9 @@ Static IR drop, worst rail               0.073%, 0.88 mV (signoff-21)
 Cells as placed                          35,183, with 5,050 spares in 238 clusters (4k-3)
 Scan chains                              16, 138 to 518 flops (4k-3)
 ``REVISION``, ``PARAMS``                 0x20, 0x01000001 (256 pair columns in [24:16], ``PAIRS`` = 1)
-DRC and LVS                              clean (signoff-21)
+DRC and LVS                              clean (signoff-21); extra rules clean outside the SRAMs (xdrc-4k)
+Hand-off views check                     passed (``make views-4k``, timed at 6.666 ns)
+``scan_en`` hold, fast                   +0.474 ns (``make timing-scan-enable-4k``)
 =======================================  =====================================================
 
 The workload that gives the power holds a picture of 40 and one of 256 pair columns. The derivative draws 0.51 mW
