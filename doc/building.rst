@@ -135,6 +135,10 @@ Target                                 Builds or checks
                                        DERIVATIVE_SEED=2``.
 ``derivative-equivalence``             the derivative's netlist proved equal to its RTL, with the hints of its own
                                        synthesis
+``derivative-bench-tall``              the derivative's 256 by 128 picture on its RTL, a run that sign-off's run list
+                                       leaves out for its length
+``derivative-path-slews``              the slowest edge on each of the derivative's ten worst setup paths, and on the
+                                       ten worst that start at a register or port
 ``signoff-4k``                         the derivative built, proved and signed off by one whole run, then ``check-4k``
 ``check-4k``                           own checks of the derivative: floorplan with its own macro roles, scan, reset
                                        on its RTL and its netlist, clocks at 6.666 ns
@@ -202,4 +206,5 @@ Target                                 Builds or checks
 =====================================  ===============================================================================
 
 Two more commands are run by hand. ``python3 flow/power_breakdown.py FOLDER OUT`` breaks down the workload power of a
-sign-off folder, and ``signoff/extra_drc.toml`` runs the kit's extra DRC rules on a named layout.
+sign-off folder, and ``signoff/extra_drc.toml`` runs the kit's extra DRC rules on a named 2,048-wide layout and
+``signoff/extra_drc_4k.toml`` on the 4K derivative's.
