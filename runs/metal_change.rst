@@ -22,7 +22,7 @@ rev12-4  antennas mended by bridges alone                     frozen, electrical
                                                              setup +0.381 ns
 eq-1     (rev12-1 layout) equivalence to the patched RTL      NOT-EQUIVALENT at ``s_axi_rdata[0]``: the REVISION
                                                              tie pairs were not in the bindings
-rev12-5  group opened from the open tie-high beside the gate  frozen passes, but its figures give 1 cell added and 2
+rev12-5  group opened from a free tie-high beside the gate   frozen passes, but its figures give 1 cell added and 2
                                                              removed
 rev12-6  an existing tie-high; the revision ties trade nets   cells added, removed, moved and resized all 0
 =======  ==================================================  ====================================================
