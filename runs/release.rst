@@ -1,6 +1,46 @@
 Sign-off and release runs
 =========================
 
+Release 1.5, in progress
+------------------------
+
+Release 1.5 adds the 4K derivative (``runs/derivative_4k.rst``). It is not made yet: the clean ``make signoff`` of
+all six configurations has not run. The runs below sign off the derivative alone and check that the five released
+layouts still rebuild byte for byte.
+
+rebuild-5
+~~~~~~~~~
+
+``make rev12 rev12-premium grade`` in a clean clone of 2a4d433, whose scripts carry the derivative's new settings
+(repair margins, the placer's routability target, taps, channel) with the released layouts' values left as they
+were, rebuilt the five released layouts. The SHA-256 of each final DEF equals that of release 1.4, as listed in
+``runs/extra_drc.rst``::
+
+    7f4c943b...  build/mbaff_context/final.def
+    4c4f920d...  build/mbaff_context_premium/final.def
+    768ff26c...  build/mbaff_context_rev12/final.def
+    a995c35d...  build/mbaff_context_premium_rev12/final.def
+    c163ded2...  build/mbaff_context_150mhz/final.def
+
+signoff-20 and signoff-21
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-4k`` on the main build: signoff-20 failed ``design`` (17 bench runs, at most 12) and ``record`` (no
+row yet), and passed every other item. After the runs were merged, signoff-21, ``make signoff-4k
+SIGNOFF_ARGS=--record`` at commit 2a4d433 on the layout of run 4k-3, gave::
+
+    PASS  slack        30 of 30 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  drc          3 of 3 items passed
+    figures: bench_retire_cycles=108 synth_cells=26495 die_area_um2=3.905e+06 ... power_mw=10.889 period_ns=6.666
+      setup_slack_ns=0.23012 hold_slack_ns=0.060191 ...
+    SIGNOFF PASS mbaff_context_4k: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and ``check-4k`` passed: floorplan (utilization 52.49%, 9 macros, pins on their edges), scan shift through 16 chains
+in 1,746 cycles, reset on the RTL and the netlist, and clocks at slow and fast. ``make views-4k`` ended in
+``VIEWS PASS``, and ``make timing-scan-enable-4k`` reports ``scan_en`` setup +4.856 ns and hold +0.474 ns at fast.
+
 Release 1.4
 -----------
 
