@@ -146,10 +146,12 @@ record "Surviving clock-gate mutant" explains both. One inverts the clock of a r
 right column, which at ``PAIRS`` = 1 no sequence at the ports can observe, and the check that sees it inside the
 block is barred by sign-off's design check. The other is the clear of a freed window entry's ``filled`` bit in
 ``pair_scheduler.v`` (line 399 of the derivative's copy), which admission clears again before the entry is used.
-None of the 30 sampled mutants fell in the derivative's own lines. Probes on scratch copies of its RTL showed that
-the new tests catch the faults that those lines could have: a store address that loses bit 8, a 7-bit malformed
-compare or last-column flag, and a 15-bit slice distance each fail at least one run, the last only the 256 by 128
-picture.
+Four of the sampled mutants fell in files or lines that the derivative changes: in the ``sram_512x64`` and
+``sram_512x16`` wrappers (caught by ``core_reset``), in ``sram_512x48`` (set aside by rule, an idle pin) and in the
+8-bit column counter of ``pair_scheduler.v`` (caught by ``narrow``), as the release run's mutant list shows. Probes
+on scratch copies of the RTL showed that the new tests also catch the faults that the widened fields could have: a
+store address that loses bit 8, a 7-bit malformed compare or last-column flag, and a 15-bit slice distance each fail
+at least one run, the last only the 256 by 128 picture.
 
 The kit's extra DRC rules ran on the same layout (run xdrc-4k, ``runs/extra_drc.rst``): 862 rules in 60 minutes, no
 marker outside the SRAM macros.
