@@ -41,6 +41,22 @@ and ``check-4k`` passed: floorplan (utilization 52.49%, 9 macros, pins on their 
 in 1,746 cycles, reset on the RTL and the netlist, and clocks at slow and fast. ``make views-4k`` ended in
 ``VIEWS PASS``, and ``make timing-scan-enable-4k`` reports ``scan_en`` setup +4.856 ns and hold +0.474 ns at fast.
 
+release-10
+~~~~~~~~~~
+
+``signoff run signoff/mbaff_context_4k.toml --release`` then ran on the same layout at commit d1c169b, with an empty
+home folder, in 27 minutes. No item is open: there is no ``tb/pending`` or ``signoff/pending``::
+
+    PASS  slack        30 of 30 items passed, 310 s
+    PASS  lvs          12 of 12 items passed, 1520 s
+    PASS  drc          3 of 3 items passed, 1563 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS mbaff_context_4k: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The extra rules ran on this layout apart (run xdrc-4k, ``runs/extra_drc.rst``).
+
 Release 1.4
 -----------
 

@@ -165,7 +165,7 @@ Coverage, lines and branches           90%                    98.72%, 97.52%
 Mutants, all and control               85%, 70%               93.3% (28 of 30), 100% (20 of 20)
 Retire interval, workload              256 cycles             108 cycles
 Equivalence                            proved                 EQUIVALENT (``make derivative-equivalence``)
-Sign-off verdict                       SIGNOFF PASS           SIGNOFF PASS, 29 passed
+Sign-off verdict                       SIGNOFF PASS           SIGNOFF PASS, 29 passed; ``--release`` 30 passed
 =====================================  =====================  ==================================================
 
 Where the figures come from

@@ -158,3 +158,4 @@ route,2a4d433,,,,,,,,"rebuild-5: make rev12 rev12-premium grade in a clean clone
 drc,2a4d433,,,,,0,,,"xdrc-4k: the kit's extra DRC rules on the 4K derivative's layout of run 4k-3 (862 rules), 0 markers outside the SRAM black boxes, 60 min"
 signoff,fe0bec7,0.230,0.000,0.060,0,0,885854,43814,"signoff-20: make signoff-4k on the layout of 4k-3; SIGNOFF FAIL on design (17 bench runs, at most 12) and record (no row); every other item passed"
 signoff,2a4d433,0.230,0.000,0.060,0,0,885854,43814,"signoff-21: make signoff-4k SIGNOFF_ARGS=--record; SIGNOFF PASS mbaff_context_4k, 29 passed; check-4k passes; 10.89 mW, IR 0.073%, coverage 98.72/97.52%, mutants 28 of 30"
+release,d1c169b,0.230,0.000,0.060,0,0,885854,43814,"release-10: signoff run --release of the 4K derivative on the layout of signoff-21, SIGNOFF PASS 30 passed, record 15 of 15"
