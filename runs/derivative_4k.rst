@@ -137,6 +137,9 @@ The whole sign-off runs of the derivative ran on the layout of run 4k-3, after `
     figures: ... power_mw=10.889 period_ns=6.666 setup_slack_ns=0.23012 hold_slack_ns=0.060191 ...
     SIGNOFF PASS mbaff_context_4k: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+``signoff run signoff/mbaff_context_4k.toml --release`` on the same layout then passed with 30 checks, the record
+15 of 15 (run release-10, ``runs/release.rst``).
+
 Its other figures: static IR drop 0.073% (0.88 mV) on ``VSS``, clock skew 0.230 ns, port-register skew 0.133 ns,
 clock slew 47 ps at typical, shift-mode setup +4.856 ns from ``scan_en``, 0 DRC markers on 590 rules, LVS clean with
 161,179 instances compared, and 43,814 cells placed with fill and spares.
