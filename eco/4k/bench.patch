@@ -82,7 +82,27 @@
  
    localparam logic [1:0] OKAY = 2'b00;
    localparam logic [1:0] SLVERR = 2'b10;
-@@ -935,6 +946,58 @@
+@@ -793,6 +804,10 @@
+   expected_response vector_expected[$];
+ 
+   int     entropy_pause = 0;
++  int     macroblock_span = 0;               // when set, no unit ends a macroblock sooner after it may start
++  int     span_macroblock[3] = '{-1, -1, -1};
++  int     span_loaded[3] = '{-1, -1, -1};
++  longint span_start[3] = '{0, 0, 0};
+   int     descriptor_next = 0;
+   int     descriptor_pause = 0;
+   int     descriptors_accepted = 0;
+@@ -824,6 +839,8 @@
+     vector_expected.delete();
+     stimulus.clear();
+     started = '{-1, -1, -1};
++    span_macroblock = '{-1, -1, -1};
++    span_loaded = '{-1, -1, -1};
+     entropy_pause = 0;
+     descriptor_next = 0;
+     descriptor_pause = 0;
+@@ -935,6 +952,58 @@
        fail($sformatf("%s request held off during macroblock %0d with the response channel ready", name, current));
    endfunction
  
@@ -141,7 +161,7 @@
    // CORE CYCLE
  
    function automatic void retire(int count);
-@@ -1036,6 +1099,12 @@
+@@ -1036,6 +1105,12 @@
                        model.vector_response(vector_req_data) : '0, 16'(vector_req_data), model.vector_current);
        started[VECTOR] = model.vector_current;
      end
@@ -154,7 +174,57 @@
  
      writeback_now = '{entropy_writeback_fire, intra_writeback_fire, vector_writeback_fire};
      request_now = '{entropy_request_fire, intra_request_fire, vector_request_fire};
-@@ -1722,7 +1791,7 @@
+@@ -1175,16 +1250,32 @@
+       vector_req_valid <= next_valid;
+       vector_req_data <= next_valid ? stimulus.vector_requests[0] : 8'(stimulus.idle_data());
+ 
++      // Macroblock spans
++      // A macroblock is loaded in the cycle that ends the one before, whose readys are still high then, so its
++      // start is looked for from the next cycle on.
++      for (int unit = 0; unit < 3; unit++)
++        if (stimulus.unit_loaded[unit] >= 0 && span_macroblock[unit] != stimulus.unit_loaded[unit]) begin
++          if (span_loaded[unit] != stimulus.unit_loaded[unit])
++            span_loaded[unit] = stimulus.unit_loaded[unit];
++          else if (port_ready(unit, 1'b1) || port_ready(unit, 1'b0)) begin
++            span_macroblock[unit] = stimulus.unit_loaded[unit];
++            span_start[unit] = cycle;
++          end
++        end
++
+       // Write-backs
+-      available = stimulus.writeback_available(ENTROPY, detach_force[ENTROPY]) && entropy_pause == 0;
++      available = stimulus.writeback_available(ENTROPY, detach_force[ENTROPY]) && entropy_pause == 0 &&
++                  span_over(ENTROPY, stimulus.entropy_writebacks.size());
+       next_valid = offer(entropy_wb_valid, entropy_writeback_fire, available, writeback_gap_pct);
+       entropy_wb_valid <= next_valid;
+       entropy_wb_data <= next_valid ? stimulus.entropy_writebacks[0] : stimulus.idle_data();
+-      available = stimulus.writeback_available(INTRA, detach_force[INTRA]);
++      available = stimulus.writeback_available(INTRA, detach_force[INTRA]) &&
++                  span_over(INTRA, stimulus.intra_writebacks.size());
+       next_valid = offer(intra_wb_valid, intra_writeback_fire, available, writeback_gap_pct);
+       intra_wb_valid <= next_valid;
+       intra_wb_data <= next_valid ? stimulus.intra_writebacks[0] : 32'(stimulus.idle_data());
+-      available = stimulus.writeback_available(VECTOR, detach_force[VECTOR]);
++      available = stimulus.writeback_available(VECTOR, detach_force[VECTOR]) &&
++                  span_over(VECTOR, stimulus.vector_writebacks.size());
+       next_valid = offer(vector_wb_valid, vector_writeback_fire, available, writeback_gap_pct);
+       vector_wb_valid <= next_valid;
+       vector_wb_data <= next_valid ? stimulus.vector_writebacks[0] : 64'(stimulus.idle_data());
+@@ -1529,6 +1620,13 @@
+     endcase
+   endfunction
+ 
++  // A unit's macroblock starts at the first cycle in which the block raises one of its readys for it, and its last
++  // write-back waits until macroblock_span cycles have passed since.
++  function automatic bit span_over(int unit, int words);
++    return macroblock_span == 0 || words > 1 ||
++           (span_macroblock[unit] == stimulus.unit_loaded[unit] && cycle - span_start[unit] >= macroblock_span - 1);
++  endfunction
++
+   // Offers one transfer from this falling edge on and gives the cycle in which it was taken. Readys
+   // come from registers, so the one seen now is the one of the next rising edge.
+   task automatic transfer(int unit, bit request, logic [95:0] data, output longint accepted);
+@@ -1722,7 +1820,7 @@
      pairs_parameter = int'(params[1:0]);
      model.slots = pairs_parameter;
      $display("PAIRS %0d", pairs_parameter);
@@ -163,7 +233,7 @@
        fail($sformatf("PARAMS reads %h", params));
      if (enable)
        host_write(CONTROL, 32'h1, 4'hF, OKAY);
-@@ -1757,13 +1826,14 @@
+@@ -1757,13 +1855,29 @@
    task automatic run_workload();
      bring_up();
      stimulus.add_picture(40, 2, 1'b0, 50, 8, 12, 0, RANDOM_VALUES);
@@ -176,11 +246,26 @@
    endtask
  
 -  task automatic run_random();
++  // Every unit ends each macroblock 64 cycles after it may start, the most that the interface allows. With one pair
++  // in flight the phases serialize, and a 4,096-wide picture at 30 frames a second needs a pair every 287 cycles.
++  task automatic run_paced();
++    macroblock_span = 64;
++    cycle_limit = 1000000;
++    bring_up();
++    stimulus.add_picture(256, 2, 1'b1, 50, 8, 8, 0, RANDOM_VALUES);
++    wait_done();
++    check_counters();
++    report_interval(1'b0);
++    if (picture_interval_max > 287)
++      fail($sformatf("pairs retired %0d cycles apart with every unit at 64 cycles a macroblock, over 287",
++                     picture_interval_max));
++  endtask
++
 +  task automatic run_random(bit wide);
      int widths[6] = '{1, 2, 3, 5, 8, 13};
  
      response_stall_pct = 15 + stimulus.below(25);
-@@ -1775,9 +1845,27 @@
+@@ -1775,9 +1889,27 @@
      host_stall_pct = 30;
      bring_up();
  
@@ -211,7 +296,7 @@
  
      // Host traffic beside the core
      while (!stream_done() && error_count == 0) begin
-@@ -1791,6 +1879,8 @@
+@@ -1791,6 +1923,8 @@
      end
      wait_done();
      check_counters();
@@ -220,7 +305,7 @@
    endtask
  
    // A long reset is read over the host port while it lasts; a short one is a single-cycle pulse.
-@@ -1980,6 +2070,40 @@
+@@ -1980,6 +2114,40 @@
      report_interval(1'b0);
    endtask
  
@@ -261,7 +346,7 @@
    task automatic run_skip_intra();
      int first;
  
-@@ -2078,7 +2202,7 @@
+@@ -2078,7 +2246,7 @@
      host_check(STATUS, 32'h40);
      host_check(RETIRED, 32'h0);
      host_check(MAX_INTERVAL, 32'h0);
@@ -270,7 +355,7 @@
  
      // REVISION
      host_check(REVISION, REVISION_VALUE);
-@@ -2179,7 +2303,7 @@
+@@ -2179,7 +2347,7 @@
  
    // Pattern of a pair by its position; the pair to the right gets the next one, the pair below row_step more
    function automatic int pattern_of(int pair, int row_step);
@@ -279,7 +364,7 @@
    endfunction
  
    // CABAC reference context against vector prediction: direct, skipped and intra neighbors to the left and
-@@ -2316,6 +2440,7 @@
+@@ -2316,6 +2484,7 @@
      run_descriptor_error();
      run_descriptor_clear();
      run_descriptor_resets();
@@ -287,7 +372,7 @@
    endtask
  
    // DESCRIPTOR CHECK
-@@ -2336,8 +2461,8 @@
+@@ -2336,8 +2505,8 @@
    // A one-pair picture in row 0 with its own column and width
    function automatic void add_descriptor(int column, int width_m1);
      stimulus.add_picture(1, 1, 1'b0, 0, 0, 0, 0, RANDOM_VALUES);
@@ -298,7 +383,7 @@
    endfunction
  
    task automatic wait_accepted();
-@@ -2470,6 +2595,66 @@
+@@ -2470,6 +2639,66 @@
        clear_error();
    endtask
  
@@ -365,7 +450,7 @@
    // A STATUS read whose address is taken at host edge k returns the state after edge k + 1; a malformed
    // descriptor is taken at edge k + accept_at.
    task automatic read_against_accept(int accept_at, bit expected);
-@@ -2822,12 +3007,21 @@
+@@ -2822,12 +3051,22 @@
  
      case (test_name)
        "workload": run_workload();
@@ -377,6 +462,7 @@
 +      "wide_random": run_random(1'b1);
 +      "wide": run_wide();
 +      "tall": run_tall();
++      "paced": run_paced();
        "core_reset": run_core_reset();
        "host_reset": run_host_reset();
        "narrow": run_narrow();
@@ -389,7 +475,7 @@
        "skip_intra": run_skip_intra();
        "ordering": run_ordering();
        "registers": run_registers();
-@@ -2837,6 +3031,7 @@
+@@ -2837,6 +3076,7 @@
        "descriptor_error": run_descriptor_error();
        "descriptor_clear": run_descriptor_clear();
        "descriptor_resets": run_descriptor_resets();
