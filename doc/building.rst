@@ -135,8 +135,8 @@ Target                                 Builds or checks
                                        DERIVATIVE_SEED=2``.
 ``derivative-equivalence``             the derivative's netlist proved equal to its RTL, with the hints of its own
                                        synthesis
-``derivative-bench-tall``              the derivative's 256 by 128 picture on its RTL, a run that sign-off's run list
-                                       leaves out for its length
+``derivative-bench-long``              the derivative's 256 by 128 picture and its picture with every unit at 64 cycles
+                                       a macroblock, on its RTL, runs that sign-off's run list leaves out
 ``derivative-path-slews``              the slowest edge on each of the derivative's ten worst setup paths, and on the
                                        ten worst that start at a register or port
 ``signoff-4k``                         the derivative built, proved and signed off by one whole run, then ``check-4k``

@@ -159,9 +159,9 @@ flops at both corners, the outline (52.02% as derived, keep-out 5.995% of the ou
        261 cycles, against the 287 that a 4,096-wide picture needs at 150 MHz. The plan had weighed 4K30 against the
        256-cycle bound of two pairs in flight.
      - high
-     - The throughput section states the serialized figure and its 9% margin, and keeps ``PAIRS`` = 1 since the budget
-       is met; ``PAIRS`` = 2 is named as the way to more margin.
-     - derived only: no bench run holds every unit at 64 cycles per macroblock (open item)
+     - The bench's ``paced`` run holds every unit to 64 cycles a macroblock on a 256-wide picture and fails over 287
+       cycles; it measured 272 at most. ``PAIRS`` = 1 is kept, and ``PAIRS`` = 2 is named as the way to more margin.
+     - bench ``+test=paced`` (``make derivative-bench-long``, CI)
    * - R22
      - The SRAM budget counted the lead against the register mean, but the gated capture flops see the clock 0.15 ns
        earlier, so at the planned 1.0 ns the read of ``u_mv2`` kept +0.05 ns, not +0.24 ns.

@@ -358,10 +358,12 @@ With ``PAIRS`` = 1 the two phases of a pair serialize. When each unit takes the 
 the interface allows, a pair takes four such macroblocks, 256 cycles, plus the admission, the availability write and
 the two-cycle retire job, about 261 cycles in all. That meets the 287 cycles of a 4,096-wide picture at 150 MHz with
 26 cycles to spare for the decoder's stalls (45 at 3,840 wide), and it would not meet the 245 cycles at 128 MHz, so
-the derivative runs at 150 MHz. ``PAIRS`` = 2 would overlap the phases and leave more room, at the cost of one more
-slot and window entry. We keep ``PAIRS`` = 1 because the budget is met, and note that its margin is 9%, against 51%
-for 1080p60 on the base. The workload, whose units never stall, retires a pair every 108 cycles. No bench run holds
-every unit at 64 cycles per macroblock, so the 261 cycles are derived, not measured.
+the derivative runs at 150 MHz. The bench's ``paced`` run, in which every unit ends each macroblock no sooner than
+64 cycles after the block first raises one of its readys for it, measured pairs 258 cycles apart on average and 272
+at most on a picture 256 pair columns wide. The worst pair therefore leaves 15 cycles (5%) of the 287 for the
+decoder's stalls, against 51% for 1080p60 on the base. ``PAIRS`` = 2 would overlap the phases and leave more room, at
+the cost of one more slot and window entry. We keep ``PAIRS`` = 1 because the budget is met. The workload, whose
+units never stall, retires a pair every 108 cycles.
 
 What changes
 ~~~~~~~~~~~~
@@ -494,8 +496,9 @@ model and bench          8-bit ``column`` and ``width_m1``, the new register val
                          wide, random wide pictures, one picture of 256 by 128 pairs and the 8-bit descriptor
                          check. The wide pictures run after the ``above_right`` and ``random`` runs' own
                          content and the descriptor check in ``directed``, because sign-off takes at most
-                         12 runs. The 256 by 128 picture (``+test=tall``, 2.5 million cycles) is made on
-                         the RTL by ``make derivative-bench-tall`` and CI, outside sign-off's gate-level
+                         12 runs. The 256 by 128 picture (``+test=tall``, 2.5 million cycles) and the
+                         picture with every unit at 64 cycles a macroblock (``+test=paced``) are made on
+                         the RTL by ``make derivative-bench-long`` and CI, outside sign-off's gate-level
                          runs. The workload's second picture is 256 pair columns wide
 design file              the 512-word wrappers and macros, clocks at 6.666 and 13.332 ns
 =======================  ================================================================================

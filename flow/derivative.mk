@@ -153,13 +153,13 @@ $(DERIVATIVE_BUILD)/views_run/func_undriven.sdc: $(DERIVATIVE_SDC)
 	grep -v 'set_driving_cell' $< > $@
 
 # CI
-# The derivative's design and bench checks on its copy, its configuration and its locked limits, and its long run.
+# The derivative's design and bench checks on its copy, its configuration and its locked limits, and its long runs.
 # Its layout is left to make signoff.
 .PHONY: ci-4k
 ci-4k: derivative-source
 	signoff validate signoff/$(DESIGN_TOP)_4k.toml
 	signoff run signoff/$(DESIGN_TOP)_4k.toml --only lock,design,bench
-	$(MAKE) --no-print-directory derivative-bench-tall
+	$(MAKE) --no-print-directory derivative-bench-long
 
 # SLEWS
 # The slowest edge on each of the derivative's ten worst setup paths, on the flow's extraction of its routed layout.
@@ -169,12 +169,13 @@ derivative-path-slews:
 	SIGNOFF_MODE=func SPEF=$(DERIVATIVE_BUILD)/final.spef SDC_FILE=$(DERIVATIVE_SDC) INPUT_DB=$(DERIVATIVE_BUILD)/final.odb \
 	  $(LAYOUT) flow/path_slews.tcl | grep -v '^\[\|^read\|generated-by'
 
-# LONG RUN
+# LONG RUNS
 # The one picture of 256 by 128 pairs that takes pair addresses and the slice distance past 16,383 takes some
-# 2.5 million cycles. Sign-off runs every run of the design file on two netlists from four starts, so this run is
-# kept out of that list and made here on the RTL, and by CI.
+# 2.5 million cycles, and the picture on which every unit takes 64 cycles a macroblock some 130,000. Sign-off runs
+# every run of the design file on two netlists from four starts, so these are kept out of that list and made here on
+# the RTL, and by CI.
 DERIVATIVE_BENCH = build/tb/4k
 
-.PHONY: derivative-bench-tall
-derivative-bench-tall: derivative-source
-	BUILD=$(DERIVATIVE_BENCH) DESIGN=$(DERIVATIVE_SOURCE)/design.json tests/run_bench.sh +test=tall
+.PHONY: derivative-bench-long
+derivative-bench-long: derivative-source
+	BUILD=$(DERIVATIVE_BENCH) DESIGN=$(DERIVATIVE_SOURCE)/design.json tests/run_bench.sh +test=tall +test=paced

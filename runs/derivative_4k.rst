@@ -121,7 +121,7 @@ The whole sign-off runs of the derivative ran on the layout of run 4k-3, after `
 - signoff-20 failed two items. ``design`` held the bench to at most 12 runs, and the derivative's design file had
   17. The new tests were then run inside the ``above_right``, ``random`` and ``directed`` runs, and the 256 by 128
   picture, 2.5 million cycles on the RTL, became a run of its own outside the design file (``make
-  derivative-bench-tall``), since sign-off makes every run on two netlists from four starts. ``record`` had no row
+  derivative-bench-long``), since sign-off makes every run on two netlists from four starts. ``record`` had no row
   for the new configuration.
 - signoff-21, ``make signoff-4k SIGNOFF_ARGS=--record``, wrote the rows of ``runs/signoff.csv``::
 
@@ -158,3 +158,21 @@ at least one run, the last only the 256 by 128 picture.
 
 The kit's extra DRC rules ran on the same layout (run xdrc-4k, ``runs/extra_drc.rst``): 862 rules in 60 minutes, no
 marker outside the SRAM macros.
+
+Throughput at one pair in flight
+--------------------------------
+
+The design review (R21) found that with ``PAIRS`` = 1 the phases serialize, so the 4K30 budget of 287 cycles a pair
+rests on how long the units take. The bench's ``paced`` run holds every unit's last write-back of a macroblock until
+64 cycles after the block first raised one of its readys for it, the most that the interface allows, on a picture
+256 pair columns wide (``make derivative-bench-long``)::
+
+    retire interval 272 cycles
+    512 pairs retired, 132223 cycles
+    BENCH PASS
+
+A first version of the run counted each macroblock from the cycle that ended the one before, whose readys are still
+high then, so a unit that had to wait for the next pair's admission had used up its 64 cycles by the time it
+started. It measured 194 cycles, which the derivation of about 261 cycles did not allow, and the count now starts
+from the next cycle in which a ready is high. The worst pair leaves 15 cycles (5%) for the decoder's stalls at 4,096
+samples wide and 34 at 3,840.

@@ -225,8 +225,8 @@ Open
 - Nothing in the block tells the grade from base 1.2, so the chip's own ID must (``doc/integration.rst``).
 - CI does not lay out the grade, which needs the base's routed pins. It checks the grade's configuration and lock.
 - The derivative's fast hold is +0.060 ns, under the repair margin (``runs/derivative_4k.rst``).
-- At ``PAIRS`` = 1 the derivative meets 4K30 at 150 MHz with a derived margin of 26 cycles a pair (9%), and no bench
-  run holds every unit at its 64 cycles per macroblock to measure it (review R21, ``doc/design_review.rst``).
+- At ``PAIRS`` = 1 the derivative meets 4K30 at 150 MHz with 15 cycles (5%) to spare on the worst pair when every
+  unit takes its 64 cycles a macroblock (bench ``paced``, 272 cycles against 287; review R21).
 - With the derivative's repair margins placement adds about 9.9% to the cell area, not the 7.5% of the derivation,
   so utilization reads 52.49% (review R23).
 - The derivative's north-row macros take their clock from taps up to 1,500 um away, found among 24 timed trials,
