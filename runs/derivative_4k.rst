@@ -176,3 +176,8 @@ high then, so a unit that had to wait for the next pair's admission had used up 
 started. It measured 194 cycles, which the derivation of about 261 cycles did not allow, and the count now starts
 from the next cycle in which a ready is high. The worst pair leaves 15 cycles (5%) for the decoder's stalls at 4,096
 samples wide and 34 at 3,840.
+
+The paced run changes only the bench's own code, and with its span at 0 every other run drives the ports as before.
+``signoff run signoff/mbaff_context_4k.toml --only design,bench,coverage,mutants`` on the new bench passed with the
+figures of signoff-21: 98.724% of lines, 97.523% of branches, 28 of 30 mutants and 20 of 20 in control logic. The
+whole sign-off and release runs above were made on the bench before it.

@@ -160,4 +160,4 @@ signoff,fe0bec7,0.230,0.000,0.060,0,0,885854,43814,"signoff-20: make signoff-4k 
 signoff,2a4d433,0.230,0.000,0.060,0,0,885854,43814,"signoff-21: make signoff-4k SIGNOFF_ARGS=--record; SIGNOFF PASS mbaff_context_4k, 29 passed; check-4k passes; 10.89 mW, IR 0.073%, coverage 98.72/97.52%, mutants 28 of 30"
 release,d1c169b,0.230,0.000,0.060,0,0,885854,43814,"release-10: signoff run --release of the 4K derivative on the layout of signoff-21, SIGNOFF PASS 30 passed, record 15 of 15"
 bench,uncommitted,,,,,,,,"paced-1: 4K derivative, every unit's last write-back held 64 cycles from the end of the macroblock before; 194 cycles at most, which the derivation of about 261 does not allow: the count started too early"
-bench,uncommitted,,,,,,,,"paced-2: the count from the first cycle after loading in which a ready is high; 272 cycles at most, 258 on average, 512 pairs of a 256-wide picture; under the 287 of 4K30 at 150 MHz"
+bench,973ea03,,,,,,,,"paced-2: the count from the first cycle after loading in which a ready is high; 272 cycles at most, 258 on average, 512 pairs of a 256-wide picture; under the 287 of 4K30 at 150 MHz"
