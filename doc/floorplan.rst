@@ -214,9 +214,10 @@ with a buffer at the center of each group.
 Placement
 ---------
 
-Global placement is timing-driven at a target density of 0.60 with virtual clock trees, and routability-driven: it
-looks at global routes once its density overflow falls to 0.2 and swells the cells where they crowd. The capture
-strips hold the overflow near 0.17, so the placer's default of 0.15 would never be reached. Detailed placement
+Global placement is timing-driven at a target density of 0.60 with virtual clock trees, and routability-driven: its
+routability check is set to 0.4 (``PLACE_ROUTABILITY_CHECK``), so it looks at global routes once its density overflow
+falls to half of that, 0.2, and swells the cells where they crowd. The capture strips hold the overflow near 0.17, so
+the default of 0.3, which starts at 0.15, would never be reached. Detailed placement
 follows port buffering, design repair and a setup repair, so that the placed timing is not dominated by small
 drivers on long wires. Signals are routed on Metal2 to Metal5.
 

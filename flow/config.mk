@@ -107,7 +107,8 @@ export REVISION_PAIRS = 8
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export PLACE_SEED = 1
-export PLACE_ROUTABILITY_CHECK = 0.2
+# The placer looks at global routes once its density overflow falls to half this value, 0.2.
+export PLACE_ROUTABILITY_CHECK = 0.4
 # Demand over capacity that the placer swells cells toward in congested areas, the placer's default.
 export PLACE_ROUTABILITY_TARGET = 1.0
 export CAPTURE_DEPTH = 30

@@ -70,10 +70,10 @@ if {$scan_enable ne "NULL"} {
   $scan_enable setDoNotTouch 1
 }
 source [file join [file dirname [info script]] spares.tcl]
-# The capture strips hold the density overflow near 0.17, so the routes are looked at from 0.2, where the default
-# of 0.15 would never be reached.
+# The capture strips hold the density overflow near 0.17, so the routes are looked at from an overflow of 0.2, half
+# the value given, where the default of 0.3 would start at 0.15 and never be reached.
 global_placement -timing_driven -virtual_cts -routability_driven \
-  -routability_check_overflow [expr {2 * $::env(PLACE_ROUTABILITY_CHECK)}] \
+  -routability_check_overflow $::env(PLACE_ROUTABILITY_CHECK) \
   -routability_target_rc_metric $::env(PLACE_ROUTABILITY_TARGET) -density $::env(PLACE_DENSITY) \
   -random_seed $::env(PLACE_SEED)
 
