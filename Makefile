@@ -179,7 +179,8 @@ $(LAYOUT_PICTURE): $(BUILD)/layout_picture.key
 # The project's own checks run after it, whatever its verdict, and any failure fails the target. Both revisions are
 # signed off in turn, each followed by its hand-off views and the report of its scan_en paths, which take the
 # parasitics of its run. The metal revision 1.2 of each follows, signed off in the same way, then the 150 MHz
-# grade, which takes the base's pins, and last the 4K derivative.
+# grade, which takes the base's pins, and the 4K derivative. Last come the layouts with the mends of metal
+# revisions 1.3 and 2.1 (flow/mend.mk) and their clock crossings.
 OWN_CHECKS = check-floorplan check-scan check-reset check-clocks
 
 .PHONY: signoff-base
@@ -188,7 +189,11 @@ signoff: $(BUILD)/final.gds $(LAYOUT_PICTURE) $(BUILD)/timing_routed.txt
 	for step in signoff-base views timing-scan-enable signoff-premium views-premium timing-scan-enable-premium \
 	    signoff-rev12 views-rev12 timing-scan-enable-rev12 \
 	    signoff-premium-rev12 views-premium-rev12 timing-scan-enable-premium-rev12 \
-	    signoff-150mhz views-150mhz timing-scan-enable-150mhz signoff-4k views-4k timing-scan-enable-4k; do \
+	    signoff-150mhz views-150mhz timing-scan-enable-150mhz signoff-4k views-4k timing-scan-enable-4k \
+	    signoff-rev13 views-rev13 timing-scan-enable-rev13 \
+	    signoff-premium-rev13 views-premium-rev13 timing-scan-enable-premium-rev13 \
+	    signoff-150mhz-rev13 views-150mhz-rev13 timing-scan-enable-150mhz-rev13 \
+	    signoff-4k-rev21 views-4k-rev21 timing-scan-enable-4k-rev21 crossing-paths; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status
@@ -209,6 +214,7 @@ include flow/metal_change.mk
 include flow/spares_picture.mk
 include flow/grade.mk
 include flow/derivative.mk
+include flow/mend.mk
 
 # METAL REVISION 1.2 SIGN-OFF
 # Each changed revision has a whole run of its own configuration, then the project's own checks on its layout and

@@ -50,21 +50,11 @@ DERIVATIVE_SETTINGS = SRAM_MACROS="$(DERIVATIVE_MACROS)" SRAM_CLOCK_ADVANCE=$(DE
   OUTLINE_SITES=$(DERIVATIVE_OUTLINE_SITES) OUTLINE_ROWS=$(DERIVATIVE_OUTLINE_ROWS)
 
 # SOURCE
-# The copy's design file names the copy's own files, so that sign-off reads the patched text.
+# The copy's design file names the copy's own files (flow/metal_change.mk, patched_copy).
 .PHONY: derivative-source
 derivative-source: $(DERIVATIVE_SOURCE)/design.json
 
-$(DERIVATIVE_SOURCE)/design.json: design.json $(RTL_FILES) $(BENCH_FILES) $(DERIVATIVE_PATCHES)
-	rm -rf $(DERIVATIVE_SOURCE)
-	mkdir -p $(DERIVATIVE_SOURCE)
-	cp --parents design.json $(RTL_FILES) $(BENCH_FILES) $(DERIVATIVE_SOURCE)
-	for patch in $(DERIVATIVE_PATCHES); do patch -d $(DERIVATIVE_SOURCE) -p1 --no-backup-if-mismatch < $$patch; done
-	python3 -c 'import json, sys; \
-	  path, prefix = sys.argv[1], sys.argv[2] + "/"; design = json.load(open(path)); \
-	  design["files"] = [prefix + name for name in design["files"]]; \
-	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
-	  design["model"] = prefix + design["model"]; \
-	  json.dump(design, open(path, "w"), indent=2)' $@ $(DERIVATIVE_SOURCE)
+$(eval $(call patched_copy,$(DERIVATIVE_SOURCE),$(DERIVATIVE_PATCHES)))
 
 DERIVATIVE_RTL = $(shell test -f $(DERIVATIVE_SOURCE)/design.json && \
   python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DERIVATIVE_SOURCE)/design.json)

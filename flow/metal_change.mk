@@ -11,18 +11,23 @@ BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 
 rev12-source: $(REV12_SOURCE)/design.json
 
-# The copy's design file names the copy's own files, so that sign-off reads the patched text.
-$(REV12_SOURCE)/design.json: design.json $(RTL_FILES) $(BENCH_FILES) $(REV12_PATCHES)
-	rm -rf $(REV12_SOURCE)
-	mkdir -p $(REV12_SOURCE)
-	cp --parents design.json $(RTL_FILES) $(BENCH_FILES) $(REV12_SOURCE)
-	for patch in $(REV12_PATCHES); do patch -d $(REV12_SOURCE) -p1 --no-backup-if-mismatch < $$patch; done
+# A patched copy: the RTL, model and bench with a list of patches applied in turn. The copy's design file names the
+# copy's own files, so that sign-off reads the patched text.
+define patched_copy
+$(1)/design.json: design.json $$(RTL_FILES) $$(BENCH_FILES) $(2)
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp --parents design.json $$(RTL_FILES) $$(BENCH_FILES) $(1)
+	for patch in $(2); do patch -d $(1) -p1 --no-backup-if-mismatch < $$$$patch; done
 	python3 -c 'import json, sys; \
 	  path, prefix = sys.argv[1], sys.argv[2] + "/"; design = json.load(open(path)); \
 	  design["files"] = [prefix + name for name in design["files"]]; \
 	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
 	  design["model"] = prefix + design["model"]; \
-	  json.dump(design, open(path, "w"), indent=2)' $@ $(REV12_SOURCE)
+	  json.dump(design, open(path, "w"), indent=2)' $$@ $(1)
+endef
+
+$(eval $(call patched_copy,$(REV12_SOURCE),$(REV12_PATCHES)))
 
 # SYNTHESIS OF THE PATCHED COPY
 # The flow's own synthesis of the patched RTL is the reference for equivalence and sign-off's files.synth. No cell
@@ -36,15 +41,20 @@ $(1).key: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call rev12_stamp,$(REV12_BUILD)/1_synth,$(REV12_SOURCE)/design.json $(SDC_FILE) tools/synth.tcl,SYNTHESIS))
+# $(1) the build folder of the copy's synthesis, $(2) the copy.
+define copy_synthesis
+$(eval $(call rev12_stamp,$(1)/1_synth,$(2)/design.json $(addprefix $(2)/,$(RTL_FILES)) $(SDC_FILE) tools/synth.tcl,\
+  SYNTHESIS))
 
-$(REV12_BUILD)/1_synth.v: $(REV12_BUILD)/1_synth.key
-	rm -rf $(REV12_BUILD)/synth
-	mkdir -p $(REV12_BUILD)/synth/rtl
-	cd $(REV12_SOURCE) && cp --parents $(RTL_FILES) $(abspath $(REV12_BUILD))/synth/rtl
-	SYNTH_DIR=$(REV12_BUILD)/synth RTL_FILES="$(addprefix $(REV12_BUILD)/synth/rtl/,$(RTL_FILES))" $(SYNTHESIZE) 2>&1 \
-	  | tee $(REV12_BUILD)/1_synth.log
-	cp $(REV12_BUILD)/synth/synth.v $@
+$(1)/1_synth.v: $(1)/1_synth.key
+	rm -rf $(1)/synth
+	mkdir -p $(1)/synth/rtl
+	cd $(2) && cp --parents $(RTL_FILES) $(abspath $(1))/synth/rtl
+	SYNTH_DIR=$(1)/synth RTL_FILES="$(addprefix $(1)/synth/rtl/,$(RTL_FILES))" $(SYNTHESIZE) 2>&1 | tee $(1)/1_synth.log
+	cp $(1)/synth/synth.v $$@
+endef
+
+$(eval $(call copy_synthesis,$(REV12_BUILD),$(REV12_SOURCE)))
 
 # METAL CHANGE
 # The same change runs on each revision's released routed database: the base's final layout and the premium's last
@@ -53,14 +63,16 @@ $(REV12_BUILD)/1_synth.v: $(REV12_BUILD)/1_synth.key
 REV12_CHANGE = eco/rev12/descriptor_error.v eco/rev12/bindings.txt
 REV12_PREMIUM_BUILD ?= build/$(DESIGN_TOP)_premium_rev12
 
+# A change: $(1) its build folder, $(2) the routed layout that it starts from, $(3) the change's gates and
+# $(4) their bindings, $(5) the layout's chain list and $(6) the prefix of the new nets.
 define metal_change
-$(eval $(call rev12_stamp,$(1)/final,$(2).odb $(2).def $(REV12_CHANGE) flow/spare_map.py flow/metal_change.tcl \
-  flow/open_corners.tcl flow/extraction_opens.tcl $(BUILD)/6_stitch.log,ROUTING FINISH))
+$(eval $(call rev12_stamp,$(1)/final,$(2).odb $(2).def $(3) $(4) flow/spare_map.py flow/metal_change.tcl \
+  flow/open_corners.tcl flow/extraction_opens.tcl $(5),ROUTING FINISH))
 
 $(1)/edits.tcl $(1)/chains.txt $(1)/mapping.txt &: $(1)/final.key
 	mkdir -p $(1)
-	python3 flow/spare_map.py --def $(2).def --change eco/rev12/descriptor_error.v --bindings eco/rev12/bindings.txt \
-	  --chains $(BUILD)/6_stitch.log --prefix rev12_ --out $(1) | tee $(1)/mapping.log
+	python3 flow/spare_map.py --def $(2).def --change $(3) --bindings $(4) --chains $(5) --prefix $(6) --out $(1) \
+	  | tee $(1)/mapping.log
 
 $(1)/final.odb $(1)/final.def $(1)/final.v &: $(1)/edits.tcl
 	EDITS=$(1)/edits.tcl INPUT_DB=$(2).odb OUTPUT_DB=$(1)/final.odb $$(LAYOUT) flow/metal_change.tcl 2>&1 \
@@ -74,11 +86,11 @@ $(eval $(call rev12_stamp,$(1)/final_gds,$(1)/final.def flow/gds.py,GDS))
 
 $(1)/final.gds: $(1)/final_gds.key
 	DESIGN_TOP=$(DESIGN_TOP) INPUT_DEF=$(1)/final.def OUTPUT_GDS=$$@ TECH_COPY=$(1)/sg13g2.lyt \
-	  LEFS="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)" klayout -zz -r flow/gds.py 2>&1 | tee $(1)/final_gds.log
+	  LEFS="$(TECH_LEF) $(STDCELL_LEF) $$(SRAM_LEFS)" klayout -zz -r flow/gds.py 2>&1 | tee $(1)/final_gds.log
 endef
 
-$(eval $(call metal_change,$(REV12_BUILD),$(BUILD)/final))
-$(eval $(call metal_change,$(REV12_PREMIUM_BUILD),$(ECO_BUILD)/final))
+$(eval $(call metal_change,$(REV12_BUILD),$(BUILD)/final,eco/rev12/descriptor_error.v,eco/rev12/bindings.txt,$(BUILD)/6_stitch.log,rev12_))
+$(eval $(call metal_change,$(REV12_PREMIUM_BUILD),$(ECO_BUILD)/final,eco/rev12/descriptor_error.v,eco/rev12/bindings.txt,$(BUILD)/6_stitch.log,rev12_))
 
 include tools/metal_change.mk
 

@@ -234,18 +234,31 @@ def main():
             signals[port] = [copy for net in decode(layout, register, int(value, 0)) for copy in layout.copies(net)]
         elif kind == "register_d":
             signals[port] = [layout.net_of[(layout.register(signal), "D")]]
+        elif kind == "clock_enable":
+            # The enable of the clock gate that clocks a register, behind the tree's buffers.
+            net = layout.net_of[(layout.register(signal), "CLK")]
+            while layout.is_buffer(layout.driver(net)[0]):
+                net = layout.net_of[(layout.driver(net)[0], "A")]
+            inst, pin = layout.driver(net)
+            if pin != "GCLK":
+                sys.exit(f"{signal}: clock not from a clock gate")
+            signals[port] = layout.copies(layout.net_of[(inst, "GATE")])
         elif kind not in ("spare_clock", "group_high"):
             sys.exit(f"binding of {port}: unknown kind {kind}")
 
     # SPARES
-    # Free spares by kind. A host's flop_0 holds its group's gate shut and is never taken.
+    # Free spares by kind. A host's flop_0 holds its group's gate shut and is never taken. A group that an earlier
+    # change opened has its gate on a tie-high and no holder.
     holders = set()
     gates = {}
+    already_open = set()
     for inst, master in layout.master.items():
         if inst.startswith("spare_") and inst.endswith("_gate"):
             gates[inst] = layout.net_of.get((inst, "GATE"))
             driver = layout.driver(gates[inst])
-            if driver:
+            if driver and layout.master[driver[0]] == "sg13g2_tiehi":
+                already_open.add(inst)
+            elif driver:
                 holders.add(driver[0])
     free = defaultdict(list)
     for inst, master in layout.master.items():
@@ -312,6 +325,8 @@ def main():
                 x, y = layout.place[spare]
                 cost = abs(x - target[0]) + abs(y - target[1])
                 if "dfr" in master and flop_group and group_of(spare) != flop_group:
+                    cost += FLOP_PENALTY
+                if "dfr" in master and already_open and group_of(spare) not in already_open:
                     cost += FLOP_PENALTY
                 if best is None or cost < best[0]:
                     best = (cost, spare)
@@ -401,6 +416,9 @@ def main():
     # GROUP
     high = net_name["tie_high"]
     for gate in opened:
+        if gate in already_open:
+            record.append(f"open {gate}")
+            continue
         holder = layout.driver(gates[gate])[0]
         edits.append(("connect", gate, "GATE", high))
         edits.append(("disconnect", holder, "Q"))
