@@ -51,12 +51,16 @@ $(eval $(call metal_change,$(REV21_BUILD),$(DERIVATIVE_BUILD)/final,eco/rev21/me
   $(DERIVATIVE_BUILD)/6_stitch.log,rev21_))
 $(REV21_BUILD)/%: SRAM_MACROS = $(DERIVATIVE_MACROS)
 
-# A layout changed twice lists the spares of both changes for the floorplan check.
+# A layout changed twice lists the spares of both changes for the floorplan check. A revision pair that both
+# changes swapped is back as it was built, so its two lines are dropped.
+MAPPING_JOIN = awk '/^revision / { count[$$2]++; line[$$2] = $$0; next } { print } \
+  END { for (pair in count) if (count[pair] % 2) print line[pair] }'
+
 $(REV13_BUILD)/mapping_all.txt: $(REV12_BUILD)/mapping.txt $(REV13_BUILD)/mapping.txt
-	cat $^ > $@
+	$(MAPPING_JOIN) $^ > $@
 
 $(REV13_PREMIUM_BUILD)/mapping_all.txt: $(REV12_PREMIUM_BUILD)/mapping.txt $(REV13_PREMIUM_BUILD)/mapping.txt
-	cat $^ > $@
+	$(MAPPING_JOIN) $^ > $@
 
 $(GRADE13_BUILD)/mapping_all.txt $(REV21_BUILD)/mapping_all.txt: %/mapping_all.txt: %/mapping.txt
 	cp $< $@
