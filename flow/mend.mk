@@ -166,3 +166,10 @@ endef
 	$(call crossing_corner,fast_1p32V_m40C,$*)
 	grep -h '^crossing' $*/crossing_paths_slow_1p08V_125C.log $*/crossing_paths_fast_1p32V_m40C.log | tee $@
 	test $$(grep -c '^crossing' $@) -eq 8
+
+# MUTANTS OF THE MENDS
+# Sign-off draws its mutants over the whole RTL, so the lines of metal revision 1.3 are also mutated one by one.
+.PHONY: mend-mutants
+mend-mutants:
+	CASES=tests/cases/mend_mutants.txt SOURCE=$(REV13_SOURCE) SOURCE_TARGET=rev13-source WORK=build/mend_mutants \
+	  tests/rev12_mutants.sh

@@ -3,7 +3,8 @@ set -eu
 
 cd "$(dirname "$0")/.."
 CASES=${CASES:-tests/cases/rev12_mutants.txt}
-SOURCE=build/mbaff_context_rev12/source
+SOURCE=${SOURCE:-build/mbaff_context_rev12/source}
+SOURCE_TARGET=${SOURCE_TARGET:-rev12-source}
 WORK=${WORK:-build/rev12_mutants}
 JOBS=${JOBS:-2}
 TAB=$(printf '\t')
@@ -14,7 +15,7 @@ if ! grep -q -v -e '^#' -e '^$' "$CASES"; then
 fi
 
 # PATCHED COPY
-make -s rev12-source
+make -s "$SOURCE_TARGET"
 rm -rf "$WORK"
 mkdir -p "$WORK"
 
