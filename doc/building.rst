@@ -14,6 +14,10 @@ base 1.2       ``build/mbaff_context_rev12``
 premium 1.2    ``build/mbaff_context_premium_rev12``
 150 MHz        ``build/mbaff_context_150mhz``
 4K derivative  ``build/mbaff_context_4k``
+base 1.3       ``build/mbaff_context_rev13``
+premium 1.3    ``build/mbaff_context_premium_rev13``
+150 MHz 1.3    ``build/mbaff_context_150mhz_rev13``
+4K 2.1         ``build/mbaff_context_4k_rev21``
 =============  ======================================
 
 Test command
@@ -31,6 +35,9 @@ The test command runs these steps in turn, each with its log in ``build/ci``, an
   the base's routed pins, which CI does not build, so its flow is left to ``make signoff``
 - ``ci-4k``: the 4K derivative's configuration read by sign-off, and its lock, design and bench items on the
   derivative's copy. Its layout is left to ``make signoff``
+- ``ci-mend``: the configurations of the four layouts of metal revisions 1.3 and 2.1 read by sign-off, and the
+  design and bench items on the mended copies (with the lock item on the derivative's). Their layouts are left to
+  ``make signoff``
 - ``ci-flow``: the flow through detailed placement and the equivalence check of the placed netlist against the RTL,
   failing on any constraint that matches nothing in the logs
 - ``check-floorplan`` and ``check-floorplan-selftest``
@@ -66,6 +73,11 @@ whatever the verdict of the step before, and any failure fails the target:
 #. ``signoff-4k`` makes the 4K derivative's copy, lays it out to GDS on its own outline, proves its netlist equal to
    its RTL, runs the whole sign-off of its configuration and then ``check-4k``. ``views-4k`` and
    ``timing-scan-enable-4k`` follow, timed at 6.666 ns.
+#. ``signoff-rev13``, ``signoff-premium-rev13``, ``signoff-150mhz-rev13`` and ``signoff-4k-rev21`` each make the
+   mended copy, change the layout of base 1.2, premium 1.2, the 150 MHz grade or the 4K derivative in metal,
+   prove the changed netlist equal to the mended RTL, run the whole sign-off of its configuration and then its own
+   checks. Each is followed by its views and ``scan_en`` report.
+#. ``crossing-paths`` reports the clock crossings of these four layouts on the extraction of their runs.
 
 ``make signoff SIGNOFF_ARGS=--record`` passes ``--record`` to each whole run, which writes the figures of each
 configuration to ``runs/signoff.csv``.
@@ -145,6 +157,19 @@ Target                                 Builds or checks
 ``views-4k``                           hand-off views of the derivative in ``build/mbaff_context_4k/views``, timed at
                                        6.666 ns
 ``timing-scan-enable-4k``              worst ``scan_en`` paths of the derivative
+``rev13-source``, ``rev21-source``     the mended copies: metal revision 1.2's copy with ``eco/rev13``, and the
+                                       derivative's copy with ``eco/rev21``
+``rev13``, ``rev13-premium``,          the layouts of metal revisions 1.3 and 2.1, changed in metal from base 1.2,
+``grade13``, ``rev21``                 premium 1.2, the grade and the derivative, with the references of their
+                                       equivalence checks
+``mend-equivalence``                   the four changed netlists proved equal to their mended copies
+``signoff-rev13``,                     the whole sign-off of each changed layout, then ``check-rev13`` and so on:
+``signoff-premium-rev13``,             floorplan with the spares of every change made to it, scan over its chain
+``signoff-150mhz-rev13``,              list, reset on the mended RTL and the changed netlist, clocks at its period
+``signoff-4k-rev21``
+``views-rev13`` and the like           hand-off views of each changed layout
+``crossing-paths``                     the worst setup and hold paths each way between ``clk`` and ``axi_aclk``
+                                       at slow and fast, on the extraction of each changed layout's run
 ``sram-paths``                         the macros' clock arrivals and their read and write paths at the slow corner,
                                        on a placed database with estimated wires or a routed one with its extraction
                                        (``SRAM_PATHS_DB``, by default the base's ``final.odb``, and

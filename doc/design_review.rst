@@ -182,3 +182,32 @@ flops at both corners, the outline (52.02% as derived, keep-out 5.995% of the ou
      - low
      - The table gives 6.666 ns for the 150 MHz grade and the derivative.
      - interface note, "Ports"
+
+Faults found in the delivered function
+--------------------------------------
+
+Two faults were found in revision 1.2's function after its layouts were delivered, in every layout that carries it.
+Both are mended in metal revisions 1.3 and 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R25
+     - Neighbor D at x 0 and y 0 of a frame bottom macroblock beside a field pair A came from A's top macroblock,
+       where Table 6-4 gives its bottom one. The model carried the same row, so the bench agreed with the RTL.
+     - high
+     - The RTL and the model take A+1 there. The layouts move the one lane of D that can be wrong, in metal.
+     - bench ``beside_field`` in ``+test=directed``; with the corrected model the released random runs fail too
+   * - R26
+     - A malformed descriptor where a row starts or ends left the scheduler's window entries unbalanced, and the
+       block then retired nothing more until a core reset. A ``column`` 0 or ``row`` 0 out of place did the same.
+     - medium
+     - Rows are followed by the descriptors themselves: a row starts after one that ended a row or after the core
+       reset, and ends at a ``column`` at or past ``width_m1`` ("Specification", section "Row tracking").
+     - bench ``row_breaks`` in ``+test=directed`` (four streams, each failing on revision 1.2)

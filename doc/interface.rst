@@ -7,7 +7,8 @@ the host, over AXI4-Lite. This note gives everything that is seen at the ports a
 testbench and the reference model are written from it.
 
 Every handshake is valid/ready. A transfer happens at a rising edge of its clock where both valid
-and ready are high. Every output comes from a register, and no output depends combinationally on an
+and ready are high. Cycle t is the clock cycle that ends with edge t, so a transfer in cycle t happens
+at edge t. Every output comes from a register, and no output depends combinationally on an
 input.
 
 Ports
@@ -84,9 +85,16 @@ The 4K derivative takes pictures of 1 to 256 pair columns, so its ``column`` is 
 
 A descriptor whose ``column`` exceeds its own ``width_m1`` is *malformed*. Metal revision 1.1 takes
 it without notice. From metal revision 1.2 its acceptance sets ``STATUS.descriptor_error``
-("Registers"). In both revisions the pair is still queued and processed, and its neighbor records,
-and those of every later pair up to the next core reset, are not specified. The host is expected to
-reset the core.
+("Registers"). The pair is still queued and processed, and its neighbor records, and those of every
+later pair up to the next core reset, are not specified. The host is expected to reset the core.
+
+The block follows the rows by the descriptors themselves. From metal revisions 1.3 and 2.1 a row starts
+with the first descriptor after a core reset and with each one after a descriptor whose ``column`` is at
+or past its ``width_m1``, whatever its own ``column``, and the row is the picture's first when its first
+descriptor has ``row`` 0. Every accepted pair then reaches its macroblocks and retires, also where a
+malformed descriptor, or a ``column`` 0 or ``row`` 0 out of place, stands where a row starts or ends; only
+the neighbor records are left unspecified, as above. In revisions 1.1, 1.2 and 2.0 such a descriptor
+can leave a pair that never starts, and the block then retires nothing more until a core reset.
 
 The address of a pair is ``row * (width_m1 + 1) + column``. The slice start of a pair is the
 address of the latest pair, up to and including itself, that had ``slice_first`` set. Before any
@@ -96,8 +104,9 @@ Pair flow
 ---------
 
 A descriptor is accepted when the host has set ``CONTROL.enable`` and the two-entry descriptor
-queue has room. A pair leaves the queue for one of the ``PAIRS`` pair slots when one is free. The
-pair is then *in flight* until it retires.
+queue has room. A descriptor offered in a cycle that starts with fewer than two descriptors queued is
+accepted in that cycle, once the port follows the set ``enable`` ("Registers"). A pair leaves the queue
+for one of the ``PAIRS`` pair slots when one is free. The pair is then *in flight* until it retires.
 
 Each pair goes through two phases, each top macroblock first and then bottom.
 
@@ -110,12 +119,12 @@ Each pair goes through two phases, each top macroblock first and then bottom.
   bit is set, and the vector unit with the sixteenth vector write-back of that macroblock.
 * The pair retires when both units have ended its bottom macroblock. Pairs retire in order.
 
-Both reconstruction units must end every macroblock, whatever its type. For an inter or skipped
-macroblock the intra unit still sends at least the word with ``last`` set. It may name any block
-row, and its modes are stored but never used, because the intra response marks such a neighbor by
-its flags (the testbench sends zero modes). For an intra or skipped macroblock the vector unit still
-sends its sixteen words (with ``ref`` -1 in both lists for an intra block). A unit that leaves a macroblock unended holds back
-the pair's retirement, and every pair after it.
+Both reconstruction units must end every macroblock, whatever its type. For an inter or skipped macroblock the
+intra unit still sends at least the word with ``last`` set. It may name any block row, and its modes are
+stored but never used, because the intra response marks such a neighbor by its flags (the testbench sends zero
+modes). For an intra or skipped macroblock the vector unit still sends its sixteen words (with ``ref`` -1 in
+both lists for an intra block). A unit that leaves a macroblock unended holds back the pair's retirement, and
+every pair after it.
 
 A unit's *current macroblock* is the one it is working on, as above. A unit with no current
 macroblock (its phase has no pair ready) sees its request and write-back readys low. A request or
@@ -126,10 +135,19 @@ until its next macroblock may start, so a request accepted after t concerns the 
 A unit that ends the bottom macroblock of a pair before the other unit does therefore waits, with
 its readys low, until the pair retires and the next pair's reconstruction phase starts.
 
-With the response channel ready, each port takes one request every cycle. The block never holds
-off a write-back while the unit has a current macroblock. In steady state with no stall at any port,
-pairs retire at most 256 cycles apart, given that each unit completes a macroblock within 64 cycles
-of its transfers.
+With ``PAIRS`` = 1, a descriptor accepted at edge a into an empty queue with no pair in flight has the
+entropy readys high from cycle a+5 when its pair needs no column of the row above from the line
+store, and from cycle a+9 at the latest. The intra and vector readys are high from cycle e+3, where e is
+the edge that ends the pair's entropy phase (the edge of its last summary write-back, or its admission
+when both macroblocks are skipped), and from cycle e+9 at the latest while the row above is still
+being read.
+
+A port takes a request in every cycle in which its unit has a current macroblock and fewer than four
+of its requests wait for their responses to be taken. With the response channel ready, a request taken
+at edge a has its response taken at edge a+3. The block never holds off a write-back while the unit
+has a current macroblock. In steady state with no stall at any port, pairs retire at most 256 cycles
+apart (512 with ``PAIRS`` = 1, where the two phases of a pair serialize), given that each unit ends
+each macroblock within 64 cycles after the block first raises one of its readys for it.
 
 Records
 -------
@@ -297,7 +315,7 @@ frame top location       pair      X frame          macroblock and yM
 ===== === ============== ========= ================ ====================================================
 1     1   xN<0, yN<0     D         any              D+1, yN
 1     0   xN<0, yN<0     A         1                A, yN
-1     0   xN<0, yN<0     A         0                A, (yN + maxH) >> 1
+1     0   xN<0, yN<0     A         0                A+1, (yN + maxH) >> 1
 0     1   xN<0, yN<0     D         1                D+1, 2yN
 0     1   xN<0, yN<0     D         0                D, yN
 0     0   xN<0, yN<0     D         any              D+1, yN
@@ -328,6 +346,10 @@ frame top location       pair      X frame          macroblock and yM
 
 Pair A is the left pair (column - 1), B the pair above, C the pair above and to the right
 (column + 1) and D the pair above and to the left, all in the pair row above except A.
+
+Metal revisions 1.1, 1.2 and 2.0 answer the third row with A, the top macroblock, in place of A+1. Row 15
+of a field pair is row 7 of its bottom field macroblock, so from metal revisions 1.3 and 2.1 the block
+follows the table.
 
 
 The current macroblock is a field macroblock when its pair's descriptor has ``field`` set, and the
@@ -439,8 +461,9 @@ offset  name             type  fields
                                [1] ``clear``: write 1 to clear ``MAX_INTERVAL`` and, from
                                revision 1.2, ``STATUS.descriptor_error``; reads 0
 0x008   ``STATUS``       RO    [1:0] pairs in flight, [3:2] descriptors queued,
-                               [4] entropy phase active, [5] reconstruction phase active,
-                               [6] idle (nothing queued or in flight), [7] core in reset,
+                               [4] the entropy port has a current macroblock, [5] a pair is in
+                               its reconstruction phase, from its start until its retire job
+                               ends, [6] idle (nothing queued or in flight), [7] core in reset,
                                [8] ``descriptor_error`` (revision 1.2; reads 0 in 1.1)
 0x00C   ``SCRATCH``      RW    [31:0], reset 0
 0x010   ``RETIRED``      RO    pairs retired since the core reset, wraps
@@ -450,9 +473,13 @@ offset  name             type  fields
                                0 in the 4K derivative), [24:16] pair columns of the line store
                                when over 255 (256 in the 4K derivative; 0 otherwise)
 0x01C   ``REVISION``     RO    [3:0] minor, [7:4] major revision of the layout's metal;
-                               reads 0x11 (revision 1.1), 0x12 (revision 1.2) or 0x20 (the 4K
-                               derivative)
+                               reads 0x11, 0x12 or 0x13 (revisions 1.1 to 1.3), or 0x20 or 0x21
+                               (the 4K derivative, revisions 2.0 and 2.1)
 ======= ================ ===== ===========================================================
+
+A descriptor counts as queued from the edge that accepts it until the edge that admits its pair to a
+slot, and the pair then counts as in flight until its retire job ends, 3 core edges after the edge
+that accepts its last ending write-back, and at most 8 when another pair is being admitted then.
 
 Other bits read 0. A write to a read-only register gets SLVERR and changes nothing. An access to
 any other address, an unaligned one included, gets DECERR, and a read then returns 0. Every other
@@ -468,6 +495,11 @@ revision 1.1 the bit reads 0.
 
 The core's registers and the host's meet at fixed edges, which a checker needs exactly:
 
+* A write changes ``CONTROL`` at the host edge after which its write response is first offered. The
+  descriptor port follows a change of ``CONTROL.enable`` from the second core edge after the host
+  edge that makes it, and the old value up to the first.
+* ``RETIRED`` and ``MAX_INTERVAL`` count a retirement at the ``clk`` edge after the one that accepts
+  the pair's last ending write-back.
 * A read returns the core's state as it stands after the ``clk`` edge one core period before the
   host edge at which its read data is registered. That is the host edge after the one that took
   the read address. The data then stays as registered until the read handshake, however long
@@ -513,19 +545,23 @@ accepts a transfer and none of its outputs is valid.
   ``STATUS.descriptor_error``, which reads 0 from the second core cycle in reset on. A malformed
   descriptor accepted at the edge at which ``rst_n`` is first sampled low is lost as a transfer, but
   may still set the bit for the first core cycle in reset.
-* ``axi_aresetn`` alone returns ``CONTROL`` and ``SCRATCH`` to their reset values and drops an
-  AXI transaction in progress. The core finishes the pairs in flight and in the queue, but admits no
-  new descriptor until ``CONTROL.enable`` is set again. ``STATUS.descriptor_error`` is kept. The
-  core sees ``CONTROL.enable`` until the host domain has cleared it, so a descriptor offered as the
-  host reset starts is taken or held as its handshake shows, and the error bit follows that
-  handshake.
+* ``axi_aresetn`` alone returns ``CONTROL`` and ``SCRATCH`` to their reset values, at the host edge
+  that ends the first host cycle in reset, and drops an AXI transaction in progress. A write whose
+  address and data were both taken before the host edge at which ``axi_aresetn`` is first sampled
+  low takes effect at that edge, a clear at the two core edges after it, although its write response
+  is never offered. A write with a handshake at that edge or later is dropped. The core finishes the
+  pairs in flight and in the queue, but admits no new descriptor until ``CONTROL.enable`` is set
+  again. ``STATUS.descriptor_error`` is kept. The core sees ``CONTROL.enable`` until the host domain
+  has cleared it, so a descriptor offered as the host reset starts is taken or held as its handshake
+  shows, and the error bit follows that handshake.
 
 After a scan shift every register holds pattern data. Both resets must be applied before the block
 is used again, because the host reset alone leaves the core's state, ``descriptor_error``
 included, as shifted.
 
-After a reset ends, ports may take a few cycles to become ready. A transfer offered in the first
-cycle is accepted once they are.
+After a reset ends, ``pair_ready`` (with ``CONTROL.enable`` set) and the AXI address and data
+readys are high from the second cycle out of reset. A transfer offered in the first cycle is accepted
+in the second.
 
 Meeting on one resource
 -----------------------
@@ -539,6 +575,9 @@ Meeting on one resource
   writer's record at its retirement).
 * AXI write to ``CONTROL.enable`` against a descriptor offered in the same core cycle: the order is
   free. The descriptor is either taken at once or held until ``enable`` is set again.
+* AXI read and write of ``CONTROL`` or ``SCRATCH``: a read returns the value before the host edge at
+  which its read data is registered, so it sees every write whose response was first offered before
+  that edge and none after.
 * ``CONTROL.clear`` in the same core cycle as a retirement: the clear wins, and that retirement's
   interval is not counted.
 * ``CONTROL.clear`` against the acceptance of a malformed descriptor at either of its two core

@@ -177,6 +177,24 @@ logic is a 7-bit compare, two flops, one more term in the ``STATUS`` read path a
 ("Floorplan and placement", section "Spare cells"). It is kept as a patch on the revision 1.1 RTL and built only
 as a metal-only change of the routed layouts.
 
+Row tracking
+------------
+
+The queue marks each descriptor as the first or last of its pair row, and the scheduler allocates and frees
+window entries by those marks: the first pair of a row takes entries for two columns of the row above, each later
+pair but the last takes one, and every pair after the first frees one, the last pair two. The marks must
+therefore pair up whatever the host sends. From metal revisions 1.3 and 2.1 a row starts with the first
+descriptor after the core reset and with each descriptor after one that ended a row, whatever its own
+``column``, and it ends at a ``column`` at or past ``width_m1``. The first descriptor of a row also decides
+whether the row is the picture's first, for all of the row. A one-bit register, ``started``, tells the first
+descriptor after the core reset, and the head's last-column flag, which holds until the next descriptor reaches
+the head, tells the rest. For descriptors in picture order the marks are those of the column and row.
+
+Revisions 1.1, 1.2 and 2.0 take each mark from the descriptor alone (``column`` equal to 0 or to ``width_m1``,
+``row`` equal to 0), so a malformed descriptor where a row starts or ends can leave the entries unbalanced and
+stop the block. The mend is a 7-bit compare (8 bits in the derivative), one flop and five gates, and fits the
+spare cells of every routed layout ("Premium revision", section "Metal revisions 1.3 and 2.1").
+
 Line store
 ----------
 
@@ -359,8 +377,8 @@ the interface allows, a pair takes four such macroblocks, 256 cycles, plus the a
 the two-cycle retire job, about 261 cycles in all. That meets the 287 cycles of a 4,096-wide picture at 150 MHz with
 26 cycles to spare for the decoder's stalls (45 at 3,840 wide), and it would not meet the 245 cycles at 128 MHz, so
 the derivative runs at 150 MHz. The bench's ``paced`` run, in which every unit ends each macroblock no sooner than
-64 cycles after the block first raises one of its readys for it, measured pairs 258 cycles apart on average and 272
-at most on a picture 256 pair columns wide. The worst pair therefore leaves 15 cycles (5%) of the 287 for the
+64 cycles after the block first raises one of its readys for it, measured pairs at most 272 cycles apart on a picture
+256 pair columns wide. The worst pair therefore leaves 15 cycles (5%) of the 287 for the
 decoder's stalls, against 51% for 1080p60 on the base. ``PAIRS`` = 2 would overlap the phases and leave more room, at
 the cost of one more slot and window entry. We keep ``PAIRS`` = 1 because the budget is met. The workload, whose
 units never stall, retires a pair every 108 cycles.
@@ -461,11 +479,12 @@ Registers
   reads 0, and the new field ``PARAMS[24:16]`` reads 256. In the 2,048-wide parts ``PARAMS[24:16]`` reads 0 and
   ``PARAMS[15:8]`` reads 128. Software takes ``PARAMS[24:16]`` when it is not 0 and ``PARAMS[15:8]`` otherwise,
   and a driver that knows only ``PARAMS[15:8]`` sees 0 columns and stops rather than run a part it does not know.
-* ``REVISION`` reads 0x20. Its major number rises with a change of function that needs new base layers ("Releases
-  and the revision register"), and the wider line store is one. The derivative has revision 1.2's descriptor
-  check, and its first metal revision is 2.0.
+* ``REVISION`` reads 0x20, and 0x21 from metal revision 2.1, which takes the mends of metal revision 1.3. Its
+  major number rises with a change of function that needs new base layers ("Releases and the revision
+  register"), and the wider line store is one. The derivative has revision 1.2's descriptor check, and its first
+  metal revision is 2.0.
 * Software tells the derivative from the 2,048-wide parts by both: ``PARAMS[24:16]`` is the capacity it sizes
-  pictures by, and ``REVISION`` major 2 names the function. The 150 MHz grade and base 1.2, which read the same,
+  pictures by, and ``REVISION`` major 2 names the function. The 150 MHz grade and base 1.3, which read the same,
   are still told apart outside the block.
 
 Design files
@@ -528,3 +547,9 @@ section "Telling the parts apart").
 
 Release 1.5 adds the 4K derivative, new base layers with a wider line store, which is a change of
 function, so it reads 0x20 ("4K derivative", section "Registers").
+
+Metal revisions 1.3 and 2.1 mend two faults of revision 1.2's function: neighbor D of a frame bottom macroblock
+beside a field pair ("Interface", section "Neighbor derivation") and the row marks of a malformed descriptor
+("Row tracking"). The base and premium revisions take the mends on their 1.2 layouts, and the 150 MHz grade and
+the 4K derivative on their own routed layouts, each in the metal layers alone. The three 2,048-wide parts then
+read 0x13, and the derivative, whose base layers were signed off as revision 2.0, reads 0x21.
