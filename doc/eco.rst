@@ -361,6 +361,100 @@ Target                     Result
 The picture shows the changed base: the 192 spare clusters in grey, the 43 spares that the change uses in red and the
 opened group's clock gate in blue, with the SRAMs and the keep-out.
 
+Metal revisions 1.3 and 2.1
+---------------------------
+
+Metal revisions 1.3 and 2.1 mend two faults of revision 1.2's function ("Specification", sections "Releases and the
+revision register" and "Row tracking"). Every delivered layout takes them in its metal layers alone: base and
+premium 1.3 are made from the 1.2 layouts, the 150 MHz grade from its own routed layout, and the 4K derivative's
+revision 2.1 from its routed layout of revision 2.0. The released RTL, bench and flow are left as they are, and make
+still builds every earlier layout from them.
+
+- The RTL, model and bench changes are patches applied after those of the copy that each layout was built from:
+  ``eco/rev13`` after ``eco/rev12`` for the three 2,048-wide parts, and ``eco/rev21`` after ``eco/4k`` for the
+  derivative. ``make rev13-source rev21-source`` makes the mended copies.
+- Each copy is synthesized with the settings of its layouts, the base's for base and premium 1.3 and the grade's and
+  the derivative's by their own makes, as the reference for equivalence and sign-off's ``files.synth``. No cell of
+  a layout comes from it.
+- The mends are written a second time as gates of the spare kinds, ``eco/rev13/mend.v`` and ``eco/rev21/mend.v``
+  (the derivative's compare is 8 bits wide), with the bindings of their ports in ``bindings.txt``. The same
+  ``flow/spare_map.py`` and ``flow/metal_change.tcl`` as in revision 1.2 map and wire them.
+
+Mapping
+~~~~~~~
+
+The row marks take 19 cells and a flop, 21 in the derivative. A compare of the arrival register's ``column`` with its
+``width_m1`` from the bottom bit up (six ``xnor2`` and six ``mux2``, seven of each in the derivative, an ``inv`` and a
+``nand2``) gives the new input of ``head_last_column``.
+The flop ``started`` takes the core reset and the enable of the head's clock gate (an ``o21ai`` and an ``inv``), and
+an ``inv`` and a ``nand2`` of ``started`` and ``head_last_column`` give the new input of ``head_first_column``. A
+``mux2`` holds ``head_first_row`` within a row. The enable of the head's clock gate is found by following the clock
+of ``head_first_column`` back through the tree to the gate.
+
+Neighbor D takes three cells on the intra port and five on the vector port. In a frame bottom macroblock beside a
+field pair A, the left column gives D a lane of A's top macroblock only at x 0 and y 0, and only in block row 1,
+which is the wrong one. A ``nand3`` of the reconstruction pair's frame flag, the port's ``taken_bottom`` and A's field
+flag steers one ``mux2`` that clears that lane and one that sets the bottom macroblock's lane of row 1 in its place,
+once on the intra port and once for each list on the vector port. The located-lane registers' inputs move to the
+multiplexers.
+
+=======================  ============  ============  ============  ============
+Item                     Base 1.3      Premium 1.3   150 MHz 1.3   4K 2.1
+=======================  ============  ============  ============  ============
+Spares used              28            28            28            30
+Group opened             r12_c10       r12_c10       r04_c20       r02_c20
+Flop on chain            11            11            15            1
+Nets routed again        88            88            85            90
+``REVISION``             0x13          0x13          0x13          0x21
+=======================  ============  ============  ============  ============
+
+Base and premium 1.3 already have the group that revision 1.2 opened. ``flow/spare_map.py`` charges a flop of a
+group still to be opened 400 um, as it charges a second group, but the open group's free flops lie farther still
+from the queue, so the change opens the group of ``spare_r12_c10``. The revision tie pair of bit 0 trades its nets
+again, which in base and premium 1.3 puts it back as it was built.
+
+Checks and result
+~~~~~~~~~~~~~~~~~
+
+Each changed netlist is proved equal to its mended copy (``make mend-equivalence``). Each changed layout passes every
+check of sign-off in a whole run of its own configuration, with the frozen items held against the layout of the
+first masks (base 1.1, premium 1.1, the grade and the derivative 2.0) and no cell added, removed, moved or resized,
+and then in a release run. Its own checks follow: the floorplan check with the spares of every change made to it,
+scan over its chain list, reset on the mended RTL and the changed netlist, and clocks.
+
+====================================  ===============  ===============  ===============  ===============
+Figure (sign-off)                     Base 1.3         Premium 1.3      150 MHz 1.3      4K 2.1
+====================================  ===============  ===============  ===============  ===============
+Setup slack, slow (ns)                +0.380           +0.232           +0.389           +0.230
+Hold slack, fast (ns)                 +0.069           +0.069           +0.058           +0.060
+Before the change (ns)                +0.383, +0.069   +0.234, +0.068   +0.437, +0.058   +0.230, +0.060
+Workload power (mW)                   9.33             9.70             10.72            11.26
+Cells added, removed, moved, resized  0, 0, 0, 0       0, 0, 0, 0       0, 0, 0, 0       0, 0, 0, 0
+Verdicts                              signoff-22 PASS  signoff-23 PASS  signoff-24 PASS  signoff-25 PASS
+                                      release-11 PASS  release-12 PASS  release-13 PASS  release-14 PASS
+====================================  ===============  ===============  ===============  ===============
+
+The figures before the change are those of signoff-18 (base and premium 1.2), signoff-19 (the grade) and signoff-21
+(the derivative). In base and premium 1.3 the worst setup path is still revision 1.2's descriptor compare. In the
+grade it is now the vector port's locate into the D lane of list 1 through the new multiplexer, 0.048 ns short of
+its old worst at vector stage 3.
+In the derivative it is still the read of ``u_mv0``.
+
+=========================  ===========================================================================
+Target                     Result
+=========================  ===========================================================================
+``rev13-source``,          the mended copies of the RTL, model and bench
+``rev21-source``
+``rev13``,                 the changed layouts, ``build/mbaff_context_rev13``,
+``rev13-premium``,         ``build/mbaff_context_premium_rev13``, ``build/mbaff_context_150mhz_rev13``
+``grade13``, ``rev21``     and ``build/mbaff_context_4k_rev21``
+``mend-equivalence``       the four changed netlists proved equal to their mended copies
+``signoff-rev13`` and so   the whole sign-off and the own checks of each changed layout
+on
+``views-rev13`` and so on  the hand-off views of each changed layout
+``crossing-paths``         the clock crossings of each changed layout
+=========================  ===========================================================================
+
 150 MHz grade
 -------------
 

@@ -97,11 +97,32 @@ are timed as single core-cycle paths, and sign-off times the two clocks as relat
 ``doc/specification.rst``, section "Clocks, resets and modes").
 
 Inside the block the ``axi_aclk`` tree is delayed to the mean latency of the 56 core registers that trade data with
-it (1.965 ns against 2.021 ns after the tree in run power-10). The hold slack of the crossings at the fast corner was
-0.172 ns from ``clk`` to ``axi_aclk`` and 0.374 ns the other way on the release 1.1 layout (signoff-15). It was not
-measured on release 1.2, where the AXI tree arrives 0.056 ns before the crossing registers' mean, against 0.049 ns
-in release 1.1. The two pins must therefore see their rising edges within 0.15 ns of each other. In scan shift both pins get the tester's 20 ns clock with rising
-edges together.
+it (1.965 ns against 2.021 ns after the tree in run power-10). The two pins may then be apart only by what the
+crossing paths leave. When the edge of ``axi_aclk`` reaches its pin after that of ``clk``, the lag comes off the hold
+slack of the paths from ``clk`` to ``axi_aclk`` and off the setup slack of those the other way; a lead comes off the
+other two. Each delivered layout's worst crossing paths, on the extraction and constraints of its whole sign-off run
+(``make crossing-paths``, with the 5% derate and 0.05 ns of hold uncertainty), give its budget:
+
+Each column names the clock that captures. Hold slack is given at the fast corner, then the slow one, and setup
+slack at the slow corner, all in ns, from sign-off runs signoff-22 to signoff-25.
+
+===========  =================  ==============  ==================  =============  =======  =======
+Layout       Hold, to axi_aclk  Hold, to clk    Setup, to axi_aclk  Setup, to clk  Lag      Lead
+===========  =================  ==============  ==================  =============  =======  =======
+Base 1.3     +0.151, +0.436     +0.376, +1.053  +3.683              +4.566         0.15 ns  0.37 ns
+Premium 1.3  +0.151, +0.436     +0.376, +1.053  +3.450              +4.296         0.15 ns  0.37 ns
+150 MHz 1.3  +0.161, +0.474     +0.306, +0.869  +3.106              +3.960         0.16 ns  0.30 ns
+4K 2.1       +0.071, +0.278     +0.355, +0.953  +3.385              +3.515         0.07 ns  0.35 ns
+===========  =================  ==============  ==================  =============  =======  =======
+
+The top must bring each rising edge of ``axi_aclk`` to its pin no more than the lag in the table after, and no more
+than the lead before, the rising edge of ``clk`` that it goes with, at every corner. Each budget is the least
+slack of its two paths at the two corners, rounded down to 10 ps, and for every layout the hold from ``clk`` to
+``axi_aclk`` at the fast corner sets the lag. The derivative's lag is the smallest, because its AXI tree arrives
+0.109 ns after the mean of its core registers at the fast corner (0.214 ns at slow), where the other layouts' arrive
+within 0.033 ns (sign-off's clock arrivals). The layouts that these replace (base and premium 1.1 and 1.2, the
+grade's 1.2 and the derivative's 2.0) were not measured, and these budgets do not hold for them. In scan shift both
+pins get the tester's 20 ns clock with rising edges together.
 
 The project's own clock check (``make check-clocks``) times the routed layout at each corner in the functional mode
 and reads the clock arrival at every flop of each clock, which is the insertion delay from the clock pin. Its limit
@@ -244,34 +265,47 @@ comes from a tie cell with a tie of the other value beside it, so a metal change
 layers. It counts metal revisions of the silicon, not releases ("Specification", section "Releases and the revision
 register"). Release 1.0 has no ``REVISION`` register, and an access there gets DECERR.
 
-Software tells the revisions apart as below. A host driver that supports both reads ``REVISION`` once after reset and
-uses ``STATUS.descriptor_error`` only on 0x12.
+Software tells the revisions apart as below. A host driver that supports them all reads ``REVISION`` once after reset
+and uses ``STATUS.descriptor_error`` on every value but 0x11.
 
 ==================  =============  ======================  ==========================================================
 Metal revision      ``REVISION``   ``STATUS[8]``           Layouts
 ==================  =============  ======================  ==========================================================
 1.1                 0x11           always 0                ``build/mbaff_context``, ``build/mbaff_context_premium``
 1.2                 0x12           ``descriptor_error``    ``build/mbaff_context_rev12``,
-                                                           ``build/mbaff_context_premium_rev12``
+                                                           ``build/mbaff_context_premium_rev12``,
+                                                           ``build/mbaff_context_150mhz``
+1.3                 0x13           ``descriptor_error``    ``build/mbaff_context_rev13``,
+                                                           ``build/mbaff_context_premium_rev13``,
+                                                           ``build/mbaff_context_150mhz_rev13``
+2.0                 0x20           ``descriptor_error``    ``build/mbaff_context_4k``
+2.1                 0x21           ``descriptor_error``    ``build/mbaff_context_4k_rev21``
 ==================  =============  ======================  ==========================================================
 
+Revisions 1.3 and 2.1 follow Table 6-4 of the standard for neighbor D of a frame bottom macroblock beside a field
+pair, and keep going after a malformed descriptor where a row starts or ends ("Interface", sections "Neighbor
+derivation" and "Pair descriptor"). A host driver for 0x11, 0x12 or 0x20 must reset the core after
+``descriptor_error`` sets, and a decoder on those revisions sees a wrong D in that one case.
+
 In revision 1.2 one spare group is open, its two flops are on scan chain 10, which then has 519 flops, and 43 spare
-cells are in use. The top level's netlist checks see the used spares as ordinary cells. The others are as above.
+cells are in use. Revision 1.3 opens a second group in the base and premium revisions, puts its flop on chain 11
+and uses 28 more spares. The 150 MHz grade and the 4K derivative each open one group and use 28 and 30 spares for
+their mends. The top level's netlist checks see the used spares as ordinary cells. The others are as above.
 
 Telling the parts apart
 -----------------------
 
-The 150 MHz grade and the 128 MHz base of metal revision 1.2 have the same function, the same ports and the same
-footprint, so nothing that software reads tells them apart: both read ``REVISION`` 0x12 and use ``STATUS[8]`` as
+The 150 MHz grade and the 128 MHz base of metal revision 1.3 have the same function, the same ports and the same
+footprint, so nothing that software reads tells them apart: both read ``REVISION`` 0x13 and use ``STATUS[8]`` as
 ``descriptor_error``. They differ in their base layers and their timing alone.
 
 - The chip must carry the speed bin in its own identification, such as a chip ID register or a fuse that the top
   level sets, and software must take the core clock from there, never from ``REVISION``.
-- The two sets of views come from different build folders (``build/mbaff_context_rev12/views`` and
-  ``build/mbaff_context_150mhz/views``), and keep the same cell name, ``mbaff_context``, so that one replaces the other
-  in the chip without any change of the top level's netlist. The grade's constraints clock ``clk`` at 6.666 ns and
-  ``axi_aclk`` at 13.332 ns, and its models' arcs are the grade's. The views check holds each set to the period of
-  its own layout, so a set timed at the wrong period fails it.
+- The two sets of views come from different build folders (``build/mbaff_context_rev13/views`` and
+  ``build/mbaff_context_150mhz_rev13/views``), and keep the same cell name, ``mbaff_context``, so that one replaces
+  the other in the chip without any change of the top level's netlist. The grade's constraints clock ``clk`` at 6.666
+  ns and ``axi_aclk`` at 13.332 ns, and its models' arcs are the grade's. The views check holds each set to the period
+  of its own layout, so a set timed at the wrong period fails it.
 - The netlists differ, since the grade is synthesized and laid out on its own. A top-level netlist check against the
   delivered ``mbaff_context.v`` shows which one is in place.
 
@@ -360,7 +394,6 @@ Hold slack, slow and fast (sign-off)     +0.220, +0.069 ns             +0.220, +
                                          (signoff-17)                  (signoff-17)
 Shift-mode setup slack, slow, the        +3.885 ns (signoff-17)        +3.885 ns (signoff-17)
 ``scan_en`` tree
-Crossing hold slack, fast                not measured in release 1.2   not measured
 Own clock check, ``clk`` skew            0.195 ns slow, 0.103 ns       as the base, same tree
                                          fast (power-10)
 Sign-off clock skew                      0.191 ns (signoff-17)         0.191 ns (signoff-17)
@@ -394,7 +427,8 @@ Spare cells in use                       43 of 4,072, 1 of 20 gates    as the ba
 ``REVISION``                             0x12                          0x12
 =======================================  ============================  ============================
 
-The 150 MHz grade has base layers of its own, so each figure is its own:
+The 150 MHz grade has base layers of its own, so each figure is its own. Its metal revision 1.3 and the derivative's
+2.1 are in the last table below.
 
 =======================================  =====================================================
 Figure                                   150 MHz grade, 6.666 ns
@@ -478,7 +512,40 @@ The workload that gives the power holds a picture of 40 and one of 256 pair colu
 more than the 150 MHz grade at the same period, on a different workload, and the difference was not broken down.
 
 Software tells the derivative from the 2,048-wide parts by ``PARAMS[24:16]``, which reads 256 and is 0 in the other
-parts, and by ``REVISION`` 0x20. A driver that reads only ``PARAMS[15:8]`` gets 0 there.
+parts, and by ``REVISION`` 0x20, or 0x21 in metal revision 2.1. A driver that reads only ``PARAMS[15:8]`` gets 0
+there.
+
+Delivered layouts
+-----------------
+
+Metal revisions 1.3 and 2.1 change the metal layers alone, so outline, pins, grid, keep-out, cell counts and port
+budgets are those of the layouts they were made from. Their views come from their own build folders
+(``build/mbaff_context_rev13/views`` and so on), and each layout's own figures are:
+
+=================================  ================  ================  ================  ================
+Figure                             Base 1.3          Premium 1.3       150 MHz 1.3       4K 2.1
+=================================  ================  ================  ================  ================
+Period of ``clk``                  7.8 ns            7.5 ns            6.666 ns          6.666 ns
+Setup slack, slow (ns)             +0.380            +0.232            +0.389            +0.230
+Hold slack, slow and fast (ns)     +0.224, +0.069    +0.224, +0.069    +0.208, +0.058    +0.278, +0.060
+Shift-mode setup slack, slow (ns)  +3.875            +3.875            +4.105            +4.856
+Clock pins: lag and lead of        0.15 and 0.37 ns  0.15 and 0.37 ns  0.16 and 0.30 ns  0.07 and 0.35 ns
+``axi_aclk`` (see "Clocks")
+Sign-off clock skew (ns)           0.191             0.192             0.270             0.229
+Own clock check, ``clk`` skew      0.196, 0.104      0.197, 0.104      0.274, 0.127      0.228, 0.121
+slow and fast (ns)
+Power at the workload (mW)         9.33              9.70              10.72             11.26
+Static IR drop, worst rail         0.043%            0.045%            0.064%            0.073%
+``REVISION``                       0x13              0x13              0x13              0x21
+Sign-off run, with ``--record``    signoff-22        signoff-23        signoff-24        signoff-25
+Release run                        release-11        release-12        release-13        release-14
+=================================  ================  ================  ================  ================
+
+Each passed its own checks (floorplan with the spares of every change made to it, scan, reset and clocks) and its
+views check. The workload power rises by 0.26 to 0.37 mW over the layout each was made from. Each change opens one
+spare group, whose 32 flops then take every clock edge, which cost 0.32 mW in revision 1.2; the rise was not broken
+down here.
+
 
 Building and checking
 ---------------------

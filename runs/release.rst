@@ -4,9 +4,47 @@ Sign-off and release runs
 Release 1.5, in progress
 ------------------------
 
-Release 1.5 adds the 4K derivative (``runs/derivative_4k.rst``). It is not made yet: the clean ``make signoff`` of
-all six configurations has not run. The runs below sign off the derivative alone and check that the five released
+Release 1.5 adds the 4K derivative (``runs/derivative_4k.rst``) and metal revisions 1.3 and 2.1 of the four
+delivered layouts (``runs/mend.rst``). It is not made yet: the clean ``make signoff`` of all ten configurations has
+not run. The runs below sign off the derivative and the four mended layouts one by one, and check that the released
 layouts still rebuild byte for byte.
+
+rebuild-7
+~~~~~~~~~
+
+With the placer's routability check given as 0.4 by its setting, where the command had doubled a setting of 0.2,
+``make gds eco rev12 rev12-premium grade derivative-final`` at commit f6e34ac rebuilt base, premium, base 1.2,
+premium 1.2, the grade and the derivative with the SHA-256 of each final DEF as before (7f4c943b, 4c4f920d,
+768ff26c, a995c35d, c163ded2 and 1f7562e6).
+
+signoff-22 to signoff-25 and release-11 to release-14
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each mended layout had ``make signoff-NAME SIGNOFF_ARGS=--record`` in the main build folders at commit 59c3f70, with
+its own checks, views and ``scan_en`` report, then ``signoff run signoff/NAME.toml --release`` on the same layout. The
+release run of base 1.3 gave, and those of the other three end the same way::
+
+    PASS  slack        30 of 30 items passed, 107 s
+    PASS  frozen       8 of 8 items passed, 153 s
+    PASS  lvs          12 of 12 items passed, 452 s
+    PASS  drc          3 of 3 items passed, 464 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS mbaff_context_rev13: 31 passed; not applicable: rebuilt, levels, faults
+
+===========  ==========  =======================  ===========  =========================
+Layout       Record run  Verdict                  Release run  Verdict
+===========  ==========  =======================  ===========  =========================
+Base 1.3     signoff-22  SIGNOFF PASS, 30 passed  release-11   SIGNOFF PASS, 31 passed
+Premium 1.3  signoff-23  SIGNOFF PASS, 30 passed  release-12   SIGNOFF PASS, 31 passed
+150 MHz 1.3  signoff-24  SIGNOFF PASS, 30 passed  release-13   SIGNOFF PASS, 31 passed
+4K 2.1       signoff-25  SIGNOFF PASS, 30 passed  release-14   SIGNOFF PASS, 31 passed
+===========  ==========  =======================  ===========  =========================
+
+Each record run was followed by the layout's own checks, views check and ``scan_en`` report, all passing, and by
+``make crossing-paths`` on its extraction (``runs/mend.rst``, ``runs/crossings.rst``). The figures of each record
+run are in ``runs/signoff.csv``.
 
 rebuild-5
 ~~~~~~~~~

@@ -1,10 +1,11 @@
 Results
 =======
 
-All five layouts of the block are signed off: the base at 7.8 ns and the premium revision at 7.5 ns, each in metal
-revisions 1.1 and 1.2, and the 150 MHz grade at 6.666 ns. We keep here every target against its result on each
-layout, the runs that the figures come from, and the full lists of what is closed and what is open. The README
-gives the main figures in a short table.
+Every layout of the block is signed off: the base at 7.8 ns and the premium revision at 7.5 ns, each in metal
+revisions 1.1, 1.2 and 1.3, the 150 MHz grade at 6.666 ns in revisions 1.2 and 1.3, and the 4K derivative at
+6.666 ns in revisions 2.0 and 2.1. The four layouts of revisions 1.3 and 2.1 are the delivered ones. We keep here
+every target against its result on each layout, the runs that the figures come from, and the full lists of what is
+closed and what is open. The README gives the main figures in a short table.
 
 Targets and results
 -------------------
@@ -168,8 +169,35 @@ Equivalence                            proved                 EQUIVALENT (``make
 Sign-off verdict                       SIGNOFF PASS           SIGNOFF PASS, 29 passed; ``--release`` 30 passed
 =====================================  =====================  ==================================================
 
+Metal revisions 1.3 and 2.1
+---------------------------
+
+The four delivered layouts differ from the layouts that they were made from in the metal layers alone, so their
+outline, utilization, cell counts and routing overflow are those of the layouts above and of the derivative's.
+
+======================  ========  ==============  ==============  ==============  ==============
+Target                  Limit     Base 1.3        Premium 1.3     150 MHz 1.3     4K 2.1
+======================  ========  ==============  ==============  ==============  ==============
+Setup slack, slow       0 ns      +0.380 ns       +0.232 ns       +0.389 ns       +0.230 ns
+Hold slack, slow, fast  0 ns      +0.224, +0.069  +0.224, +0.069  +0.208, +0.058  +0.278, +0.060
+Clock skew, sign-off    reported  0.191 ns        0.192 ns        0.270 ns        0.229 ns
+Clock pins, lag, lead   derived   0.15, 0.37 ns   0.15, 0.37 ns   0.16, 0.30 ns   0.07, 0.35 ns
+Workload power          16.34 mW  9.33 mW         9.70 mW         10.72 mW        11.26 mW
+Static IR drop          3%        0.043%          0.045%          0.064%          0.073%
+Lines, branches         bars      98.74, 97.56%   98.74, 97.56%   98.74, 97.56%   98.74, 97.56%
+Mutants caught          bars      28 of 30        28 of 30        28 of 30        28 of 30
+Equivalence             proved    EQUIVALENT      EQUIVALENT      EQUIVALENT      EQUIVALENT
+``REVISION``                      0x13            0x13            0x13            0x21
+Sign-off run            PASS      signoff-22      signoff-23      signoff-24      signoff-25
+Release run             PASS      release-11      release-12      release-13      release-14
+======================  ========  ==============  ==============  ==============  ==============
+
 Where the figures come from
 ---------------------------
+
+The figures of metal revisions 1.3 and 2.1 come from whole runs of their configurations with ``--record`` in the
+build folders of commit 59c3f70 (signoff-22 to signoff-25), each followed by a release run (release-11 to release-14),
+and their clock pin budgets from ``make crossing-paths`` on those runs (``runs/mend.rst``, ``runs/crossings.rst``).
 
 The 150 MHz grade's figures come from commit ff1067b, whose ``make signoff`` on a clean checkout rebuilt all five
 layouts and ended in ``SIGNOFF PASS`` for each (run signoff-19, ``runs/release.rst``). Its placed, tree and
@@ -193,7 +221,11 @@ Closed
   (signoff-21, ``runs/derivative_4k.rst``), with its own checks and equivalence.
 - The kit's extra DRC rules on base 1.2, premium 1.2, the grade and the derivative: no marker outside the SRAM
   black boxes (``runs/extra_drc.rst``).
-- Hand-off views of all five layouts and the integration notes.
+- Metal revisions 1.3 and 2.1 of the four delivered layouts: the Table 6-4 row of neighbor D beside a field pair
+  and the row marks of a malformed descriptor, mended in metal with spare cells, each changed netlist proved equal
+  to its mended copy, and each layout signed off and released by its own runs (``runs/mend.rst``).
+- The clock pin budget of each delivered layout, from its own crossing paths (``runs/crossings.rst``).
+- Hand-off views of all ten layouts and the integration notes.
 - The project's own checks (floorplan, spare gate, scan, reset, clocks, ECO budget, views), each seen to fail on
   planted faults.
 
@@ -222,7 +254,8 @@ Open
   needed.
 - The grade's skew trim margin (0.36 ns) rests on one layout's estimate against its routing
   (``runs/grade_150mhz.rst``).
-- Nothing in the block tells the grade from base 1.2, so the chip's own ID must (``doc/integration.rst``).
+- Nothing in the block tells the grade from the base of the same metal revision, so the chip's own ID must
+  (``doc/integration.rst``).
 - CI does not lay out the grade, which needs the base's routed pins. It checks the grade's configuration and lock.
 - The derivative's fast hold is +0.060 ns, under the repair margin (``runs/derivative_4k.rst``).
 - At ``PAIRS`` = 1 the derivative meets 4K30 at 150 MHz with 15 cycles (5%) to spare on the worst pair when every
@@ -232,6 +265,16 @@ Open
 - The derivative's north-row macros take their clock from taps up to 1,500 um away, found among 24 timed trials,
   so their lead depends on the tree that each placement gives (0.99 to 1.27 ns in run 4k-3).
 - CI does not lay out the derivative. It checks its configuration, lock, design and bench, and its long run.
-- Release 1.5 is not made: a clean ``make signoff`` of all six configurations has not run yet.
+- The kit's extra DRC rules were not run on the four layouts of metal revisions 1.3 and 2.1. Sign-off's DRC
+  passes on each.
+- The mutant ``last_column_equal`` of the mended row end survives: with rows started by the previous descriptor it
+  changes only neighbor records that the interface leaves unspecified (``runs/mend.rst``). The derivative's 8-bit
+  compare is covered by equivalence alone.
+- The tests of a descriptor out of place check that every pair retires, and compare no response after the break.
+- CI does not lay out the four mended layouts. It checks their configurations and the mended copies' design and bench.
+- The budgets for the clock pins were not measured on the layouts that the mended ones replace.
+- The derivative lets ``axi_aclk`` reach its pin only 0.07 ns after ``clk``, because its AXI tree arrives 0.109 ns
+  after its core registers' mean at fast (``runs/crossings.rst``). The other layouts allow 0.15 to 0.16 ns.
+- Release 1.5 is not made: a clean ``make signoff`` of all ten configurations has not run yet.
 
 "Releases" (``runs/releases.rst``) gives the open items of release 1.3 with their causes.

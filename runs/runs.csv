@@ -161,3 +161,20 @@ signoff,2a4d433,0.230,0.000,0.060,0,0,885854,43814,"signoff-21: make signoff-4k 
 release,d1c169b,0.230,0.000,0.060,0,0,885854,43814,"release-10: signoff run --release of the 4K derivative on the layout of signoff-21, SIGNOFF PASS 30 passed, record 15 of 15"
 bench,uncommitted,,,,,,,,"paced-1: 4K derivative, every unit's last write-back held 64 cycles from the end of the macroblock before; 194 cycles at most, which the derivation of about 261 does not allow: the count started too early"
 bench,973ea03,,,,,,,,"paced-2: the count from the first cycle after loading in which a ready is high; 272 cycles at most, 258 on average, 512 pairs of a 256-wide picture; under the 287 of 4K30 at 150 MHz"
+rebuild,f6e34ac,,,,,,,,"rebuild-7: the placer's routability check set to 0.4 and passed as it is; base, premium, base 1.2, premium 1.2, grade and derivative final DEFs byte for byte as before"
+metal,uncommitted,,,,,,,,"mend-1: mends as spare gates, D from x 0 and y 0 of the issued request; base and premium 1.3 EQUIVALENT, the grade stops: every copy of u_intra.issued_word[3] drives 8 loads"
+metal,c7199d5,0.380,0.000,0.069,,0,,,"mend-2: D by the one lane that can be wrong; all four layouts mapped and EQUIVALENT; partial timing setup +0.380, +0.232, +0.389, +0.230 ns"
+bench,uncommitted,,,,,,,,"readys-1: probe of the ready delays on the mended copy, every run of the list; entropy readys 5 cycles after the accepting edge (row 0), reconstruction readys 3 to 9 cycles after the entropy phase ends"
+bench,fdc84e2,,,,,,,,"mmut-1: make mend-mutants, 10 mutants of the mended lines; 9 caught, last_column_equal survives"
+signoff,59c3f70,0.380,0.000,0.069,0,0,840328,39947,"signoff-22: make signoff-rev13 SIGNOFF_ARGS=--record; SIGNOFF PASS mbaff_context_rev13, 30 passed; own checks pass; 9.33 mW, IR 0.043%, coverage 98.74/97.56%, mutants 28 of 30"
+release,59c3f70,0.380,0.000,0.069,0,0,840328,39947,"release-11: signoff run --release of base 1.3 on the layout of signoff-22, SIGNOFF PASS 31 passed"
+crossing,59c3f70,,,0.151,,,,,"cross-1: make crossing-paths on base 1.3 (signoff-22); hold clk to axi_aclk +0.151 fast, axi_aclk to clk +0.376 fast; axi_aclk may lag 0.15 ns and lead 0.37 ns"
+signoff,59c3f70,0.232,0.000,0.069,0,0,840722,39965,"signoff-23: make signoff-premium-rev13 SIGNOFF_ARGS=--record; SIGNOFF PASS mbaff_context_premium_rev13, 30 passed; own checks pass; 9.70 mW, IR 0.045%, coverage 98.74/97.56%, mutants 28 of 30"
+release,59c3f70,0.232,0.000,0.069,0,0,840722,39965,"release-12: signoff run --release of premium 1.3 on the layout of signoff-23, SIGNOFF PASS 31 passed"
+crossing,59c3f70,,,0.151,,,,,"cross-2: make crossing-paths on premium 1.3 (signoff-23); hold clk to axi_aclk +0.151 fast, axi_aclk to clk +0.376 fast; axi_aclk may lag 0.15 ns and lead 0.37 ns"
+signoff,59c3f70,0.389,0.000,0.058,0,0,838004,40019,"signoff-24: make signoff-150mhz-rev13 SIGNOFF_ARGS=--record; SIGNOFF PASS mbaff_context_150mhz_rev13, 30 passed; own checks pass; 10.72 mW, IR 0.064%, coverage 98.74/97.56%, mutants 28 of 30"
+release,59c3f70,0.389,0.000,0.058,0,0,838004,40019,"release-13: signoff run --release of 150 MHz 1.3 on the layout of signoff-24, SIGNOFF PASS 31 passed"
+crossing,59c3f70,,,0.161,,,,,"cross-3: make crossing-paths on 150 MHz 1.3 (signoff-24); hold clk to axi_aclk +0.161 fast, axi_aclk to clk +0.306 fast; axi_aclk may lag 0.16 ns and lead 0.30 ns"
+signoff,59c3f70,0.230,0.000,0.060,0,0,885854,43814,"signoff-25: make signoff-4k-rev21 SIGNOFF_ARGS=--record; SIGNOFF PASS mbaff_context_4k_rev21, 30 passed; own checks pass; 11.26 mW, IR 0.073%, coverage 98.74/97.56%, mutants 28 of 30"
+release,59c3f70,0.230,0.000,0.060,0,0,885854,43814,"release-14: signoff run --release of 4K 2.1 on the layout of signoff-25, SIGNOFF PASS 31 passed"
+crossing,59c3f70,,,0.071,,,,,"cross-4: make crossing-paths on 4K 2.1 (signoff-25); hold clk to axi_aclk +0.071 fast, axi_aclk to clk +0.355 fast; axi_aclk may lag 0.07 ns and lead 0.35 ns"
