@@ -523,7 +523,8 @@ hold revision 1.1 only, and release 1.3 holds both revisions. The 150 MHz grade 
 the function of revision 1.2 and reads 0x12 ("Specification", section "Releases and the revision
 register"). The 4K derivative of release 1.5 reads 0x20, and ``PARAMS[24:16]`` gives its 256 pair
 columns. Software tells it from the 2,048-wide parts by either register ("Specification", section
-"4K derivative").
+"4K derivative"). Metal revisions 1.3 and 2.1, with the two mends of this note's Table 6-4 row and
+"Pair descriptor", read 0x13 in the base, premium and 150 MHz parts and 0x21 in the derivative.
 
 ``MAX_INTERVAL`` counts from one retirement to the next. The first retirement after a core reset
 gives no interval. A clear lasts one host cycle, which is two core cycles, and wins over a
