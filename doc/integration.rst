@@ -103,17 +103,17 @@ slack of the paths from ``clk`` to ``axi_aclk`` and off the setup slack of those
 other two. Each delivered layout's worst crossing paths, on the extraction and constraints of its whole sign-off run
 (``make crossing-paths``, with the 5% derate and 0.05 ns of hold uncertainty), give its budget:
 
-Each column names the clock that captures. Hold slack is given at the fast corner, then the slow one, and setup
-slack at the slow corner, all in ns, from sign-off runs signoff-22 to signoff-25.
+Each column names the clock that captures, and gives the slack at the fast corner, then the slow one, in ns, from
+sign-off runs signoff-22 to signoff-25.
 
-===========  =================  ==============  ==================  =============  =======  =======
-Layout       Hold, to axi_aclk  Hold, to clk    Setup, to axi_aclk  Setup, to clk  Lag      Lead
-===========  =================  ==============  ==================  =============  =======  =======
-Base 1.3     +0.151, +0.436     +0.376, +1.053  +3.683              +4.566         0.15 ns  0.37 ns
-Premium 1.3  +0.151, +0.436     +0.376, +1.053  +3.450              +4.296         0.15 ns  0.37 ns
-150 MHz 1.3  +0.161, +0.474     +0.306, +0.869  +3.106              +3.960         0.16 ns  0.30 ns
-4K 2.1       +0.071, +0.278     +0.355, +0.953  +3.385              +3.515         0.07 ns  0.35 ns
-===========  =================  ==============  ==================  =============  =======  =======
+===========  =================  ==============  ==================  ==============  =======  =======
+Layout       Hold, to axi_aclk  Hold, to clk    Setup, to axi_aclk  Setup, to clk   Lag      Lead
+===========  =================  ==============  ==================  ==============  =======  =======
+Base 1.3     +0.151, +0.436     +0.376, +1.053  +5.977, +3.683      +6.416, +4.566  0.15 ns  0.37 ns
+Premium 1.3  +0.151, +0.436     +0.376, +1.053  +5.695, +3.450      +6.116, +4.296  0.15 ns  0.37 ns
+150 MHz 1.3  +0.161, +0.474     +0.306, +0.869  +5.065, +3.106      +5.466, +3.960  0.16 ns  0.30 ns
+4K 2.1       +0.071, +0.278     +0.355, +0.953  +5.198, +3.385      +5.267, +3.515  0.07 ns  0.35 ns
+===========  =================  ==============  ==================  ==============  =======  =======
 
 The top must bring each rising edge of ``axi_aclk`` to its pin no more than the lag in the table after, and no more
 than the lead before, the rising edge of ``clk`` that it goes with, at every corner. Each budget is the least
