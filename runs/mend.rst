@@ -115,6 +115,16 @@ last_column_past            caught by 12 runs
 revision_old                caught by 4 runs
 ==========================  =====================
 
+Ready delays
+------------
+
+The interface note gives the delays from a pair's start to its ports' readys ("Interface", section "Pair flow").
+They were derived from the RTL and then watched by a probe bound into the bench (readys-1, not committed), on every
+run of the mended copy's list. The probe saw the entropy readys high in cycle a+5 after a descriptor accepted at edge
+a into an empty block with a pair of row 0, and the intra and vector readys high 3 to 9 cycles after the edge that
+ends a pair's entropy phase, 9 where both macroblocks are skipped and the row above is still being read. No run
+accepted a pair of a later row into an empty block, so the entropy bound of a+9 rests on the RTL alone.
+
 Not run
 -------
 
