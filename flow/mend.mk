@@ -65,11 +65,18 @@ $(REV13_PREMIUM_BUILD)/mapping_all.txt: $(REV12_PREMIUM_BUILD)/mapping.txt $(REV
 $(GRADE13_BUILD)/mapping_all.txt $(REV21_BUILD)/mapping_all.txt: %/mapping_all.txt: %/mapping.txt
 	cp $< $@
 
+# The grade's and the derivative's routed layouts are made by their own makes, so those run first.
 .PHONY: rev13 rev13-premium grade13 rev21
 rev13: $(REV13_BUILD)/final.gds $(REV13_BUILD)/1_synth.v
 rev13-premium: $(REV13_PREMIUM_BUILD)/final.gds $(REV13_BUILD)/1_synth.v
-grade13: $(GRADE13_BUILD)/final.gds $(GRADE13_BUILD)/reference/1_synth.v
-rev21: $(REV21_BUILD)/final.gds $(REV21_BUILD)/reference/1_synth.v
+
+grade13:
+	$(MAKE) --no-print-directory grade
+	$(MAKE) --no-print-directory $(GRADE13_BUILD)/final.gds $(GRADE13_BUILD)/reference/1_synth.v
+
+rev21:
+	$(MAKE) --no-print-directory derivative
+	$(MAKE) --no-print-directory $(REV21_BUILD)/final.gds $(REV21_BUILD)/reference/1_synth.v
 
 # EQUIVALENCE
 $(eval $(call metal_change_equivalence,$(REV13_BUILD),$(REV13_BUILD)))
