@@ -88,3 +88,31 @@ premium 1.2           ``a995c35d6b3963097ba3c5c29333e3963b7709c127c5e92759d52862
 A clean clone of commit 2a4d433, whose scripts carry the 4K derivative's new settings with the released layouts'
 values left as they were, rebuilt all five layouts with ``make rev12 rev12-premium grade`` (run rebuild-5), and each
 final DEF has the sum above.
+
+Metal revisions 1.3 and 2.1
+---------------------------
+
+The four delivered layouts of metal revisions 1.3 and 2.1 change the metal layers alone, so the extra rules ran
+again on each, two at a time at 3 cores each, on the layouts that signoff-22 to signoff-25 signed off (commit
+59c3f70)::
+
+    signoff run signoff/extra_drc.toml --only drc -j 3 --out build/xdrc_base13 -D layout=build/mbaff_context_rev13/final
+    signoff run signoff/extra_drc_4k.toml --only drc -j 3 --out build/xdrc_4k21 \
+      -D layout=build/mbaff_context_4k_rev21/final
+
+and the same for premium 1.3 and the 150 MHz grade 1.3.
+
+=============  ======================  ===========  ==========  ==========
+Run            Layout                  Rules        Markers     Time
+=============  ======================  ===========  ==========  ==========
+xdrc-base13    base 1.3                862          0           26 min
+xdrc-prem13    premium 1.3             862          0           27 min
+xdrc-grade13   150 MHz grade 1.3       862          0           27 min
+xdrc-4k21      4K derivative 2.1       862          0           32 min
+=============  ======================  ===========  ==========  ==========
+
+Each printed ``PASS drc 3 of 3 items passed`` with ``ran 862 KLayout rules``, and every part of the extra rules ends
+in ``Number of DRC errors for maximum rule set: 0`` with an empty marker database. The main deck's well part writes
+the same count of ``NW.b1`` items as on the layout each was made from. The wells lie in the base layers, which
+sign-off's frozen check holds to those layouts, so these are the items located inside the SRAM macros above; they
+were not located again.

@@ -128,6 +128,7 @@ accepted a pair of a later row into an empty block, so the entropy bound of a+9 
 Not run
 -------
 
-- The kit's extra DRC rules, on any of the four changed layouts. Sign-off's DRC passes on each.
-- A clean ``make signoff`` of every configuration. The figures above come from runs in the working build folders.
+- A clean ``make signoff`` of every configuration. The figures above come from runs in the working build folders,
+  and a clean clone rebuilt every layout byte for byte (rebuild-8). The kit's extra DRC rules ran on the four
+  changed layouts afterwards, with no marker outside the SRAMs (``runs/extra_drc.rst``).
 - The derivative's 8-bit compare has no mutant of its own, and, as above, no test could tell it from an equality.

@@ -17,6 +17,32 @@ With the placer's routability check given as 0.4 by its setting, where the comma
 premium 1.2, the grade and the derivative with the SHA-256 of each final DEF as before (7f4c943b, 4c4f920d,
 768ff26c, a995c35d, c163ded2 and 1f7562e6).
 
+rebuild-8
+~~~~~~~~~
+
+A clean clone of 09625ad with an empty home folder rebuilt all ten layouts from its own files (``make gds eco rev12
+rev12-premium``, then ``make grade``, ``make derivative-final derivative-gds`` and ``make rev13 rev13-premium grade13
+rev21``). The SHA-256 of every final DEF equals that of the layout signed off in the main build:
+
+====================  ================
+Layout                ``final.def``
+====================  ================
+base 1.1              7f4c943b5c16...
+premium 1.1           4c4f920d9cee...
+base 1.2              768ff26ccb4a...
+premium 1.2           a995c35d6b39...
+150 MHz grade         c163ded294a0...
+4K derivative 2.0     1f7562e61492...
+base 1.3              65cb531b662a...
+premium 1.3           04bd8b1dfd46...
+150 MHz grade 1.3     18db7d90b012...
+4K derivative 2.1     ff1bd7ecb8e3...
+====================  ================
+
+The first six were built there by a ``make signoff`` that was stopped after signing off base and premium 1.1 and
+base 1.2 (``SIGNOFF PASS``, 30, 31 and 31 passed, with the record compared), to leave the machine to the extra
+rules below.
+
 signoff-22 to signoff-25 and release-11 to release-14
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

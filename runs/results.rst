@@ -219,8 +219,9 @@ Closed
 - The 150 MHz grade at 6.666 ns, on the base's outline, pins and grid (release 1.4, ``runs/grade_150mhz.rst``).
 - The 4K derivative at 6.666 ns, with 512-word line stores on its own outline, signed off by its own whole run
   (signoff-21, ``runs/derivative_4k.rst``), with its own checks and equivalence.
-- The kit's extra DRC rules on base 1.2, premium 1.2, the grade and the derivative: no marker outside the SRAM
-  black boxes (``runs/extra_drc.rst``).
+- The kit's extra DRC rules on base 1.2, premium 1.2, the grade and the derivative, and on the four layouts of
+  metal revisions 1.3 and 2.1: no marker outside the SRAM black boxes (``runs/extra_drc.rst``).
+- A clean clone rebuilt all ten layouts byte for byte (run rebuild-8, ``runs/release.rst``).
 - Metal revisions 1.3 and 2.1 of the four delivered layouts: the Table 6-4 row of neighbor D beside a field pair
   and the row marks of a malformed descriptor, mended in metal with spare cells, each changed netlist proved equal
   to its mended copy, and each layout signed off and released by its own runs (``runs/mend.rst``).
@@ -265,8 +266,6 @@ Open
 - The derivative's north-row macros take their clock from taps up to 1,500 um away, found among 24 timed trials,
   so their lead depends on the tree that each placement gives (0.99 to 1.27 ns in run 4k-3).
 - CI does not lay out the derivative. It checks its configuration, lock, design and bench, and its long run.
-- The kit's extra DRC rules were not run on the four layouts of metal revisions 1.3 and 2.1. Sign-off's DRC
-  passes on each.
 - The mutant ``last_column_equal`` of the mended row end survives: with rows started by the previous descriptor it
   changes only neighbor records that the interface leaves unspecified (``runs/mend.rst``). The derivative's 8-bit
   compare is covered by equivalence alone.

@@ -178,3 +178,8 @@ crossing,59c3f70,,,0.161,,,,,"cross-3: make crossing-paths on 150 MHz 1.3 (signo
 signoff,59c3f70,0.230,0.000,0.060,0,0,885854,43814,"signoff-25: make signoff-4k-rev21 SIGNOFF_ARGS=--record; SIGNOFF PASS mbaff_context_4k_rev21, 30 passed; own checks pass; 11.26 mW, IR 0.073%, coverage 98.74/97.56%, mutants 28 of 30"
 release,59c3f70,0.230,0.000,0.060,0,0,885854,43814,"release-14: signoff run --release of 4K 2.1 on the layout of signoff-25, SIGNOFF PASS 31 passed"
 crossing,59c3f70,,,0.071,,,,,"cross-4: make crossing-paths on 4K 2.1 (signoff-25); hold clk to axi_aclk +0.071 fast, axi_aclk to clk +0.355 fast; axi_aclk may lag 0.07 ns and lead 0.35 ns"
+xdrc,59c3f70,,,,,0,,,"xdrc-base13: the kit's extra rules (862) on base 1.3, 0 markers outside the SRAMs, 386 NW.b1 well items as on base 1.2, 26 min at 3 cores"
+xdrc,59c3f70,,,,,0,,,"xdrc-prem13: the same on premium 1.3, 0 markers outside the SRAMs, 386 NW.b1 well items, 27 min"
+xdrc,59c3f70,,,,,0,,,"xdrc-grade13: the same on the 150 MHz grade 1.3, 0 markers outside the SRAMs, 386 NW.b1 well items, 27 min"
+xdrc,59c3f70,,,,,0,,,"xdrc-4k21: signoff/extra_drc_4k.toml on the derivative 2.1, 0 markers outside the SRAMs, 410 NW.b1 well items, 32 min"
+rebuild,09625ad,,,,,,,,"rebuild-8: clean clone, empty home folder; all ten layouts rebuilt with final DEFs byte for byte as signed off; its make signoff stopped after base, premium and base 1.2 passed"
