@@ -135,12 +135,18 @@ until its next macroblock may start, so a request accepted after t concerns the 
 A unit that ends the bottom macroblock of a pair before the other unit does therefore waits, with
 its readys low, until the pair retires and the next pair's reconstruction phase starts.
 
-With ``PAIRS`` = 1, a descriptor accepted at edge a into an empty queue with no pair in flight has the
-entropy readys high from cycle a+5 when its pair needs no column of the row above from the line
-store, and from cycle a+9 at the latest. The intra and vector readys are high from cycle e+3, where e is
-the edge that ends the pair's entropy phase (the edge of its last summary write-back, or its admission
-when both macroblocks are skipped), and from cycle e+9 at the latest while the row above is still
-being read.
+The delays from a pair's start to its readys are given for ``PAIRS`` = 1; with ``PAIRS`` = 2 or 3 only the retire
+bound below is given. Let a be the edge that accepts a pair's descriptor, and r the edge at which the previous
+pair retires, the edge that accepts the later of the two write-backs that end its bottom macroblock. The pair's
+entropy readys are high from cycle a+5 or cycle r+7, whichever is later, when the pair needs no column of the row
+above from the line store, and from cycle a+9 or cycle r+11, whichever is later, at the latest (only the first
+pair of each row after row 0 reads its above column from the line store). A descriptor accepted by edge r+2, which
+ends the first of the retire job's two cycles, therefore meets the same bound as one queued before it. With no
+previous pair since the core reset, a alone counts. A pair whose two macroblocks are both skipped raises no
+entropy ready. The intra and vector readys are high from cycle e+3, where e is the edge that ends the pair's
+entropy phase (the edge of its last summary write-back, or its admission when both macroblocks are skipped), and
+from cycle e+9 at the latest while the row above is still being read. In each case the request ready also needs
+room for the response, as below.
 
 A port takes a request in every cycle in which its unit has a current macroblock and fewer than four
 of its requests wait for their responses to be taken. With the response channel ready, a request taken

@@ -124,6 +124,8 @@ run of the mended copy's list. The probe saw the entropy readys high in cycle a+
 a into an empty block with a pair of row 0, and the intra and vector readys high 3 to 9 cycles after the edge that
 ends a pair's entropy phase, 9 where both macroblocks are skipped and the row above is still being read. No run
 accepted a pair of a later row into an empty block, so the entropy bound of a+9 rests on the RTL alone.
+The bound for a pair queued behind a retiring pair, the later of a+5 and r+7 (of a+9 and r+11 at the latest), was
+derived from the RTL alone; no probe run watched it.
 
 Not run
 -------
