@@ -86,9 +86,12 @@ ifneq ($(REV21_RTL),)
 $(eval $(call metal_change_equivalence,$(REV21_BUILD),$(REV21_BUILD)/reference,,$(REV21_RTL)))
 endif
 
+# The changed layouts are built first, by a make of their own, so that the derivative's rule exists in the second.
 .PHONY: mend-equivalence
-mend-equivalence: $(REV13_BUILD)/equivalence.pass $(REV13_PREMIUM_BUILD)/equivalence.pass \
-  $(GRADE13_BUILD)/equivalence.pass $(REV21_BUILD)/equivalence.pass
+mend-equivalence:
+	$(MAKE) --no-print-directory rev13 rev13-premium grade13 rev21
+	$(MAKE) --no-print-directory $(REV13_BUILD)/equivalence.pass $(REV13_PREMIUM_BUILD)/equivalence.pass \
+	  $(GRADE13_BUILD)/equivalence.pass $(REV21_BUILD)/equivalence.pass
 
 # SIGN-OFF
 # Each changed layout has a whole run of its own configuration, then the project's own checks on its layout and
@@ -96,7 +99,9 @@ mend-equivalence: $(REV13_BUILD)/equivalence.pass $(REV13_PREMIUM_BUILD)/equival
 # list, reset on the mended RTL and on the changed netlist, and the clock tree at the layout's own period. Then its
 # hand-off views and scan_en paths, on the extraction of a partial run of its configuration.
 # $(1) the name, $(2) the build folder, $(3) the configuration, $(4) the mended RTL, $(5) the settings of the checks,
-# $(6) the target that builds the layout that the change starts from.
+# $(6) the target that builds the layout that the change starts from. For the grade and the derivative it is their
+# change's own target, which also writes the mended copy and its reference: the derivative's equivalence rule exists
+# only in a make that starts with that copy in place (its file list is read from the copy).
 MEND_OWN_CHECKS = check-scan check-reset check-clocks
 
 define mend_signoff
@@ -128,9 +133,9 @@ $(eval $(call mend_signoff,rev13,$(REV13_BUILD),$(DESIGN_TOP)_rev13,$(REV13_RTL)
 $(eval $(call mend_signoff,premium-rev13,$(REV13_PREMIUM_BUILD),$(DESIGN_TOP)_premium_rev13,$(REV13_RTL),\
   CORE_PERIOD=$(ECO_PERIOD),rev12-premium))
 $(eval $(call mend_signoff,150mhz-rev13,$(GRADE13_BUILD),$(DESIGN_TOP)_150mhz_rev13,$(REV13_RTL),\
-  SDC_FILE=$(GRADE_SDC),grade))
+  SDC_FILE=$(GRADE_SDC),grade13))
 $(eval $(call mend_signoff,4k-rev21,$(REV21_BUILD),$(DESIGN_TOP)_4k_rev21,$(REV21_RTL),\
-  SDC_FILE=$(DERIVATIVE_SDC) SRAM_MACROS="$(DERIVATIVE_MACROS)" MACRO_ROLES='$(DERIVATIVE_MACRO_ROLES)',derivative))
+  SDC_FILE=$(DERIVATIVE_SDC) SRAM_MACROS="$(DERIVATIVE_MACROS)" MACRO_ROLES='$(DERIVATIVE_MACRO_ROLES)',rev21))
 
 $(REV13_PREMIUM_BUILD)/%: VIEW_PERIOD = $(ECO_PERIOD)
 $(GRADE13_BUILD)/%: VIEW_PERIOD = $(GRADE_PERIOD)
