@@ -162,7 +162,8 @@ Target                                 Builds or checks
 ``rev13``, ``rev13-premium``,          the layouts of metal revisions 1.3 and 2.1, changed in metal from base 1.2,
 ``grade13``, ``rev21``                 premium 1.2, the grade and the derivative, with the references of their
                                        equivalence checks
-``mend-equivalence``                   the four changed netlists proved equal to their mended copies
+``mend-equivalence``                   the four changed layouts built, then their netlists proved equal to their
+                                       mended copies
 ``signoff-rev13``,                     the whole sign-off of each changed layout, then ``check-rev13`` and so on:
 ``signoff-premium-rev13``,             floorplan with the spares of every change made to it, scan over its chain
 ``signoff-150mhz-rev13``,              list, reset on the mended RTL and the changed netlist, clocks at its period

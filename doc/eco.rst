@@ -448,7 +448,8 @@ Target                     Result
 ``rev13``,                 the changed layouts, ``build/mbaff_context_rev13``,
 ``rev13-premium``,         ``build/mbaff_context_premium_rev13``, ``build/mbaff_context_150mhz_rev13``
 ``grade13``, ``rev21``     and ``build/mbaff_context_4k_rev21``
-``mend-equivalence``       the four changed netlists proved equal to their mended copies
+``mend-equivalence``       the four changed layouts built, then their netlists proved equal to their mended
+                           copies
 ``signoff-rev13`` and so   the whole sign-off and the own checks of each changed layout
 on
 ``views-rev13`` and so on  the hand-off views of each changed layout

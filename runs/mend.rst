@@ -130,7 +130,8 @@ derived from the RTL alone; no probe run watched it.
 Not run
 -------
 
-- A clean ``make signoff`` of every configuration. The figures above come from runs in the working build folders,
-  and a clean clone rebuilt every layout byte for byte (rebuild-8). The kit's extra DRC rules ran on the four
-  changed layouts afterwards, with no marker outside the SRAMs (``runs/extra_drc.rst``).
+- A release run on the layouts of a clean ``make signoff``. The figures above come from runs in the working build
+  folders. The clean ``make signoff`` of commit aa2c5d4 (signoff-26, ``runs/release.rst``) rebuilt every layout byte
+  for byte and signed each one off with the same figures. The kit's extra DRC rules ran on the four changed layouts
+  afterwards, with no marker outside the SRAMs (``runs/extra_drc.rst``).
 - The derivative's 8-bit compare has no mutant of its own, and, as above, no test could tell it from an equality.

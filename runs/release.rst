@@ -5,9 +5,42 @@ Release 1.5, in progress
 ------------------------
 
 Release 1.5 adds the 4K derivative (``runs/derivative_4k.rst``) and metal revisions 1.3 and 2.1 of the four
-delivered layouts (``runs/mend.rst``). It is not made yet: the clean ``make signoff`` of all ten configurations has
-not run. The runs below sign off the derivative and the four mended layouts one by one, and check that the released
-layouts still rebuild byte for byte.
+delivered layouts (``runs/mend.rst``). It is not made yet. The clean ``make signoff`` of all ten configurations ran
+on commit aa2c5d4 and passed (signoff-26), but no release run has yet run on the layouts of that run. The other runs
+below sign off the derivative and the four mended layouts one by one, and check that the released layouts still
+rebuild byte for byte.
+
+signoff-26
+~~~~~~~~~~
+
+``make signoff`` on a clean clone of aa2c5d4, with an empty home folder, ended with status 0 after 177 minutes. It
+rebuilt all ten layouts from the RTL to GDS, and each whole run ended in ``SIGNOFF PASS``, its record item
+included:
+
+====================  ===========================  ================
+Layout                Verdict                      ``final.def``
+====================  ===========================  ================
+base 1.1              SIGNOFF PASS, 30 passed      7f4c943b5c16...
+premium 1.1           SIGNOFF PASS, 31 passed      4c4f920d9cee...
+base 1.2              SIGNOFF PASS, 31 passed      768ff26ccb4a...
+premium 1.2           SIGNOFF PASS, 31 passed      a995c35d6b39...
+150 MHz grade         SIGNOFF PASS, 31 passed      c163ded294a0...
+4K derivative 2.0     SIGNOFF PASS, 30 passed      1f7562e61492...
+base 1.3              SIGNOFF PASS, 31 passed      65cb531b662a...
+premium 1.3           SIGNOFF PASS, 31 passed      04bd8b1dfd46...
+150 MHz grade 1.3     SIGNOFF PASS, 31 passed      18db7d90b012...
+4K derivative 2.1     SIGNOFF PASS, 31 passed      ff1bd7ecb8e3...
+====================  ===========================  ================
+
+The SHA-256 of each final DEF equals that of rebuild-8, and so that of the layout signed off in the main build. The
+figures of each run equal those in ``runs/signoff.csv``, and the slacks those given in "Results". Every own check
+passed: the floorplan check on the nine layouts that run it, scan shift and reset on all ten, the clock check at slow
+and fast on all ten, the premium's ECO budget, and all ten views checks. The ``scan_en`` reports and
+``make crossing-paths`` ran, and the 32 crossing slacks of the four delivered layouts equal those of cross-1 to
+cross-4 (``runs/crossings.rst``). The base's run gave, and the other nine end the same way::
+
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS mbaff_context: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 rebuild-7
 ~~~~~~~~~

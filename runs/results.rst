@@ -222,6 +222,9 @@ Closed
 - The kit's extra DRC rules on base 1.2, premium 1.2, the grade and the derivative, and on the four layouts of
   metal revisions 1.3 and 2.1: no marker outside the SRAM black boxes (``runs/extra_drc.rst``).
 - A clean clone rebuilt all ten layouts byte for byte (run rebuild-8, ``runs/release.rst``).
+- ``make signoff`` on a clean checkout of commit aa2c5d4 rebuilt all ten layouts byte for byte and signed each one
+  off with ``SIGNOFF PASS``, every own check, views check, ``scan_en`` report and crossing report passing (run
+  signoff-26, ``runs/release.rst``).
 - Metal revisions 1.3 and 2.1 of the four delivered layouts: the Table 6-4 row of neighbor D beside a field pair
   and the row marks of a malformed descriptor, mended in metal with spare cells, each changed netlist proved equal
   to its mended copy, and each layout signed off and released by its own runs (``runs/mend.rst``).
@@ -274,6 +277,7 @@ Open
 - The budgets for the clock pins were not measured on the layouts that the mended ones replace.
 - The derivative lets ``axi_aclk`` reach its pin only 0.07 ns after ``clk``, because its AXI tree arrives 0.109 ns
   after its core registers' mean at fast (``runs/crossings.rst``). The other layouts allow 0.15 to 0.16 ns.
-- Release 1.5 is not made: a clean ``make signoff`` of all ten configurations has not run yet.
+- Release 1.5 is not made: the clean ``make signoff`` of commit aa2c5d4 signed off all ten configurations (run
+  signoff-26, ``runs/release.rst``), but no release run has yet run on its layouts.
 
 "Releases" (``runs/releases.rst``) gives the open items of release 1.3 with their causes.

@@ -183,3 +183,4 @@ xdrc,59c3f70,,,,,0,,,"xdrc-prem13: the same on premium 1.3, 0 markers outside th
 xdrc,59c3f70,,,,,0,,,"xdrc-grade13: the same on the 150 MHz grade 1.3, 0 markers outside the SRAMs, 386 NW.b1 well items, 27 min"
 xdrc,59c3f70,,,,,0,,,"xdrc-4k21: signoff/extra_drc_4k.toml on the derivative 2.1, 0 markers outside the SRAMs, 410 NW.b1 well items, 32 min"
 rebuild,09625ad,,,,,,,,"rebuild-8: clean clone, empty home folder; all ten layouts rebuilt with final DEFs byte for byte as signed off; its make signoff stopped after base, premium and base 1.2 passed"
+signoff,aa2c5d4,0.230,0.000,0.060,0,0,885850,35183,"signoff-26: make signoff on a clean checkout of aa2c5d4, empty home folder (177 min), all ten SIGNOFF PASS with the record compared; final DEFs byte-equal to rebuild-8; own checks, views, scan_en reports and crossing paths pass; figures of 4K 2.1"
